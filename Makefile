@@ -1,0 +1,88 @@
+# =============================================================================
+# Makefile  vireo-oqm build of every level and stage
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD   := build
+THREADS ?= 8
+
+.PHONY: all help clean FORCE
+all:
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+# Each flow/NAME/level.mk adds NAME to LEVELS and names its sources, macros and
+# layout stages. tools/flow.mk then gives every level the same targets:
+#
+#   make synth-NAME      gate netlist at the slow corner
+#   make floorplan-NAME  die, macros, pins, taps, power grid and scan flops
+#   make place-NAME      global placement, scan chains, repair, legal placement
+#   make views-NAME      abstract LEF, timing model and SDC for the level above
+#   make early-NAME      sign-off's early check on the placed DEF
+#   make NAME            every stage that the level has scripts for
+
+LEVELS :=
+include $(sort $(wildcard flow/*/level.mk))
+
+all: $(LEVELS)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage's stamp holds the digest of its settings and of every input, and is
+# rewritten only when that digest changes. A stage therefore runs again when
+# the content of an input changes, and never for a new date alone. Each stamp
+# rule lists FORCE, so the digest is taken on every call.
+
+# $(call stamp,SETTINGS): the recipe of a stamp rule
+stamp = @mkdir -p $(@D); new=$@.$$$$; \
+  { printf '%s\n' '$1'; sha256sum $(sort $(filter-out FORCE,$^)); } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "new inputs: $@"; fi
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Tool rules
+# -----------------------------------------------------------------------------
+
+include tools/flow.mk
+include tools/checks.mk
+include $(sort $(wildcard flow/*/rules.mk))
+
+# -----------------------------------------------------------------------------
+# Sign-off's early check
+# -----------------------------------------------------------------------------
+
+early-%: $(BUILD)/%/place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def
+
+# -----------------------------------------------------------------------------
+# Protocol models
+# -----------------------------------------------------------------------------
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/model.mk is missing, so no model can run" >&2; exit 1
+endif
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+
+help:
+	@echo "levels: $(LEVELS)"
+	@for level in $(LEVELS); do \
+	  echo "  make synth-$$level floorplan-$$level place-$$level views-$$level early-$$level"; \
+	done
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,43 @@
+# =============================================================================
+# place.tcl  oqm_bank placement, scan chains and electrical repair
+# =============================================================================
+
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+read_stage $::env(STAGE_INPUT)
+source $::env(LEVEL_DIR)/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.65
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Six chains, stitched by the places that global placement gave the flops.
+
+puts "scan chain lengths: [scan_stitch SDFH 6 scan_in scan_out]"
+
+# -----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# -----------------------------------------------------------------------------
+# scan_en, held by case analysis, reaches every scan flop and clock gate and
+# needs a buffer tree like any other net.
+
+estimate_parasitics -placement
+repair_design
+run_hook repair_design
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage place
+run_hook place
+save_stage place

@@ -1,0 +1,22 @@
+# =============================================================================
+# setup.tcl  oqm_bank constraints and layout settings
+# =============================================================================
+
+read_constraints
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# RVT is the primary flavour; LVT and SLVT serve repair. The thinnest cells
+# crowd the pins, and DFFHQx4 has no scan twin.
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The bank routes on M1 to M5; the top crosses it on M6 and M7.
+
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+run_hook setup

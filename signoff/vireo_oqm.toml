@@ -1,0 +1,219 @@
+# =============================================================================
+# vireo_oqm.toml  sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/vireo_oqm.limits.toml"
+design  = "design.json"
+
+# The bank's views, written by its own flow one corner at a session
+[vars]
+bank_views = "build/oqm_bank/views"
+
+[files]
+synth = "build/vireo_oqm/synth.v"
+def   = "build/vireo_oqm/final.def"
+gds   = "build/vireo_oqm/final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The banks' own SRAMs are listed too, since the bank's RTL is simulated here.
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "oqm_bank"
+lef  = "$bank_views/oqm_bank.lef"
+gds  = "$bank_views/oqm_bank.gds"
+lib  = { slow = "$bank_views/oqm_bank.lib", typical = "$bank_views/oqm_bank_typical.lib", fast = "$bank_views/oqm_bank_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vireo_oqm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vireo_oqm.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# The control port hands one access at a time between ctl_clk and clk with a
+# four-phase request and acknowledge.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctl.request_out*"]
+reason = "control request, ctl_clk to clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctl.ack_clk*"]
+reason = "control acknowledge, clk to ctl_clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl.hold_we*", "u_ctl.hold_word*", "u_ctl.hold_wdata*"]
+reason = "address, write data and direction, held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl.rdata_hold*"]
+reason = "read data, held from before the acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous reset pins; in shift the synchronizers' first stages take the chain, not the pin"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "wa_data[117]", "wa_data[118]", "wa_data[119]", "wa_data[120]", "wa_data[121]", "wa_data[122]",
+    "wa_data[123]", "wa_data[124]", "wa_data[125]", "wa_data[126]", "wa_data[127]", "cc0_data[38]",
+    "cc0_data[39]", "cc0_data[40]", "cc0_data[41]", "cc0_data[42]", "cc0_data[43]", "cc0_data[44]",
+    "cc0_data[45]", "cc0_data[46]", "cc0_data[47]", "cc1_data[38]", "cc1_data[39]", "cc1_data[40]",
+    "cc1_data[41]", "cc1_data[42]", "cc1_data[43]", "cc1_data[44]", "cc1_data[45]", "cc1_data[46]",
+    "cc1_data[47]", "cc2_data[38]", "cc2_data[39]", "cc2_data[40]", "cc2_data[41]", "cc2_data[42]",
+    "cc2_data[43]", "cc2_data[44]", "cc2_data[45]", "cc2_data[46]", "cc2_data[47]", "cc3_data[38]",
+    "cc3_data[39]", "cc3_data[40]", "cc3_data[41]", "cc3_data[42]", "cc3_data[43]", "cc3_data[44]",
+    "cc3_data[45]", "cc3_data[46]", "cc3_data[47]", "cc4_data[38]", "cc4_data[39]", "cc4_data[40]",
+    "cc4_data[41]", "cc4_data[42]", "cc4_data[43]", "cc4_data[44]", "cc4_data[45]", "cc4_data[46]",
+    "cc4_data[47]", "cc5_data[38]", "cc5_data[39]", "cc5_data[40]", "cc5_data[41]", "cc5_data[42]",
+    "cc5_data[43]", "cc5_data[44]", "cc5_data[45]", "cc5_data[46]", "cc5_data[47]", "cc6_data[38]",
+    "cc6_data[39]", "cc6_data[40]", "cc6_data[41]", "cc6_data[42]", "cc6_data[43]", "cc6_data[44]",
+    "cc6_data[45]", "cc6_data[46]", "cc6_data[47]", "cc7_data[38]", "cc7_data[39]", "cc7_data[40]",
+    "cc7_data[41]", "cc7_data[42]", "cc7_data[43]", "cc7_data[44]", "cc7_data[45]", "cc7_data[46]",
+    "cc7_data[47]", "ctl_addr[0]", "ctl_addr[1]"
+]
+reason = "reserved bits of the work-add and core request words, and the byte offset of the control address"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's eight chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Each supply bump feeds the M9 strap of its net under its 16 um square, at
+# five points 4 um apart. VDD bumps lie at (30 + 60i, 30 + 60j) and VSS bumps
+# at (60 + 60i, 60 + 60j), those on the outline alone.
+
+[power]
+sources.VDD = [
+    ["M9", 30.0, 22.0], ["M9", 30.0, 26.0], ["M9", 30.0, 30.0], ["M9", 30.0, 34.0], ["M9", 30.0, 38.0],
+    ["M9", 30.0, 82.0], ["M9", 30.0, 86.0], ["M9", 30.0, 90.0], ["M9", 30.0, 94.0], ["M9", 30.0, 98.0],
+    ["M9", 30.0, 142.0], ["M9", 30.0, 146.0], ["M9", 30.0, 150.0], ["M9", 30.0, 154.0], ["M9", 30.0, 158.0],
+    ["M9", 30.0, 202.0], ["M9", 30.0, 206.0], ["M9", 30.0, 210.0], ["M9", 30.0, 214.0], ["M9", 30.0, 218.0],
+    ["M9", 30.0, 262.0], ["M9", 30.0, 266.0], ["M9", 30.0, 270.0], ["M9", 30.0, 274.0], ["M9", 30.0, 278.0],
+    ["M9", 30.0, 322.0], ["M9", 30.0, 326.0], ["M9", 30.0, 330.0], ["M9", 30.0, 334.0], ["M9", 30.0, 338.0],
+    ["M9", 90.0, 22.0], ["M9", 90.0, 26.0], ["M9", 90.0, 30.0], ["M9", 90.0, 34.0], ["M9", 90.0, 38.0],
+    ["M9", 90.0, 82.0], ["M9", 90.0, 86.0], ["M9", 90.0, 90.0], ["M9", 90.0, 94.0], ["M9", 90.0, 98.0],
+    ["M9", 90.0, 142.0], ["M9", 90.0, 146.0], ["M9", 90.0, 150.0], ["M9", 90.0, 154.0], ["M9", 90.0, 158.0],
+    ["M9", 90.0, 202.0], ["M9", 90.0, 206.0], ["M9", 90.0, 210.0], ["M9", 90.0, 214.0], ["M9", 90.0, 218.0],
+    ["M9", 90.0, 262.0], ["M9", 90.0, 266.0], ["M9", 90.0, 270.0], ["M9", 90.0, 274.0], ["M9", 90.0, 278.0],
+    ["M9", 90.0, 322.0], ["M9", 90.0, 326.0], ["M9", 90.0, 330.0], ["M9", 90.0, 334.0], ["M9", 90.0, 338.0],
+    ["M9", 150.0, 22.0], ["M9", 150.0, 26.0], ["M9", 150.0, 30.0], ["M9", 150.0, 34.0], ["M9", 150.0, 38.0],
+    ["M9", 150.0, 82.0], ["M9", 150.0, 86.0], ["M9", 150.0, 90.0], ["M9", 150.0, 94.0], ["M9", 150.0, 98.0],
+    ["M9", 150.0, 142.0], ["M9", 150.0, 146.0], ["M9", 150.0, 150.0], ["M9", 150.0, 154.0], ["M9", 150.0, 158.0],
+    ["M9", 150.0, 202.0], ["M9", 150.0, 206.0], ["M9", 150.0, 210.0], ["M9", 150.0, 214.0], ["M9", 150.0, 218.0],
+    ["M9", 150.0, 262.0], ["M9", 150.0, 266.0], ["M9", 150.0, 270.0], ["M9", 150.0, 274.0], ["M9", 150.0, 278.0],
+    ["M9", 150.0, 322.0], ["M9", 150.0, 326.0], ["M9", 150.0, 330.0], ["M9", 150.0, 334.0], ["M9", 150.0, 338.0],
+    ["M9", 210.0, 22.0], ["M9", 210.0, 26.0], ["M9", 210.0, 30.0], ["M9", 210.0, 34.0], ["M9", 210.0, 38.0],
+    ["M9", 210.0, 82.0], ["M9", 210.0, 86.0], ["M9", 210.0, 90.0], ["M9", 210.0, 94.0], ["M9", 210.0, 98.0],
+    ["M9", 210.0, 142.0], ["M9", 210.0, 146.0], ["M9", 210.0, 150.0], ["M9", 210.0, 154.0], ["M9", 210.0, 158.0],
+    ["M9", 210.0, 202.0], ["M9", 210.0, 206.0], ["M9", 210.0, 210.0], ["M9", 210.0, 214.0], ["M9", 210.0, 218.0],
+    ["M9", 210.0, 262.0], ["M9", 210.0, 266.0], ["M9", 210.0, 270.0], ["M9", 210.0, 274.0], ["M9", 210.0, 278.0],
+    ["M9", 210.0, 322.0], ["M9", 210.0, 326.0], ["M9", 210.0, 330.0], ["M9", 210.0, 334.0], ["M9", 210.0, 338.0],
+    ["M9", 270.0, 22.0], ["M9", 270.0, 26.0], ["M9", 270.0, 30.0], ["M9", 270.0, 34.0], ["M9", 270.0, 38.0],
+    ["M9", 270.0, 82.0], ["M9", 270.0, 86.0], ["M9", 270.0, 90.0], ["M9", 270.0, 94.0], ["M9", 270.0, 98.0],
+    ["M9", 270.0, 142.0], ["M9", 270.0, 146.0], ["M9", 270.0, 150.0], ["M9", 270.0, 154.0], ["M9", 270.0, 158.0],
+    ["M9", 270.0, 202.0], ["M9", 270.0, 206.0], ["M9", 270.0, 210.0], ["M9", 270.0, 214.0], ["M9", 270.0, 218.0],
+    ["M9", 270.0, 262.0], ["M9", 270.0, 266.0], ["M9", 270.0, 270.0], ["M9", 270.0, 274.0], ["M9", 270.0, 278.0],
+    ["M9", 270.0, 322.0], ["M9", 270.0, 326.0], ["M9", 270.0, 330.0], ["M9", 270.0, 334.0], ["M9", 270.0, 338.0],
+    ["M9", 330.0, 22.0], ["M9", 330.0, 26.0], ["M9", 330.0, 30.0], ["M9", 330.0, 34.0], ["M9", 330.0, 38.0],
+    ["M9", 330.0, 82.0], ["M9", 330.0, 86.0], ["M9", 330.0, 90.0], ["M9", 330.0, 94.0], ["M9", 330.0, 98.0],
+    ["M9", 330.0, 142.0], ["M9", 330.0, 146.0], ["M9", 330.0, 150.0], ["M9", 330.0, 154.0], ["M9", 330.0, 158.0],
+    ["M9", 330.0, 202.0], ["M9", 330.0, 206.0], ["M9", 330.0, 210.0], ["M9", 330.0, 214.0], ["M9", 330.0, 218.0],
+    ["M9", 330.0, 262.0], ["M9", 330.0, 266.0], ["M9", 330.0, 270.0], ["M9", 330.0, 274.0], ["M9", 330.0, 278.0],
+    ["M9", 330.0, 322.0], ["M9", 330.0, 326.0], ["M9", 330.0, 330.0], ["M9", 330.0, 334.0], ["M9", 330.0, 338.0],
+    ["M9", 390.0, 22.0], ["M9", 390.0, 26.0], ["M9", 390.0, 30.0], ["M9", 390.0, 34.0], ["M9", 390.0, 38.0],
+    ["M9", 390.0, 82.0], ["M9", 390.0, 86.0], ["M9", 390.0, 90.0], ["M9", 390.0, 94.0], ["M9", 390.0, 98.0],
+    ["M9", 390.0, 142.0], ["M9", 390.0, 146.0], ["M9", 390.0, 150.0], ["M9", 390.0, 154.0], ["M9", 390.0, 158.0],
+    ["M9", 450.0, 22.0], ["M9", 450.0, 26.0], ["M9", 450.0, 30.0], ["M9", 450.0, 34.0], ["M9", 450.0, 38.0],
+    ["M9", 450.0, 82.0], ["M9", 450.0, 86.0], ["M9", 450.0, 90.0], ["M9", 450.0, 94.0], ["M9", 450.0, 98.0],
+    ["M9", 450.0, 142.0], ["M9", 450.0, 146.0], ["M9", 450.0, 150.0], ["M9", 450.0, 154.0], ["M9", 450.0, 158.0],
+]
+sources.VSS = [
+    ["M9", 60.0, 52.0], ["M9", 60.0, 56.0], ["M9", 60.0, 60.0], ["M9", 60.0, 64.0], ["M9", 60.0, 68.0],
+    ["M9", 60.0, 112.0], ["M9", 60.0, 116.0], ["M9", 60.0, 120.0], ["M9", 60.0, 124.0], ["M9", 60.0, 128.0],
+    ["M9", 60.0, 172.0], ["M9", 60.0, 176.0], ["M9", 60.0, 180.0], ["M9", 60.0, 184.0], ["M9", 60.0, 188.0],
+    ["M9", 60.0, 232.0], ["M9", 60.0, 236.0], ["M9", 60.0, 240.0], ["M9", 60.0, 244.0], ["M9", 60.0, 248.0],
+    ["M9", 60.0, 292.0], ["M9", 60.0, 296.0], ["M9", 60.0, 300.0], ["M9", 60.0, 304.0], ["M9", 60.0, 308.0],
+    ["M9", 60.0, 352.0], ["M9", 60.0, 356.0], ["M9", 60.0, 360.0], ["M9", 60.0, 364.0], ["M9", 60.0, 368.0],
+    ["M9", 120.0, 52.0], ["M9", 120.0, 56.0], ["M9", 120.0, 60.0], ["M9", 120.0, 64.0], ["M9", 120.0, 68.0],
+    ["M9", 120.0, 112.0], ["M9", 120.0, 116.0], ["M9", 120.0, 120.0], ["M9", 120.0, 124.0], ["M9", 120.0, 128.0],
+    ["M9", 120.0, 172.0], ["M9", 120.0, 176.0], ["M9", 120.0, 180.0], ["M9", 120.0, 184.0], ["M9", 120.0, 188.0],
+    ["M9", 120.0, 232.0], ["M9", 120.0, 236.0], ["M9", 120.0, 240.0], ["M9", 120.0, 244.0], ["M9", 120.0, 248.0],
+    ["M9", 120.0, 292.0], ["M9", 120.0, 296.0], ["M9", 120.0, 300.0], ["M9", 120.0, 304.0], ["M9", 120.0, 308.0],
+    ["M9", 120.0, 352.0], ["M9", 120.0, 356.0], ["M9", 120.0, 360.0], ["M9", 120.0, 364.0], ["M9", 120.0, 368.0],
+    ["M9", 180.0, 52.0], ["M9", 180.0, 56.0], ["M9", 180.0, 60.0], ["M9", 180.0, 64.0], ["M9", 180.0, 68.0],
+    ["M9", 180.0, 112.0], ["M9", 180.0, 116.0], ["M9", 180.0, 120.0], ["M9", 180.0, 124.0], ["M9", 180.0, 128.0],
+    ["M9", 180.0, 172.0], ["M9", 180.0, 176.0], ["M9", 180.0, 180.0], ["M9", 180.0, 184.0], ["M9", 180.0, 188.0],
+    ["M9", 180.0, 232.0], ["M9", 180.0, 236.0], ["M9", 180.0, 240.0], ["M9", 180.0, 244.0], ["M9", 180.0, 248.0],
+    ["M9", 180.0, 292.0], ["M9", 180.0, 296.0], ["M9", 180.0, 300.0], ["M9", 180.0, 304.0], ["M9", 180.0, 308.0],
+    ["M9", 180.0, 352.0], ["M9", 180.0, 356.0], ["M9", 180.0, 360.0], ["M9", 180.0, 364.0], ["M9", 180.0, 368.0],
+    ["M9", 240.0, 52.0], ["M9", 240.0, 56.0], ["M9", 240.0, 60.0], ["M9", 240.0, 64.0], ["M9", 240.0, 68.0],
+    ["M9", 240.0, 112.0], ["M9", 240.0, 116.0], ["M9", 240.0, 120.0], ["M9", 240.0, 124.0], ["M9", 240.0, 128.0],
+    ["M9", 240.0, 172.0], ["M9", 240.0, 176.0], ["M9", 240.0, 180.0], ["M9", 240.0, 184.0], ["M9", 240.0, 188.0],
+    ["M9", 240.0, 232.0], ["M9", 240.0, 236.0], ["M9", 240.0, 240.0], ["M9", 240.0, 244.0], ["M9", 240.0, 248.0],
+    ["M9", 240.0, 292.0], ["M9", 240.0, 296.0], ["M9", 240.0, 300.0], ["M9", 240.0, 304.0], ["M9", 240.0, 308.0],
+    ["M9", 240.0, 352.0], ["M9", 240.0, 356.0], ["M9", 240.0, 360.0], ["M9", 240.0, 364.0], ["M9", 240.0, 368.0],
+    ["M9", 300.0, 52.0], ["M9", 300.0, 56.0], ["M9", 300.0, 60.0], ["M9", 300.0, 64.0], ["M9", 300.0, 68.0],
+    ["M9", 300.0, 112.0], ["M9", 300.0, 116.0], ["M9", 300.0, 120.0], ["M9", 300.0, 124.0], ["M9", 300.0, 128.0],
+    ["M9", 300.0, 172.0], ["M9", 300.0, 176.0], ["M9", 300.0, 180.0], ["M9", 300.0, 184.0], ["M9", 300.0, 188.0],
+    ["M9", 300.0, 232.0], ["M9", 300.0, 236.0], ["M9", 300.0, 240.0], ["M9", 300.0, 244.0], ["M9", 300.0, 248.0],
+    ["M9", 300.0, 292.0], ["M9", 300.0, 296.0], ["M9", 300.0, 300.0], ["M9", 300.0, 304.0], ["M9", 300.0, 308.0],
+    ["M9", 300.0, 352.0], ["M9", 300.0, 356.0], ["M9", 300.0, 360.0], ["M9", 300.0, 364.0], ["M9", 300.0, 368.0],
+    ["M9", 360.0, 52.0], ["M9", 360.0, 56.0], ["M9", 360.0, 60.0], ["M9", 360.0, 64.0], ["M9", 360.0, 68.0],
+    ["M9", 360.0, 112.0], ["M9", 360.0, 116.0], ["M9", 360.0, 120.0], ["M9", 360.0, 124.0], ["M9", 360.0, 128.0],
+    ["M9", 420.0, 52.0], ["M9", 420.0, 56.0], ["M9", 420.0, 60.0], ["M9", 420.0, 64.0], ["M9", 420.0, 68.0],
+    ["M9", 420.0, 112.0], ["M9", 420.0, 116.0], ["M9", 420.0, 120.0], ["M9", 420.0, 124.0], ["M9", 420.0, 128.0],
+    ["M9", 480.0, 52.0], ["M9", 480.0, 56.0], ["M9", 480.0, 60.0], ["M9", 480.0, 64.0], ["M9", 480.0, 68.0],
+    ["M9", 480.0, 112.0], ["M9", 480.0, 116.0], ["M9", 480.0, 120.0], ["M9", 480.0, 124.0], ["M9", 480.0, 128.0],
+]
