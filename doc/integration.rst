@@ -1,0 +1,169 @@
+.. ===========================================================================
+.. integration.rst  vireo-oqm notes for chip integration
+.. ===========================================================================
+
+===============================
+vireo-oqm integration notes
+===============================
+
+vireo-oqm is placed once in the chip as a hard block, an L of 490 x 370 um
+whose northeast notch of 155 x 193 um holds the packet buffer's SRAM array.
+Its ports and their behaviour are given in the *vireo-oqm interface
+specification*, and its floorplan, clocking and budgets in the *vireo-oqm
+specification*. These notes give what the chip must provide and plan for.
+Planned figures come from the specification. Measured figures are entered
+from the flat sign-off run of each corner, and their cells stay empty until
+then.
+
+1 Placement and routing
+=======================
+
+The core-cluster ports lie on the south edge, facing the on-chip network.
+Work-add and control lie on the west edge of the short leg, scan on the west
+edge of the long leg, and egress on the notch's west edge, toward the packet
+buffer. The pin edges are listed in the *vireo-oqm specification*, section
+6.4, and the pin shapes and layers in the block's LEF.
+
+The block routes signals on M1 to M7 over its whole outline and carries its
+power mesh on M8 and M9, so the chip routes no signal over the block. The
+notch is outside the block and belongs to the packet buffer.
+
+2 Clock
+=======
+
+``clk`` enters from the chip spine at the middle of the south edge
+(x 245 um, y 0 from the block's lower left corner). ``ctl_clk`` enters on
+the west edge of the short leg with the control port, and is asynchronous to
+``clk``. The insertion from the block's clock pin is listed below. The chip
+must plan for the latest arrival, and should clock the block's neighbours at
+the mean register arrival ``M`` (section 3).
+
+.. table:: Clock insertion of ``clk``
+
+   ==================================  ==================  ======  ======  ======
+   Figure                              Planned             SS      TT      FF
+   ==================================  ==================  ======  ======  ======
+   Mean register arrival ``M``         550 ps
+   Earliest register or SRAM           525 ps
+   Latest register or SRAM             575 ps
+   Latest, with 5% late derate         604 ps
+   Limit                               650 ps
+   Flat skew                           at most 115 ps
+   ==================================  ==================  ======  ======  ======
+
+The clock arrival at each bank's clock pin, the budget that each partition
+was built for, is listed below with its measured value in each placement.
+
+.. table:: Bank clock pin arrival
+
+   ===========  ==================  ======  ======  ======
+   Instance     Budget              SS      TT      FF
+   ===========  ==================  ======  ======  ======
+   ``u_bank0``  300 ps ± 10 ps
+   ``u_bank1``  300 ps ± 10 ps
+   ``u_bank2``  300 ps ± 10 ps
+   ``u_bank3``  300 ps ± 10 ps
+   ===========  ==================  ======  ======  ======
+
+3 Port timing
+=============
+
+The block's port budgets count from the mean clock arrival ``M`` at its
+registers, and not from its clock pin. The budgets themselves are listed in
+the *vireo-oqm specification*, section 7.1. For a chip register whose clock
+arrives ``N`` after the block's clock pin, with ``D = M − N``, the time the
+chip has outside the block is listed below. Minimum delays at the block's
+ports are 0, so the block meets hold only for data that changes no earlier
+than ``M``.
+
+.. table:: Chip side of a port
+
+   ==============  ==========================================  ==========================================
+   Direction       Setup, chip register to or from the pin     Hold
+   ==============  ==========================================  ==========================================
+   Into the block  Clock to output and wire within ``B + D``   Clock to output and wire at least ``D``
+   Out of block    Wire and setup within ``B − D``             Wire and ``D`` together at least the
+                                                               chip register's hold time
+   ==============  ==========================================  ==========================================
+
+``B`` is the port's budget. A chip register clocked earlier than the block's
+registers gains time into the block and loses it out of the block, and must
+cover the hold of its inputs into the block itself. At the planned
+``M`` of 550 ps, a neighbour clocked at the block's pin time has
+``D = 550`` ps, which gives the core-cluster inputs 1,040 ps and leaves
+their outputs no time at all. The neighbours' clocks must therefore be
+delayed to about ``M``.
+
+4 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk``
+domain. Both are asynchronous, active low, and synchronized inside the
+block, so the chip may assert and release them at any time, with no timing
+relation to either clock. The chip must meet the requirements below.
+
+1. Both resets are asserted together at power-up.
+2. Each clock runs while its reset is asserted, for at least the minimum
+   length given in the *vireo-oqm interface specification*, section 5.1. A
+   shorter pulse may be missed or cleared only in part.
+3. Ports may carry any value during a reset. The block accepts no transfer
+   while the logic behind a port is in reset, and section 5 of the interface
+   specification gives when the ready outputs rise again and what a reset
+   of one domain alone does.
+4. During scan shift the resets may take any value, because every flop then
+   takes its scan input.
+
+5 Scan
+======
+
+The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``,
+with one ``scan_en``, and no compression. Bit ``k`` of ``scan_in`` feeds
+the chain that ends on bit ``k`` of ``scan_out``. Chains 0 to 30 shift on
+``clk`` and chain 31 on ``ctl_clk``, and the map of chains to partitions is
+given in the *vireo-oqm specification*, section 5.3. Shift runs at 100 MHz
+on both clocks, with the scan ports timed to 40% of the 10 ns period from the
+mean register clock. ``scan_en`` must be low in functional mode. The chain
+lengths are listed below.
+
+.. table:: Scan chain lengths
+
+   ==============  ==========  ========
+   Chains          Estimate    Measured
+   ==============  ==========  ========
+   0 to 23         3,250
+   24 to 30        1,500
+   31              100
+   ==============  ==========  ========
+
+6 Power
+=======
+
+The block takes its supply from the chip's bumps over it, at a pitch of
+60 um for each rail with VSS offset by 30 um in x and y. The block's drop
+analysis places VDD bumps at (30 + 60i, 30 + 60j) and VSS bumps at
+(60 + 60i, 60 + 60j) um from its lower left corner, 42 and 36 of them. If
+the chip's bump grid lies otherwise, the block's drop must be run again with
+the real bump places. The block keeps its own static drop within 2.5% of the
+supply from the bumps to its cells (1.0% in a bank and 1.5% at the top), and
+the chip's drop to the bumps comes on top of that. The block's power is
+listed below.
+
+.. table:: Power
+
+   ===================================  ==========  ========
+   Figure                               Estimate    Measured
+   ===================================  ==========  ========
+   SRAM macros at full rate             73.2 mW
+   Whole block, sustained workload
+   Static drop, VDD
+   Static drop, VSS
+   ===================================  ==========  ========
+
+7 Views
+=======
+
+``make`` builds the views handed to the chip: the GDS, the LEF, Liberty
+views for the slow, typical and fast corners, the netlist, the SPEF and the
+SDC of each mode. The Liberty clock arcs hold the block's own insertion, and
+the SDC's port delays count from the mean register clock, as in section 3.
+The flat timing report of both levels comes with them.
