@@ -27,10 +27,10 @@ ready are high. The sender holds valid and data stable until the transfer.
    ========================  =====  =========  ======================================
    Port                      Dir    Clock      Function
    ========================  =====  =========  ======================================
-   ``clk``                   in               Core clock, 1.12 GHz
-   ``rst_n``                 in               Core reset, asynchronous, active low
-   ``ctl_clk``               in               Control port clock, 250 MHz
-   ``ctl_rst_n``             in               Control reset, asynchronous, active low
+   ``clk``                   in                Core clock, 1.12 GHz
+   ``rst_n``                 in                Core reset, asynchronous, active low
+   ``ctl_clk``               in                Control port clock, 250 MHz
+   ``ctl_rst_n``             in                Control reset, asynchronous, active low
    ``wa_valid``              in     clk        Work-add valid
    ``wa_ready``              out    clk        Work-add ready
    ``wa_data[127:0]``        in     clk        Work-add word (section 2.1)
@@ -48,9 +48,9 @@ ready are high. The sender holds valid and data stable until the transfer.
    ``ctl_wdata[31:0]``       in     ctl_clk    Write data
    ``ctl_ack``               out    ctl_clk    Control acknowledge, four-phase
    ``ctl_rdata[31:0]``       out    ctl_clk    Read data, valid while ``ctl_ack`` is high
-   ``scan_en``               in               Scan shift enable, low in functional mode
-   ``scan_in[31:0]``         in               Scan chain inputs
-   ``scan_out[31:0]``        out              Scan chain outputs
+   ``scan_en``               in                Scan shift enable, low in functional mode
+   ``scan_in[31:0]``         in                Scan chain inputs
+   ``scan_out[31:0]``        out               Scan chain outputs
    ========================  =====  =========  ======================================
 
 The scan ports have no function in functional mode. ``scan_en`` must be held
@@ -136,28 +136,38 @@ UNTAGGED entry is in no flow. Type 3 is counted as a protocol error and then
 handled exactly as UNTAGGED, and the egress ``ordered`` bit is 0 for it.
 
 Each of the 32 cores holds at most one entry. A core holds an entry from the
-work-add that names it until its DONE has been applied (section 3.4).
+work-add that names it until its DONE has been applied (section 3.4). A core
+is free once it holds no entry and owes no response. A response is owed until
+it has appeared on ``ccN_rsp_valid``.
 
 3.2 Work-add
 ------------
+
+A work-add should name a free core. A core that sent its DONE at an earlier
+edge than the work-add's transfer, and that has received every response it
+was owed, is free for that work-add. The entry then belongs to the core from
+the work-add's transfer, and a request that the core sends at any later edge
+applies to it, even while the word still waits in the input queue.
 
 ``wa_ready`` is registered. The block accepts up to two words into an input
 queue, which it processes in order. The word at the head of the queue waits
 while any of the following holds:
 
-* the named core still holds an entry, or owes a response;
+* the named core was not free at the transfer and is still not free;
 * the target bank has no free slot;
 * no descriptor index is free;
+* the descriptor store cannot take the write in this cycle;
 * the core clock domain is in reset.
 
 ``wa_ready`` is low while the queue is full and while the core clock domain
 is in reset. A work-add that names a busy core is not an error. It waits, and
-with it every later work-add, until the core becomes free.
+with it every later work-add, until the core becomes free. Requests from that
+core in the meantime apply to its older entry.
 
-After a work-add is taken from the queue, the core holds the entry, the
-descriptor is stored under its index, and the entry is appended to the tail of
-its flow. An ATOMIC entry owes its core a response, sent when the entry is the
-head of its flow (section 3.6).
+After a work-add is taken from the queue, the descriptor is stored under its
+index and the entry is appended to the tail of its flow. An ATOMIC entry owes
+its core a response, sent when the entry is the head of its flow (section
+3.6).
 
 3.3 Core requests
 -----------------
@@ -173,19 +183,20 @@ the first rule that applies decides.
    Condition                                           Outcome
    ==================================================  ==================================================
    op is 0 or 3                                        Dropped, ``ERR_OPCODE`` counts
-   Core holds no entry, or its DONE is already held    Dropped, ``ERR_IDLE`` counts
+   Core holds no entry, or its DONE is already held    Dropped, ``ERR_IDLE`` counts (no other counter)
    DONE while the core owes a response                 Held, applied when the response is sent
    DONE                                                Applied (section 3.4)
-   SWITCH while the core owes a response               Dropped, ``ERR_SWITCH`` counts
-   SWITCH with type 3                                  ``ERR_TYPE`` counts, then handled as UNTAGGED
+   SWITCH while the core owes a response               Dropped, ``ERR_SWITCH`` counts (no other counter)
+   SWITCH with type 3                                  ``ERR_TYPE`` counts, then handled as UNTAGGED below
    SWITCH to the current tag, ORDERED to ATOMIC        Retype in place, response when head
    SWITCH to the current tag, ATOMIC to ORDERED        Retype in place, response at once
    SWITCH to the current tag, same type (tagged)       Accepted, no change, response at once
    Any other SWITCH                                    Move (section 3.5), response when complete
    ==================================================  ==================================================
 
-A core owes a response from an accepted ATOMIC work-add until its entry is
-head, and from an accepted SWITCH until the switch completes. The same-tag
+A core owes a response from an accepted ATOMIC work-add, and from an
+accepted SWITCH, until the response has appeared on ``ccN_rsp_valid``. An
+accepted SWITCH counts in ``SWITCHES``, type 3 included. The same-tag
 rows apply only when both the old and new types are ORDERED or ATOMIC. A
 SWITCH between UNTAGGED and a tagged type, or between two UNTAGGED values,
 is a move even when the tag is unchanged.
@@ -194,10 +205,10 @@ is a move even when the tag is unchanged.
 --------------------
 
 An applied DONE marks the entry done and frees the core. A freed core may be
-named by the next work-add. A done entry is released to egress when it is the
-head of its flow, or at once if it is UNTAGGED. After a release the next entry
-of the flow becomes head. The descriptor index is free again once the egress
-word has been sent.
+named by a work-add that transfers at any later edge. A done entry is
+released to egress when it is the head of its flow, or at once if it is
+UNTAGGED. After a release the next entry of the flow becomes head. The
+descriptor index is free again once the egress word has been sent.
 
 3.5 Moves
 ---------
@@ -252,7 +263,7 @@ Shortages never stop a core port. They are resolved as listed below.
    ================================  ==============================================================
    All four ways of a set taken      New flow joins the bank's overflow list; rate only
    Overflow members in the group     Every new tag of that group of eight sets joins the list too
-   Bank full                         Work-adds to the bank wait at the head of the input queue
+   Bank full                         Up to two work-adds wait inside the bank; a further one waits at the head of the input queue
    Target bank full on a move        The entry waits in the move pool; the core's DONE is held
    Move pool full                    The moving entry stays the head of its old flow
    No free descriptor index          Work-adds wait
@@ -260,8 +271,10 @@ Shortages never stop a core port. They are resolved as listed below.
    ================================  ==============================================================
 
 The overflow list keeps the order of each tag, and a tag never has entries
-both in a way and in the overflow list. Order between different tags in the
-list is free. A moving entry waits in the pool for a free slot in its target
+both in a way and in the overflow list. The list behaves as one flow. An
+entry in it is head only at the head of the list, so its ATOMIC response, its
+release and the latency limit of section 3.9 wait for the members ahead of it,
+whatever their tags. Order between different tags in the list is free. A moving entry waits in the pool for a free slot in its target
 bank. Moves take a freed slot before work-adds. Slots are given to the oldest
 entry waiting for that bank. When the pool and its target banks are full, a
 bank that sends an entry out receives a waiting entry in exchange, so that a
@@ -270,10 +283,12 @@ cycle of full banks always makes progress.
 3.9 Latency and rate
 --------------------
 
-With ``eg_ready`` high and no other release waiting, a DONE for an entry that
-is head reaches egress within 12 cycles. The latency is counted from the
-rising edge at which the DONE transfers on ``ccN`` to the first rising edge
-at which ``eg_valid`` is high with that entry. With flows hashed evenly and
+A DONE that is applied at once (its core owes no response) for an entry that
+is head reaches egress within 12 cycles, provided ``eg_ready`` is high, no
+other release is waiting in the block, and no other DONE for the same bank
+transfers in the same cycle. The latency is counted from the rising edge at
+which the DONE transfers on ``ccN`` to the first rising edge at which
+``eg_valid`` is high with that entry. With flows hashed evenly and
 two switches per packet, the block sustains one packet every two cycles.
 
 4 Control port and registers
@@ -302,7 +317,7 @@ and wrap.
    Address   Name            Acc   Content
    ========  ==============  ====  ====================================================
    0x000     ID              RO    0x4F514D01
-   0x004     CONFIG          RO    Bits 10:0 entries per bank, 15:12 banks (4), 23:16 pool places (8)
+   0x004     CONFIG          RO    Bits 10:0 entries per bank, 15:12 banks (4), 23:16 pool places (8, plus one exchange place per bank)
    0x008     SCRATCH         RW    32 bits, reset 0
    0x00C     CONTROL         WO    Bit 0: write 1 to clear every counter below; reads 0
    0x010     ADDED           RO    Work-adds accepted
@@ -315,11 +330,15 @@ and wrap.
    0x02C     ERR_OPCODE      RO    Core requests with op 0 or 3
    0x030     BANK_FREE0..3   RO    Free slots of bank 0 to 3, at 0x030, 0x034, 0x038, 0x03C
    0x040     BANK_OVF0..3    RO    Overflow list length of bank 0 to 3, at 0x040 to 0x04C
-   0x050     POOL            RO    Entries in the move pool
+   0x050     POOL            RO    Entries in the move pool, exchange places included (0 to 12)
    ========  ==============  ====  ====================================================
 
-A counter and a write of CONTROL that fall in one cycle are ordered write
-first, so the event of that cycle is counted after the clear. Status
+A read returns the register's value at the ``clk`` edge at which the access
+is performed, so an event of that cycle is not yet included. A counter and a
+write of CONTROL that fall in one cycle are ordered write first, so the event
+of that cycle is counted after the clear. ADDED and ERR_TYPE count a work-add
+at its transfer, and RELEASED counts an egress transfer. BANK_FREE counts
+free slots, those granted to the move pool and not yet used included. Status
 registers (IN_FLIGHT, BANK_FREE, BANK_OVF, POOL) may lag events at the ports
 by a few cycles.
 
@@ -338,12 +357,17 @@ minimum length and its effect are listed below.
    Reset           Minimum length              Clears
    ==============  ==========================  ===================================================
    ``rst_n``       16 cycles of ``clk``        Every entry, flow, counter and register of the clk domain
-   ``ctl_rst_n``   4 cycles of ``ctl_clk``     The control port's ``ctl_clk`` side
+   ``ctl_rst_n``   8 cycles of ``ctl_clk``     The control port's ``ctl_clk`` side
    ==============  ==========================  ===================================================
 
 Both resets must be asserted together at power-up. Either may be asserted
 alone at any time after that, and both may overlap in any way. Ports may be
-driven with any value during a reset.
+driven with any value during a reset. Because the pins are synchronized, a
+transfer at any of the first three ``clk`` edges after ``rst_n`` falls may
+still be accepted and is then lost, and ``eg_valid`` and ``ccN_rsp_valid``
+may still be high at those edges. Likewise a control request present in the
+first three ``ctl_clk`` cycles after ``ctl_rst_n`` falls may still be
+performed.
 
 5.2 Core reset alone
 --------------------
@@ -367,6 +391,8 @@ before the reset is lost with the register it wrote.
 
 While the ``ctl_clk`` side is in reset, ``ctl_ack`` is low and ``ctl_req`` is
 ignored. An access in flight may or may not have been performed, and its read
-data are lost. The requester must raise ``ctl_req`` again, or keep it high, to
-make a new access after the reset ends. A write made again is performed again.
-The ``clk`` domain keeps running, and no entry or counter is affected.
+data are lost. A request that is high when the reset ends starts a new
+access, whether it was raised again or kept high, and a write made again is
+performed again. The ``clk`` domain keeps running, and no entry or counter is
+affected apart from an access performed in the leading window of section
+5.1.
