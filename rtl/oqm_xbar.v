@@ -1,0 +1,263 @@
+// =============================================================================
+// oqm_xbar.v  marks from the core table to the four banks
+// =============================================================================
+
+module oqm_xbar #(
+  parameter DONES = 44
+) (
+  input  wire               clk,
+  input  wire               rst,
+
+  input  wire [DONES-1:0]    done_req,
+  input  wire [2*DONES-1:0]  done_bank,
+  input  wire [10*DONES-1:0] done_slot,
+  input  wire [12*DONES-1:0] done_desc,
+  input  wire [5*DONES-1:0]  done_core,
+  output wire [DONES-1:0]    done_grant,
+
+  input  wire [31:0]   outbox_req,
+  input  wire [63:0]   outbox_bank,
+  input  wire [63:0]   outbox_op,
+  input  wire [319:0]  outbox_slot,
+  input  wire [1023:0] outbox_tag,
+  input  wire [63:0]   outbox_type,
+  output wire [31:0]   outbox_grant,
+
+  input  wire [7:0]    fast_req,
+  input  wire [15:0]   fast_bank,
+  input  wire [79:0]   fast_slot,
+  input  wire [95:0]   fast_desc,
+  input  wire [39:0]   fast_core,
+  output wire [7:0]    fast_grant,
+
+  output reg  [3:0]    mark_valid,
+  output reg  [7:0]    mark_op,
+  output reg  [39:0]   mark_slot,
+  output reg  [47:0]   mark_desc,
+  output reg  [19:0]   mark_core,
+  output reg  [127:0]  mark_tag,
+  output reg  [31:0]   mark_set,
+  output reg  [7:0]    mark_type,
+  output reg  [7:0]    mark_bank,
+  output reg  [3:0]    mark_xbank
+);
+
+  localparam OP_DONE    = 2'd1;
+  localparam T_UNTAGGED = 2'd2;
+
+  // Bit i is set when any bit below i is set: the requesters above the
+  // lowest request, which are also those left to serve after it
+  function [DONES-1:0] below;
+    input [DONES-1:0] bits;
+    integer k;
+    begin
+      below[0] = 1'b0;
+      for (k = 1; k < DONES; k = k + 1) begin
+        below[k] = below[k-1] | bits[k-1];
+      end
+    end
+  endfunction
+
+  // DONE requesters are the 32 DONE outboxes, then the add tracker's rows
+  wire [4*DONES-1:0] done_by_bank;
+  wire [127:0] outbox_by_bank;
+  wire [31:0]  fast_by_bank;
+
+  genvar b;
+  genvar c;
+  genvar n;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : bank
+      // -----------------------------------------------------------------------
+      // Round robin over the outboxes of this bank, DONE marks first
+      // -----------------------------------------------------------------------
+
+      // The grant is registered and the fields are read in the next cycle. A
+      // granted requester is not written again in that cycle. Each round
+      // robin keeps the mask of the requesters above its last grant.
+      reg  [DONES-1:0] done_mask;
+      reg  [31:0]      other_mask;
+      reg  [DONES-1:0] granted_dones;
+      reg  [31:0]      granted;
+      reg              granted_done;
+      reg              granted_any;
+      wire [DONES-1:0] done_request;
+      wire [31:0]      other_request;
+      wire [DONES-1:0] done_masked;
+      wire [31:0]      other_masked;
+      wire [DONES-1:0] done_pool;
+      wire [31:0]      other_pool;
+      wire [DONES-1:0] done_below;
+      wire [DONES-1:0] other_below;
+      wire [DONES-1:0] done_pick;
+      wire [31:0]      other_pick;
+      wire             done_any;
+      wire             other_any;
+
+      for (c = 0; c < DONES; c = c + 1) begin : done_match
+        assign done_request[c] = done_req[c] & (done_bank[2*c +: 2] == b);
+      end
+
+      for (c = 0; c < 32; c = c + 1) begin : other_match
+        assign other_request[c] = outbox_req[c] & (outbox_bank[2*c +: 2] == b);
+      end
+
+      assign done_masked  = done_request & done_mask;
+      assign other_masked = other_request & other_mask;
+      assign done_pool    = (|done_masked) ? done_masked : done_request;
+      assign other_pool   = (|other_masked) ? other_masked : other_request;
+      assign done_below   = below(done_pool);
+      assign other_below  = below({{(DONES-32){1'b0}}, other_pool});
+      assign done_pick    = done_pool & ~done_below;
+      assign other_pick   = other_pool & ~other_below[31:0];
+      assign done_any     = |done_request;
+      assign other_any    = |other_request;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          done_mask     <= {DONES{1'b0}};
+          other_mask    <= 32'd0;
+          granted_dones <= {DONES{1'b0}};
+          granted       <= 32'd0;
+          granted_done  <= 1'b0;
+          granted_any   <= 1'b0;
+        end else begin
+          granted_dones <= done_any ? done_pick : {DONES{1'b0}};
+          granted       <= done_any ? 32'd0 : other_pick;
+          granted_done  <= done_any;
+          granted_any   <= done_any | other_any;
+          if (done_any) begin
+            done_mask <= done_below;
+          end else if (other_any) begin
+            other_mask <= other_below[31:0];
+          end
+        end
+      end
+
+      assign done_by_bank[DONES*b +: DONES] = done_any ? done_pick : {DONES{1'b0}};
+      assign outbox_by_bank[32*b +: 32]     = done_any ? 32'd0 : other_pick;
+
+      // A DONE that finds this bank's mark register free goes straight through
+      wire [7:0] fast_request;
+      wire [7:0] fast_pick;
+
+      for (n = 0; n < 8; n = n + 1) begin : fast_match
+        assign fast_request[n] = fast_req[n] & (fast_bank[2*n +: 2] == b);
+      end
+
+      assign fast_pick = granted_any ? 8'd0 : (fast_request & (~fast_request + 8'd1));
+
+      assign fast_by_bank[8*b +: 8] = fast_pick;
+
+      // -----------------------------------------------------------------------
+      // Field selection
+      // -----------------------------------------------------------------------
+
+      reg [4:0]  granted_index;
+      reg [1:0]  granted_op;
+      reg [9:0]  granted_slot;
+      reg [31:0] granted_tag;
+      reg [1:0]  granted_type;
+      reg [4:0]  granted_done_core;
+      reg [9:0]  granted_done_slot;
+      reg [11:0] granted_desc;
+      reg [9:0]  fast_slot_pick;
+      reg [11:0] fast_desc_pick;
+      reg [4:0]  fast_core_pick;
+
+      always @* begin : select_outbox
+        integer i;
+        granted_index = 5'd0;
+        granted_op    = 2'd0;
+        granted_slot  = 10'd0;
+        granted_tag   = 32'd0;
+        granted_type  = 2'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+          granted_index = granted_index | ({5{granted[i]}} & i[4:0]);
+          granted_op    = granted_op | ({2{granted[i]}} & outbox_op[2*i +: 2]);
+          granted_slot  = granted_slot | ({10{granted[i]}} & outbox_slot[10*i +: 10]);
+          granted_tag   = granted_tag | ({32{granted[i]}} & outbox_tag[32*i +: 32]);
+          granted_type  = granted_type | ({2{granted[i]}} & outbox_type[2*i +: 2]);
+        end
+      end
+
+      always @* begin : select_done
+        integer i;
+        granted_done_core = 5'd0;
+        granted_done_slot = 10'd0;
+        granted_desc      = 12'd0;
+        for (i = 0; i < DONES; i = i + 1) begin
+          granted_done_core = granted_done_core | ({5{granted_dones[i]}} & done_core[5*i +: 5]);
+          granted_done_slot = granted_done_slot | ({10{granted_dones[i]}} & done_slot[10*i +: 10]);
+          granted_desc      = granted_desc | ({12{granted_dones[i]}} & done_desc[12*i +: 12]);
+        end
+      end
+
+      always @* begin : select_fast
+        integer i;
+        fast_slot_pick = 10'd0;
+        fast_desc_pick = 12'd0;
+        fast_core_pick = 5'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+          fast_slot_pick = fast_slot_pick | ({10{fast_pick[i]}} & fast_slot[10*i +: 10]);
+          fast_desc_pick = fast_desc_pick | ({12{fast_pick[i]}} & fast_desc[12*i +: 12]);
+          fast_core_pick = fast_core_pick | ({5{fast_pick[i]}} & fast_core[5*i +: 5]);
+        end
+      end
+
+      // Target of a SWITCH
+      wire [1:0] hash_bank;
+      wire [7:0] hash_set;
+      wire [1:0] target;
+
+      oqm_tag_hash u_hash (
+        .tag  (granted_tag),
+        .bank (hash_bank),
+        .set  (hash_set)
+      );
+
+      assign target = (granted_type == T_UNTAGGED) ? b : hash_bank;
+
+      // -----------------------------------------------------------------------
+      // Register toward the bank
+      // -----------------------------------------------------------------------
+
+      always @(posedge clk) begin
+        if (rst) begin
+          mark_valid[b] <= 1'b0;
+        end else begin
+          mark_valid[b] <= granted_any | (|fast_request);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!granted_any) begin
+          mark_op[2*b +: 2]     <= OP_DONE;
+          mark_slot[10*b +: 10] <= fast_slot_pick;
+          mark_desc[12*b +: 12] <= fast_desc_pick;
+          mark_core[5*b +: 5]   <= fast_core_pick;
+        end else if (granted_done) begin
+          mark_op[2*b +: 2]     <= OP_DONE;
+          mark_slot[10*b +: 10] <= granted_done_slot;
+          mark_desc[12*b +: 12] <= granted_desc;
+          mark_core[5*b +: 5]   <= granted_done_core;
+        end else begin
+          mark_op[2*b +: 2]     <= granted_op;
+          mark_slot[10*b +: 10] <= granted_slot;
+          mark_desc[12*b +: 12] <= granted_desc;
+          mark_core[5*b +: 5]   <= granted_index;
+        end
+        mark_tag[32*b +: 32] <= granted_tag;
+        mark_type[2*b +: 2]  <= granted_type;
+        mark_set[8*b +: 8]   <= hash_set;
+        mark_bank[2*b +: 2]  <= target;
+        mark_xbank[b]        <= (target != b);
+      end
+    end
+  endgenerate
+
+  assign done_grant   = done_by_bank[0 +: DONES] | done_by_bank[DONES +: DONES] | done_by_bank[2*DONES +: DONES] | done_by_bank[3*DONES +: DONES];
+  assign outbox_grant = outbox_by_bank[31:0] | outbox_by_bank[63:32] | outbox_by_bank[95:64] | outbox_by_bank[127:96];
+  assign fast_grant   = fast_by_bank[7:0] | fast_by_bank[15:8] | fast_by_bank[23:16] | fast_by_bank[31:24];
+
+endmodule
