@@ -1,0 +1,346 @@
+// =============================================================================
+// move_pool_tb.sv  move pool grants, exchanges and slot credits
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module move_pool_tb;
+
+  localparam real PERIOD = 0.8928;
+
+  reg clk = 1'b0;
+  reg rst = 1'b1;
+
+  always #(PERIOD / 2.0) clk = ~clk;
+
+  reg  [3:0]   mo_req   = 4'd0;
+  wire [3:0]   mo_gnt;
+  reg  [3:0]   mo_valid = 4'd0;
+  reg  [127:0] mo_tag   = 128'd0;
+  reg  [31:0]  mo_set   = 32'd0;
+  reg  [7:0]   mo_type  = 8'd0;
+  reg  [7:0]   mo_bank  = 8'd0;
+  reg  [19:0]  mo_core  = 20'd0;
+  reg  [47:0]  mo_desc  = 48'd0;
+  wire [3:0]   mi_req;
+  reg  [3:0]   mi_gnt   = 4'd0;
+  wire [3:0]   mi_valid;
+  wire [127:0] mi_tag;
+  wire [31:0]  mi_set;
+  wire [7:0]   mi_type;
+  wire [19:0]  mi_core;
+  wire [47:0]  mi_desc;
+  wire [3:0]   pool_count;
+
+  oqm_move_pool dut (
+    .clk        (clk),
+    .rst        (rst),
+    .mo_req     (mo_req),
+    .mo_gnt     (mo_gnt),
+    .mo_valid   (mo_valid),
+    .mo_tag     (mo_tag),
+    .mo_set     (mo_set),
+    .mo_type    (mo_type),
+    .mo_bank    (mo_bank),
+    .mo_core    (mo_core),
+    .mo_desc    (mo_desc),
+    .mi_req     (mi_req),
+    .mi_gnt     (mi_gnt),
+    .mi_valid   (mi_valid),
+    .mi_tag     (mi_tag),
+    .mi_set     (mi_set),
+    .mi_type    (mi_type),
+    .mi_core    (mi_core),
+    .mi_desc    (mi_desc),
+    .pool_count (pool_count)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("POOL FAIL %0t: %s", $time, text);
+  endtask
+
+  // ===========================================================================
+  // Bank side
+  // ===========================================================================
+
+  int        grants [4];
+  int        held_grants [4];
+  int        arrived [4][$];
+  int        departed [4][$];
+  int        in_pool = 0;
+  int        credits_out [4];
+  bit [11:0] serial = 12'd1;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst && mo_gnt[b]) begin
+        grants[b]++;
+        held_grants[b]++;
+      end
+      if (!rst && mi_valid[b]) begin
+        int id;
+        id = int'(mi_desc[12*b +: 12]);
+        departed[b].push_back(id);
+        in_pool--;
+        credits_out[b]--;
+        if (arrived[b].size() == 0) begin
+          fail($sformatf("entry %0d sent to bank %0d, which the pool held nothing for", id, b));
+        end else if (arrived[b][0] != id) begin
+          fail($sformatf("entry %0d sent to bank %0d ahead of older entry %0d", id, b, arrived[b][0]));
+          void'(arrived[b].pop_front());
+        end else begin
+          void'(arrived[b].pop_front());
+        end
+        if (mi_core[5*b +: 5] != 5'(id % 32) || mi_tag[32*b +: 32] != 32'(id)) begin
+          fail($sformatf("entry %0d arrived at bank %0d with wrong fields", id, b));
+        end
+      end
+    end
+  end
+
+  task automatic request(input int b);
+    @(negedge clk);
+    mo_req[b] = 1'b1;
+    @(negedge clk);
+    mo_req[b] = 1'b0;
+  endtask
+
+  // Bank b sends an entry for bank target on a grant it holds
+  task automatic send(input int b, input int target, output int id);
+    if (held_grants[b] == 0) begin
+      fail($sformatf("bank %0d sends without a grant", b));
+    end
+    held_grants[b]--;
+    id = int'(serial);
+    serial++;
+    @(negedge clk);
+    mo_valid[b]          = 1'b1;
+    mo_bank[2*b +: 2]    = 2'(target);
+    mo_desc[12*b +: 12]  = 12'(id);
+    mo_core[5*b +: 5]    = 5'(id % 32);
+    mo_tag[32*b +: 32]   = 32'(id);
+    arrived[target].push_back(id);
+    in_pool++;
+    @(negedge clk);
+    mo_valid[b] = 1'b0;
+  endtask
+
+  // A bank never has more than two slot credits out
+  task automatic credit(input int b);
+    if (credits_out[b] >= 2) begin
+      fail($sformatf("bench: bank %0d would give a third credit", b));
+    end
+    credits_out[b]++;
+    @(negedge clk);
+    mi_gnt[b] = 1'b1;
+    @(negedge clk);
+    mi_gnt[b] = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Asks for a place and sends on its grant; fails when none comes
+  task automatic move_out(input int b, input int target);
+    int earlier;
+    int id;
+    earlier = grants[b];
+    request(b);
+    wait_cycles(6);
+    if (grants[b] != earlier + 1) begin
+      fail($sformatf("bank %0d asked once and got %0d grants", b, grants[b] - earlier));
+    end else begin
+      send(b, target, id);
+    end
+  endtask
+
+  task automatic expect_count(input int value, input string step);
+    wait_cycles(4);
+    if (pool_count != 4'(value)) fail($sformatf("%s: POOL %0d, expected %0d", step, pool_count, value));
+    if (in_pool != value) fail($sformatf("%s: %0d entries held, expected %0d", step, in_pool, value));
+  endtask
+
+  // Every bank takes what the pool holds for it
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (in_pool != 0 && waited < 400) begin
+      for (int b = 0; b < 4; b++) begin
+        if (arrived[b].size() > credits_out[b] && credits_out[b] < 2) begin
+          credit(b);
+        end
+      end
+      wait_cycles(2);
+      waited++;
+    end
+  endtask
+
+  task automatic restart();
+    @(negedge clk);
+    rst = 1'b1;
+    wait_cycles(3);
+    rst = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      held_grants[b] = 0;
+      grants[b]      = 0;
+      credits_out[b] = 0;
+      arrived[b].delete();
+      departed[b].delete();
+    end
+    in_pool = 0;
+    wait_cycles(2);
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // Each request pulse is one grant, two may be outstanding, and slot credits
+  // stand without any request from the pool.
+  task automatic test_counted();
+    int id;
+    restart();
+    request(0);
+    request(0);
+    wait_cycles(6);
+    if (grants[0] != 2) fail($sformatf("two requests of bank 0 gave %0d grants", grants[0]));
+    send(0, 1, id);
+    send(0, 1, id);
+    expect_count(2, "two entries sent");
+    if (mi_req[1] !== 1'b1) fail("mi_req low with entries for bank 1");
+    credit(1);
+    credit(1);
+    wait_cycles(4);
+    if (departed[1].size() != 2) fail($sformatf("two credits of bank 1 took %0d entries", departed[1].size()));
+    expect_count(0, "both sent on");
+
+    // A credit given while nothing waits is used by the next entry
+    credit(2);
+    wait_cycles(4);
+    move_out(3, 2);
+    wait_cycles(6);
+    if (departed[2].size() != 1) fail("a standing credit of bank 2 was not used");
+    expect_count(0, "credit used later");
+  endtask
+
+  // With the shared places full, a bank with entries waiting for it sends its
+  // own entry out by exchange. The first entry sent to that bank closes the
+  // exchange, and the entry in the exchange place takes over its place, so
+  // no shared place is freed for another bank.
+  task automatic test_exchange();
+    int id;
+    int earlier;
+    restart();
+    for (int k = 0; k < 8; k++) begin
+      move_out(k % 2 == 0 ? 0 : 2, 1);
+    end
+    expect_count(8, "shared places full");
+    move_out(1, 2);
+    expect_count(9, "exchange entry held");
+    credit(1);
+    expect_count(8, "exchange closed");
+    earlier = grants[3];
+    request(3);
+    wait_cycles(20);
+    if (grants[3] != earlier) fail("a shared place was granted while the exchange entry held it");
+    credit(2);
+    wait_cycles(8);
+    if (grants[3] != earlier + 1) fail("the place freed by the exchange entry was not granted");
+    send(3, 0, id);
+    drain();
+    expect_count(0, "exchange test drained");
+  endtask
+
+  // Two full banks, each holding entries for the other in the pool, and two
+  // banks with room that ask for places
+  task automatic test_full_pair();
+    int id;
+    int earlier;
+    int room_grants;
+    restart();
+    for (int k = 0; k < 6; k++) begin
+      move_out(k % 2 == 0 ? 2 : 3, 0);
+    end
+    move_out(2, 1);
+    move_out(3, 1);
+    expect_count(8, "shared places full");
+
+    // Banks 0 and 1 exchange with each other, and each frees one slot
+    move_out(0, 1);
+    move_out(1, 0);
+    expect_count(10, "two exchanges open");
+    credit(0);
+    credit(1);
+    expect_count(8, "both exchanges closed");
+
+    // Banks 2 and 3 must not take the places that the exchanges left
+    room_grants = grants[2] + grants[3];
+    request(2);
+    request(3);
+    wait_cycles(20);
+    if (grants[2] + grants[3] != room_grants) fail("banks with room took places from the exchange entries");
+
+    // The full banks go on exchanging until the pool is drained
+    for (int round = 0; round < 12; round++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (arrived[b].size() > credits_out[b]) begin
+          earlier = grants[b];
+          request(b);
+          wait_cycles(8);
+          if (grants[b] == earlier) begin
+            fail($sformatf("round %0d: full bank %0d got no exchange while the pool held %0d entries for it", round, b, arrived[b].size()));
+          end else begin
+            send(b, 2, id);
+          end
+          credit(b);
+        end
+      end
+    end
+    wait_cycles(10);
+    if (arrived[0].size() != 0 || arrived[1].size() != 0) fail("entries for the full banks are left in the pool");
+
+    // Banks 2 and 3 are served as places come free, and the rest drains
+    for (int waited = 0; waited < 100; waited++) begin
+      if (held_grants[2] != 0) send(2, 3, id);
+      if (held_grants[3] != 0) send(3, 2, id);
+      wait_cycles(2);
+    end
+    if (grants[2] + grants[3] != room_grants + 2) fail("the requests of banks 2 and 3 were not answered");
+    drain();
+    expect_count(0, "full pair drained");
+  endtask
+
+  // ===========================================================================
+  // Sequence
+  // ===========================================================================
+
+  initial begin
+    wait_cycles(4);
+    rst = 1'b0;
+    $display("POOL step counted grants and standing credits");
+    test_counted();
+    $display("POOL step exchange closing");
+    test_exchange();
+    $display("POOL step two full banks");
+    test_full_pair();
+    if (errors == 0) begin
+      $display("POOL PASS");
+    end else begin
+      $display("POOL FAIL %0d errors", errors);
+      $error("POOL FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("POOL FAIL watchdog");
+    $error("POOL FAIL");
+    $finish;
+  end
+
+endmodule
