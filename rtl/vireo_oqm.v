@@ -3,7 +3,7 @@
 // =============================================================================
 
 module vireo_oqm #(
-  parameter ENTRIES_PER_BANK = 1024
+  parameter ENTRIES_PER_BANK = 832
 ) (
   input  wire         clk,
   input  wire         rst_n,
