@@ -7,33 +7,44 @@ LAYPNR       ?= laypnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # -----------------------------------------------------------------------------
-# Kit at the slow corner
+# Kit
 # -----------------------------------------------------------------------------
+# Corners: slow is SS with the largest RC, typical TT, fast FF with the least
+# RC. The kit has one set of extraction rules for all three.
 
 KIT_LIBS := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# $(call slow_libs,RVT LVT): the slow-corner Liberty files of these flavours
-slow_libs = $(foreach vt,$1, \
-  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# $(call kit_libs,SS,RVT LVT): the Liberty files of these flavours at SS, TT or FF
+kit_libs = $(foreach vt,$2, \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz)
+slow_libs    = $(call kit_libs,SS,$1)
+typical_libs = $(call kit_libs,TT,$1)
+fast_libs    = $(call kit_libs,FF,$1)
 
 # $(call cell_lefs,RVT LVT): the cell LEF of each flavour
 cell_lefs = $(foreach vt,$1,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 
-# Views of the kit's macros and of the hardened levels below level $1
+# Views of the kit's macros and of the hardened levels below level $1. A kit
+# macro has one Liberty view for every corner; a level has one a corner,
+# $(call macro_libs,LEVEL,CORNER), slow if no corner is named.
+view_suffix.slow    :=
+view_suffix.typical := _typical
+view_suffix.fast    := _fast
 macro_lefs = $(foreach m,$($1.macros),$(PLATFORM_DIR)/lef/$m.lef) \
              $(foreach b,$($1.blocks),$(BUILD)/$b/views/$b.lef)
 macro_libs = $(foreach m,$($1.macros),$(KIT_LIBS)/$m.lib) \
-             $(foreach b,$($1.blocks),$(BUILD)/$b/views/$b.lib)
+             $(foreach b,$($1.blocks),$(BUILD)/$b/views/$b$(view_suffix.$(or $2,slow)).lib)
 
 # Defaults that a level.mk may set otherwise
 $(foreach L,$(LEVELS),$(eval $L.top       ?= $L))
 $(foreach L,$(LEVELS),$(eval $L.sdc       ?= constraints/$L.func.sdc))
 $(foreach L,$(LEVELS),$(eval $L.synth_vts ?= RVT))
+$(foreach L,$(LEVELS),$(eval $L.parameters ?=))
 $(foreach L,$(LEVELS),$(eval $L.vts       ?= RVT LVT SLVT))
 
 # The stage that feeds stage $2 of level $1: synth before the first layout stage
@@ -56,7 +67,7 @@ synth_env = LEVEL=$1 TOP=$($1.top) BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
   RTL_FILES="$($1.rtl)" SDC=$($1.sdc) SDC_DIR=/opt/signoff \
   LIB_FILES="$(call slow_libs,$($1.synth_vts)) $(call macro_libs,$1)" \
   LEF_FILES="$(TECH_LEF) $(call cell_lefs,$($1.synth_vts)) $(call macro_lefs,$1)" \
-  DONT_USE="$($1.synth_dont_use)"
+  DONT_USE="$($1.synth_dont_use)" PARAMETERS="$($1.parameters)"
 
 define synth_rules
 $(BUILD)/$1/synth.stamp: $($1.rtl) $($1.sdc) $(call macro_libs,$1)
@@ -65,7 +76,7 @@ endef
 $(foreach L,$(LEVELS),$(eval $(call synth_rules,$L)))
 
 $(BUILD)/%/synth.stamp: tools/synth.tcl FORCE
-	$(call stamp,top=$($*.top) vts=$($*.synth_vts) dont_use=$($*.synth_dont_use) tool=$(shell $(GATESYN) --version 2>&1 | head -n 1))
+	$(call stamp,top=$($*.top) parameters=$($*.parameters) vts=$($*.synth_vts) dont_use=$($*.synth_dont_use) tool=$(shell $(GATESYN) --version 2>&1 | head -n 1))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -75,7 +86,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # Elaboration alone, to see whether the RTL of a level compiles
 elab-%: FORCE
 	@mkdir -p $(BUILD)/$*/logs
-	$(call run,$(BUILD)/$*/logs/elab,$(GATESYN) elab --top $($*.top) $(foreach f,$(call slow_libs,$($*.synth_vts)) $(call macro_libs,$*),--lib $f) -o $(BUILD)/$*/elab.v $($*.rtl))
+	$(call run,$(BUILD)/$*/logs/elab,$(GATESYN) elab --top $($*.top) $(addprefix -G ,$($*.parameters)) $(foreach f,$(call slow_libs,$($*.synth_vts)) $(call macro_libs,$*),--lib $f) -o $(BUILD)/$*/elab.v $($*.rtl))
 	@echo "$* elaborates: $(BUILD)/$*/elab.v"
 
 # -----------------------------------------------------------------------------
@@ -89,6 +100,8 @@ layout_env = LEVEL=$1 TOP=$($1.top) STAGE=$2 BUILD_DIR=$(BUILD)/$1 \
   LEVEL_DIR=flow/$1 FLOW_LIB=flow/lib HOOKS_DIR=tools/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
   STAGE_INPUT=$(call stage_input,$1,$2) SDC=$($1.sdc) SHIFT_SDC=$($1.shift_sdc) \
   LIB_FILES="$(call slow_libs,$($1.vts)) $(call macro_libs,$1)" \
+  TYPICAL_LIB_FILES="$(call typical_libs,$($1.vts)) $(call macro_libs,$1,typical)" \
+  FAST_LIB_FILES="$(call fast_libs,$($1.vts)) $(call macro_libs,$1,fast)" \
   LEF_FILES="$(TECH_LEF) $(call cell_lefs,$($1.vts)) $(call macro_lefs,$1)"
 
 define stage_rules
@@ -109,31 +122,40 @@ $(BUILD)/%.odb: $(BUILD)/%.stamp
 # -----------------------------------------------------------------------------
 # Views for the level above
 # -----------------------------------------------------------------------------
-# The abstract comes from the floorplan, whose pins and outline are final. The
-# timing model comes from the placement, in a session of one corner, with an SDC
-# that has no set_driving_cell: otherwise the clock port's driver is counted
-# into every arc.
+# The views come from the level's last stage. The abstract closes every layer
+# that the level uses. Each timing model is written in a session that loads
+# its own corner alone, from an SDC without set_driving_cell: with several
+# corners loaded the fast model takes the slow clock-to-output, and the clock
+# port's driving cell would be counted into every arc.
+
+view_corners := slow typical fast
+last_stage    = $(BUILD)/$1/$(lastword $($1.stages))
 
 define views_rules
 $(BUILD)/$1/views/$1.sdc: $($1.sdc)
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(BUILD)/$1/views/lef.stamp: $(BUILD)/$1/floorplan.odb flow/lib/views.tcl flow/lib/stage.tcl FORCE
+$(BUILD)/$1/views/lef.stamp: $(call last_stage,$1).odb flow/lib/views.tcl flow/lib/stage.tcl FORCE
 	$$(call stamp,abstract)
 
 $(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/lef.stamp
-	$$(call run,$(BUILD)/$1/logs/abstract,env $$(call layout_env,$1,floorplan) VIEW=abstract $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl)
+	$$(call run,$(BUILD)/$1/logs/abstract,env $$(call layout_env,$1,$(lastword $($1.stages))) VIEW=abstract $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl)
 
-$(BUILD)/$1/views/lib.stamp: $(BUILD)/$1/place.odb $(BUILD)/$1/views/$1.sdc flow/lib/views.tcl flow/lib/stage.tcl FORCE
+$(BUILD)/$1/views/lib.stamp: $(call last_stage,$1).odb $(BUILD)/$1/views/$1.sdc flow/lib/views.tcl flow/lib/stage.tcl FORCE
 	$$(call stamp,timing)
 
-$(BUILD)/$1/views/$1.lib: $(BUILD)/$1/views/lib.stamp
-	$$(call run,$(BUILD)/$1/logs/timing_model,env $$(call layout_env,$1,place) VIEW=timing SDC=$(BUILD)/$1/views/$1.sdc $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl)
-
-views-$1: $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.lib $(BUILD)/$1/views/$1.sdc
+views-$1: $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.sdc \
+          $(foreach C,$(view_corners),$(BUILD)/$1/views/$1$(view_suffix.$C).lib)
 endef
+
+define timing_view_rule
+$(BUILD)/$1/views/$1$(view_suffix.$2).lib: $(BUILD)/$1/views/lib.stamp
+	$$(call run,$(BUILD)/$1/logs/timing_model_$2,env $$(call layout_env,$1,$(lastword $($1.stages))) VIEW=timing CORNER=$2 SDC=$(BUILD)/$1/views/$1.sdc $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl)
+endef
+
 $(foreach L,$(LEVELS),$(eval $(call views_rules,$L)))
+$(foreach L,$(LEVELS),$(foreach C,$(view_corners),$(eval $(call timing_view_rule,$L,$C))))
 
 # -----------------------------------------------------------------------------
 # Whole levels

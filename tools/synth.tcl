@@ -29,7 +29,12 @@ if {$::env(DONT_USE) ne ""} {
 # ones stay, so that sign-off's register-by-register checks pair every flop of
 # the RTL with one of the netlist.
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# Top-level parameters that the level's make file sets (NAME=VALUE)
+set parameters {}
+foreach parameter $::env(PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -1,0 +1,11 @@
+# =============================================================================
+# routed_repair.tcl  laypnr repair of a routed design
+# =============================================================================
+
+# Setup, hold and slew on extracted wires, each round routed and extracted
+# again. The nets of ports under case analysis (scan_en) are repaired too.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -design_args {-case_ports} \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Extraction drops the router's patches, which finish_route puts back.
+puts "router markers left: [finish_route]"
