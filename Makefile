@@ -53,6 +53,8 @@ FORCE:
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/equiv.mk
+include tools/sim.mk
 include $(sort $(wildcard flow/*/rules.mk))
 
 # -----------------------------------------------------------------------------

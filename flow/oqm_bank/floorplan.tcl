@@ -10,11 +10,20 @@ read_netlist $::env(STAGE_INPUT)
 # -----------------------------------------------------------------------------
 # Die and rows
 # -----------------------------------------------------------------------------
-# The core keeps four rows clear inside the die, so the M5 straps end short of
-# the pins on the north edge.
+# The outline is sized for 64% utilization after routing at 832 entries, as
+# the run record Bank outline derives. Its width is a multiple of the site
+# (0.054 um) and of the M5 pitch (0.048 um), its height of the row (0.27 um).
+# The core keeps four rows clear inside the die, so the M5 straps end short
+# of the pins on the north edge.
 
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 150 150} -core_area {1.08 1.08 148.92 148.92}
+set die_width  162.0
+set die_height 162.0
+set core_margin 1.08
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+read_constraints
 source $::env(LEVEL_DIR)/setup.tcl
 
 set block [ord::get_db_block]

@@ -6,6 +6,7 @@ source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
 read_stage $::env(STAGE_INPUT)
+read_constraints
 source $::env(LEVEL_DIR)/setup.tcl
 
 # -----------------------------------------------------------------------------
@@ -20,6 +21,14 @@ global_placement -timing_driven -density 0.65
 # Six chains, stitched by the places that global placement gave the flops.
 
 puts "scan chain lengths: [scan_stitch SDFH 6 scan_in scan_out]"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port that switches meets one buffer and nothing else, so the view that
+# the top reads sees one pin load and one driver a port.
+
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Electrical repair and legal placement

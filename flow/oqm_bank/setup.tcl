@@ -1,8 +1,6 @@
 # =============================================================================
-# setup.tcl  oqm_bank constraints and layout settings
+# setup.tcl  oqm_bank layout settings
 # =============================================================================
-
-read_constraints
 
 # -----------------------------------------------------------------------------
 # Cells
@@ -11,6 +9,16 @@ read_constraints
 # crowd the pins, and DFFHQx4 has no scan twin.
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# -----------------------------------------------------------------------------
+# Test
+# -----------------------------------------------------------------------------
+# Ports that the modes hold constant, set free for electrical repair
+
+set held_ports {
+    func  {scan_en 0}
+    shift {scan_en 1}
+}
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -31,10 +31,16 @@ set core [list $core_x0 $core_y0  $core_x1 $core_y0  $core_x1 $core_ny  $core_nx
 
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+read_constraints
 source $::env(LEVEL_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The core as the rows and sites left it
+set core_box [$block getCoreArea]
+set core_x1  [expr {double([$core_box xMax]) / $dbu}]
+set core_y1  [expr {double([$core_box yMax]) / $dbu}]
 
 # Box {x0 y0 x1 y1} of a placed instance, in microns
 proc inst_box {name} {
@@ -64,37 +70,62 @@ proc master_size {master} {
 # -----------------------------------------------------------------------------
 # Three banks stand along the south leg with their pins north, facing the
 # middle band that holds the crossbar, core table, move pool and the clock
-# distribution point. The fourth stands above the band, mirrored in x so that
-# its pins face south into the same band. The south strip holds the
-# core-port registers, and the west strip the work-add and control inputs.
+# distribution point. The fourth stands above the band at the north edge,
+# mirrored in x so that its pins face south into the same band. The south
+# strip holds the core-port registers, and the west strip beside the upper
+# bank the work-add and control inputs.
+#
+# The three lower banks share the core's width, with equal channels of at
+# most 12 um between them. They stand as low as the notch allows, since
+# u_bank2 lies under it, so the south strip is 15 um at most.
 
+set row_height   0.27
 set west_strip   5.0
 set south_strip  15.0
 set bank_channel 12.0
-set middle_band  30.0
+
+# Down to the row or site grid, counted from the core's corner
+proc snap {value step} {
+    set origin $::core_margin
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
 
 set banks [instances_of oqm_bank 4]
 lassign [master_size oqm_bank] bank_width bank_height
 
-for {set k 0} {$k < 3} {incr k} {
-    set x [expr {$west_strip + $k * ($bank_width + $bank_channel)}]
-    place_macro -macro_name [lindex $banks $k] -location [list $x $south_strip] -orientation R0
+# place_macro puts a macro's x on the M5 pitch, so the row is laid out on it.
+set m5_pitch   0.048
+set lower_x0   [expr {ceil($core_x0 / $m5_pitch) * $m5_pitch}]
+set lower_room [expr {$core_x1 - $lower_x0 - 3 * $bank_width}]
+if {$lower_room < 0} {
+    error "three banks of $bank_width um do not fit in the core's width of [expr {$core_x1 - $core_x0}] um"
 }
-set band_bottom [expr {$south_strip + $bank_height}]
-set band_top    [expr {$band_bottom + $middle_band}]
-place_macro -macro_name [lindex $banks 3] -location [list $west_strip $band_top] -orientation MX
+set bank_channel [expr {floor(min($bank_channel, $lower_room / 2) / $m5_pitch) * $m5_pitch}]
+set bank_y [snap [expr {min($south_strip, $core_ny - $bank_height)}] $row_height]
+for {set k 0} {$k < 3} {incr k} {
+    set x [expr {$lower_x0 + $k * ($bank_width + $bank_channel)}]
+    place_macro -macro_name [lindex $banks $k] -location [list $x $bank_y] -orientation R0
+}
+set band_bottom [expr {$bank_y + $bank_height}]
+
+set upper_y [snap [expr {$core_y1 - $bank_height}] $row_height]
+place_macro -macro_name [lindex $banks 3] -location [list $west_strip $upper_y] -orientation MX
+puts [format "banks: lower row at y %.2f with channels of %.3f um, middle band %.2f to %.2f um" \
+    $bank_y $bank_channel $band_bottom $upper_y]
 
 # -----------------------------------------------------------------------------
 # Free-index FIFO and descriptor store
 # -----------------------------------------------------------------------------
-# Both sit in the inner corner above the band. The FIFO stands 10 um east of
-# the upper bank with its pins east (MY), and the work-add path and the FIFO's
-# buffers fill the gap between it and the store. The store is two mirrored
-# pairs chosen by the index's low bit. In each pair both macros face an 8 um
-# pin channel, and the pairs stand back to back, leaving the strip between
-# the store and the notch to egress and control.
+# Both sit in the inner corner above the band. The FIFO stands just east of
+# the upper bank with its pins east (MY); neither faces the other with pins,
+# so the channel between them is kept narrow. The work-add path and the
+# FIFO's buffers fill the gap between the FIFO and the store. The store is two
+# mirrored pairs chosen by the index's low bit. In each pair both macros face
+# an 8 um pin channel, and the pairs stand back to back, leaving the strip
+# between the store and the notch to egress and control. The store stands at
+# the north edge, as low as 198 um where the outline allows.
 
-set fifo_channel 10.0
+set fifo_channel 2.16
 set fifo_y       240.0
 set wa_gap       15.75
 set store_y      198.0
@@ -107,6 +138,10 @@ place_macro -macro_name $fifo -location [list $fifo_x $fifo_y] -orientation MY
 
 set store [instances_of fakeram7_2048x39 4]
 lassign [master_size fakeram7_2048x39] store_width store_height
+set store_y [snap [expr {max($store_y, $core_y1 - $store_height)}] $row_height]
+if {$store_y + $store_height > $core_y1} {
+    set store_y [expr {$store_y - $row_height}]
+}
 
 # Pairs {west east} by the index's low bit: the low half of the word west
 set pairs {}
@@ -127,6 +162,7 @@ foreach pair $pairs {
     place_macro -macro_name $east -location [list $x $store_y] -orientation R0
     set x [expr {$x + $store_width}]
 }
+puts [format "store: x to %.2f at y %.2f, %.2f um left to the notch" $x $store_y [expr {$core_nx - $x}]]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -140,11 +176,13 @@ foreach inst [$block getInsts] {
 # Plain channels hold no cells: between the banks, between u_bank2 and the
 # east edge, beside the FIFO, and the store's pin channels, as well as the
 # strip between u_bank3 and the north edge. Each gets a placement blockage,
-# and its rows are cut away, so that it gets no taps either. The strip
-# between u_bank2 and the notch stays open: u_bank2's pins lie under it, and
-# their drivers need buffers within a few microns.
+# and its rows are cut away, so that it gets no taps either. A channel that
+# the banks' size has closed gets none.
 
 proc keep_out {x0 y0 x1 y1} {
+    if {$x1 - $x0 < 0.05 || $y1 - $y0 < 0.05} {
+        return
+    }
     create_blockage -region [list $x0 $y0 $x1 $y1]
 
     set block [ord::get_db_block]

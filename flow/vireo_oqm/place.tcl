@@ -6,6 +6,7 @@ source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
 read_stage $::env(STAGE_INPUT)
+read_constraints
 source $::env(LEVEL_DIR)/setup.tcl
 
 set block [ord::get_db_block]

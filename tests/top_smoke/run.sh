@@ -9,6 +9,14 @@ here=$root/tests/top_smoke
 out=${OUT:-$root/build/top_smoke}
 mkdir -p "$out"
 
+# RTL names the RTL folder, DEFINES go to every bench (NO_PROBES leaves out
+# the checks that read signals inside the block) and PLUSARGS to the block run
+rtl=${RTL:-$root/rtl}
+defines=()
+for name in ${DEFINES:-}; do
+  defines+=("+define+$name")
+done
+
 # The clock gate wrapper instantiates the kit cell, whose model is read from the kit
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || { echo "missing kit cell models: $cells" >&2; exit 1; }
@@ -19,20 +27,20 @@ build() {
   shift 2
   verilator --binary --timing -j 4 --top-module "$top" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1 || { tail -40 "$out/$name.build.log"; exit 1; }
+    -Mdir "$out/$name" "${defines[@]}" "$@" > "$out/$name.build.log" 2>&1 || { tail -40 "$out/$name.build.log"; exit 1; }
 }
 
 # Descriptor store and move pool alone
-build store desc_store_tb "$root/rtl/oqm_desc_store.v" "$root/rtl/oqm_clock_gate.v" \
-  "$root/rtl/oqm_sram_2048x39.v" "$root/tb/models/fakeram7_2048x39.v" "$cells" "$here/desc_store_tb.sv"
+build store desc_store_tb "$rtl/oqm_desc_store.v" "$rtl/oqm_clock_gate.v" \
+  "$rtl/oqm_sram_2048x39.v" "$root/tb/models/fakeram7_2048x39.v" "$cells" "$here/desc_store_tb.sv"
 "$out/store/Vdesc_store_tb" | tee "$out/store.log"
 grep -q "^STORE PASS" "$out/store.log"
 
-build pool move_pool_tb "$root/rtl/oqm_move_pool.v" "$here/move_pool_tb.sv"
+build pool move_pool_tb "$rtl/oqm_move_pool.v" "$here/move_pool_tb.sv"
 "$out/pool/Vmove_pool_tb" | tee "$out/pool.log"
 grep -q "^POOL PASS" "$out/pool.log"
 
 # The whole block
-build obj top_smoke_tb "$root"/rtl/*.v "$root"/tb/models/*.v "$cells" "$here/top_smoke_tb.sv"
-"$out/obj/Vtop_smoke_tb" | tee "$out/run.log"
+build obj top_smoke_tb "$rtl"/*.v "$root"/tb/models/*.v "$cells" "$here/top_smoke_tb.sv"
+"$out/obj/Vtop_smoke_tb" ${PLUSARGS:-} | tee "$out/run.log"
 grep -q "^SMOKE PASS" "$out/run.log"

@@ -366,16 +366,23 @@ module top_smoke_tb;
     if (e.kind < 2) flow[tag].push_back(desc);
   endtask
 
+  // Edge for which each port was last driven. A driver lowers valid after
+  // its edge only if no other thread has taken the port for the next one.
+  int wa_edge      = 0;
+  int port_edge[8] = '{default: 0};
+
   // Work-add that transfers at edge n
   task automatic add_at(input int n, input bit [77:0] desc, input bit [31:0] tag, input bit [1:0] kind, input bit [4:0] core);
     before_edge(n);
     note_add(desc, tag, kind, core);
+    if (wa_edge == n) fail($sformatf("two work-adds planned for edge %0d", n));
     if (!wa_ready) fail($sformatf("wa_ready low at the planned edge %0d", n));
+    wa_edge  = n;
     wa_valid = 1'b1;
     wa_data  = {11'd0, core, kind, tag, desc};
     @(posedge clk);
     @(negedge clk);
-    wa_valid = 1'b0;
+    if (wa_edge == n) wa_valid = 1'b0;
   endtask
 
   // Core request that transfers at edge n
@@ -383,12 +390,13 @@ module top_smoke_tb;
     int port;
     port = core / 4;
     before_edge(n);
-    if (cc_valid[port]) fail($sformatf("port %0d already driven at the planned edge %0d", port, n));
-    cc_valid[port] = 1'b1;
-    cc_data[port]  = request_word(core, op, kind, tag);
+    if (port_edge[port] == n) fail($sformatf("two requests planned for port %0d at edge %0d", port, n));
+    port_edge[port] = n;
+    cc_valid[port]  = 1'b1;
+    cc_data[port]   = request_word(core, op, kind, tag);
     @(posedge clk);
     @(negedge clk);
-    cc_valid[port] = 1'b0;
+    if (port_edge[port] == n) cc_valid[port] = 1'b0;
   endtask
 
   task automatic done_at(input int n, input bit [77:0] desc);
@@ -1328,8 +1336,8 @@ module top_smoke_tb;
     bit [77:0] waiting_word;
     bit [77:0] other;
     bit [31:0] tag;
-    counts_t   before;
-    counts_t   after;
+    counts_t   earlier;
+    counts_t   later;
     int        base;
     older        = new_desc();
     waiting_word = new_desc();
@@ -1339,7 +1347,7 @@ module top_smoke_tb;
     wait_cycles(40);
     work_add(waiting_word, tag, 2'd0, 5'd20);
     wait_cycles(10);
-    read_counts(before);
+    read_counts(earlier);
     base = edge_count + 3;
     fork
       done_at(base, older);
@@ -1349,9 +1357,9 @@ module top_smoke_tb;
       end
     join
     wait_cycles(30);
-    read_counts(after);
-    dropped = (after[0] - before[0] == 1);
-    if ((after[0] - before[0]) + (after[4] - before[4]) != 1) begin
+    read_counts(later);
+    dropped = (later[0] - earlier[0] == 1);
+    if ((later[0] - earlier[0]) + (later[4] - earlier[4]) != 1) begin
       fail($sformatf("SWITCH at offset %0d neither dropped nor accepted once", offset));
     end
     done(waiting_word);
@@ -1368,8 +1376,8 @@ module top_smoke_tb;
     bit [77:0] waiting_word;
     bit [31:0] older_tag;
     bit [31:0] tag;
-    counts_t   before;
-    counts_t   after;
+    counts_t   earlier;
+    counts_t   later;
     int        base;
     older        = new_desc();
     waiting_word = new_desc();
@@ -1379,7 +1387,7 @@ module top_smoke_tb;
     wait_cycles(40);
     work_add(waiting_word, tag, 2'd0, 5'd20);
     wait_cycles(10);
-    read_counts(before);
+    read_counts(earlier);
     base = edge_count + 3;
     fork
       request_at(base, 5'd20, 2'd2, 2'd0, older_tag);
@@ -1387,10 +1395,10 @@ module top_smoke_tb;
       request_at(base + 1 + offset, 5'd20, 2'd2, 2'd0, tag);
     join
     wait_cycles(30);
-    read_counts(after);
+    read_counts(later);
     after_response = base + 1 + offset - response_edge[20];
-    dropped = (after[0] - before[0] == 1);
-    if ((after[0] - before[0]) + (after[4] - before[4]) != 2) begin
+    dropped = (later[0] - earlier[0] == 1);
+    if ((later[0] - earlier[0]) + (later[4] - earlier[4]) != 2) begin
       fail($sformatf("probe SWITCH at offset %0d neither dropped nor accepted once", offset));
     end
     done(waiting_word);

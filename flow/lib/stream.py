@@ -1,0 +1,61 @@
+# =============================================================================
+# stream.py  GDS of a level from its final DEF and the cells' GDS
+# =============================================================================
+# Run by KLayout (klayout -zz -r), with these values given by -rd:
+# tech_file, lef_files, def_file, gds_files, top, out_file and allow_empty.
+
+import re
+import sys
+
+import pya
+
+# -----------------------------------------------------------------------------
+# DEF
+# -----------------------------------------------------------------------------
+# The technology's reader options carry the kit's layer map. The LEF files are
+# named in full, so the vias of the DEF are found wherever it lies.
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_cell = layout.cell(top)
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# The cells that the DEF made from LEF are emptied and take their layout from
+# the cells' GDS. Vias stay as the DEF drew them.
+
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files.split():
+    layout.read(gds)
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(top_cell)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+errors = []
+may_be_empty = re.compile(allow_empty) if allow_empty else None
+for cell in result.each_cell():
+    if cell.is_empty() and not (may_be_empty and may_be_empty.fullmatch(cell.name)):
+        errors.append(f"cell {cell.name} has no layout")
+    if cell.name != top and cell.parent_cells() == 0:
+        errors.append(f"cell {cell.name} is placed nowhere")
+
+for error in errors:
+    print(f"ERROR: {error}")
+if errors:
+    sys.exit(1)
+
+result.write(out_file)
+print(f"wrote {out_file}")

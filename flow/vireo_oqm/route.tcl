@@ -1,0 +1,102 @@
+# =============================================================================
+# route.tcl  vireo_oqm global and detailed routing on M1 to M7, and fill
+# =============================================================================
+
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/clock_tree.tcl
+source $::env(LEVEL_DIR)/clock_groups.tcl
+
+set corners {slow fast}
+read_stage_corners $::env(STAGE_INPUT) $corners
+read_modes $corners 1
+source $::env(LEVEL_DIR)/setup.tcl
+
+set reports $::env(BUILD_DIR)/reports
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# No overflow is accepted: global_route stops with an error if any is left.
+# Signals route on M2 to M7 and cross the banks on M6 and M7, whose abstracts
+# close M1 to M5 over their whole outline.
+
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+report_clock_groups global_route $corners
+
+# -----------------------------------------------------------------------------
+# Timing repair on global routes
+# -----------------------------------------------------------------------------
+
+run_hook repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage global_repair
+write_db $::env(BUILD_DIR)/global_route.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+# M8 and M9 carry the supply mesh alone.
+
+detailed_route -top_routing_layer M7 -output_drc $reports/route.drc.rpt -verbose 1
+
+# -----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# -----------------------------------------------------------------------------
+
+set parasitics $::env(BUILD_DIR)/route.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $parasitics
+read_spef $parasitics
+report_clock_groups detailed_route $corners
+
+run_hook routed_repair
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# The kit's LEF states no antenna rules, so both steps are expected to find
+# nothing; they stay so that a kit with rules is checked.
+
+repair_antennas -jumper_only
+check_antennas -report_file $reports/route.antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Plain fillers. Decap cells placed after routing can break spacing to the
+# wires.
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+# The database is written ahead of extraction, which drops the router's
+# patches.
+
+drt::check_drc -output_file $reports/route.drc_check.rpt
+set report [open $reports/route.drc_check.rpt]
+set violations [regexp -all -line {violation type} [read $report]]
+close $report
+puts "router violations after fill: $violations"
+save_stage route
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $parasitics
+read_spef $parasitics
+report_stage route
+report_clock_groups route $corners
+set summary [open $reports/route.summary a]
+puts $summary [format "%-14s %d" router_violations $violations]
+close $summary

@@ -1,0 +1,6 @@
+# =============================================================================
+# write_netlist.tcl  gate netlist of a saved layout database
+# =============================================================================
+
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
