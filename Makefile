@@ -88,3 +88,30 @@ help:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# scripts/ci.sh runs these steps and prints the count of passes and failures.
+
+.PHONY: ci ci-lock ci-floorplan-check
+ci:
+	bash scripts/ci.sh
+
+ci-lock:
+	signoff lock
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+
+ci-layout-%:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $*
+
+ci-early-%: ci-layout-%
+	$(MAKE) --no-print-directory THREADS=$(THREADS) early-$*
+
+ci-floorplan-check:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) check-floorplan
+
+ci-equiv-%:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) equiv-$*
