@@ -114,12 +114,12 @@ Sign-off, run on the same layout for ``slack``, ``electrical`` and
    ===========================================  ==========
    Figure                                       Value
    ===========================================  ==========
-   Mean flop arrival, SS / TT / FF              247.0 / 189.9 / 159.4 ps
-   ``clock_skew_ns``                            26.1 ps
-   ``port_skew_ns`` (limit 44.6 ps)             10.3 ps
-   ``clock_slew_ps`` at TT (limit 60 ps)        37.5 ps
-   Setup slack, SS                              45.0 ps
-   Hold slack, FF                               6.8 ps
+   Mean flop arrival, SS / TT / FF              247.5 / 190.3 / 159.7 ps
+   ``clock_skew_ns``                            25.0 ps
+   ``port_skew_ns`` (limit 44.6 ps)             11.5 ps
+   ``clock_slew_ps`` at TT (limit 60 ps)        34.6 ps
+   Setup slack, SS                              49.0 ps
+   Hold slack, FF                               6.0 ps
    ===========================================  ==========
 
 The tree has 569 buffers and the eight SRAM buffers, 398 of them SLVT and

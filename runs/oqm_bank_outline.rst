@@ -9,8 +9,9 @@ Bank outline
 The bank's outline is 162 x 162 um, sized so that cells, taps and macros
 fill 64% of the core after routing, with ``ENTRIES_PER_BANK`` at 832. The
 parameter is set for synthesis by ``OQM_BANK_ENTRIES`` in
-``flow/oqm_bank/level.mk`` (default 832), which overrides the RTL's default
-of 1024.
+``flow/oqm_bank/level.mk`` (default 832), which must equal the RTL's own
+default (832 since the parameter was set) for the netlist to be proved
+against the RTL.
 
 1 Netlist
 =========

@@ -158,9 +158,11 @@ machine shared with other runs.
 5 Not run
 =========
 
-Sign-off was run only for ``slack``, ``electrical`` and ``clocks``; DRC,
+Sign-off was run only for ``slack``, ``electrical`` and ``clocks``, which
+passed (49.0 ps of setup, 6.0 ps of hold, every mode and corner), and its
+early check on the placement, which passed; DRC,
 LVS, IR drop, power, equivalence and the bench were not run on this layout.
 The SRAMs' timing rests on typical-only views with a 10% derate, so every
-path that touches them is an estimate. The netlist still overrides the
-RTL's ``ENTRIES_PER_BANK`` of 1024 with 832, so sign-off's checks against
-the RTL cannot pass until the RTL's default is set.
+path that touches them is an estimate. The RTL's own default of
+``ENTRIES_PER_BANK`` is now 832 too, and synthesis of that RTL gave the same
+netlist, byte for byte.

@@ -48,7 +48,7 @@ outline*, *Bank clock tree* and *Bank routing and views*.
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
    Run                                          Stage      WNS      TNS     Hold WNS  Overflow  DRC   Area (um2)  Util
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
-   First synthesis at 832, 71,649 cells         synth      -204.8   n/a     n/a       n/a       n/a   9,932       n/a
+   First synthesis at 832, 71,649 cells         synth      -204.8   n/a     n/a       n/a       n/a   10,018      n/a
    New outline, 162 x 162 um                    place      -2.0     -2.0    -9.3      n/r       n/r   11,595      61.9%
    RVT tree, trial on that placement            clock      n/r      n/r     n/r       n/r       n/r   n/r         n/r
    LVT tree, first route, 73,224 cells          final      +20.4    0.0     +6.2      0         0     12,172      64.1%
@@ -67,4 +67,5 @@ window of 250 +/- 15 ps. The first route met timing but left the flops at
 231.8 to 250.8 ps. Sign-off, run on the two layouts after the repair, read
 setup slack of 46 and 45 ps and hold slack of 5.0 and 6.7 ps, and failed them
 only on the slew of the scan enable's tree (22 and 18 pins). On the decisive
-layout it passes ``slack``, ``electrical`` and ``clocks``.
+layout it passes ``slack``, ``electrical`` and ``clocks``, with 49.0 ps of
+setup and 6.0 ps of hold slack.
