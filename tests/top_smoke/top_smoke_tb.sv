@@ -9,6 +9,9 @@ module top_smoke_tb;
   localparam real PERIOD     = 0.8928;
   localparam real CTL_PERIOD = 4.0;
 
+  // Slots per bank, as the block is built
+  localparam int ENTRIES = dut.ENTRIES_PER_BANK;
+
   // ===========================================================================
   // Clocks, resets and ports
   // ===========================================================================
@@ -155,9 +158,9 @@ module top_smoke_tb;
   always @(negedge clk) begin
     for (int n = 0; n < 8; n++) begin
       if (rst_n && rsp_valid[n]) begin
-        response_count[4*n + rsp_core[n]]++;
         response_time[4*n + rsp_core[n]] = $realtime + PERIOD / 2.0;
         response_edge[4*n + rsp_core[n]] = edge_count + 1;
+        response_count[4*n + rsp_core[n]]++;
       end
     end
   end
@@ -387,9 +390,14 @@ module top_smoke_tb;
 
   // Core request that transfers at edge n
   task automatic request_at(input int n, input bit [4:0] core, input bit [1:0] op, input bit [1:0] kind, input bit [31:0] tag);
+    before_edge(n);
+    drive_request(n, core, op, kind, tag);
+  endtask
+
+  // Drives a request from the falling edge just before edge n
+  task automatic drive_request(input int n, input bit [4:0] core, input bit [1:0] op, input bit [1:0] kind, input bit [31:0] tag);
     int port;
     port = core / 4;
-    before_edge(n);
     if (port_edge[port] == n) fail($sformatf("two requests planned for port %0d at edge %0d", port, n));
     port_edge[port] = n;
     cc_valid[port]  = 1'b1;
@@ -399,12 +407,16 @@ module top_smoke_tb;
     if (port_edge[port] == n) cc_valid[port] = 1'b0;
   endtask
 
+  // The entry is looked up at the planned edge, once a work-add planned
+  // for an earlier edge has noted it
   task automatic done_at(input int n, input bit [77:0] desc);
     entry_t e;
+    before_edge(n);
+    if (!entries.exists(desc)) fail($sformatf("DONE planned at edge %0d for an unknown descriptor", n));
     e = entries[desc];
     e.done_sent = 1'b1;
     entries[desc] = e;
-    request_at(n, e.core, 2'd1, 2'd0, 32'd0);
+    drive_request(n, e.core, 2'd1, 2'd0, 32'd0);
   endtask
 
 `ifndef NO_PROBES
@@ -544,13 +556,13 @@ module top_smoke_tb;
 
   task automatic test_registers();
     expect_register(12'h000, 32'h4F514D01, "ID");
-    expect_register(12'h004, 32'h00084400, "CONFIG");
+    expect_register(12'h004, 32'h0008_4000 | 32'(ENTRIES), "CONFIG");
     begin
       bit [31:0] rdata;
       control(1'b1, 12'h008, 32'hA5A5_1234, rdata);
     end
     expect_register(12'h008, 32'hA5A5_1234, "SCRATCH");
-    expect_register(12'h030, 32'd1024, "BANK_FREE0");
+    expect_register(12'h030, 32'(ENTRIES), "BANK_FREE0");
     expect_register(12'h050, 32'd0, "POOL");
     expect_register(12'h0FC, 32'd0, "unlisted address");
   endtask
@@ -861,9 +873,9 @@ module top_smoke_tb;
     stuck = new_desc();
     work_add(stuck, tag_in_bank[1], 2'd0, 5'd0);
     filled = 1;
-    while (filled < 1024) begin
+    while (filled < ENTRIES) begin
       int size;
-      size = (1024 - filled < 31) ? 1024 - filled : 31;
+      size = (ENTRIES - filled < 31) ? ENTRIES - filled : 31;
       for (int k = 0; k < size; k++) begin
         batch[k] = new_desc();
         work_add(batch[k], tag_in_bank[1], 2'd0, 5'(k + 1));
@@ -928,7 +940,7 @@ module top_smoke_tb;
     end
     wait_drained(400);
     expect_register(12'h050, 32'd0, "POOL after drain");
-    expect_register(12'h034, 32'd1024, "BANK_FREE1 after drain");
+    expect_register(12'h034, 32'(ENTRIES), "BANK_FREE1 after drain");
     expect_deltas(start, 0, 0, 0, 0, 13, "full bank");
   endtask
 
@@ -1379,6 +1391,8 @@ module top_smoke_tb;
     counts_t   earlier;
     counts_t   later;
     int        base;
+    int        responses;
+    int        answered_at;
     older        = new_desc();
     waiting_word = new_desc();
     older_tag    = fresh_tag(1);
@@ -1389,14 +1403,19 @@ module top_smoke_tb;
     wait_cycles(10);
     read_counts(earlier);
     base = edge_count + 3;
+    responses = response_count[20];
     fork
       request_at(base, 5'd20, 2'd2, 2'd0, older_tag);
       done_at(base + 1, older);
       request_at(base + 1 + offset, 5'd20, 2'd2, 2'd0, tag);
+      begin
+        wait (response_count[20] != responses);
+        answered_at = response_edge[20];
+      end
     join
     wait_cycles(30);
     read_counts(later);
-    after_response = base + 1 + offset - response_edge[20];
+    after_response = base + 1 + offset - answered_at;
     dropped = (later[0] - earlier[0] == 1);
     if ((later[0] - earlier[0]) + (later[4] - earlier[4]) != 2) begin
       fail($sformatf("probe SWITCH at offset %0d neither dropped nor accepted once", offset));
@@ -1439,6 +1458,7 @@ module top_smoke_tb;
   // after its work-add. Once the top knows the entry's slot the DONE takes
   // the fast path and reaches egress in nine cycles.
   localparam int PLACED_EDGES = 10;
+  localparam int COMMIT_EDGES = 8;
 
   task automatic test_placed_latency();
     for (int b = 0; b < 4; b++) begin
@@ -1459,6 +1479,9 @@ module top_smoke_tb;
         profile = {profile, $sformatf(" %0d", latency)};
         if (gap >= PLACED_EDGES && latency > 9) begin
           fail($sformatf("bank %0d: DONE %0d edges after the work-add took %0d cycles, above 9", b, gap, latency));
+        end
+        if (gap >= COMMIT_EDGES && latency > 12) begin
+          fail($sformatf("bank %0d: DONE %0d edges after the work-add took %0d cycles, above 12", b, gap, latency));
         end
       end
       $display("SMOKE latency by DONE offset 1..20, bank %0d:%s", b, profile);
@@ -1563,8 +1586,8 @@ module top_smoke_tb;
       expect_register(12'h014, 32'd5000, "RELEASED");
       expect_register(12'h01C, 32'd0, "IN_FLIGHT");
       expect_register(12'h020, 32'd0, "ERR_IDLE");
-      expect_register(12'h030, 32'd1024, "BANK_FREE0");
-      expect_register(12'h03C, 32'd1024, "BANK_FREE3");
+      expect_register(12'h030, 32'(ENTRIES), "BANK_FREE0");
+      expect_register(12'h03C, 32'(ENTRIES), "BANK_FREE3");
     end
     step("quick", go);
     if (go) begin
