@@ -39,6 +39,7 @@
       "rtl/oqm_sram_256x256.v",
       "rtl/oqm_sync.v",
       "rtl/oqm_tag_hash.v",
+      "rtl/oqm_add_tracker.v",
       "rtl/oqm_wa_in.v",
       "rtl/oqm_xbar.v",
       "rtl/vireo_oqm.v",

@@ -40,11 +40,16 @@ module oqm_add_tracker #(
   input  wire [ROWS-1:0]    mark_grant
 );
 
-  // A row is taken when its work-add opens and freed when its slot reaches
-  // the core table, or, for an entry whose DONE came first, when the DONE
+  // A row is taken when its work-add opens, and freed when its slot reaches
+  // the core table or, for an entry whose DONE came first, when its DONE
   // mark is granted. Rows not yet issued belong to words in the two-place
-  // input queue, so there are at most two. Issue waits while ROWS-2 rows are
-  // issued, which leaves a free row for every opening.
+  // input queue, so at most two exist. Issue waits unless fewer than
+  // ROWS-3 rows were issued in the cycle before, and one word issues per
+  // cycle, so at most ROWS-2 rows are ever issued. Every opening therefore
+  // finds a free row and never waits. The wait on issue ends by itself: at
+  // most two issued adds per bank wait for a free slot (the bank's add
+  // credits), eight in all, and every other issued row leaves in bounded
+  // time by a commit, a crossbar grant or an emptied DONE outbox.
   localparam ISSUE_LIMIT = ROWS - 2;
 
   // ===========================================================================
@@ -127,7 +132,17 @@ module oqm_add_tracker #(
     end
   end
 
-  assign issue_room = (issued_count < ISSUE_LIMIT);
+  reg issue_room_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_room_q <= 1'b1;
+    end else begin
+      issue_room_q <= (issued_count < ISSUE_LIMIT - 1);
+    end
+  end
+
+  assign issue_room = issue_room_q;
 
   // ---------------------------------------------------------------------------
   // Outbox state of each row's core
@@ -187,11 +202,11 @@ module oqm_add_tracker #(
 
       // Delivery register
       reg             deliver_valid;
+      reg             deliver_finished;
       reg  [ROWS-1:0] deliver_row;
       reg  [4:0]      deliver_core;
       reg  [9:0]      deliver_slot;
       reg  [11:0]     deliver_desc;
-      wire            deliver_finished;
       wire            show;
       wire            cancel;
       wire            load_free;
@@ -205,8 +220,11 @@ module oqm_add_tracker #(
       reg  [9:0]      load_slot;
       reg  [11:0]     load_desc;
 
-      // A move commit of the bank takes the lane first
-      assign deliver_finished = |(deliver_row & row_finished);
+      // A move commit of the bank takes the lane first. A delivery whose row
+      // gets its DONE while it waits is dropped, and the row sends a DONE
+      // mark instead. A DONE in the cycle the delivery is loaded is not seen
+      // by it, to keep that path short: the slot then reaches a core that
+      // holds no entry, where it is never used, and the finished row stays.
       assign show             = deliver_valid & ~seen_moved[b] & ~deliver_finished;
       assign cancel           = deliver_valid & deliver_finished;
       assign load_free        = ~deliver_valid | show | cancel;
@@ -222,18 +240,36 @@ module oqm_add_tracker #(
       assign take_on_time  = load_free & ~(|waiting) & (|on_time);
       assign load_row      = take_waiting ? waiting_first : (take_on_time ? on_time : {ROWS{1'b0}});
 
-      always @* begin : select_load
+      // The fields of both candidates are selected in parallel, ahead of
+      // the choice between them
+      reg [4:0]  waiting_core;
+      reg [9:0]  waiting_slot;
+      reg [11:0] waiting_desc;
+      reg [11:0] on_time_desc;
+
+      always @* begin : select_fields
         integer k;
-        load_core = 5'd0;
-        load_slot = 10'd0;
-        load_desc = 12'd0;
+        waiting_core = 5'd0;
+        waiting_slot = 10'd0;
+        waiting_desc = 12'd0;
+        on_time_desc = 12'd0;
         for (k = 0; k < ROWS; k = k + 1) begin
-          load_core = load_core | ({5{load_row[k]}} & row_core[5*k +: 5]);
-          load_slot = load_slot | ({10{waiting_first[k]}} & row_slot[10*k +: 10]);
-          load_desc = load_desc | ({12{load_row[k]}} & row_desc[12*k +: 12]);
+          waiting_core = waiting_core | ({5{waiting_first[k]}} & row_core[5*k +: 5]);
+          waiting_slot = waiting_slot | ({10{waiting_first[k]}} & row_slot[10*k +: 10]);
+          waiting_desc = waiting_desc | ({12{waiting_first[k]}} & row_desc[12*k +: 12]);
+          on_time_desc = on_time_desc | ({12{oldest[k]}} & row_desc[12*k +: 12]);
         end
-        if (!take_waiting) begin
+      end
+
+      always @* begin
+        if (take_waiting) begin
+          load_core = waiting_core;
+          load_slot = waiting_slot;
+          load_desc = waiting_desc;
+        end else begin
+          load_core = seen_core[5*b +: 5];
           load_slot = seen_slot[10*b +: 10];
+          load_desc = on_time_desc;
         end
       end
 
@@ -242,6 +278,14 @@ module oqm_add_tracker #(
           deliver_valid <= 1'b0;
         end else if (load_free) begin
           deliver_valid <= take_waiting | take_on_time;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (load_free) begin
+          deliver_finished <= 1'b0;
+        end else begin
+          deliver_finished <= deliver_finished | (|(deliver_row & done_set));
         end
       end
 
@@ -327,7 +371,7 @@ module oqm_add_tracker #(
           row_finished[r]   <= 1'b0;
           row_delivering[r] <= 1'b0;
         end else begin
-          if (shown || mark_grant[r]) begin
+          if ((shown && !row_finished[r]) || mark_grant[r]) begin
             row_valid[r] <= 1'b0;
           end
           if (issue_here) begin

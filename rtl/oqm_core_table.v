@@ -263,12 +263,12 @@ module oqm_core_table #(
       assign slot_now  = commit_entry ? commit_entry_slot : slot;
       assign desc_now  = commit_entry_add ? commit_entry_desc : desc;
 
-      // An applied DONE of a placed entry takes the fast path or the outbox.
-      // The outbox is empty then, because the add tracker delivers a slot
-      // only to a core whose outbox is empty, and only the entry's own DONE
-      // fills it afterwards. The DONE of an entry not yet placed goes to the
-      // entry's row in the add tracker.
-      assign fast_candidate[c] = done_apply & slot_known;
+      // An applied DONE of a placed entry takes the fast path or the outbox,
+      // also in the cycle its slot arrives. The outbox is empty then, because
+      // the add tracker delivers a slot only to a core whose outbox is empty,
+      // and only the entry's own DONE fills it afterwards. The DONE of an
+      // entry not yet placed goes to the entry's row in the add tracker.
+      assign fast_candidate[c] = done_apply & known_now;
       assign fast_take         = fast_candidate[c] & fast_grant[PORT];
       assign done_load         = done_applied & known_now;
       assign done_enter        = done_load & ~fast_take;
@@ -320,6 +320,10 @@ module oqm_core_table #(
               slot_known <= 1'b1;
             end
           end
+          // The SWITCH outbox and the pending response each hold one. A
+          // SWITCH or an ATOMIC work-add is taken only while no response is
+          // owed, and a response comes only after its SWITCH mark has left,
+          // so neither is ever loaded while full.
           if (response_sent[c]) begin
             rsp_pend <= 1'b0;
           end
@@ -406,8 +410,8 @@ module oqm_core_table #(
       assign outbox_tag[32*c +: 32]    = pending_tag;
       assign outbox_type[2*c +: 2]     = pending_type;
       assign core_bank[2*c +: 2]       = bank;
-      assign core_slot[10*c +: 10]     = slot;
-      assign core_desc[12*c +: 12]     = desc;
+      assign core_slot[10*c +: 10]     = slot_now;
+      assign core_desc[12*c +: 12]     = desc_now;
     end
   endgenerate
 

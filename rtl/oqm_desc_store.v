@@ -60,13 +60,14 @@ module oqm_desc_store (
   // two-entry buffer, and the work-add path issues to a pair only while the
   // buffer and the request register leave it a place.
   //
-  // A read never meets its own index's write, so nothing is forwarded. A
-  // write reaches its macros at most nine cycles after issue: one in the
-  // request register and at most four behind each of the two buffered
-  // writes, since a write that has waited WAIT_LIMIT cycles takes the pair.
-  // Egress reads an index only after its release, which follows the add's
-  // bank commit and then a DONE mark to the bank, at least 14 cycles after
-  // the index was issued.
+  // A read never meets a write still on its way to the macros, so nothing
+  // is forwarded. A write reaches its macros at most eight cycles after
+  // issue, because a buffered write takes the pair once it has waited
+  // WAIT_LIMIT cycles and at most one write waits ahead of it. Egress reads
+  // an index only after the entry's release, which needs the add's commit
+  // event and then a DONE mark back into the bank. That path holds nine
+  // registers at the top and the bank boundary besides the bank's own tag
+  // and link reads, so the read comes at least ten cycles after issue.
   wire [155:0] pair_rdata;
 
   genvar p;

@@ -45,20 +45,22 @@ module oqm_xbar #(
   localparam OP_DONE    = 2'd1;
   localparam T_UNTAGGED = 2'd2;
 
+  // DONE requesters are the 32 DONE outboxes, then the add tracker's rows
+  localparam ROWS = DONES - 32;
+
   // Bit i is set when any bit below i is set: the requesters above the
   // lowest request, which are also those left to serve after it
-  function [DONES-1:0] below;
-    input [DONES-1:0] bits;
+  function [31:0] below;
+    input [31:0] bits;
     integer k;
     begin
       below[0] = 1'b0;
-      for (k = 1; k < DONES; k = k + 1) begin
+      for (k = 1; k < 32; k = k + 1) begin
         below[k] = below[k-1] | bits[k-1];
       end
     end
   endfunction
 
-  // DONE requesters are the 32 DONE outboxes, then the add tracker's rows
   wire [4*DONES-1:0] done_by_bank;
   wire [127:0] outbox_by_bank;
   wire [31:0]  fast_by_bank;
@@ -69,28 +71,46 @@ module oqm_xbar #(
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
       // -----------------------------------------------------------------------
-      // Round robin over the outboxes of this bank, DONE marks first
+      // Round robins of this bank, DONE marks first
       // -----------------------------------------------------------------------
 
       // The grant is registered and the fields are read in the next cycle. A
       // granted requester is not written again in that cycle. Each round
-      // robin keeps the mask of the requesters above its last grant.
-      reg  [DONES-1:0] done_mask;
+      // robin keeps the mask of the requesters above its last grant, and
+      // finds its pick among the masked and among all requests side by side.
+      // DONE outboxes and tracker rows take turns while both wait.
+      reg  [31:0]      outbox_mask;
+      reg  [ROWS-1:0]  row_mask;
       reg  [31:0]      other_mask;
+      reg              rows_next;
       reg  [DONES-1:0] granted_dones;
       reg  [31:0]      granted;
       reg              granted_done;
       reg              granted_any;
       wire [DONES-1:0] done_request;
+      wire [31:0]      outbox_request;
+      wire [ROWS-1:0]  row_request;
       wire [31:0]      other_request;
-      wire [DONES-1:0] done_masked;
+      wire [31:0]      outbox_masked;
+      wire [ROWS-1:0]  row_masked;
       wire [31:0]      other_masked;
-      wire [DONES-1:0] done_pool;
-      wire [31:0]      other_pool;
-      wire [DONES-1:0] done_below;
-      wire [DONES-1:0] other_below;
-      wire [DONES-1:0] done_pick;
+      wire [31:0]      outbox_below_masked;
+      wire [31:0]      outbox_below_all;
+      wire [31:0]      row_below_masked;
+      wire [31:0]      row_below_all;
+      wire [31:0]      other_below_masked;
+      wire [31:0]      other_below_all;
+      wire [31:0]      outbox_next_mask;
+      wire [ROWS-1:0]  row_next_mask;
+      wire [31:0]      other_next_mask;
+      wire [31:0]      outbox_pick;
+      wire [ROWS-1:0]  row_pick;
       wire [31:0]      other_pick;
+      wire [DONES-1:0] done_pick;
+      wire             outbox_any;
+      wire             row_any;
+      wire             take_rows;
+      wire             take_outbox;
       wire             done_any;
       wire             other_any;
 
@@ -102,39 +122,69 @@ module oqm_xbar #(
         assign other_request[c] = outbox_req[c] & (outbox_bank[2*c +: 2] == b);
       end
 
-      assign done_masked  = done_request & done_mask;
-      assign other_masked = other_request & other_mask;
-      assign done_pool    = (|done_masked) ? done_masked : done_request;
-      assign other_pool   = (|other_masked) ? other_masked : other_request;
-      assign done_below   = below(done_pool);
-      assign other_below  = below({{(DONES-32){1'b0}}, other_pool});
-      assign done_pick    = done_pool & ~done_below;
-      assign other_pick   = other_pool & ~other_below[31:0];
-      assign done_any     = |done_request;
-      assign other_any    = |other_request;
+      assign outbox_request = done_request[31:0];
+      assign row_request    = done_request[DONES-1:32];
+
+      // DONE outboxes
+      assign outbox_masked       = outbox_request & outbox_mask;
+      assign outbox_below_masked = below(outbox_masked);
+      assign outbox_below_all    = below(outbox_request);
+      assign outbox_pick         = (|outbox_masked) ? (outbox_masked & ~outbox_below_masked) : (outbox_request & ~outbox_below_all);
+      assign outbox_next_mask    = (|outbox_masked) ? outbox_below_masked : outbox_below_all;
+
+      // Tracker rows
+      assign row_masked       = row_request & row_mask;
+      assign row_below_masked = below({{(32-ROWS){1'b0}}, row_masked});
+      assign row_below_all    = below({{(32-ROWS){1'b0}}, row_request});
+      assign row_pick         = (|row_masked) ? (row_masked & ~row_below_masked[ROWS-1:0]) : (row_request & ~row_below_all[ROWS-1:0]);
+      assign row_next_mask    = (|row_masked) ? row_below_masked[ROWS-1:0] : row_below_all[ROWS-1:0];
+
+      // SWITCH and RETYPE outboxes
+      assign other_masked       = other_request & other_mask;
+      assign other_below_masked = below(other_masked);
+      assign other_below_all    = below(other_request);
+      assign other_pick         = (|other_masked) ? (other_masked & ~other_below_masked) : (other_request & ~other_below_all);
+      assign other_next_mask    = (|other_masked) ? other_below_masked : other_below_all;
+
+      assign outbox_any  = |outbox_request;
+      assign row_any     = |row_request;
+      assign take_rows   = row_any & (~outbox_any | rows_next);
+      assign take_outbox = outbox_any & ~take_rows;
+      assign done_any    = outbox_any | row_any;
+      assign other_any   = |other_request;
+      assign done_pick   = {take_rows ? row_pick : {ROWS{1'b0}}, take_outbox ? outbox_pick : 32'd0};
 
       always @(posedge clk) begin
         if (rst) begin
-          done_mask     <= {DONES{1'b0}};
+          outbox_mask   <= 32'd0;
+          row_mask      <= {ROWS{1'b0}};
           other_mask    <= 32'd0;
+          rows_next     <= 1'b0;
           granted_dones <= {DONES{1'b0}};
           granted       <= 32'd0;
           granted_done  <= 1'b0;
           granted_any   <= 1'b0;
         end else begin
-          granted_dones <= done_any ? done_pick : {DONES{1'b0}};
+          granted_dones <= done_pick;
           granted       <= done_any ? 32'd0 : other_pick;
           granted_done  <= done_any;
           granted_any   <= done_any | other_any;
           if (done_any) begin
-            done_mask <= done_below;
-          end else if (other_any) begin
-            other_mask <= other_below[31:0];
+            rows_next <= take_outbox;
+          end
+          if (take_outbox) begin
+            outbox_mask <= outbox_next_mask;
+          end
+          if (take_rows) begin
+            row_mask <= row_next_mask;
+          end
+          if (!done_any && other_any) begin
+            other_mask <= other_next_mask;
           end
         end
       end
 
-      assign done_by_bank[DONES*b +: DONES] = done_any ? done_pick : {DONES{1'b0}};
+      assign done_by_bank[DONES*b +: DONES] = done_pick;
       assign outbox_by_bank[32*b +: 32]     = done_any ? 32'd0 : other_pick;
 
       // A DONE that finds this bank's mark register free goes straight through

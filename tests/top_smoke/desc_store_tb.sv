@@ -55,8 +55,8 @@ module desc_store_tb;
   bit [11:0] check_idx;
 
   // Cycles from a write's request to its macro write. The top relies on at
-  // most nine, since its reads never meet a write still waiting.
-  localparam int WRITE_LIMIT = 9;
+  // most eight, since its reads never meet a write still waiting.
+  localparam int WRITE_LIMIT = 8;
 
   int now = 0;
   int write_worst = 0;

@@ -30,11 +30,17 @@ build() {
     -Mdir "$out/$name" "${defines[@]}" "$@" > "$out/$name.build.log" 2>&1 || { tail -40 "$out/$name.build.log"; exit 1; }
 }
 
-# Descriptor store and move pool alone
+# Descriptor store, add tracker and move pool alone
 build store desc_store_tb "$rtl/oqm_desc_store.v" "$rtl/oqm_clock_gate.v" \
   "$rtl/oqm_sram_2048x39.v" "$root/tb/models/fakeram7_2048x39.v" "$cells" "$here/desc_store_tb.sv"
 "$out/store/Vdesc_store_tb" | tee "$out/store.log"
 grep -q "^STORE PASS" "$out/store.log"
+
+if [ -f "$rtl/oqm_add_tracker.v" ]; then
+  build track add_tracker_tb "$rtl/oqm_add_tracker.v" "$here/add_tracker_tb.sv"
+  "$out/track/Vadd_tracker_tb" | tee "$out/track.log"
+  grep -q "^TRACK PASS" "$out/track.log"
+fi
 
 build pool move_pool_tb "$rtl/oqm_move_pool.v" "$here/move_pool_tb.sv"
 "$out/pool/Vmove_pool_tb" | tee "$out/pool.log"

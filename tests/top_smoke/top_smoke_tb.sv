@@ -10,7 +10,11 @@ module top_smoke_tb;
   localparam real CTL_PERIOD = 4.0;
 
   // Slots per bank, as the block is built
-  localparam int ENTRIES = dut.ENTRIES_PER_BANK;
+  int entries_per_bank;
+
+  initial begin
+    entries_per_bank = dut.ENTRIES_PER_BANK;
+  end
 
   // ===========================================================================
   // Clocks, resets and ports
@@ -369,6 +373,9 @@ module top_smoke_tb;
     if (e.kind < 2) flow[tag].push_back(desc);
   endtask
 
+  // Threads that share the work-add port take it in turn
+  semaphore wa_port = new(1);
+
   // Edge for which each port was last driven. A driver lowers valid after
   // its edge only if no other thread has taken the port for the next one.
   int wa_edge      = 0;
@@ -419,6 +426,29 @@ module top_smoke_tb;
     drive_request(n, e.core, 2'd1, 2'd0, 32'd0);
   endtask
 
+  // Work-add driven from a falling edge until it transfers. Returns at the
+  // falling edge after the transfer, with the transfer's edge.
+  task automatic add_now(input bit [77:0] desc, input bit [31:0] tag, input bit [1:0] kind, input bit [4:0] core, output int at);
+    note_add(desc, tag, kind, core);
+    wa_valid = 1'b1;
+    wa_data  = {11'd0, core, kind, tag, desc};
+    while (!wa_ready) @(negedge clk);
+    at      = edge_count + 1;
+    wa_edge = at;
+    @(posedge clk);
+    @(negedge clk);
+    if (wa_edge == at) wa_valid = 1'b0;
+  endtask
+
+  // DONE that transfers at the next edge, driven from a falling edge
+  task automatic done_now(input bit [77:0] desc);
+    entry_t e;
+    e = entries[desc];
+    e.done_sent = 1'b1;
+    entries[desc] = e;
+    drive_request(edge_count + 1, e.core, 2'd1, 2'd0, 32'd0);
+  endtask
+
 `ifndef NO_PROBES
   // ===========================================================================
   // Internal checks
@@ -432,6 +462,7 @@ module top_smoke_tb;
   int outbox_wait_worst      = 0;
   int deliveries_held        = 0;
   int done_before_placed     = 0;
+  int deliveries_unused      = 0;
   int write_wait_worst       = 0;
   int read_margin_least      = 1000000;
   int read_after_issue_least = 1000000;
@@ -442,7 +473,8 @@ module top_smoke_tb;
     probe_cycle++;
   end
 
-  // A DONE outbox or a SWITCH outbox is never loaded while it holds a mark
+  // A DONE outbox, a SWITCH outbox or a pending response is never loaded
+  // while it holds one
   for (genvar c = 0; c < 32; c++) begin : core_probe
     int waited = 0;
 
@@ -451,11 +483,15 @@ module top_smoke_tb;
       if (dut.rst) begin
         waited = 0;
       end else begin
-        if (dut.u_core_table.core[c].done_enter && dut.u_core_table.core[c].done_valid) begin
+        if (dut.u_core_table.core[c].done_load && dut.u_core_table.core[c].done_valid) begin
           fail($sformatf("DONE outbox of core %0d loaded while it holds a DONE", c));
         end
         if ((dut.u_core_table.core[c].retype_up || dut.u_core_table.core[c].switch_move) && dut.u_core_table.core[c].mark_valid) begin
           fail($sformatf("SWITCH outbox of core %0d loaded while it holds a mark", c));
+        end
+        if ((dut.u_core_table.core[c].switch_now || dut.u_core_table.core[c].move_done || dut.u_core_table.core[c].head_done)
+            && dut.u_core_table.core[c].rsp_pend) begin
+          fail($sformatf("response of core %0d set while one is pending", c));
         end
         if (dut.u_core_table.core[c].done_valid) begin
           waited++;
@@ -467,11 +503,22 @@ module top_smoke_tb;
     end
   end
 
-  // The add tracker never overflows, and every add commit finds its row
+  // The add tracker never overflows, at most ROWS-2 of its rows are issued,
+  // and every add commit finds its row
+  int rows_used_most   = 0;
+  int rows_issued_most = 0;
+
   always @(negedge clk) begin
     #0.1;
-    if (!dut.rst && dut.u_add_tracker.open_valid && (&dut.u_add_tracker.row_valid)) begin
-      fail("work-add opened with every add tracker row taken");
+    if (!dut.rst) begin
+      if (dut.u_add_tracker.open_valid && (&dut.u_add_tracker.row_valid)) begin
+        fail("work-add opened with every add tracker row taken");
+      end
+      if (dut.u_add_tracker.issued_count > dut.u_add_tracker.ROWS - 2) begin
+        fail($sformatf("%0d add tracker rows issued", dut.u_add_tracker.issued_count));
+      end
+      if ($countones(dut.u_add_tracker.row_valid) > rows_used_most) rows_used_most = $countones(dut.u_add_tracker.row_valid);
+      if (dut.u_add_tracker.issued_count > rows_issued_most) rows_issued_most = dut.u_add_tracker.issued_count;
     end
   end
 
@@ -488,7 +535,24 @@ module top_smoke_tb;
           deliveries_held++;
         end
       end
+      // A slot delivered to a core that let its entry go in the cycle the
+      // delivery was loaded: the core must hold no entry then
+      if (!dut.rst && dut.u_add_tracker.lane[b].show
+          && (|(dut.u_add_tracker.lane[b].deliver_row & dut.u_add_tracker.row_finished))) begin
+        deliveries_unused++;
+      end
     end
+  end
+
+  // Edge at which a bank last drove an add commit event for each core
+  int add_commit_edge [32];
+
+  always @(negedge clk) begin
+    #0.1;
+    if (dut.u_bank0.evt_commit_valid && !dut.u_bank0.evt_commit_move) add_commit_edge[dut.u_bank0.evt_commit_core] = edge_count;
+    if (dut.u_bank1.evt_commit_valid && !dut.u_bank1.evt_commit_move) add_commit_edge[dut.u_bank1.evt_commit_core] = edge_count;
+    if (dut.u_bank2.evt_commit_valid && !dut.u_bank2.evt_commit_move) add_commit_edge[dut.u_bank2.evt_commit_core] = edge_count;
+    if (dut.u_bank3.evt_commit_valid && !dut.u_bank3.evt_commit_move) add_commit_edge[dut.u_bank3.evt_commit_core] = edge_count;
   end
 
   // No descriptor read meets a write that has not reached the macros
@@ -527,8 +591,10 @@ module top_smoke_tb;
   end
 
   task automatic report_probes();
-    $display("SMOKE probe longest DONE outbox occupancy %0d cycles", outbox_wait_worst);
-    $display("SMOKE probe add commits whose DONE came first %0d, slot deliveries held for a busy outbox %0d", done_before_placed, deliveries_held);
+    $display("SMOKE probe longest DONE outbox occupancy %0d cycles, most add tracker rows in use %0d, most issued %0d",
+             outbox_wait_worst, rows_used_most, rows_issued_most);
+    $display("SMOKE probe add commits whose DONE came first %0d, add commits that met a busy DONE outbox %0d, slots delivered after the DONE %0d",
+             done_before_placed, deliveries_held, deliveries_unused);
     $display("SMOKE probe longest descriptor write wait %0d cycles, least read after the write %0d cycles, least read after issue %0d cycles",
              write_wait_worst, read_margin_least, read_after_issue_least);
   endtask
@@ -556,13 +622,13 @@ module top_smoke_tb;
 
   task automatic test_registers();
     expect_register(12'h000, 32'h4F514D01, "ID");
-    expect_register(12'h004, 32'h0008_4000 | 32'(ENTRIES), "CONFIG");
+    expect_register(12'h004, 32'h0008_4000 | 32'(entries_per_bank), "CONFIG");
     begin
       bit [31:0] rdata;
       control(1'b1, 12'h008, 32'hA5A5_1234, rdata);
     end
     expect_register(12'h008, 32'hA5A5_1234, "SCRATCH");
-    expect_register(12'h030, 32'(ENTRIES), "BANK_FREE0");
+    expect_register(12'h030, 32'(entries_per_bank), "BANK_FREE0");
     expect_register(12'h050, 32'd0, "POOL");
     expect_register(12'h0FC, 32'd0, "unlisted address");
   endtask
@@ -873,9 +939,9 @@ module top_smoke_tb;
     stuck = new_desc();
     work_add(stuck, tag_in_bank[1], 2'd0, 5'd0);
     filled = 1;
-    while (filled < ENTRIES) begin
+    while (filled < entries_per_bank) begin
       int size;
-      size = (ENTRIES - filled < 31) ? ENTRIES - filled : 31;
+      size = (entries_per_bank - filled < 31) ? entries_per_bank - filled : 31;
       for (int k = 0; k < size; k++) begin
         batch[k] = new_desc();
         work_add(batch[k], tag_in_bank[1], 2'd0, 5'(k + 1));
@@ -940,7 +1006,7 @@ module top_smoke_tb;
     end
     wait_drained(400);
     expect_register(12'h050, 32'd0, "POOL after drain");
-    expect_register(12'h034, 32'(ENTRIES), "BANK_FREE1 after drain");
+    expect_register(12'h034, 32'(entries_per_bank), "BANK_FREE1 after drain");
     expect_deltas(start, 0, 0, 0, 0, 13, "full bank");
   endtask
 
@@ -1257,40 +1323,59 @@ module top_smoke_tb;
         tags[k]  = (round == 0) ? tag_in_bank[1] : fresh_tag(k + round);
         kinds[k] = (round == 2) ? 2'd2 : 2'd0;
       end
-      base = edge_count + 3;
-      fork
-        begin
-          for (int k = 0; k < 3; k++) add_at(base + 2 * k, d[k], tags[k], kinds[k], 5'd5);
-        end
-        begin
-          for (int k = 0; k < 3; k++) done_at(base + 2 * k + 1, d[k]);
-        end
-      join
+      @(negedge clk);
+      for (int k = 0; k < 3; k++) begin
+        int at;
+        add_now(d[k], tags[k], kinds[k], 5'd5, at);
+        done_now(d[k]);
+      end
       wait_drained(300);
     end
     expect_deltas(start, 0, 0, 0, 0, 0, "three quick entries of one core");
   endtask
 
   // The DONE outbox of a core holds one DONE. All 32 cores send a DONE for
-  // one bank within seven edges, so the last DONEs wait many cycles at that
-  // bank's crossbar input. Meanwhile eight of these cores get a new entry in
-  // another bank, send its DONE once it is placed, and at once take a third
-  // entry and send its DONE too.
+  // one bank within seven edges, and the crossbar serves them in two sweeps
+  // over the cores, so the DONEs of cores 3, 7, 10 and 11 wait more than 20
+  // cycles. Meanwhile each of these cores gets a new entry in another bank,
+  // sends its DONE just after the bank places it, and at once takes a third
+  // entry and sends its DONE too.
+  int victim_second_at [4];
+
+  task automatic outbox_victim(input int i, input bit [4:0] core, input bit [77:0] second, input bit [77:0] third, input bit [31:0] third_tag);
+    int at;
+    wait (victim_second_at[i] != 0);
+    done_at(victim_second_at[i] + 11, second);
+    wa_port.get(1);
+    @(negedge clk);
+    add_now(third, third_tag, 2'd0, core, at);
+    done_now(third);
+    wa_port.put(1);
+  endtask
+
   task automatic test_outbox_wait();
     bit [77:0] first [32];
-    bit [77:0] second [8];
-    bit [77:0] third [8];
-    bit [31:0] second_tag [8];
-    bit [31:0] third_tag [8];
+    bit [77:0] second [4];
+    bit [77:0] third [4];
+    bit [31:0] second_tag [4];
+    bit [31:0] third_tag [4];
+    bit [4:0]  victim [4];
     bit [47:0] words [8];
     counts_t   start;
-    int        base;
     read_counts(start);
     for (int c = 0; c < 32; c++) begin
       first[c] = new_desc();
       work_add(first[c], fresh_tag(1), 2'd0, 5'(c));
     end
     wait_cycles(60);
+    victim = '{5'd3, 5'd7, 5'd10, 5'd11};
+    for (int i = 0; i < 4; i++) begin
+      second[i]           = new_desc();
+      third[i]            = new_desc();
+      second_tag[i]       = fresh_tag((i % 2 == 0) ? 0 : 2);
+      third_tag[i]        = fresh_tag((i % 2 == 0) ? 3 : 0);
+      victim_second_at[i] = 0;
+    end
     for (int k = 0; k < 4; k++) begin
       for (int n = 0; n < 8; n++) begin
         entry_t e;
@@ -1301,40 +1386,27 @@ module top_smoke_tb;
       end
       request_together(8'hFF, words);
     end
-
-    // Cores 31, 27, 23 and so on, whose DONEs went last
-    for (int i = 0; i < 8; i++) begin
-      second[i]     = new_desc();
-      third[i]      = new_desc();
-      second_tag[i] = fresh_tag((i % 3 == 0) ? 0 : ((i % 3 == 1) ? 2 : 3));
-      third_tag[i]  = fresh_tag((i % 3 == 0) ? 2 : ((i % 3 == 1) ? 3 : 0));
-    end
-    base = edge_count + 3;
     fork
       begin
-        for (int i = 0; i < 8; i++) add_at(base + 2 * i, second[i], second_tag[i], 2'd0, 5'(31 - 4 * i));
-      end
-      begin
-        for (int i = 0; i < 8; i++) add_at(base + 2 * i + 17, third[i], third_tag[i], 2'd0, 5'(31 - 4 * i));
-      end
-      begin
-        for (int i = 0; i < 8; i++) begin
-          automatic int victim = i;
-          fork
-            begin
-              done_at(base + 2 * victim + 16, second[victim]);
-              done_at(base + 2 * victim + 18, third[victim]);
-            end
-          join_none
+        for (int i = 0; i < 4; i++) begin
+          int at;
+          wa_port.get(1);
+          @(negedge clk);
+          add_now(second[i], second_tag[i], 2'd0, victim[i], at);
+          victim_second_at[i] = at;
+          wa_port.put(1);
         end
-        wait fork;
       end
+      outbox_victim(0, victim[0], second[0], third[0], third_tag[0]);
+      outbox_victim(1, victim[1], second[1], third[1], third_tag[1]);
+      outbox_victim(2, victim[2], second[2], third[2], third_tag[2]);
+      outbox_victim(3, victim[3], second[3], third[3], third_tag[3]);
     join
     wait_drained(500);
     expect_deltas(start, 0, 0, 0, 0, 0, "DONEs behind a long crossbar wait");
 `ifndef NO_PROBES
-    $display("SMOKE outbox wait: longest DONE outbox occupancy %0d cycles, slot deliveries held %0d", outbox_wait_worst, deliveries_held);
-    if (deliveries_held == 0) fail("no slot delivery waited for a busy DONE outbox");
+    $display("SMOKE outbox wait: longest DONE outbox occupancy %0d cycles, add commits that met a busy DONE outbox %0d", outbox_wait_worst, deliveries_held);
+    if (deliveries_held == 0) fail("no add commit met a busy DONE outbox");
 `endif
   endtask
 
@@ -1455,36 +1527,45 @@ module top_smoke_tb;
   endtask
 
   // Latency of a DONE for a lone head entry, sent a given number of edges
-  // after its work-add. Once the top knows the entry's slot the DONE takes
-  // the fast path and reaches egress in nine cycles.
-  localparam int PLACED_EDGES = 10;
-  localparam int COMMIT_EDGES = 8;
-
+  // after its work-add. A DONE that transfers after the edge at which the
+  // bank drives the entry's commit event takes the fast path and reaches
+  // egress in nine cycles, and one at that edge in at most twelve. The
+  // probe gives that edge.
   task automatic test_placed_latency();
     for (int b = 0; b < 4; b++) begin
       string profile;
       profile = "";
       for (int gap = 1; gap <= 20; gap++) begin
         bit [77:0] d;
-        int        base;
+        int        at;
         int        latency;
-        d    = new_desc();
-        base = edge_count + 3;
-        fork
-          add_at(base, d, fresh_tag(b), 2'd0, 5'd9);
-          done_at(base + gap, d);
-        join
+        d = new_desc();
+        @(negedge clk);
+        add_now(d, fresh_tag(b), 2'd0, 5'd9, at);
+        if (gap == 1) begin
+          done_now(d);
+        end else begin
+          done_at(at + gap, d);
+        end
         wait_drained(100);
-        latency = egress_edge[d] - (base + gap);
+        latency = egress_edge[d] - (at + gap);
+`ifndef NO_PROBES
+        begin
+          int after_commit;
+          after_commit = at + gap - add_commit_edge[9];
+          profile = {profile, $sformatf(" %0d:%0d", after_commit, latency)};
+          if (after_commit >= 1 && latency > 9) begin
+            fail($sformatf("bank %0d: DONE %0d edges after the commit event took %0d cycles, above 9", b, after_commit, latency));
+          end
+          if (after_commit >= 0 && latency > 12) begin
+            fail($sformatf("bank %0d: DONE at the commit event's edge took %0d cycles, above 12", b, latency));
+          end
+        end
+`else
         profile = {profile, $sformatf(" %0d", latency)};
-        if (gap >= PLACED_EDGES && latency > 9) begin
-          fail($sformatf("bank %0d: DONE %0d edges after the work-add took %0d cycles, above 9", b, gap, latency));
-        end
-        if (gap >= COMMIT_EDGES && latency > 12) begin
-          fail($sformatf("bank %0d: DONE %0d edges after the work-add took %0d cycles, above 12", b, gap, latency));
-        end
+`endif
       end
-      $display("SMOKE latency by DONE offset 1..20, bank %0d:%s", b, profile);
+      $display("SMOKE latency by DONE offset 1..20 (edges after the commit event:cycles), bank %0d:%s", b, profile);
     end
   endtask
 
@@ -1586,8 +1667,8 @@ module top_smoke_tb;
       expect_register(12'h014, 32'd5000, "RELEASED");
       expect_register(12'h01C, 32'd0, "IN_FLIGHT");
       expect_register(12'h020, 32'd0, "ERR_IDLE");
-      expect_register(12'h030, 32'(ENTRIES), "BANK_FREE0");
-      expect_register(12'h03C, 32'(ENTRIES), "BANK_FREE3");
+      expect_register(12'h030, 32'(entries_per_bank), "BANK_FREE0");
+      expect_register(12'h03C, 32'(entries_per_bank), "BANK_FREE3");
     end
     step("quick", go);
     if (go) begin
