@@ -69,3 +69,47 @@ setup slack of 46 and 45 ps and hold slack of 5.0 and 6.7 ps, and failed them
 only on the slew of the scan enable's tree (22 and 18 pins). On the decisive
 layout it passes ``slack``, ``electrical`` and ``clocks``, with 49.0 ps of
 setup and 6.0 ps of hold slack.
+
+The top, ``vireo_oqm``, is laid out around the 162 x 162 um bank of these
+runs, read as its abstract and its timing models. Its runs are listed below.
+Timing is that of both modes at the slow and fast corners, as for the bank,
+with placement estimates up to the clock stage and global routes after it.
+Overflow is that of the route stage's global route, in tracks. Area is the
+standard-cell area with taps, beside 121,317 um2 of banks and SRAMs, and
+utilization counts both over the 179,397 um2 core. The RTL of the top was
+under revision during these runs, and each new revision was synthesized
+afresh.
+
+.. table:: Runs of ``vireo_oqm``
+
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   Run                                          Stage      WNS      TNS         Hold WNS  Overflow  DRC   Area (um2)  Util
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   Banks of 162 um, derived floorplan           floorplan  fail     n/r         n/r       n/r       n/r   n/r         n/r
+   Same, 70,971 cells placed                    place      -506.7   -154,422.9  +16.8     n/r       n/r   10,365      73.4%
+   Next RTL, 68,831 cells placed                place      -522.2   -129,571.6  +14.4     n/r       n/r   10,132      73.3%
+   Same, gates fed from the hub                 clock      -384.5   -101,362.9  +1.0      n/r       n/r   11,158      73.8%
+   Same, gates on their own feed (decisive)     clock      -184.2   -84,436.9   +1.2      n/r       n/r   10,675      73.6%
+   Same, global route before repair             route      -322.0   -140,469.3  -22.0     0         n/r   10,675      73.6%
+   Same, after repair on global routes          route      -134.0   -38,502.6   +4.4      0         n/r   12,240      74.4%
+   Same, detailed route                         route      n/r      n/r         n/r       0         1     n/r         n/r
+   Next RTL, 70,391 cells placed                place      -248.6   -36,536.4   +13.7     n/r       n/r   10,301      73.4%
+   Same                                         clock      -131.5   -20,449.8   +4.0      n/r       n/r   11,238      73.9%
+   Same                                         route      n/r      n/r         n/r       793       n/r   n/r         n/r
+   Next RTL, M2 to M4 closed under the notch    clock      -282.8   -88,504.9   +1.1      n/r       n/r   11,276      73.9%
+   Same                                         route      n/r      n/r         n/r       522       n/r   n/r         n/r
+   Same, routability-driven placement           place      -248.4   n/r         n/r       n/r       n/r   n/r         n/r
+   Same, overflow let through (trial)           route      -727.1   -195,082.7  +1.3      522       65294 13,139      74.9%
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+
+Slack is in ps. The first floorplan stopped on a bank placed outside the core
+(*Top floorplan, 162 um bank*). The clock rows are recorded in *Top clock
+tree*. Repair on global routes took the hold buffers from 5.8% to 8.6% of
+the cell area. The one detailed route left one short on M3 at the mouth of
+the channel between ``u_bank1`` and ``u_bank2``, and extraction refused the
+layout, so that run has no routed figures. Later runs' global routes stopped
+with overflow at the east end of the band, where ``u_bank2``'s port wires
+and the south strip's come up over the lower banks on M7 (*Top routing*).
+Routability-driven placement left the placed database unchanged. The trial
+that let the overflow through to the detailed router was stopped by
+extraction on 13,526 shorts after two routes that ended at 65,294 markers.

@@ -28,13 +28,19 @@ top_cell = layout.cell(top)
 # Cells
 # -----------------------------------------------------------------------------
 # The cells that the DEF made from LEF are emptied and take their layout from
-# the cells' GDS. Vias stay as the DEF drew them.
+# the cells' GDS. Vias stay as the DEF drew them. Each emptied cell is marked
+# a ghost, which the first GDS that holds it fills, and the files are read
+# with SkipNewCell: a hardened level's GDS also holds the kit's cells, which
+# would otherwise get a second copy of every shape.
 
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in gds_files.split():
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu

@@ -196,10 +196,12 @@ foreach bank $banks {
 # The top's own tree takes every other register. The SRAMs leave the clock
 # net here and join this tree once it stands, since the tree builder would
 # give them a tree of their own, clocked well ahead of the registers. Each
-# clock gate gets a wire of its own from the hub: the tree builder does not
+# clock gate gets a buffer of its own at the hub, fed from the trunk by a
+# buffer beside the hub and ahead of its pads: the tree builder does not
 # count the tree behind a gate when it balances, so the gates are taken early
 # and each is padded to the registers' time below.
 set top_root   [clock_buffer clock_top BUFx12f_ASAP7_75t_R $hub_net $hub_x $band_y]
+set gate_net   [clock_buffer clock_gates $trunk_cell $trunk_net $hub_x $band_y]
 set bank_names [lmap bank $banks { $bank getName }]
 set moved      [concat {*}[dict values $boundary]]
 set gates      {}
@@ -214,7 +216,7 @@ foreach iterm $loads {
     }
     if {[get_property [get_cells [$inst getName]] is_clock_gate]} {
         regsub -all {[^A-Za-z0-9]+} [$inst getName] _ label
-        $iterm connect [clock_buffer clock_gate_$label BUFx8_ASAP7_75t_R $hub_net $hub_x $band_y]
+        $iterm connect [clock_buffer clock_gate_$label BUFx12f_ASAP7_75t_R $gate_net $hub_x $band_y]
         lappend gates $inst
     } else {
         $iterm connect $top_root
@@ -386,6 +388,38 @@ proc pad_ahead {pin x y gap} {
     return [uplevel #0 $gap]
 }
 
+# Buffers of the tree below a net
+proc buffers_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [get_property [get_cells [$inst getName]] is_buffer]} {
+                lappend found $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# A late group's buffers in LVT or SLVT, whichever leaves [uplevel #0 $gap]
+# nearest 0. Returns the gap.
+proc faster {insts gap} {
+    set best [list [uplevel #0 $gap] R]
+    foreach flavour {L SL} {
+        set_flavour $insts $flavour
+        set found [uplevel #0 $gap]
+        if {abs($found) < abs([lindex $best 0])} {
+            set best [list $found $flavour]
+        }
+    }
+    set_flavour $insts [lindex $best 1]
+    uplevel #0 $gap
+}
+
 proc pins {names} {
     get_pins $names
 }
@@ -414,9 +448,6 @@ proc trunk_gap {} {
     foreach bank $::bank_names {
         lappend gaps [pin_gap $bank] [boundary_gap $bank]
     }
-    foreach gate [dict keys $::gate_pins] {
-        lappend gaps [gate_gap $gate]
-    }
     tcl::mathfunc::min {*}$gaps
 }
 
@@ -426,9 +457,6 @@ proc trunk_gap {} {
 set others [list [top_gap]]
 foreach bank $bank_names {
     lappend others [pin_gap $bank]
-}
-foreach gate [dict keys $gate_pins] {
-    lappend others [gate_gap $gate]
 }
 set trunk_room [expr {max(0.0, [tcl::mathfunc::min {*}$others])}]
 foreach bank $bank_names {
@@ -527,6 +555,11 @@ puts [format "top registers %.1f ps from the target" [expr {-$gap}]]
 foreach gate $gates {
     lassign [$gate getLocation] x y
     set gap [pad_ahead [$gate getName]/CLK [um $x] [um $y] [list gate_gap [$gate getName]]]
+    if {$gap < -3.0} {
+        set feed [[[$gate findITerm CLK] getNet] getFirstOutput]
+        set cells [concat [list [$feed getInst]] [buffers_below [[$gate findITerm GCLK] getNet]]]
+        set gap [faster $cells [list gate_gap [$gate getName]]]
+    }
     puts [format "%s: registers %.1f ps from the target" [$gate getName] [expr {-$gap}]]
 }
 
@@ -536,8 +569,8 @@ foreach gate $gates {
 # Each SRAM gets a buffer of its own beside the leaf buffer of ungated
 # registers nearest its clock pin, fed from the same net, so that it starts
 # level with those registers. Where the wire to the pin leaves it late, the
-# buffer moves up the tree a level at a time. Pads then bring it to the
-# registers' target.
+# buffer moves up the tree a level at a time, up to the hub. Pads then bring
+# it to the registers' target.
 
 set leaves {}
 set nets [list [[[$block findInst clock_top] findITerm Y] getNet]]
@@ -583,14 +616,14 @@ foreach sram $srams {
     regsub -all {[^A-Za-z0-9]+} $name _ label
     set tap    [[$nearest findITerm A] getNet]
     lassign [$nearest getLocation] x y
-    set net    [clock_buffer clock_sram_$label BUFx4_ASAP7_75t_R $tap [um $x] [um $y]]
+    set net    [clock_buffer clock_sram_$label BUFx12f_ASAP7_75t_R $tap [um $x] [um $y]]
     set buffer [lindex $manual end]
     $pin connect $net
     detailed_placement
     estimate_parasitics -placement
     while {[sram_gap $name/clk] < 0} {
         set driver [$tap getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] getName] eq "clock_top"} {
+        if {$driver eq "NULL" || [[$driver getInst] getName] eq "clock_hub"} {
             break
         }
         set tap [[[$driver getInst] findITerm A] getNet]
@@ -602,6 +635,9 @@ foreach sram $srams {
     }
     lassign [$buffer getLocation] x y
     set gap [pad_ahead [$buffer getName]/A [um $x] [um $y] [list sram_gap $name/clk]]
+    if {$gap < -3.0} {
+        set gap [faster [list $buffer] [list sram_gap $name/clk]]
+    }
     puts [format "%s: from %s, %.1f ps from the target" $name [$tap getName] [expr {-$gap}]]
 }
 

@@ -234,6 +234,18 @@ foreach pair $pairs {
     keep_out $west_x1 $west_y0 $east_x0 $west_y1
 }
 
+# The strip between u_bank2 and the notch is 1.2 um high, too little for the
+# bank's 352 port wires, which crowded it on M2 and M4 and left the global
+# route 793 tracks short at the notch's corner. M2 to M4 are closed over it,
+# so those wires climb to M6 at the bank's pins and run west over the bank.
+# M5 stays open for the way into the pins.
+set tech [ord::get_db_tech]
+foreach layer {M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($core_nx * $dbu)}] [expr {round($b2_y1 * $dbu)}] \
+        [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -18,9 +18,15 @@ set reports $::env(BUILD_DIR)/reports
 # -----------------------------------------------------------------------------
 # No overflow is accepted: global_route stops with an error if any is left.
 # Signals route on M2 to M7 and cross the banks on M6 and M7, whose abstracts
-# close M1 to M5 over their whole outline.
+# close M1 to M5 over their whole outline. A trial may set
+# ROUTE_ALLOW_CONGESTION=1 in the environment to take an overflowing global
+# route on to the detailed router, whose markers then tell the tale.
 
-global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+set congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+}
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
 report_stage global_route
 report_clock_groups global_route $corners
@@ -29,9 +35,12 @@ report_clock_groups global_route $corners
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
 
+# Hold is repaired to 0 here and to 5 ps on extracted wires: with 5 ps on
+# global routes as well, the clock stage's 7,277 hold buffers grew to 12,536
+# (8.6% of the cell area), most of them in chains at scan inputs.
 run_hook repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -46,7 +55,25 @@ write_db $::env(BUILD_DIR)/global_route.odb
 # -----------------------------------------------------------------------------
 # M8 and M9 carry the supply mesh alone.
 
+# Extraction refuses a layout with shorts. The first full run left one short
+# on M3 where the channel between u_bank1 and u_bank2 meets the band, so a
+# route that leaves markers is saved and run again on the nets at fault.
+
+proc route_markers {file} {
+    set report [open $file]
+    set count [regexp -all -line {violation type} [read $report]]
+    close $report
+    return $count
+}
+
 detailed_route -top_routing_layer M7 -output_drc $reports/route.drc.rpt -verbose 1
+write_db $::env(BUILD_DIR)/detailed_route.odb
+set markers [route_markers $reports/route.drc.rpt]
+puts "router markers after the first route: $markers"
+if {$markers > 0} {
+    detailed_route -top_routing_layer M7 -output_drc $reports/route.drc.rpt -verbose 1
+    puts "router markers after the second route: [route_markers $reports/route.drc.rpt]"
+}
 
 # -----------------------------------------------------------------------------
 # Timing repair on extracted wires
@@ -86,9 +113,7 @@ check_placement -verbose
 # patches.
 
 drt::check_drc -output_file $reports/route.drc_check.rpt
-set report [open $reports/route.drc_check.rpt]
-set violations [regexp -all -line {violation type} [read $report]]
-close $report
+set violations [route_markers $reports/route.drc_check.rpt]
 puts "router violations after fill: $violations"
 save_stage route
 
