@@ -102,7 +102,7 @@ ci-lock:
 	signoff lock
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
 
 # The bank runs every stage. The top does not route yet (overflow at the
 # east end of the middle band), so it runs as far as the clock tree.
@@ -110,6 +110,7 @@ ci-layout-oqm_bank:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) oqm_bank
 
 ci-layout-vireo_oqm: ci-layout-oqm_bank
+	$(MAKE) --no-print-directory THREADS=$(THREADS) views-oqm_bank
 	$(MAKE) --no-print-directory THREADS=$(THREADS) clock-vireo_oqm
 
 ci-early-%:

@@ -22,6 +22,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The top's SRAMs, which the bench of the whole block instantiates
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
