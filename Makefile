@@ -116,10 +116,8 @@ ci-layout-vireo_oqm: ci-layout-oqm_bank
 ci-early-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) early-$*
 
-# The top's floorplan targets still give the 150 um bank outline, so only the
-# bank is held to them until both are revised (listed in signoff/pending).
 ci-floorplan-check:
-	$(MAKE) --no-print-directory THREADS=$(THREADS) check-floorplan-oqm_bank
+	$(MAKE) --no-print-directory THREADS=$(THREADS) check-floorplan
 
 ci-equiv-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) equiv-$*

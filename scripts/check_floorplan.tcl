@@ -34,17 +34,17 @@ dict set targets vireo_oqm {
     top_layer   M7
     supply      M9
     pin_layers  {M4 M5}
-    outline     {0 0 0 370 335 370 335 177 490 177 490 0}
+    outline     {0 0 0 381 365 381 365 188 520 188 520 0}
     macros {
-        u_bank0                 {5 15 R0}
-        u_bank1                 {167 15 R0}
-        u_bank2                 {329 15 R0}
-        u_bank3                 {5 195 MX}
-        *u_free_fifo*           {165 240 MY}
-        {*pair\[0\]*u_low*}       {214 198 MY}
-        {*pair\[0\]*u_high*}      {242.33 198 R0}
-        {*pair\[1\]*u_low*}       {262.66 198 MY}
-        {*pair\[1\]*u_high*}      {290.99 198 R0}
+        u_bank0                 {1.104 14.85 R0}
+        u_bank1                 {175.104 14.85 R0}
+        u_bank2                 {349.104 14.85 R0}
+        u_bank3                 {5.04 217.89 MX}
+        *u_free_fifo*           {169.2 240 MY}
+        {*pair\[0\]*u_low*}       {218.2 213.072 MY}
+        {*pair\[0\]*u_high*}      {246.53 213.072 R0}
+        {*pair\[1\]*u_low*}       {266.86 213.072 MY}
+        {*pair\[1\]*u_high*}      {295.19 213.072 R0}
     }
     channels {
         {u_bank0 east u_bank1}
@@ -54,24 +54,32 @@ dict set targets vireo_oqm {
         {{*pair\[0\]*u_low*} east {*pair\[0\]*u_high*}}
         {{*pair\[1\]*u_low*} east {*pair\[1\]*u_high*}}
     }
+    strips {
+        {u_bank2 north 365 188}
+    }
     tap_strips {
-        {5 345 155 370}
+        {5.04 379.89 167.04 381}
+        {365 176.85 520 188}
     }
     pins {
-        clk      {south 243 247}
-        rst_n    {south 243 248}
-        cc0_*    {south 0 61.25}
-        cc1_*    {south 61.25 122.5}
-        cc2_*    {south 122.5 183.75}
-        cc3_*    {south 183.75 245}
-        cc4_*    {south 245 306.25}
-        cc5_*    {south 306.25 367.5}
-        cc6_*    {south 367.5 428.75}
-        cc7_*    {south 428.75 490}
-        wa_*     {west 177 370}
-        ctl_*    {west 177 370}
-        eg_*     {notch 177 370}
-        scan_*   {west 15 165}
+        clk                     {south 258 262}
+        rst_n                   {south 258 263}
+        cc0_*                   {south 0 65}
+        cc1_*                   {south 65 130}
+        cc2_*                   {south 130 195}
+        cc3_*                   {south 195 260}
+        cc4_*                   {south 260 325}
+        cc5_*                   {south 325 390}
+        cc6_*                   {south 390 455}
+        cc7_*                   {south 455 520}
+        wa_*                    {west 188 381}
+        ctl_*                   {west 188 381}
+        eg_*                    {notch 188 381}
+        {scan_*\[[0-5]\]}       {south 57 73}
+        {scan_*\[[6-9]\]}       {south 187 203}
+        {scan_*\[1[01]\]}       {south 187 203}
+        {scan_*\[1[2-7]\]}      {south 382 398}
+        scan_*                  {west 14.85 176.85}
     }
     chains {clk clk clk clk clk clk clk ctl_clk}
     bank_ports {u_bank0 u_bank1 u_bank2 u_bank3}
@@ -310,6 +318,25 @@ foreach channel [dict get $target channels] {
     set inside [cells_in $box]
     result "channel $from $side" [expr {$width <= $widest + $tolerance && [llength $inside] == 0}] \
         [format "%.2f um wide, %d cells inside" $width [llength $inside]]
+}
+
+# A strip north of a macro, from x0 to the macro's east edge, up to y1
+if {[dict exists $target strips]} {
+    foreach strip [dict get $target strips] {
+        lassign $strip from side x0 y1
+        lassign [box_um [[find_one $from] getBBox]] fx0 fy0 fx1 fy1
+        set box    [list [expr {max($fx0, $x0)}] $fy1 $fx1 $y1]
+        set height [expr {$y1 - $fy1}]
+        set inside [cells_in $box]
+        set logic  {}
+        foreach inst $inside {
+            if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+                lappend logic $inst
+            }
+        }
+        result "strip $from $side" [expr {$height <= $widest + $tolerance && [llength $logic] == 0}] \
+            [format "%.2f um high, %d cells inside" $height [llength $logic]]
+    }
 }
 
 set on_macro 0

@@ -74,7 +74,17 @@ foreach bank $banks {
 }
 set core     [$block getCoreArea]
 set band_x0  [expr {[um [$core xMin]] + 2.0}]
-set band_x1  [expr {335.0 - 1.08 - 2.0}]
+set die_top  0
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    set die_top [expr {max($die_top, [lindex $point 1])}]
+}
+set notch_x 0
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    if {[lindex $point 1] == $die_top} {
+        set notch_x [expr {max($notch_x, [um [lindex $point 0]])}]
+    }
+}
+set band_x1  [expr {$notch_x - 1.08 - 2.0}]
 set band_y   [expr {($lower_top + $upper_bottom) / 2}]
 set hub_x    $entry_x
 puts [format "middle band %.2f to %.2f um, hub at %.2f %.2f" $lower_top $upper_bottom $hub_x $band_y]

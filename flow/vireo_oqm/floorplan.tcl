@@ -14,10 +14,10 @@ read_netlist $::env(STAGE_INPUT)
 # itself, so nothing of the block, rows and grid included, enters the notch.
 # The core keeps four rows clear inside the die on every side.
 
-set die_width   490.0
-set die_height  370.0
-set notch_x     335.0
-set notch_y     177.0
+set die_width   520.0
+set die_height  381.0
+set notch_x     365.0
+set notch_y     188.0
 set core_margin 1.08
 
 set outline [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]
@@ -76,8 +76,8 @@ proc master_size {master} {
 # bank the work-add and control inputs.
 #
 # The three lower banks share the core's width, with equal channels of at
-# most 12 um between them. They stand as low as the notch allows, since
-# u_bank2 lies under it, so the south strip is 15 um at most.
+# most 12 um between them. They stand on the south strip of 15 um, which
+# leaves a strip of 12 um between u_bank2 and the notch.
 
 set row_height   0.27
 set west_strip   5.0
@@ -234,17 +234,9 @@ foreach pair $pairs {
     keep_out $west_x1 $west_y0 $east_x0 $west_y1
 }
 
-# The strip between u_bank2 and the notch is 1.2 um high, too little for the
-# bank's 352 port wires, which crowded it on M2 and M4 and left the global
-# route 793 tracks short at the notch's corner. M2 to M4 are closed over it,
-# so those wires climb to M6 at the bank's pins and run west over the bank.
-# M5 stays open for the way into the pins.
-set tech [ord::get_db_tech]
-foreach layer {M2 M3 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {round($core_nx * $dbu)}] [expr {round($b2_y1 * $dbu)}] \
-        [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]
-}
+# The strip between u_bank2 and the notch carries the bank's port wires west
+# to the band, and holds no cells.
+keep_out $core_nx $b2_y1 $die_width $notch_y
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -281,7 +273,31 @@ for {set n 0} {$n < 8} {incr n} {
 
 set_io_pin_constraint -pin_names [get_ports ctl_*]  -region left:[expr {$notch_y + 3}]-245
 set_io_pin_constraint -pin_names [get_ports wa_*]   -region left:250-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names [get_ports scan_*] -region left:$south_strip-$band_bottom
+
+# A lower bank's six chains end on the south edge under that bank, between
+# two clusters' groups, since its chains in the west would cost a wire of
+# up to 460 um inside the 40% of the period that the scan ports get in the
+# functional mode. The upper bank's chains and the top's own take the west
+# edge of the long leg.
+set scan_groups {}
+for {set k 0} {$k < 3} {incr k} {
+    set bits {}
+    for {set bit [expr {6 * $k}]} {$bit < 6 * $k + 6} {incr bit} {
+        lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    lassign [inst_box [lindex $banks $k]] x0 y0 x1 y1
+    set gap_centre [expr {(floor(($x0 + $x1) / 2 / $cluster_span)) * $cluster_span}]
+    set_io_pin_constraint -pin_names [get_ports $bits] \
+        -region bottom:[expr {$gap_centre - 8.0}]-[expr {$gap_centre + 8.0}]
+    lappend scan_groups {*}$bits
+}
+set west_scan {}
+foreach port [get_ports scan_*] {
+    if {[get_full_name $port] ni [lmap bit $scan_groups { string map {\\ {}} $bit }]} {
+        lappend west_scan $port
+    }
+}
+set_io_pin_constraint -pin_names $west_scan -region left:$south_strip-$band_bottom
 
 # Egress faces the packet buffer on the notch's west edge, beside the egress
 # registers east of the store. The router's checker marks a pin that touches
