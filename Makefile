@@ -121,3 +121,9 @@ ci-floorplan-check:
 
 ci-equiv-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) equiv-$*
+
+ci-scan-sim-%:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) scan-sim-$*
+
+ci-reset-sim:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) reset-sim

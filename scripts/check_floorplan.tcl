@@ -43,8 +43,8 @@ dict set targets vireo_oqm {
         *u_free_fifo*           {169.2 240 MY}
         {*pair\[0\]*u_low*}       {218.2 213.072 MY}
         {*pair\[0\]*u_high*}      {246.53 213.072 R0}
-        {*pair\[1\]*u_low*}       {266.86 213.072 MY}
-        {*pair\[1\]*u_high*}      {295.19 213.072 R0}
+        {*pair\[1\]*u_low*}       {268.156 213.072 MY}
+        {*pair\[1\]*u_high*}      {296.486 213.072 R0}
     }
     channels {
         {u_bank0 east u_bank1}
@@ -53,6 +53,7 @@ dict set targets vireo_oqm {
         {u_bank3 east *u_free_fifo*}
         {{*pair\[0\]*u_low*} east {*pair\[0\]*u_high*}}
         {{*pair\[1\]*u_low*} east {*pair\[1\]*u_high*}}
+        {{*pair\[0\]*u_high*} east {*pair\[1\]*u_low*}}
     }
     strips {
         {u_bank2 north 365 188}

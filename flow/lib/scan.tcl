@@ -157,3 +157,181 @@ proc scan_drive_output {block port net} {
         odb::dbInst_destroy $inst
     }
 }
+
+# -----------------------------------------------------------------------------
+# Stitching by clock leaf
+# -----------------------------------------------------------------------------
+# Once the tree is built, each chain that ends on a scan flop of this level is
+# stitched again with the same flops. They are taken leaf buffer by leaf
+# buffer, the leaves in falling order of their clock arrival at $scene in
+# steps of $step ps and by place within a step, and the flops of one leaf by
+# place. A scan input then takes its data from a flop on the same leaf or on a
+# later one, so shift needs hold buffers only where a step is crossed. A
+# synchronizer's later stages keep following its first. Buffers that served
+# the old scan inputs alone are removed. Returns the chains' leaf counts.
+
+# Flops of the chain ending on port $port, scan input first, the names of
+# the buffers found on its scan paths, and the net of its scan input
+proc scan_chain_trace {block port} {
+    set net [[$block findBTerm $port] getNet]
+    set flops {}
+    set buffers {}
+    while {[lsearch [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT] < 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan_chain_trace: $port: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set next "NULL"
+        if {[$inst findITerm SI] ne "NULL"} {
+            set flops [linsert $flops 0 $inst]
+            set next [[$inst findITerm SI] getNet]
+        } else {
+            lappend buffers [$inst getName]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            error "scan_chain_trace: $port: [$inst getName] has an open input"
+        }
+        set net $next
+    }
+    list $flops $buffers $net
+}
+
+proc scan_restitch_by_leaf {block ports scene step} {
+    set counts {}
+    foreach port $ports {
+        lassign [scan_chain_trace $block $port] flops buffers first_net
+
+        # Units: a synchronizer's later stages ride with the flop before them
+        set units {}
+        foreach flop $flops {
+            if {[llength $units] > 0 && [regexp {sync\.(sync|stage)_(second|third)} [$flop getName]]} {
+                lset units end [concat [lindex $units end] $flop]
+            } else {
+                lappend units [list $flop]
+            }
+        }
+
+        # Leaves and their arrival
+        set leaves [dict create]
+        foreach unit $units {
+            set head [lindex $unit 0]
+            set driver [[[$head findITerm CLK] getNet] getFirstOutput]
+            set leaf [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+            dict lappend leaves $leaf $unit
+        }
+        set order {}
+        dict for {leaf members} $leaves {
+            set arrival [pin_arrival [get_pins "[[lindex $members 0 0] getName]/CLK"] $scene]
+            if {[llength $arrival] != 2} {
+                error "scan_restitch_by_leaf: no arrival at [[lindex $members 0 0] getName]/CLK"
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach unit $members {
+                lassign [[lindex $unit 0] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set bin [expr {int(floor(([lindex $arrival 0] + [lindex $arrival 1]) / 2.0 / $step))}]
+            lappend order [list $leaf [expr {-$bin}] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+
+        # Leaves by bin, and by nearest place within a bin; flops likewise
+        set at [[[$block findBTerm [string map {scan_out scan_in} $port]] getBBox] xMin]
+        set at [list $at [[[$block findBTerm [string map {scan_out scan_in} $port]] getBBox] yMin]]
+        set chain {}
+        foreach bin [lsort -integer -unique [lmap item $order { lindex $item 1 }]] {
+            set left [lsearch -all -inline -index 1 -integer $order $bin]
+            while {[llength $left] > 0} {
+                set best 0
+                set best_distance inf
+                for {set i 0} {$i < [llength $left]} {incr i} {
+                    lassign [lindex $left $i] leaf bin_key x y
+                    set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+                    if {$distance < $best_distance} {
+                        set best $i
+                        set best_distance $distance
+                    }
+                }
+                set members [dict get $leaves [lindex $left $best 0]]
+                set left [lreplace $left $best $best]
+                while {[llength $members] > 0} {
+                    set pick 0
+                    set pick_distance inf
+                    for {set i 0} {$i < [llength $members]} {incr i} {
+                        lassign [[lindex $members $i 0] getLocation] x y
+                        set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+                        if {$distance < $pick_distance} {
+                            set pick $i
+                            set pick_distance $distance
+                        }
+                    }
+                    set unit [lindex $members $pick]
+                    set members [lreplace $members $pick $pick]
+                    lappend chain {*}$unit
+                    set at [[lindex $unit end] getLocation]
+                }
+            }
+        }
+        if {[llength $chain] != [llength $flops]} {
+            error "scan_restitch_by_leaf: $port: [llength $chain] flops ordered of [llength $flops]"
+        }
+
+        # New joins
+        foreach flop $flops {
+            [$flop findITerm SI] disconnect
+        }
+        set from $first_net
+        foreach flop $chain {
+            [$flop findITerm SI] connect $from
+            set from [[$flop findITerm QN] getNet]
+        }
+        scan_drive_output $block $port $from
+
+        # Buffers left without a load
+        set removed 1
+        while {$removed} {
+            set removed 0
+            set kept {}
+            foreach name [lsort -unique $buffers] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set out "NULL"
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set out [$iterm getNet]
+                    }
+                }
+                set loads 0
+                if {$out ne "NULL"} {
+                    incr loads [llength [$out getBTerms]]
+                    foreach iterm [$out getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            incr loads
+                        }
+                    }
+                }
+                if {$loads == 0} {
+                    odb::dbInst_destroy $inst
+                    if {$out ne "NULL"} {
+                        odb::dbNet_destroy $out
+                    }
+                    set removed 1
+                } else {
+                    lappend kept $name
+                }
+            }
+            set buffers $kept
+        }
+        lappend counts "$port:[dict size $leaves]"
+    }
+    return $counts
+}

@@ -665,6 +665,23 @@ estimate_parasitics -placement
 report_clock_groups clock_tree $corners
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+# Stitched by place alone, consecutive flops of a chain sat on different
+# leaves and branches, and shift hold took 6,300 of the route stage's 12,057
+# hold buffers. The top's own chains (bits 24 to 31) are stitched again
+# leaf by leaf.
+
+source $::env(FLOW_LIB)/scan.tcl
+set top_chains {}
+for {set bit 24} {$bit < 32} {incr bit} {
+    lappend top_chains "scan_out\[$bit\]"
+}
+puts "chains stitched by leaf: [scan_restitch_by_leaf $block $top_chains slow 10.0]"
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------
 

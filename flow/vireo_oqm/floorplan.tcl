@@ -121,8 +121,9 @@ puts [format "banks: lower row at y %.2f with channels of %.3f um, middle band %
 # so the channel between them is kept narrow. The work-add path and the
 # FIFO's buffers fill the gap between the FIFO and the store. The store is two
 # mirrored pairs chosen by the index's low bit. In each pair both macros face
-# an 8 um pin channel, and the pairs stand back to back, leaving the strip
-# between the store and the notch to egress and control. The store stands at
+# an 8 um pin channel, and the pairs stand back to back, 1.3 um apart, since
+# the router warns of abutting macros' obstructions. The strip between the
+# store and the notch is left to egress and control. The store stands at
 # the north edge, as low as 198 um where the outline allows.
 
 set fifo_channel 2.16
@@ -130,6 +131,7 @@ set fifo_y       240.0
 set wa_gap       15.75
 set store_y      198.0
 set pair_channel 8.0
+set pair_gap     1.296
 
 set fifo [lindex [instances_of fakeram7_256x256 1] 0]
 lassign [master_size fakeram7_256x256] fifo_width fifo_height
@@ -160,8 +162,9 @@ foreach pair $pairs {
     place_macro -macro_name $west -location [list $x $store_y] -orientation MY
     set x [expr {$x + $store_width + $pair_channel}]
     place_macro -macro_name $east -location [list $x $store_y] -orientation R0
-    set x [expr {$x + $store_width}]
+    set x [expr {$x + $store_width + $pair_gap}]
 }
+set x [expr {$x - $pair_gap}]
 puts [format "store: x to %.2f at y %.2f, %.2f um left to the notch" $x $store_y [expr {$core_nx - $x}]]
 
 foreach inst [$block getInsts] {
@@ -233,6 +236,9 @@ foreach pair $pairs {
     lassign [inst_box [lindex $pair 1]] east_x0 east_y0 east_x1 east_y1
     keep_out $west_x1 $west_y0 $east_x0 $west_y1
 }
+lassign [inst_box [lindex $pairs 0 1]] gap_x0 gap_y0 gap_x1 gap_y1
+lassign [inst_box [lindex $pairs 1 0]] next_x0
+keep_out $gap_x1 $gap_y0 $next_x0 $gap_y1
 
 # The strip between u_bank2 and the notch carries the bank's port wires west
 # to the band, and holds no cells.
