@@ -1,0 +1,186 @@
+.. ===========================================================================
+.. flat_timing.rst  flat timing of both levels and layout measures
+.. ===========================================================================
+
+=================================
+Flat timing and layout measures
+=================================
+
+The block is timed flat with the top's netlist and the bank's netlist linked
+together, the bank instantiated as ``u_bank0`` to ``u_bank3``, the top's SPEF
+on its own nets and the bank's SPEF read into each instance by path. Each run
+loads one corner's Liberty (SS or FF, the kit's three flavours and the four
+SRAM views) and one mode's SDC of the top, with propagated clocks and the
+sign-off derates that the SDC sets (5% early and late on cells and nets, 10%
+on the SRAM views). ``make flat-timing`` runs ``scripts/flat_timing.tcl``
+once for each of func and shift at slow and fast, and ``make measure-NAME``
+runs ``scripts/measure_level.tcl`` on a level's last database. Both print
+``MEASURE NAME VALUE LIMIT PASS|FAIL`` and fail on any miss, missing input or
+error.
+
+1 Definitions
+=============
+
+The figures are defined as follows.
+
+.. table:: Measured figures
+
+   ====================  ==========================================================  ===========
+   Figure                Definition                                                  Limit
+   ====================  ==========================================================  ===========
+   ``flat_insertion``    Latest late arrival at any flop or SRAM clock pin of        650 ps
+                         ``clk``, from the block's clock pin
+   ``flat_skew``         Latest late arrival less earliest early arrival over every  120 ps
+                         flop and SRAM pin of the block, less the late minus early
+                         arrival at the deepest pin that all of them share
+   ``flat_skew/BANK``    The same over the sinks of one bank instance                60 ps
+   ``flat_setup_wns``,   Worst slack of the flat design                              0 ps
+   ``flat_hold_wns``
+   ``hold_buffer_area``  Area of the cells that hold repair inserted (named          under 7%
+                         ``hold`` and a number) over the standard-cell area,
+                         without fill, taps, decaps and macros
+   ``slvt_share``        Cells of the SLVT flavour (``_SL``) over all standard       25%
+                         cells, by count
+   ``channel_width``     Widest plain channel of the top, in um                      12 um
+   ====================  ==========================================================  ===========
+
+Clock gates are no sinks. The common part of the tree cancels its derates
+between any two sinks, and the part that every sink of a group shares is
+shorter than that of any pair in it, so the skew figure never reads low.
+A gap is the space between a side of a bank or SRAM and the first thing it
+faces, another bank or SRAM or the outline with its notch. A gap that holds
+no cell other than fill, taps and decaps is a plain channel, and abutting
+objects count as a channel of width 0. Gaps that hold logic are listed in
+``channels.txt`` and not judged. The bank's utilization is sign-off's own
+figure ``utilisation_pct`` (cells, taps and macros over the core) and has no
+script here.
+
+2 Databases
+===========
+
+The top had no final stage when these runs were made, so its netlist was
+written from the databases below and its parasitics taken from the route
+stage's extraction. The bank's final netlist and SPEF served in every run.
+
+.. table:: Databases of the runs
+
+   =========================  =================================================  ===================
+   Run                        Top                                                Top parasitics
+   =========================  =================================================  ===================
+   Estimate                   Global route, 96,683 cells, before detailed route  Estimated from the
+                                                                                 global routes
+   Routed                     Route stage, 83,657 cells, no router violation     Extracted
+   =========================  =================================================  ===================
+
+The estimate was run with ``FLAT_ESTIMATE=1``, which marks every line as an
+estimate. Each run took about 20 s and 2.3 GB.
+
+3 Results
+=========
+
+The flat results of the routed top at both corners are listed below. The
+shift mode gives the same clock figures and hold slack as the functional
+mode, with 5,495.7 ps (slow) and 5,688.4 ps (fast) of setup slack.
+
+.. table:: Flat results, functional mode, routed top
+
+   =======================  ===============  ===============  ==========
+   Figure                   Slow             Fast             Limit
+   =======================  ===============  ===============  ==========
+   Setup WNS                20.9 ps          156.1 ps         0
+   Hold WNS                 4.5 ps           4.0 ps           0
+   Insertion                606.2 ps         364.0 ps         650 ps
+   Flat skew                212.8 ps (FAIL)  113.5 ps         120 ps
+   Skew in each bank        53.7 ps          36.0 ps          60 ps
+   =======================  ===============  ===============  ==========
+
+The clock table of the slow run shows where the spread comes from::
+
+   group     sinks  earliest      mean    latest    spread   credit     skew  common pin
+   all       73106     387.6     521.5     606.2     218.6      5.8    212.8  clock_entry/Y
+   top       10734     387.6     526.1     606.2     218.6      5.8    212.8  clock_entry/Y
+   sram         37     387.6     513.9     575.6     188.0     21.2    166.8  clock_hub/Y
+   u_bank0   15593     474.6     523.6     575.9     101.4     47.7     53.7  u_bank0/clkbuf_1_0__f_clk/Y
+
+The descriptor store's four SRAM clock pins arrive 387.6 to 416.9 ps early,
+against 460 to 606 ps at the top's flops, and alone make 72 ps of the miss.
+The top's flops themselves spread from 460.0 ps early (``u_desc_store``
+input registers) to 606.2 ps late (``u_ctl`` counters), which is 140 ps
+after credit and still over the limit. The banks' sinks stay within 464 to
+584 ps. Every path into and out of each bank has positive slack in both
+modes at both corners. The least are 31.4 ps of setup out of ``u_bank2`` at
+the slow corner and 25.9 ps of hold into ``u_bank3`` at the fast corner. The
+worst hold paths of the whole block start at the top's ports (``wa_data`` at
+the slow corner, ``eg_data`` at the fast one), not at bank boundaries.
+
+Against the estimate on global routes the routed top gained most in its tree
+and its ports, as listed below.
+
+.. table:: Estimate and routed top, functional mode, slow corner
+
+   =================  ===========  ========
+   Figure             Estimate     Routed
+   =================  ===========  ========
+   Setup WNS          -751.7 ps    20.9 ps
+   Hold WNS (fast)    -4.1 ps      4.0 ps
+   Insertion          710.3 ps     606.2 ps
+   Flat skew          239.7 ps     212.8 ps
+   Skew in a bank     53.7 ps      53.7 ps
+   =================  ===========  ========
+
+The layout measures of each level are listed below.
+
+.. table:: Layout measures
+
+   =====================  =====================  ===========  ==========
+   Level and database     Hold buffer area       SLVT share   Channel
+   =====================  =====================  ===========  ==========
+   ``oqm_bank`` final     1.42% (2,247)          5.44%        not judged
+   ``vireo_oqm`` route    8.93% (12,057), FAIL   9.60%        12.00 um
+   =====================  =====================  ===========  ==========
+
+The widest plain channels of the top are those between the lower banks,
+12.00 um each, and the strip between ``u_bank2`` and the notch is 11.15 um.
+On the clock-stage database of an earlier run the top's hold buffers took
+6.81% of its cell area; the route stage's repairs take them past the limit.
+
+4 Checks that fail
+==================
+
+Each script was seen to fail on bad input as listed below.
+
+.. table:: Failing inputs
+
+   ===================================================  ===================================================
+   Input                                                Result
+   ===================================================  ===================================================
+   Top SPEF missing, no estimate                        ``no parasitics for the top``, exit 1
+   Top SPEF missing, ``FLAT_ESTIMATE=1``                Runs; 96,996 top nets unannotated, lines marked
+   Bank SPEF cut in the middle of a net                 Parse error of the SPEF reader, exit 1
+   Bank SPEF of 20,000 of its 81,695 nets               ``245372 driven nets carry no parasitics``, exit 1
+   SDC file missing                                     ``missing constraints/...``, exit 1
+   ``PARTITION_SKEW_LIMIT=50``                          ``flat_skew/func/slow/u_bank0 53.7 50 FAIL``
+   ``SLVT_LIMIT=5`` on the bank                         ``slvt_share/oqm_bank 5.44 5 FAIL``
+   ``HOLD_BUFFER_LIMIT=1`` on the bank                  ``hold_buffer_area/oqm_bank 1.42 1 FAIL``
+   ``CHANNEL_LIMIT=7`` on the top                       ``channel_width/vireo_oqm 8.00 7 FAIL``
+   FIFO moved 15 um east (copy of a clock database)     ``channel_width/vireo_oqm 17.16 12 FAIL``
+   Database missing                                     ``no database``, exit 1
+   ===================================================  ===================================================
+
+The measures agree with the flow's own summaries of the same databases:
+12,057 hold buffers of 1,010.3 um2 and 9.6% SLVT at the top's route stage,
+2,247 hold buffers and 5.4% SLVT at the bank's final stage.
+
+5 Not yet measured
+==================
+
+The top has no final stage, so no run used its final netlist and SPEF, and
+no flat result here is a sign-off figure. The SRAM views are typical-only,
+so every slack and arrival rests on them and is an estimate. The skew figure
+takes the credit of the part of the tree that a whole group shares, not that
+of each pair, so it can read high by the credit of the deeper common parts.
+Port delays follow ``at_mean_arrival``, which in the flat design counts the
+banks' registers too, so the top's port paths are timed against a slightly
+different reference than in the top's own sign-off run. Only ``clk`` is
+measured for skew and insertion; ``ctl_clk`` reaches 83 flops of the control
+port alone.
