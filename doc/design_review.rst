@@ -9,15 +9,36 @@ vireo-oqm design review
 The architecture was reviewed before any design work by reviewers who had
 no part in it and were given only the requirements and the architecture.
 They worked concrete cases through it, recomputed its budgets, and reported
-only faults that they could show with a failing case. Each finding below
+only faults that they could show with a failing case. The revised
+specification was then reviewed again in the same way. Each finding below
 gives that case, its severity, the fix or the reason for none, and the test
-or run that covers it. Runs named ``test=...`` are the testbench runs of the
-*vireo-oqm specification*, section 8.1, and the message and bank models are
-those of its section 8.2.
+or run that covers it.
 
 A finding is high when it breaks the order rules, loses or repeats an
 entry, hangs the block or misses a limit by design. It is medium when it
 costs rate or margin, and low for the lesser points.
+
+The coverage column names the checks as follows.
+
+.. table:: Names of the checks
+
+   ==============================  ==============================================================
+   Name                            Check
+   ==============================  ==============================================================
+   bench NAME                      Run ``+test=NAME`` of the block's testbench (tb/), which
+                                   sign-off runs
+   bank NAME                       Run ``+test=NAME`` of the bank's testbench (tests/bank)
+   unit store, tracker, pool       Unit tests of the descriptor store, the add tracker and the
+                                   move pool (tests/top_smoke)
+   smoke (CASE)                    A directed case of the top's smoke test (tests/top_smoke)
+   reset simulation                Four-state simulation through both resets
+   model (see runs)                A run of the protocol models, *vireo-oqm specification*,
+                                   section 8.2
+   *Title*                         The run record of that title in runs/
+   ==============================  ==============================================================
+
+A status of open means that the covering check still misses and is listed
+in signoff/pending.
 
 1 First review
 ==============
@@ -27,206 +48,419 @@ specification.
 
 .. table:: First review
 
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | ID    | Failing case                             | Severity | Fix, or reason for none                | Covered by             | Status     |
-   +=======+==========================================+==========+========================================+========================+============+
-   | DR-01 | Entries e1 then e2 of flow A. The core   | high     | A same-tag switch between ORDERED and  | test=switch, message   | Fixed      |
-   |       | of e1 switches from A ORDERED to A       |          | ATOMIC changes the type in place. The  | model                  |            |
-   |       | ATOMIC. Handled as a move, e1 went to    |          | core table keeps each core's current   |                        |            |
-   |       | the tail of A behind e2, and e2 was      |          | tag to detect it.                      |                        |            |
-   |       | released first.                          |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-02 | Slot 7, reused for a lone entry of flow  | high     | A next-valid flop per slot ends every  | bank model, test=reuse | Fixed      |
-   |       | G, still held a link to slot 12 of flow  |          | list, and every append writes the new  |                        |            |
-   |       | H. Its release followed the link and     |          | slot's own link word. Overflow         |                        |            |
-   |       | released the second entry of H before    |          | membership is a flop per slot.         |                        |            |
-   |       | the first.                               |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-03 | Appends and removals raced on one tag    | high     | One in-order tag pipeline per bank     | bank model, test=reuse | Fixed      |
-   |       | word. Removing the last entry of flow T  |          | with forwarding of writes in flight.   |                        |            |
-   |       | erased the tail written by an append in  |          | An append whose old tail has left      |                        |            |
-   |       | flight, and two close appends of a new   |          | opens the flow again with its slot as  |                        |            |
-   |       | tag each opened a way.                   |          | head.                                  |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-04 | E1 is released and the engine, finding   | high     | The engine takes its work from slots   | bank model, test=sweep | Fixed      |
-   |       | E2 not done, makes E2 head. The DONE of  |          | that are head and done, or head with a |                        |            |
-   |       | E2 arrives in that cycle and reads head  |          | switch pending, so a mark written in   |                        |            |
-   |       | clear. E2 is never released and the bank |          | that cycle is seen. Marks are          |                        |            |
-   |       | fills.                                   |          | forwarded.                             |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-05 | With one entry per flow every add opens  | medium   | Tag valid bits are flops, so closing a | test=lone              | Fixed      |
-   |       | a way and every release closes one. Each |          | flow touches no macro. Free ways are   |                        |            |
-   |       | append reads four ways, and with         |          | chosen by rotation. The tag macros are |                        |            |
-   |       | first-free way choice the tag macros     |          | busy at most 6 cycles in 8.            |                        |            |
-   |       | needed 9 cycles in 8.                    |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-06 | The bank chose an exchange from its own  | high     | The bank asks and the pool grants a    | message model with the | Fixed      |
-   |       | delayed view of the pool. Bank 0 sent    |          | free place or an exchange. The bank    | grant delay, test=full |            |
-   |       | two moves against one pool entry meant   |          | frees its slot only on a grant.        |                        |            |
-   |       | for it, and the second arrived after its |          |                                        |                        |            |
-   |       | slot was freed with no place to go.      |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-07 | Reset held the clock-gate enables low,   | high     | The clock-gate wrapper ORs its         | four-state simulation  | Fixed      |
-   |       | so gated flops missed the synchronous    |          | domain's reset into the enable.        | after reset,           |            |
-   |       | reset. After a reset in mid-traffic,     |          |                                        | test=reset_core        |            |
-   |       | slots kept stale valid and done bits,    |          |                                        |                        |            |
-   |       | and a stale head was released with a     |          |                                        |                        |            |
-   |       | reused descriptor.                       |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-08 | Ready and acknowledge fell one cycle     | high     | Ready and acknowledge flops clear from | test=reset_core,       | Fixed      |
-   |       | after the logic behind them entered      |          | the synchronizer stage one cycle       | test=reset_ctl,        |            |
-   |       | reset, so a work-add or DONE could       |          | earlier. The clk side clears its       | test=reset_both        |            |
-   |       | complete into logic in reset. An         |          | acknowledge and read data only after   |                        |            |
-   |       | acknowledge from the clk side could      |          | the request falls, and an acknowledged |                        |            |
-   |       | cross during reset with cleared read     |          | access completes with data read before |                        |            |
-   |       | data.                                    |          | the reset.                             |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-09 | The retirement loop in one cycle summed  | high     | The loop's logic is split over its two | Signed-off bank timing | Fixed      |
-   |       | 240 ps of SRAM read, 87 ps of macro      |          | cycles, with the next slot predecoded  | at the slow corner,    |            |
-   |       | choice, 580 ps of 1024-to-1 select, 80   |          | into a register in the SRAM data       | run record of the loop |            |
-   |       | ps of decision, 55 ps of setup and 27 ps |          | cycle. The done and switch bits form a | path                   |            |
-   |       | of uncertainty, 1,069 ps against 892.8   |          | compact block at the link macros.      |                        |            |
-   |       | ps.                                      |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-10 | The descriptor store had no pin access.  | high     | Two mirrored pairs, each around an 8   | Top floorplan and      | Fixed      |
-   |       | Four 20.33 um macros abutting in an 82   |          | um pin channel, 98 um wide. The        | global route with no   |            |
-   |       | um column blocked 276 of their 368       |          | outline became 490 x 370 um with a     | overflow at the store, |            |
-   |       | signal pins, and two stacked rows were   |          | notch of 155 x 193 um.                 | floorplan check        |            |
-   |       | 333 um tall against a leg of 173 um.     |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-11 | The skew budgets used the whole limit    | medium   | Bank tree ± 15 ps, bank pin window ±   | flat_skew and          | Fixed      |
-   |       | before OCV. A bank tree of 250 ± 30 ps   |          | 10 ps, boundary registers on their     | flat_insertion on the  |            |
-   |       | gave 77 ps in a bank with 5% OCV, and    |          | bank's branch. Skew is measured with   | routed design, both    |            |
-   |       | the flat spread was 145 ps.              |          | the derates of sign-off.               | modes and corners      |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | DR-12 | Six lesser points. Four responses of one | low      | A pending bit per core with round      | test=switch,           | Fixed      |
-   |       | cluster could complete in one cycle. The |          | robin in each cluster. The egress word | test=latency,          |            |
-   |       | egress word named fields that nothing    |          | holds stored fields only. Indices come | integration notes      |            |
-   |       | stored. The FIFO had no reload after     |          | from a counter after reset. ATOMIC     |                        |            |
-   |       | reset. ATOMIC work-adds had no head      |          | work-adds owe a head response. The     |                        |            |
-   |       | response. The head read needed a second  |          | latency table has nine stages. The     |                        |            |
-   |       | bank stage. Budgets counted from the     |          | integration notes state the insertion. |                        |            |
-   |       | mean register clock left the chip        |          |                                        |                        |            |
-   |       | without the block's insertion.           |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-
-
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
+   +========+==========================================+==========+==========================================+==========================+=============+
+   | DR-01  | Entries e1 then e2 of flow A. The core   | high     | A same-tag switch between ORDERED and    | bench ordering, model    | Fixed       |
+   |        | of e1 switches from A ORDERED to A       |          | ATOMIC changes the type in place. The    | (see runs)               |             |
+   |        | ATOMIC. Handled as a move, e1 went to    |          | core table keeps each core's current tag |                          |             |
+   |        | the tail of A behind e2, and e2 was      |          | to detect it.                            |                          |             |
+   |        | released first.                          |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-02  | Slot 7, reused for a lone entry of flow  | high     | A next-valid flop per slot ends every    | bank directed, bench     | Fixed       |
+   |        | G, still held a link to slot 12 of flow  |          | list, and every append writes the new    | ordering, model (see     |             |
+   |        | H. Its release followed the link and     |          | slot's own link word. The engine takes   | runs)                    |             |
+   |        | released the second entry of H before    |          | overflow membership from the list's head |                          |             |
+   |        | the first.                               |          | register, since only the head leaves the |                          |             |
+   |        |                                          |          | list.                                    |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-03  | Appends and removals raced on one tag    | high     | One in-order tag pipeline per bank with  | bank directed, bench     | Fixed       |
+   |        | word. Removing the last entry of flow T  |          | forwarding of writes in flight. An       | ordering, model (see     |             |
+   |        | erased the tail written by an append in  |          | append whose flow has emptied opens it   | runs)                    |             |
+   |        | flight, and two close appends of a new   |          | again with its slot as head (see AR-03). |                          |             |
+   |        | tag each opened a way.                   |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-04  | E1 is released and the engine, finding   | high     | The engine takes its work from slots     | bank directed, bench     | Fixed       |
+   |        | E2 not done, makes E2 head. The DONE of  |          | that are head and done, or head with a   | ordering, model (see     |             |
+   |        | E2 arrives in that cycle and reads head  |          | switch pending, so a mark written in     | runs)                    |             |
+   |        | clear. E2 is never released and the bank |          | that cycle is seen. A DONE for the       |                          |             |
+   |        | fills.                                   |          | successor in D2 joins the chain.         |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-05  | With one entry per flow every add opens  | medium   | Tag valid bits are flops, so closing a   | bench workload with      | Fixed, rate |
+   |        | a way and every release closes one. Each |          | flow touches no macro. Free ways are     | +unique_tags, not yet    | not shown   |
+   |        | append reads four ways, and with         |          | chosen by rotation. The tag macros are   | among the sign-off runs  |             |
+   |        | first-free way choice the tag macros     |          | busy at most 6 cycles in 8.              |                          |             |
+   |        | needed 9 cycles in 8.                    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-06  | The bank chose an exchange from its own  | high     | The bank asks and the pool grants a free | unit pool, bench         | Fixed,      |
+   |        | delayed view of the pool. Bank 0 sent    |          | place or an exchange. The bank frees its | bankfull, model (see     | bankfull    |
+   |        | two moves against one pool entry meant   |          | slot only when it sends on a grant.      | runs)                    | open        |
+   |        | for it, and the second arrived after its |          |                                          |                          |             |
+   |        | slot was freed with no place to go.      |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-07  | Reset held the clock-gate enables low,   | high     | The clock-gate wrapper ORs its domain's  | reset simulation         | Fixed       |
+   |        | so gated flops missed the synchronous    |          | reset into the enable.                   | (*Equivalence, scan and  |             |
+   |        | reset. After a reset in mid-traffic,     |          |                                          | reset checks*), bench    |             |
+   |        | slots kept stale valid and done bits,    |          |                                          | reset_core               |             |
+   |        | and a stale head was released with a     |          |                                          |                          |             |
+   |        | reused descriptor.                       |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-08  | Ready and acknowledge fell one cycle     | high     | Ready, acknowledge and port-valid flops  | bench reset_core, bench  | Fixed       |
+   |        | after the logic behind them entered      |          | clear from the synchronizer stage one    | reset_ctl, bench         |             |
+   |        | reset, so a work-add or DONE could       |          | cycle earlier. The clk side's            | reset_min                |             |
+   |        | complete into logic in reset. An         |          | acknowledge and read data are not reset  |                          |             |
+   |        | acknowledge from the clk side could      |          | and clear only after the request falls   |                          |             |
+   |        | cross during reset with cleared read     |          | (AR-16).                                 |                          |             |
+   |        | data.                                    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-09  | The retirement loop in one cycle summed  | high     | The loop's logic is split over its two   | *Bank routing and        | Fixed       |
+   |        | 240 ps of SRAM read, 87 ps of macro      |          | cycles, with the next slot predecoded    | views*, 248.8 and 64.1   |             |
+   |        | choice, 580 ps of 1024-to-1 select, 80   |          | into a register in the SRAM data cycle.  | ps of slack, estimates   |             |
+   |        | ps of decision, 55 ps of setup and 27 ps |          | The compact block of done and switch     |                          |             |
+   |        | of uncertainty, 1,069 ps against 892.8   |          | flops first planned at the link macros   |                          |             |
+   |        | ps.                                      |          | was dropped (AC-9).                      |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-10  | The descriptor store had no pin access.  | high     | Two mirrored pairs, each around an 8 um  | None yet. The top has no | Fixed in    |
+   |        | Four 20.33 um macros abutting in an 82   |          | pin channel, 98.6 um wide. The outline   | global route without     | the         |
+   |        | um column blocked 276 of their 368       |          | became 490 x 370 um, and later 520 x 381 | overflow, and the        | floorplan   |
+   |        | signal pins, and two stacked rows were   |          | um (AR-14).                              | floorplan check holds    |             |
+   |        | 333 um tall against a leg of 173 um.     |          |                                          | old targets              |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-11  | The skew budgets used the whole limit    | medium   | Bank tree ± 15 ps, bank pin window ± 10  | *Bank clock tree* for    | Open        |
+   |        | before OCV. A bank tree of 250 ± 30 ps   |          | ps, boundary registers on their bank's   | the bank. Flat skew and  |             |
+   |        | gave 77 ps in a bank with 5% OCV, and    |          | branch. Skew is measured with the        | insertion not yet        |             |
+   |        | the flat spread was 145 ps.              |          | derates of sign-off.                     | measured                 |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | DR-12  | Six lesser points. Four responses of one | low      | A pending bit per core with round robin  | bench ordering, bench    | Fixed       |
+   |        | cluster could complete in one cycle. The |          | in each cluster. The egress word holds   | latency, bench           |             |
+   |        | egress word named fields that nothing    |          | stored fields only. Indices come from a  | registers, integration   |             |
+   |        | stored. The FIFO had no reload after     |          | counter after reset. ATOMIC work-adds    | notes                    |             |
+   |        | reset. ATOMIC work-adds had no head      |          | owe a head response. The latency table   |                          |             |
+   |        | response. The head read needed a second  |          | has nine stages. The integration notes   |                          |             |
+   |        | bank stage. Budgets counted from the     |          | state the insertion.                     |                          |             |
+   |        | mean register clock left the chip        |          |                                          |                          |             |
+   |        | without the block's insertion.           |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
 
 2 Second review
 ===============
 
 A second review of the architecture raised the findings listed below. The
-fix of each has been adopted in the specification and awaits confirmation.
+fix of each has been adopted in the specification.
 
 .. table:: Second review
 
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | ID    | Failing case                             | Severity | Fix, or reason for none                | Covered by             | Status     |
-   +=======+==========================================+==========+========================================+========================+============+
-   | R2-1  | Flow T holds P1, P2 and P3. The core of  | high     | The in-place rule applies only between | test=switch, message   | Adopted,   |
-   |       | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to        | model                  | to be      |
-   |       | applied in place. P2 stays linked, is    |          | UNTAGGED removes the entry at the head |                        | confirmed  |
-   |       | released at once when done, and its slot |          | and relinks it in its own bank outside |                        |            |
-   |       | is reused while P1 still links to it, so |          | any list. A switch from UNTAGGED       |                        |            |
-   |       | the release of P1 follows a stale link.  |          | appends it to the new flow.            |                        |            |
-   |       | An UNTAGGED entry switched to (T,        |          |                                        |                        |            |
-   |       | ORDERED) in place is in no list and is   |          |                                        |                        |            |
-   |       | never released.                          |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | R2-2  | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and     | message model,         | Adopted,   |
-   |       | whose bank 1 is full. The exchange       |          | each reserved slot goes to the oldest  | test=full              | to be      |
-   |       | reserved a slot of bank 1 for E1 by      |          | entry waiting for that bank. The       |                        | confirmed  |
-   |       | name. A release in bank 1 freed another  |          | message model holds a pool of two      |                        |            |
-   |       | slot, E2 took it and joined T ahead of   |          | places.                                |                        |            |
-   |       | E1.                                      |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | R2-3  | One full set sent every later new flow   | medium   | Overflow members are counted per group | test=overflow          | Adopted,   |
-   |       | of its bank into the single overflow     |          | of eight sets. A tag that misses joins |                        | to be      |
-   |       | list, because a tag that misses must     |          | the list only while its group's count  |                        | confirmed  |
-   |       | join the list while it is not empty.     |          | is not zero or its own set is full.    |                        |            |
-   |       | Under load the list never empties and    |          |                                        |                        |            |
-   |       | the whole bank stays slow.               |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
-   | R2-4  | Indices are issued in order and reissued | medium   | The pair is chosen by the index's low  | test=workload,         | Adopted,   |
-   |       | in release order, so runs of consecutive |          | bit, so consecutive packets alternate  | test=full              | to be      |
-   |       | packets share the high half of the       |          | pairs.                                 |                        | confirmed  |
-   |       | index. With the store split by that      |          |                                        |                        |            |
-   |       | half, their writes and reads all fell on |          |                                        |                        |            |
-   |       | one single-port pair.                    |          |                                        |                        |            |
-   +-------+------------------------------------------+----------+----------------------------------------+------------------------+------------+
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
+   +========+==========================================+==========+==========================================+==========================+=============+
+   | R2-1   | Flow T holds P1, P2 and P3. The core of  | high     | The in-place rule applies only between   | bench ordering, bank     | Adopted, to |
+   |        | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to UNTAGGED | directed, model (see     | be          |
+   |        | applied in place. P2 stays linked, is    |          | removes the entry at the head and        | runs)                    | confirmed   |
+   |        | released at once when done, and its slot |          | relinks it in its own bank outside any   |                          |             |
+   |        | is reused while P1 still links to it, so |          | list. A switch from UNTAGGED appends it  |                          |             |
+   |        | the release of P1 follows a stale link.  |          | to the new flow.                         |                          |             |
+   |        | An UNTAGGED entry switched to (T,        |          |                                          |                          |             |
+   |        | ORDERED) in place is in no list and is   |          |                                          |                          |             |
+   |        | never released.                          |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | R2-2   | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and each  | unit pool, bench         | Adopted, to |
+   |        | whose bank 1 is full. The exchange       |          | reserved slot goes to the oldest entry   | bankfull, model (see     | be          |
+   |        | reserved a slot of bank 1 for E1 by      |          | waiting for that bank.                   | runs)                    | confirmed   |
+   |        | name. A release in bank 1 freed another  |          |                                          |                          |             |
+   |        | slot, E2 took it and joined T ahead of   |          |                                          |                          |             |
+   |        | E1.                                      |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | R2-3   | One full set sent every later new flow   | medium   | Overflow members are counted per group   | bench overflow, bank     | Adopted,    |
+   |        | of its bank into the single overflow     |          | of eight sets. A tag that misses joins   | overflow                 | rate after  |
+   |        | list, because a tag that misses must     |          | the list only while its group's count is |                          | drain open  |
+   |        | join the list while it is not empty.     |          | not zero or its own set is full.         |                          |             |
+   |        | Under load the list never empties and    |          |                                          |                          |             |
+   |        | the whole bank stays slow.               |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | R2-4   | Indices are issued in order and reissued | medium   | The pair is chosen by the index's low    | bench workload, unit     | Adopted, to |
+   |        | in release order, so runs of consecutive |          | bit, so consecutive packets alternate    | store                    | be          |
+   |        | packets share the high half of the       |          | pairs.                                   |                          | confirmed   |
+   |        | index. With the store split by that      |          |                                          |                          |             |
+   |        | half, their writes and reads all fell on |          |                                          |                          |             |
+   |        | one single-port pair.                    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
 
+3 Third review
+==============
 
+The third review covered the revised specification, the interface
+specification and the changes of section 4.1. The findings that changed the
+architecture are listed below, with their fixes as the RTL now has them.
 
-3 Changes after the reviews
+.. table:: Third review, changes of architecture
+
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
+   +========+==========================================+==========+==========================================+==========================+=============+
+   | AR-01  | Banks A and B are full. The shared       | high     | The first entry that leaves for a bank   | unit pool (full pair),   | Fixed,      |
+   |        | places hold six entries for A and two    |          | with an open exchange closes it, and the | bench bankfull, model    | bankfull    |
+   |        | for B. A and B get exchange grants, a1   |          | exchange entry takes over the place that | (see runs)               | open        |
+   |        | goes to A's exchange place and b1 to     |          | departure left, so no other bank can     |                          |             |
+   |        | B's. The slot credits of A and B take    |          | take it.                                 |                          |             |
+   |        | entries for them from shared places, and |          |                                          |                          |             |
+   |        | banks C and D, not full, take the two    |          |                                          |                          |             |
+   |        | freed places. Now each exchange place    |          |                                          |                          |             |
+   |        | holds an entry for the other full bank,  |          |                                          |                          |             |
+   |        | the shared places are full and no grant  |          |                                          |                          |             |
+   |        | is possible.                             |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-02  | With one grant per bank, a move out      | high     | Each request is one pulse answered by    | bank moves (figure),     | Fixed in    |
+   |        | takes a round trip of about seven cycles |          | one grant, and a bank holds or asks for  | bank requests, bench     | RTL, rate   |
+   |        | (request, grant, search, address, send), |          | up to two. Slot credits for moves in     | workload                 | open        |
+   |        | about 1.14 moves in 8 cycles against 1.5 |          | stand without a request.                 |                          | (2.717)     |
+   |        | needed.                                  |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-03  | An append hits flow T whose only entry   | high     | The old tail counts as gone when the hit | bank relink_race, model  | Fixed       |
+   |        | relinks in the same bank. The relinked   |          | way's tag valid flop has been cleared,   | (see runs)               |             |
+   |        | tail stays valid, so S2 sets its         |          | seen in S1 and while the commit is held. |                          |             |
+   |        | next-valid flop and the new entry is     |          | The flow is then opened again with the   |                          |             |
+   |        | stranded behind a slot that has left.    |          | new slot as head.                        |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-04  | Slot T, head of flow X, relinks behind   | high     | A departure and every commit rewrite the | bank directed, bank      | Fixed       |
+   |        | y1 in flow Y, but its head flop stays    |          | slot's list flops. The bank keeps no     | random, model (see runs) |             |
+   |        | set and it is released before y1. A      |          | overflow flop per slot.                  |                          |             |
+   |        | stale overflow flop gave a wrong group   |          |                                          |                          |             |
+   |        | count.                                   |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-05  | An append to the overflow list rewrote   | high     | Flops hold the list tail's descriptor    | bank overflow, bank      | Fixed       |
+   |        | the old tail's link word without its     |          | index and set, so its word is written    | directed, bench overflow |             |
+   |        | descriptor index and set, which no copy  |          | whole.                                   |                          |             |
+   |        | held.                                    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-06  | After an applied DONE whose mark still   | high     | An applied DONE frees the core at once,  | smoke (DONE at once),    | Fixed       |
+   |        | waited for its slot, the core's next     |          | and the DONE has an outbox of its own.   | bench registers, bench   |             |
+   |        | request was taken as a SWITCH and        |          | Later requests of the core count in      | random                   |             |
+   |        | overwrote the outbox.                    |          | ERR_IDLE.                                |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-07  | Requests between a work-add's acceptance | high     | The entry belongs to the core from the   | unit tracker, smoke      | Fixed       |
+   |        | and its issue found no entry and were    |          | work-add's transfer, opened in step with | (open at transfer, open  |             |
+   |        | dropped, and the flow blocked for good.  |          | core requests. The add tracker keeps the | window), bench random    |             |
+   |        |                                          |          | entry until its slot is known, and sends |                          |             |
+   |        |                                          |          | a DONE that comes first.                 |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-08  | With egress reading one descriptor pair  | high     | An issue waits while the pair's buffer   | unit store, bench        | Fixed       |
+   |        | in every cycle, the pair's write buffer  |          | has no room. A write that has waited     | workload                 |             |
+   |        | of two overflowed.                       |          | three cycles takes the pair, holding     |                          |             |
+   |        |                                          |          | reads off for one cycle.                 |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-09  | The allocator could offer one slot to    | medium   | A slot is claimed when its operation     | bank random, bank full,  | Fixed       |
+   |        | two operations, because the slot was     |          | starts, and the claimed slot is kept out | model (see runs)         |             |
+   |        | taken at S0 but shown valid only after   |          | of the offers until its valid flop       |                          |             |
+   |        | S2.                                      |          | reaches the search.                      |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-10  | The 12-cycle bound failed behind seven   | high     | DONE marks go first at the crossbar. The | bench latency, bank      | Fixed       |
+   |        | SWITCH marks to one bank at the          |          | fast path goes ahead of a chain. The     | preempt, smoke (DONE     |             |
+   |        | crossbar, behind an engine chaining      |          | interface states the conditions of the   | priority, placed         |             |
+   |        | same-bank switches, and for a held DONE. |          | bound.                                   | latency)                 |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-11  | Link writes, first on the macro, starved | medium   | Engine reads win the macro. Writes wait  | bank busy_writes         | Fixed       |
+   |        | engine reads when all free slots mapped  |          | in hold registers, S2 is held while one  |                          |             |
+   |        | to one macro.                            |          | is full, and the engine takes a held     |                          |             |
+   |        |                                          |          | word in place of the one read.           |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-12  | The overflow list serialised unrelated   | medium   | The overflow list is one flow for head   | bench overflow (list     | Stated      |
+   |        | tags, so an ATOMIC response, a release   |          | purposes, as the interface states. No    | order across tags not    |             |
+   |        | and the latency bound waited for other   |          | change of logic.                         | checked)                 |             |
+   |        | tags ahead.                              |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-13  | A same-tag switch answered at once and a | medium   | A response is owed until it has been     | smoke (response owed),   | Fixed       |
+   |        | second same-tag switch merged in one     |          | sent at the port, and a SWITCH while one | bench registers          |             |
+   |        | pending bit, so a response was lost or   |          | is owed counts in ERR_SWITCH.            |                          |             |
+   |        | the switch dropped.                      |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-14  | At 1024 entries the bank does not fit    | medium   | ENTRIES_PER_BANK is 832, the bank 162 x  | *Bank outline*, *Bank    | Fixed in    |
+   |        | 64%: macros 4,213 um2 and 19,500 scan    |          | 162 um, and the top's outline 520 x 381  | routing and views*       | the bank,   |
+   |        | flops of 0.3645 um2, 7,108 um2, already  |          | um around it.                            | (64.0%)                  | top open    |
+   |        | make 50.3% of the core.                  |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-15  | A control reset of four cycles left no   | medium   | The control side starts an access on the | bench reset_ctl, bench   | Fixed       |
+   |        | margin against the handshake's round     |          | level of the request, and ctl_rst_n      | reset_min, smoke         |             |
+   |        | trip, and a start on the rise of a       |          | lasts at least 8 ctl_clk cycles.         | (control level)          |             |
+   |        | request kept high hung the port.         |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-16  | The clk-side acknowledge was said both   | medium   | The acknowledge and read-data hold flops | bench reset_min, smoke   | Fixed       |
+   |        | to clear from the early reset and to     |          | are not reset and clear only when the    | (reset during access),   |             |
+   |        | clear only when the request falls.       |          | synchronized request is low. No access   | reset simulation         |             |
+   |        |                                          |          | is performed while the clk domain is in  |                          |             |
+   |        |                                          |          | reset.                                   |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-17  | A slot freed while the level of mi_req   | low      | Slot credits stand and are counted by    | unit pool, bank credits  | Fixed,      |
+   |        | still lagged went to a work-add, and the |          | the pool. This rule is being revised     |                          | under       |
+   |        | lag also reserved slots no entry needed. |          | (AC-17).                                 |                          | revision    |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-18  | Two mi_valid on consecutive edges met a  | medium   | A two-entry queue takes moves in, ahead  | bank credits             | Fixed       |
+   |        | pipeline that starts every other cycle,  |          | of relinks and adds.                     |                          |             |
+   |        | and mi_valid has no ready.               |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | AR-19  | ERR_TYPE and SWITCHES were unclear for a | low      | ERR_TYPE counts a work-add at its        | bench registers          | Fixed       |
+   |        | type 3 SWITCH that is dropped, and ADDED |          | transfer and a SWITCH when accepted.     |                          |             |
+   |        | for a word still in the queue.           |          | SWITCHES counts accepted SWITCHes, type  |                          |             |
+   |        |                                          |          | 3 included. ADDED counts at the          |                          |             |
+   |        |                                          |          | transfer. Every counter takes its event  |                          |             |
+   |        |                                          |          | four edges late, aligned across sources. |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+
+The other findings of the third review were answered without a change of
+architecture. They are listed below.
+
+.. table:: Third review, other findings
+
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | ID     | Failing case                             | Severity | Answer                                         | Covered by                     |
+   +========+==========================================+==========+================================================+================================+
+   | AR-20  | The second cycle of the retirement loop  | medium   | No change. The flow repairs hold to 5 ps, and  | *Bank routing and views*       |
+   |        | had about 60 ps left after OCV and skew, |          | the routed bank kept 64.1 ps on that cycle in  |                                |
+   |        | and hold buffers on the link address     |          | an earlier run and 77.7 ps on its worst path   |                                |
+   |        | pins would take it.                      |          | into the link addresses.                       |                                |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | AR-21  | Bank port budgets had no clock reference | medium   | The budgets count from the mean register       | *Bank routing and views*       |
+   |        | and a minimum delay of 0, so 207 inputs  |          | arrival, and the bank repairs hold on its      |                                |
+   |        | would fail hold by about 240 ps against  |          | inputs (135 ps on add_valid).                  |                                |
+   |        | the bank's insertion.                    |          |                                                |                                |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | AR-22  | A write in the leading window of         | medium   | The interface states the leading windows of    | bench reset_ctl, bench         |
+   |        | ctl_rst_n could clear the counters.      |          | both resets.                                   | reset_min                      |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | AR-23  | Bank origins lay off the routing grid.   | low      | Banks stand on the M5 pitch in x and the row   | floorplan check (targets still |
+   |        |                                          |          | grid in y.                                     | old)                           |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | AR-24  | A strip of 25 um above u_bank3 was a     | low      | u_bank3 stands at the north edge of the core.  | floorplan check (targets still |
+   |        | plain channel wider than 12 um.          |          |                                                | old)                           |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+   | AR-25  | Silent points: the read sampling edge,   | low      | Each is stated in the interface specification. | bench registers, bench         |
+   |        | BANK_FREE, requests for an entry not yet |          |                                                | ordering, bench overflow       |
+   |        | issued, the latency of a held DONE, and  |          |                                                |                                |
+   |        | the head of an overflow list shared by   |          |                                                |                                |
+   |        | several tags.                            |          |                                                |                                |
+   +--------+------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+4 Changes after the reviews
 ===========================
 
-The changes below were made to the architecture after both reviews, while
-the units were being defined. Each needs the same review as the
-architecture, and the specification already describes it. A change whose
-case to check shows a fault gets a row of its own in the tables above.
+4.1 Changes reviewed
+--------------------
+
+The changes below were made while the units were being defined, and the
+third review covered them. Each row gives the outcome.
+
+.. table:: Changes reviewed
+
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | ID     | Change                         | Reason                   | Case to check                  | Covered by           | Status       |
+   +========+================================+==========================+================================+======================+==============+
+   | AC-1   | The pool has eight shared      | With slots reserved by   | A full pool with every bank    | unit pool, model     | Reviewed,    |
+   |        | places and one exchange place  | bank (R2-2) an exchange  | full and every head switching  | (see runs)           | see AR-01,   |
+   |        | per bank. Slots come from the  | names no entry.          | to another bank.               |                      | AR-02, AR-17 |
+   |        | target bank as grants, at most |                          |                                |                      |              |
+   |        | two reserved at a time.        |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-2   | Slot s lies in link macro      | Below 1024 entries the   | No unit takes the macro from   | bench workload, bank | Reviewed, no |
+   |        | s[1:0] at address s[9:2].      | top bits would leave     | the top bits. Each link macro  | busy_writes          | fault        |
+   |        |                                | macros unused.           | stays under a third of its     |                      |              |
+   |        |                                |                          | cycles.                        |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-3   | A DONE mark skips the outbox   | Without both, the        | A mark meeting its slot as it  | bench latency, bank  | Reviewed,    |
+   |        | register when its bank's       | release latency is 12    | becomes head. One slot started | preempt, model (see  | see AR-10,   |
+   |        | crossbar input is free. The    | cycles with nothing to   | by both the fast path and a    | runs)                | AC-14        |
+   |        | engine starts an arriving DONE | spare.                   | search.                        |                      |              |
+   |        | whose slot is head.            |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-4   | Each core has outboxes. A mark | The bank chooses the     | A DONE in the cycle after its  | smoke, bench         | Reviewed,    |
+   |        | waits until the commit gives   | slot.                    | work-add, a SWITCH just after  | ordering             | see AR-06,   |
+   |        | the slot, and a DONE waits     |                          | the commit of a move.          |                      | AR-07, AR-13 |
+   |        | while a response is owed.      |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-5   | The core table hashes the      | The engine and the pool  | The loop's second cycle with   | *Bank routing and    | Reviewed, no |
+   |        | switch target at the SWITCH,   | need the target without  | one more bit to select.        | views*               | fault        |
+   |        | each bank keeps a switch table | reading the core table   |                                |                      |              |
+   |        | of 32 records and an xb flop   | across the boundary.     |                                |                      |              |
+   |        | per slot, and moves carry the  |                          |                                |                      |              |
+   |        | target.                        |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-6   | Adds enter a two-entry add     | A ready signal across a  | A work-add to a full bank      | bench bankfull       | Reviewed,    |
+   |        | queue in the bank on two       | boundary registered at   | leaves the input queue for the |                      | interface    |
+   |        | credits. Releases enter a      | both ends arrives a      | bank's add queue.              |                      | revised      |
+   |        | four-place queue at the top on | cycle late.              |                                |                      |              |
+   |        | four credits. Egress has a     |                          |                                |                      |              |
+   |        | three-word queue. Marks have   |                          |                                |                      |              |
+   |        | no backpressure.               |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-7   | Each descriptor pair serves    | Reads first keep the     | What holds the work-add when   | unit store           | Reviewed,    |
+   |        | reads first, and a write that  | release latency fixed.   | the buffer is full.            |                      | see AR-08    |
+   |        | meets a read waits in a        |                          |                                |                      |              |
+   |        | two-entry buffer.              |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-8   | Each bank registers the top's  | The reset crosses the    | A transfer in the first cycle  | bench reset_core     | Superseded   |
+   |        | synchronized reset once, one   | boundary on a register.  | after ready rises.             |                      | by AC-13     |
+   |        | cycle after the top.           |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+
+4.2 Changes awaiting review
+---------------------------
+
+The changes below were made after the third review, during the RTL and the
+layout. Each needs the same review as the architecture, and the
+specification already describes it. A change whose case to check shows a
+fault gets a row of its own in the tables above.
 
 .. table:: Changes awaiting review
 
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | ID    | Change                             | Reason                     | Case to check                    | Covered by         | Status    |
-   +=======+====================================+============================+==================================+====================+===========+
-   | AC-1  | The pool has eight shared places   | With slots reserved by     | A full pool with every bank full | message model with | Awaiting  |
-   |       | and one exchange place per bank.   | bank (R2-2) an exchange    | and every head switching to      | the exchange       | review    |
-   |       | Slots come from the target bank as | names no entry, so the     | another bank. Progress rests on  | places, test=full  |           |
-   |       | grants (mi_req and mi_gnt), at     | entry that a full bank     | some bank whose pool entries     |                    |           |
-   |       | most two reserved at a time.       | sends out needs a place of | exceed its open exchanges.       |                    |           |
-   |       |                                    | its own while the pool is  |                                  |                    |           |
-   |       |                                    | full.                      |                                  |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-2  | Slot s lies in link macro s[1:0]   | Below 1024 entries the top | No unit takes the macro from the | test=workload,     | Awaiting  |
-   |       | at address s[9:2], where the top   | bits leave macros unused   | top bits. Each link macro stays  | test=lone, bank    | review    |
-   |       | bits chose the macro before.       | (384 slots reach macros 0  | under a third of its cycles at   | model              |           |
-   |       |                                    | and 1 only), and ascending | every setting.                   |                    |           |
-   |       |                                    | slots from the allocator   |                                  |                    |           |
-   |       |                                    | would fall on one macro.   |                                  |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-3  | A DONE mark skips the outbox       | Without both, the release  | A mark meeting its slot as it    | test=latency,      | Awaiting  |
-   |       | register when its bank's crossbar  | latency is 12 cycles with  | becomes head. One slot started   | test=sweep, bank   | review    |
-   |       | input is free. The engine starts   | nothing to spare.          | by both the fast path and the    | model with the     |           |
-   |       | the link read of an arriving DONE  |                            | find-first, which must mask the  | fast path          |           |
-   |       | mark whose slot may be head and    |                            | slot in flight.                  |                    |           |
-   |       | checks head one stage later.       |                            |                                  |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-4  | Each core has a one-mark outbox. A | The bank chooses the slot, | A DONE in the cycle after its    | test=sweep,        | Awaiting  |
-   |       | mark waits there until the bank's  | so a DONE or SWITCH sent   | work-add, and a SWITCH just      | message model      | review    |
-   |       | commit event gives the slot, and a | just after a work-add or a | after the commit of a move. The  |                    |           |
-   |       | DONE waits while a response is     | move has no slot to name.  | core stays busy until its DONE   |                    |           |
-   |       | owed. Responses are queued in the  |                            | mark leaves the outbox.          |                    |           |
-   |       | core table, not in the pool.       |                            |                                  |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-5  | The core table hashes the switch   | The engine and the pool    | About 2,430 flops more per bank, | test=switch,       | Awaiting  |
-   |       | target at the SWITCH. Each bank    | need the target without    | held in the area estimate, and   | test=full, bank    | review    |
-   |       | keeps it in a switch table of 32   | reading the core table     | the second cycle of the loop     | timing, first      |           |
-   |       | records and an xb flop per slot,   | across the boundary.       | with one more bit to select.     | synthesis          |           |
-   |       | and moves carry it. The retirement |                            |                                  |                    |           |
-   |       | loop reads xb too, so the compact  |                            |                                  |                    |           |
-   |       | block holds 3,072 flops.           |                            |                                  |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-6  | Adds enter a two-entry add queue   | A ready signal across a    | A work-add to a full bank leaves | test=full,         | Awaiting  |
-   |       | in the bank on two credits.        | boundary registered at     | the input queue for the bank's   | test=workload      | review    |
-   |       | Releases enter a four-place FIFO   | both ends arrives a cycle  | add queue, so later work-adds to |                    |           |
-   |       | at the top on four credits. Egress | late.                      | other banks pass it. The         |                    |           |
-   |       | has a three-word queue. Marks have |                            | interface specification          |                    |           |
-   |       | no backpressure.                   |                            | (sections 3.2 and 3.8) has it    |                    |           |
-   |       |                                    |                            | wait at the head of the input    |                    |           |
-   |       |                                    |                            | queue. One of the two must       |                    |           |
-   |       |                                    |                            | change before the testbench is   |                    |           |
-   |       |                                    |                            | frozen.                          |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-7  | Each descriptor pair serves reads  | Reads first keep the       | What holds the work-add when a   | test=full (reads   | Awaiting  |
-   |       | first. A write that meets a read   | release latency fixed.     | pair's buffer is full. The issue | and writes on one  | review    |
-   |       | waits in a two-entry buffer that   |                            | check must also ask for room     | pair)              |           |
-   |       | answers reads of its index.        |                            | there.                           |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
-   | AC-8  | Each bank registers the top's      | The reset crosses the      | A transfer in the first cycle    | test=reset_core,   | Awaiting  |
-   |       | synchronized reset once, so it     | boundary on a register     | after ready rises reaches a bank | test=reset_both,   | review    |
-   |       | enters and leaves reset one cycle  | like every other bank      | two cycles after the bank leaves | four-state         |           |
-   |       | after the top.                     | input.                     | reset. A bank event in the cycle | simulation         |           |
-   |       |                                    |                            | where the top is already in      |                    |           |
-   |       |                                    |                            | reset is cleared with it.        |                    |           |
-   +-------+------------------------------------+----------------------------+----------------------------------+--------------------+-----------+
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | ID     | Change                         | Reason                   | Case to check                  | Covered by           | Status       |
+   +========+================================+==========================+================================+======================+==============+
+   | AC-9   | The done, sw and xb flops are  | The block stretched the  | The loop's second cycle with   | *Bank routing and    | Awaiting     |
+   |        | placed beside their slots. The | slot decode and work     | its flops spread over the      | views*               | review       |
+   |        | compact block over the link    | search across the core,  | core.                          |                      |              |
+   |        | macros is dropped, and the     | and the route overflowed |                                |                      |              |
+   |        | loop keeps its two-cycle       | (*Retirement block*).    |                                |                      |              |
+   |        | split.                         |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-10  | ENTRIES_PER_BANK 832, bank 162 | The bank at 64% (AR-14). | The band holds the core table, | None yet in this     | Awaiting     |
+   |        | x 162 um, outline 520 x 381 um |                          | tracker, pool and crossbar.    | outline              | review       |
+   |        | with the notch at x 365, y     |                          | The strip carries u_bank2's    |                      |              |
+   |        | 188. Lower banks at the core's |                          | 352 wires. The top routes.     |                      |              |
+   |        | west edge, 12 um channels,     |                          |                                |                      |              |
+   |        | band 41 um, 11.15 um strip     |                          |                                |                      |              |
+   |        | under the notch. Lower banks'  |                          |                                |                      |              |
+   |        | scan ports on the south edge.  |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-11  | The store forwards nothing     | A read comes at least    | A read within ten cycles of    | unit store, bench    | Awaiting     |
+   |        | from its write buffer. A write | ten cycles after its     | its index's issue. Egress      | workload             | review       |
+   |        | that has waited three cycles   | issue, and a write lands | waiting on a held pair.        |                      |              |
+   |        | takes its pair and holds that  | within eight.            |                                |                      |              |
+   |        | pair's reads off for a cycle.  |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-12  | The add tracker has twelve     | Ownership from the       | A DONE in the cycle the        | unit tracker, smoke, | Awaiting     |
+   |        | rows, issue stops at ten       | transfer (AR-07).        | delivery register loads. Order | bench random         | review       |
+   |        | issued rows, each bank has one |                          | of a row's DONE mark against   |                      |              |
+   |        | delivery lane with moves       |                          | the core's later DONE.         |                      |              |
+   |        | first, and finished rows send  |                          |                                |                      |              |
+   |        | DONE marks as crossbar         |                          |                                |                      |              |
+   |        | requesters.                    |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-13  | Each bank registers the top's  | Lines the bank up with   | A bank event in the last cycle | bench reset_core,    | Awaiting     |
+   |        | early reset stage, and so      | the top's logic.         | of reset. A transfer in the    | bench reset_min,     | review       |
+   |        | enters and leaves reset with   |                          | first cycle after.             | reset simulation     |              |
+   |        | the top.                       |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-14  | The fast path reads the slot's | The speculative read of  | A DONE arriving as its slot    | bank preempt, bank   | Awaiting     |
+   |        | head flop at the mark's        | the fast path failed     | becomes head. A waiting DONE   | directed, bench      | review       |
+   |        | arrival and waits in a         | timing at placement      | whose slot a chain reaches     | latency, model (see  |              |
+   |        | one-entry register while the   | (*First placement of the | first.                         | runs)                |              |
+   |        | engine is busy. Heads leaving  | bank*).                  |                                |                      |              |
+   |        | the bank have a search of      |                          |                                |                      |              |
+   |        | their own. Head events are     |                          |                                |                      |              |
+   |        | engine operations.             |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-15  | No overflow flop and no type   | Fewer slot flops.        | The head register after the    | bank overflow, bank  | Awaiting     |
+   |        | per slot. Membership is taken  |                          | list empties. An UNTAGGED      | directed, model (see | review       |
+   |        | from the list's head register, |                          | slot.                          | runs)                |              |
+   |        | and an untagged flop gives the |                          |                                |                      |              |
+   |        | egress bit.                    |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-16  | The bank's clock tree is LVT   | RVT trees reached 296 to | SLVT share and hold at the     | *Bank clock tree*,   | Awaiting     |
+   |        | with SLVT trunk and leaf       | 298 ps against 250 ± 15  | fast corner.                   | *Bank routing and    | review       |
+   |        | levels, not RVT.               | ps (*Bank clock tree*).  |                                | views*               |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+   | AC-17  | Slot credits are given only    | Standing credits keep    | A credit returned as a new     | model (see runs),    | In design    |
+   |        | while the pool holds entries   | two slots empty in a     | entry for the bank arrives.    | bench bankfull       |              |
+   |        | for the bank, and unused       | full bank.               | Progress of full banks.        |                      |              |
+   |        | credits are returned, so a     |                          |                                |                      |              |
+   |        | bank with no move waiting      |                          |                                |                      |              |
+   |        | fills with work-adds.          |                          |                                |                      |              |
+   +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+

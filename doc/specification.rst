@@ -9,12 +9,15 @@ vireo-oqm specification
 vireo-oqm keeps the packets of each flow in order between the dispatcher of a
 32-core network processor and its packet buffer. It is built in ASAP7 for
 1.12 GHz at the SS corner (0.63 V, 100 C), a period of 892.8 ps. The top
-level, ``vireo_oqm``, holds the work-add path, the free-index FIFO, the
-descriptor store, the core-port registers and crossbar, the core table, the
-move pool, egress and the control port. Four copies of one hardened
-partition, ``oqm_bank``, each hold the flows whose tag hashes to them. What
-is seen at the ports and registers is given in the *vireo-oqm interface
-specification* and is not repeated here.
+level, ``vireo_oqm``, holds the work-add path, the add tracker, the
+free-index FIFO, the descriptor store, the core-port registers and crossbar,
+the core table, the move pool, egress and the control port. Four copies of
+one hardened partition, ``oqm_bank``, each hold the flows whose tag hashes
+to them. What is seen at the ports and registers is given in the *vireo-oqm
+interface specification* and is not repeated here.
+
+Figures taken from a run name the run's record in runs/. Every figure that
+rests on the SRAMs' typical-only timing views is an estimate.
 
 1 Main figures
 ==============
@@ -30,22 +33,26 @@ The main figures of the block are listed below.
    Core clock ``clk``            1.12 GHz, 892.8 ps
    Control clock ``ctl_clk``     250 MHz, asynchronous to ``clk``
    Scan shift                    100 MHz on both clocks
-   Partitions                    four instances of ``oqm_bank``
-   ``ENTRIES_PER_BANK``          1024 planned, 384 to 1024 accepted
-   Packets in flight             at most 4,096 (one descriptor index each)
+   Partitions                    four instances of ``oqm_bank``, 162 x 162 um each
+   ``ENTRIES_PER_BANK``          832 (accepted range 384 to 1024)
+   Slots                         3,328 in the four banks
+   Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
-   Cells, estimate               70,000 per bank, 34,000 in the top, 314,000 in all
-   Outline                       L of 490 x 370 um, notch of 155 x 193 um at the northeast
+   Cells per bank                72,630 (trial synthesis)
+   Cells in the top              68,831 to 75,676 (*Flow runs*, *Top clock tree*)
+   Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
-   Release latency               nine cycles planned, limit 12
+   Release latency               nine cycles (bench run ``latency``), limit 12
    ============================  =================================================
 
-``ENTRIES_PER_BANK`` sets the slots of each bank and so the packets in
-flight. It is a parameter of ``vireo_oqm`` and of ``oqm_bank`` with equal
-defaults, and the top instantiates the bank without an override. Slot
-numbers are 10 bits on every interface at every setting, and the 37 macros
-keep their size.
+``ENTRIES_PER_BANK`` sets the slots of each bank. It is a parameter of
+``vireo_oqm`` and of ``oqm_bank`` with equal defaults, and the top
+instantiates the bank without an override. Slot numbers are 10 bits on every
+interface at every setting, and the 37 macros keep their size. At 832 the
+banks hold 3,328 entries, and entries in the move pool and in the banks' add
+queues hold no slot, so the descriptor indices are not the bound on packets
+in flight. Section 7.4 derives the setting.
 
 2 Architecture
 ==============
@@ -56,23 +63,26 @@ keep their size.
 The top units are listed below, one module per file. SRAMs, clock gates and
 synchronizers sit behind the wrappers ``oqm_sram_256x64``,
 ``oqm_sram_256x32``, ``oqm_sram_2048x39``, ``oqm_sram_256x256``,
-``oqm_clock_gate``, ``oqm_sync`` and ``oqm_reset_sync``.
+``oqm_clock_gate``, ``oqm_sync`` and ``oqm_reset_sync``. ``oqm_tag_hash``
+computes the hash of the interface specification, section 2.4, wherever a
+tag is hashed.
 
 .. table:: Top units
 
-   ==================  =============================================================
-   Unit                Function
-   ==================  =============================================================
-   ``oqm_wa_in``       Work-add queue of two words, tag hash, issue checks, add credits
-   ``oqm_free_fifo``   Free descriptor indices, counter after reset, 16 per SRAM word
-   ``oqm_desc_store``  4,096 x 78 descriptors in two pairs chosen by the index's low bit
-   ``oqm_cc_in``       Eight core-port registers, request decode, middle band register
-   ``oqm_core_table``  32 cores, request rules, outboxes, responses, error pulses
-   ``oqm_xbar``        Marks from 32 outboxes to four banks, round robin at each bank
-   ``oqm_move_pool``   Eight places and one exchange place per bank, grants, slot credits
-   ``oqm_egress``      Release FIFO per bank, arbitration, descriptor read, egress register
-   ``oqm_ctl``         Control port, handshake crossing, registers and counters
-   ==================  =============================================================
+   ====================  =============================================================
+   Unit                  Function
+   ====================  =============================================================
+   ``oqm_wa_in``         Work-add queue of two words, tag hash, opening, issue, add credits
+   ``oqm_add_tracker``   Work-adds opened and not yet placed, slot delivery, early DONEs
+   ``oqm_free_fifo``     Free descriptor indices, counter after reset, 16 per SRAM word
+   ``oqm_desc_store``    4,096 x 78 descriptors in two pairs chosen by the index's low bit
+   ``oqm_cc_in``         Eight core-port registers, request decode, middle band register
+   ``oqm_core_table``    32 cores, request rules, outboxes, fast DONEs, responses, error pulses
+   ``oqm_xbar``          Marks to four banks, DONEs first, fast path at each bank
+   ``oqm_move_pool``     Eight shared places and one exchange place per bank, grants, sends
+   ``oqm_egress``        Release queue per bank, arbitration, descriptor read, egress register
+   ``oqm_ctl``           Control port, handshake crossing, registers and counters
+   ====================  =============================================================
 
 The bank units are listed below.
 
@@ -81,49 +91,76 @@ The bank units are listed below.
    ===================  ============================================================
    Unit                 Function
    ===================  ============================================================
-   ``oqm_bank_req``     DONE, SWITCH and RETYPE marks into the slot state
-   ``oqm_bank_append``  One in-order pipeline for adds, moves in and relinks
-   ``oqm_bank_hol``     Head-of-list engine, release, move out, relink, head events
-   ``oqm_bank_state``   Slot flops, switch table, tag valid flops, overflow counts
-   ``oqm_bank_alloc``   Free slot search, free count, slot grants for moves in
+   ``oqm_bank_req``     DONE, SWITCH and RETYPE marks, switch table
+   ``oqm_bank_state``   Slot flops, work vectors, reads by slot number
+   ``oqm_bank_alloc``   Free slot search, free count, slot credits for moves in
+   ``oqm_bank_append``  One in-order pipeline for adds, moves in and relinks, tag valid
+                        flops, overflow list, link writes
+   ``oqm_bank_hol``     Head-of-list engine, release, relink, move out, head events
    ===================  ============================================================
 
 2.2 Packet flow
 ---------------
 
-A work-add is issued from the head of the input queue when its core is
-free, its bank has an add credit and a descriptor index is available. The
-issue takes the index, writes the descriptor, records the entry in the core
-table and sends the add to the bank. The bank takes a free slot, looks the
-tag up and appends the slot to its flow, then reports the slot to the core
-table in a commit event. From then on the core table can name the slot in
-its marks.
+An accepted work-add gives its core the entry at once. The opening is
+evaluated two cycles after the transfer, in the same cycle as a core
+request that transferred at the same edge, so a DONE from an earlier edge
+is applied first and a request from a later edge finds the entry open. The
+word is issued from the head of the input queue once its entry is open, its
+bank has an add credit, a descriptor index is available and the store can
+take the write. The issue takes the index, writes the descriptor and sends
+the add to the bank. The bank takes a free slot, looks the tag up and
+appends the slot to its flow, then reports the slot in a commit event. The
+add tracker passes the slot and the index to the core table, which from
+then on names the slot in its marks.
 
-A DONE from a core becomes a DONE mark to the bank, which sets the slot's
-done flop. When the slot is the head of its flow, the head-of-list engine
-releases it to egress and walks on through the link table while the next
-entry is done. Egress reads the descriptor, sends the egress word and
-returns the index to the FIFO once the word has transferred.
+An applied DONE frees the core at once. For a placed entry it becomes a DONE
+mark to the bank, which sets the slot's ``done`` flop. A DONE that arrives
+before its entry is placed is kept in the entry's tracker row, which sends
+the DONE mark itself once the bank has committed the slot. When a done slot
+is the head of its flow, the head-of-list engine releases it to egress and
+walks on through the link table while the next entry is done. Egress reads
+the descriptor, sends the egress word and returns the index to the FIFO once
+the word has transferred.
 
 A SWITCH that moves the entry becomes a SWITCH mark, which sets the slot's
 switch flop and writes the target into the bank's switch table. When the
 slot is head, the engine takes it out of its flow. A target in the same bank
 is relinked through the bank's own append pipeline. A target in another bank
-goes through the move pool, which sends it to the target bank once that bank
-has reserved a slot for it. The append of the moved entry ends in a commit
-event, and the core gets its response at that commit, or at the head event
-for an ATOMIC target.
+goes through the move pool to the target bank. The append of the moved
+entry ends in a commit event, and the core gets its response at that
+commit, or at the head event for an ATOMIC target.
 
 2.3 Work-add path and free indices
 ----------------------------------
 
 ``oqm_wa_in`` holds two words. ``wa_ready`` is registered and falls with the
-early reset stage (section 5.5). The word at the head is issued when the
-core is neither holding an entry nor owed a response, the bank has an add
-credit and the FIFO shows a valid index. An issue marks the core busy in the
-same cycle, so the next word for that core cannot pass the check. Each bank
-starts with two add credits and returns one each time an add leaves its add
-queue. Type 3 is issued as UNTAGGED with an ``ERR_TYPE`` pulse.
+early reset stage (section 5.5). A word passes the states below.
+
+.. table:: Work-add word states
+
+   =======  ==============================================================
+   State    Meaning
+   =======  ==============================================================
+   FRESH    Taken at the last edge
+   DUE      Its opening is tried in this cycle, aligned with a core request
+            of the same transfer edge
+   WAIT     Its core was not free, so it opens at the head of the queue once
+            the core is free
+   OPEN     Its core holds the entry, and the word can issue
+   =======  ==============================================================
+
+One opening is tried a cycle, a due word first and a waiting head in the
+cycles between. A due word behind a waiting word of the same core is
+blocked, because the older word takes that core first. The core table opens
+the entry when the core holds none and owes no response (section 2.6), and
+the add tracker gives the opening a row.
+
+The head word issues when it is OPEN, its bank has an add credit, the FIFO
+shows a valid index, the store's pair for that index has room and the
+tracker has room. Each bank starts with two add credits and returns one each
+time an add leaves its add queue. Type 3 is issued as UNTAGGED. ADDED and
+the work-add's ``ERR_TYPE`` count at the transfer.
 
 ``oqm_free_fifo`` issues indices 0 to 4095 from a 13-bit counter after reset
 and from the FIFO afterwards, so no reload sweep is needed. The 256x256
@@ -132,151 +169,254 @@ macro holds 16 indices of 16 bits (12 used) a word. A push buffer collects
 ahead. While the SRAM holds no word, pops are served from the push buffer.
 One pop and one push can happen in every cycle.
 
-2.4 Descriptor store
+2.4 Add tracker
+---------------
+
+``oqm_add_tracker`` keeps one row for each work-add that is open and not yet
+known to the core table, twelve rows in all. Its row fields are listed
+below.
+
+.. table:: Tracker row
+
+   ===============  ====  ========================================================
+   Field            Bits  Meaning
+   ===============  ====  ========================================================
+   valid            1     Row taken, from the opening
+   issued           1     The word has issued, and ``desc`` holds its index
+   placed           1     The bank has committed the slot
+   finished         1     A DONE was applied before the core table knew the slot
+   delivering       1     The slot waits in the bank lane's delivery register
+   core             5     Core of the entry
+   bank             2     Bank of the entry
+   desc             12    Descriptor index
+   slot             10    Slot from the commit
+   age              11    One bit for each other row, set when that row is older
+   ===============  ====  ========================================================
+
+A bank commits its adds in issue order, and the rows of one core open in
+queue order, so an add commit belongs to the oldest issued row of its core
+and bank. Each bank has one lane with a delivery register, through which the
+row's slot and index reach the core table as a commit event. A move commit
+of that bank takes the lane first. A row waits for delivery while its core's
+DONE outbox still holds the DONE of an older entry, so the outbox is empty
+whenever a live entry becomes known.
+
+A DONE applied while the core table does not know the slot sets the row's
+``finished`` bit. A finished row that is placed becomes a DONE requester at
+its bank's crossbar input, and is freed when its mark is granted. A
+delivery whose row finishes while it waits is dropped, and the row sends the
+DONE mark instead. A DONE in the cycle the delivery register is loaded is
+not seen by it, to keep that path short. The slot then reaches a core that
+holds no entry, where it is never used, and the finished row still sends the
+mark.
+
+Rows not yet issued belong to words in the input queue, so at most two
+exist. Issue is allowed only while fewer than nine rows were issued in the
+cycle before, and one word issues a cycle, so at most ten rows are ever
+issued. An opening therefore always finds a free row. The wait on issue
+ends by itself, because at most two issued adds per bank wait for a slot
+(its add credits) and every other issued row leaves in bounded time by a
+commit, a crossbar grant or an emptied DONE outbox.
+
+2.5 Descriptor store
 --------------------
 
 The store holds 4,096 descriptors of 78 bits in four 2048x39 macros. Pair
 ``p`` is chosen by ``index[0]`` and addressed by ``index[11:1]``, and each
 pair holds bits 38:0 and 77:39 side by side. Indices are issued in order and
 return in release order, so the low bit sends consecutive packets to
-alternate pairs. A pair serves one access a cycle with reads first. A write
-that meets a read waits in a write buffer of two entries per pair, and a
-read of an index still in that buffer is answered from it.
+alternate pairs. A write is registered once, and then takes its pair in the
+next cycle unless a read takes it. A write that meets a read waits in a
+write buffer of two entries per pair. A buffered write that has waited three
+cycles takes the pair in the next cycle, and egress holds off reads of that
+pair for that cycle (``rd_block``). The work-add path issues to a pair only
+while its buffer and the write register leave it a place.
 
-2.5 Core table
+Nothing is forwarded from the buffer. A write reaches its macros at most
+eight cycles after issue, since at most one write waits ahead of it and a
+buffered write waits at most three cycles. Egress reads an index only after
+the entry's release, which needs the add's commit event and then a DONE mark
+back into the bank, through nine registers at the top and the bank boundary
+besides the bank's tag and link reads. The read therefore comes at least ten
+cycles after the issue, and never meets its own write in flight.
+
+2.6 Core table
 --------------
 
 The core table keeps one record per core, listed below.
 
 .. table:: Core record
 
-   ==============  ======  ==============================================================
-   Field           Bits    Meaning
-   ==============  ======  ==============================================================
-   ``held``        1       The core holds an entry
-   ``done_held``   1       A DONE waits for the response that the core is owed
-   ``rsp_owed``    1       The core is owed a response
-   ``slot_known``  1       The bank has committed the entry's slot
-   ``bank``        2       Bank that holds the entry
-   ``slot``        10      Slot of the entry
-   ``tag``         32      Current tag
-   ``type``        2       Current type
-   ``ptag``        32      Tag of the pending switch
-   ``ptype``       2       Type of the pending switch
-   ``desc``        12      Descriptor index, sent with DONE marks for the fast path
-   outbox          1 mark  One mark waiting for the crossbar
-   ==============  ======  ==============================================================
+   ================  ======  ==============================================================
+   Field             Bits    Meaning
+   ================  ======  ==============================================================
+   ``held``          1       The core holds an entry
+   ``done_held``     1       A DONE waits for the response that the core is owed
+   ``rsp_owed``      1       A response is owed and has not yet been raised
+   ``rsp_pend``      1       A response is raised and waits for the cluster's port
+   ``slot_known``    1       The bank's commit has given the entry's slot
+   ``live_row``      4       Tracker row of the entry
+   ``bank``          2       Bank that holds the entry
+   ``slot``          10      Slot of the entry
+   ``desc``          12      Descriptor index, from the tracker's delivery
+   ``tag``           32      Current tag
+   ``type``          2       Current type
+   ``pending_tag``   32      Tag of the pending switch
+   ``pending_type``  2       Type of the pending switch
+   SWITCH outbox     3       One SWITCH or RETYPE mark, its operation and valid flag
+   DONE outbox       25      One DONE mark, its bank, slot, index and valid flag
+   ================  ======  ==============================================================
 
 The core table applies the request table of the *vireo-oqm interface
-specification*, section 3.3, in its order. A core is busy for work-adds
-while ``held`` or ``rsp_owed`` is set. The marks that each outcome sends to
-the bank are listed below.
+specification*, section 3.3, in its order. A core owes a response while
+``rsp_owed`` or ``rsp_pend`` is set, and for the two cycles after its
+response was sent, because requests and openings are evaluated two cycles
+after their transfer edge. A core is free for an opening when it holds no
+entry and owes no response. A core that holds no entry, or whose DONE is
+held, takes requests as ``ERR_IDLE``.
+
+An applied DONE clears ``held`` in the same cycle. For an entry whose slot is
+known, also from a commit event of that cycle, the DONE is offered to the
+crossbar's fast path (section 2.7) and otherwise loaded into the DONE
+outbox. For an entry whose slot is not yet known, it goes to the entry's
+tracker row (section 2.4). The DONE outbox is separate from the SWITCH
+outbox, so a new entry of the core can be opened while its old DONE still
+waits. The marks that each outcome sends to the bank are listed below.
 
 .. table:: Marks
 
    ==========  =========================================  ==================================
    Mark        Fields                                     Sent for
    ==========  =========================================  ==================================
-   DONE        slot, descriptor index                     An applied DONE
+   DONE        slot, descriptor index, core               An applied DONE
    SWITCH      slot, tag, set, type, bank, other bank     A SWITCH that moves the entry
    RETYPE      slot, type                                 Same tag, ORDERED to ATOMIC
    none                                                   Same tag, ATOMIC to ORDERED or same type
    ==========  =========================================  ==================================
 
-A SWITCH mark carries the target bank and set, hashed from ``ptag`` as in
-the interface specification, section 2.4. A switch to UNTAGGED targets the
-entry's own bank and needs no lookup. A same-tag switch from ATOMIC to
-ORDERED sends no mark and leaves the bank's type at ATOMIC. This is
-harmless because the bank reads the type only for the egress bit, which is
-the same for both, and for the head response, which has been sent by then.
-
-A mark waits in the outbox while ``slot_known`` is clear, because the bank
-chooses the slot and reports it only in the commit of the add or the move.
-A DONE that meets an owed response sets ``done_held`` and enters the outbox
-when the response is sent. The core is freed when its DONE mark leaves the
-outbox. The bank events that the core table takes are listed below.
+A SWITCH mark carries the target bank and set, hashed at the crossbar from
+``pending_tag``. A switch to UNTAGGED targets the entry's own bank and needs
+no lookup. A same-tag switch from ATOMIC to ORDERED sends no mark and leaves
+the bank's view at ATOMIC. This is harmless because the bank reads the type
+only for the egress bit, which is the same for both, and for the head
+event, which has been sent by then. The SWITCH outbox waits while
+``slot_known`` is clear. The bank events that the core table takes are
+listed below.
 
 .. table:: Bank events
 
    ==========  =================  ====================================================
    Event       Fields             Effect in the core table
    ==========  =================  ====================================================
-   commit      core, slot, move   Slot and bank recorded, ``slot_known`` set. For a move,
+   commit      core, slot, desc,  Slot and bank recorded, ``slot_known`` set. For an
+               move               add, ``desc`` taken from the tracker. For a move,
                                   ``tag`` and ``type`` take the pending values, and the
-                                  response is sent unless the new type is ATOMIC
-   head        core               An ATOMIC entry is head, the response is sent
+                                  response is raised unless the new type is ATOMIC
+   head        core               An ATOMIC entry is head, the owed response is raised
    ==========  =================  ====================================================
 
-Responses set a pending bit of the core, and each cluster sends them in
-round-robin order as the interface specification, section 3.6, requires.
+A raised response sets ``rsp_pend``, which stays set until the cluster's
+response register sends it. Each cluster takes its pending cores in
+round-robin order, one a cycle, as the interface specification, section
+3.6, requires. A same-tag switch answered at once raises its response in
+the same way, so it too is owed until sent.
 
-2.6 Crossbar and fast path
+2.7 Crossbar and fast path
 --------------------------
 
-``oqm_xbar`` serves each bank in round robin over the outboxes whose bank
-matches, one mark per bank per cycle, registered toward the bank. Marks are
-never refused by a bank. A DONE mark skips the outbox register when its
-bank's crossbar input is free in that cycle. With the engine's fast path
-(section 2.10), this keeps the release latency at nine cycles (section 3.2).
+``oqm_xbar`` serves each bank with one mark a cycle, registered toward the
+bank. Marks are never refused by a bank. At each bank the DONE requesters
+come first: the 32 DONE outboxes and the twelve tracker rows, each in round
+robin, taking turns while both wait. SWITCH and RETYPE outboxes are served
+in round robin only in a cycle with no DONE for that bank. The grant is
+registered, and the granted requester's fields are read in the next cycle.
 
-2.7 Move pool
+A DONE whose slot is known may skip its outbox. When a bank's grant register
+is empty, the fast DONE of the lowest-numbered port for that bank goes
+straight into the bank's mark register. A fast DONE that loses enters its
+DONE outbox, and reaches the bank two cycles later if no other DONE waits
+for that bank.
+
+2.8 Move pool
 -------------
 
 The pool holds eight places shared by all banks and one exchange place for
-each bank, twelve in all. An entry holds the target bank, tag, set, type,
-core, descriptor index and age. Moves out and moves in follow the rules
-below.
+each bank, twelve stores in all. Any store holds any entry, and the places
+are kept as counts. An entry holds the target bank, tag, set, type, core,
+descriptor index and age. The bank's signals are registered at the pool's
+boundary. The rules are listed below.
 
-1. A bank raises ``mo_req`` while it has a head with a switch to another
-   bank and holds no grant. The pool grants a shared place when its free
-   places exceed those already promised. Otherwise it grants an exchange
-   when it holds more entries for that bank than exchanges already granted
-   to it, and the bank's exchange place is free. Each bank has at most one
-   grant outstanding.
-2. On a grant the bank sends the entry (``mo_valid``) into the promised or
-   exchange place and frees its slot. A slot is never freed without a
-   grant, so the delay across the boundary cannot let two moves claim one
-   place.
-3. The pool raises ``mi_req`` for a bank while its entries for that bank
-   exceed the bank's slot credits and grants in flight. The bank answers
-   with ``mi_gnt`` pulses, each reserving one slot, with at most two
-   reserved at a time.
-4. With a credit, the pool sends its oldest entry for that bank
-   (``mi_valid``) and frees that entry's place. The departure settles one
-   exchange granted to that bank, if any is open.
+1. Slot credits stand. The allocator keeps up to two slots reserved for
+   moves in, and sends one ``mi_gnt`` pulse for each slot it reserves,
+   whenever fewer than two are reserved and the free slots exceed the
+   reservations. A reservation ends when its move-in starts in the append
+   pipeline, so a move waiting in the bank's input queue still holds its
+   slot. An add starts only while the free slots exceed the reservations,
+   counting one made in that cycle, so moves take freed slots first.
+   ``mi_req`` is driven by the pool while it holds entries for the bank, and
+   the bank does not use it.
+2. The pool keeps a credit count for each bank. While a bank has a credit
+   and the pool holds an entry for it, the pool sends the oldest such entry
+   (``mi_valid``), over shared and exchange places alike, uses the credit
+   and frees the store. The bank takes moves into a two-entry queue, ahead
+   of relinks and adds.
+3. Grants are counted. Each ``mo_req`` pulse is one request, and the pool
+   answers each with one ``mo_gnt`` pulse, in order. A bank requests while
+   its grants held and requests outstanding are fewer than two, the first
+   only while at least one head of another bank's switch waits, the second
+   only while at least two do. A grant is used by one ``mo_valid``, and the
+   bank frees the slot only then, so the delay across the boundary cannot
+   let two moves claim one place.
+4. The pool grants one request a cycle, taking the banks in round robin. A
+   request takes a shared place that is neither used nor promised.
+   Otherwise it opens an exchange, when the pool holds an entry for that
+   bank, no exchange of that bank is open and no entry leaves for it in that
+   cycle. The entry that arrives then lands in that bank's exchange place.
+5. The first entry that leaves for a bank with an open exchange closes it.
+   The exchange entry then takes over the place that the departure left, so
+   the shared count stays as it was and no other bank can take that place.
 
-Slots are reserved for a bank and not for a named entry, so entries that leave
-one flow for the same new tag join it in the order they left. A cycle of full
-banks always progresses, because a full pool holds an entry for some bank, and
-that bank can hand its own head to its exchange place and give the freed slot
-to that entry.
+Slots are reserved for a bank and not for a named entry, so entries that
+leave one flow for the same new tag join it in the order they left. A cycle
+of full banks always progresses. A full pool holds an entry for some bank,
+that bank can hand its own head to its exchange place, and the slot it
+frees goes to the entry waiting for it. Rule 5 keeps a third bank from
+taking the shared place that an exchange needs to close.
 
-2.8 Bank state and tables
+2.9 Bank state and tables
 -------------------------
 
-The slot flops are listed below, 15 for each slot.
+The slot flops are listed below, 13 for each slot.
 
 .. table:: Slot flops
 
-   ===============  ====  ========================================================
-   Flop             Bits  Meaning
-   ===============  ====  ========================================================
-   ``valid``        1     The slot holds an entry
-   ``done``         1     DONE applied
-   ``sw``           1     Switch pending
-   ``xb``           1     The switch target is another bank
-   ``atomic_wait``  1     ATOMIC entry whose head event is not yet sent
-   ``head``         1     Head of its flow, or an UNTAGGED entry
-   ``nextvalid``    1     The slot has a successor in its list
-   ``ovf``          1     Member of the overflow list
-   ``type``         2     Type of the entry
-   ``core``         5     Core that holds the entry
-   ===============  ====  ========================================================
+   ==================  ====  ========================================================
+   Flop                Bits  Meaning
+   ==================  ====  ========================================================
+   ``valid``           1     The slot holds an entry
+   ``head``            1     Head of its flow, or an UNTAGGED entry
+   ``done``            1     DONE applied
+   ``switch_pending``  1     Switch pending
+   ``xbank``           1     The switch target is another bank
+   ``wait_head``       1     ATOMIC entry whose head event is not yet sent
+   ``next_valid``      1     The slot has a successor in its list
+   ``untagged``        1     UNTAGGED entry, which clears the egress ``ordered`` bit
+   ``core``            5     Core that holds the entry
+   ==================  ====  ========================================================
+
+The bank keeps no other type bit, since the type serves only the egress bit
+and the head event. A departure and every commit rewrite the list flops
+(``head``, ``done``, ``switch_pending``, ``xbank``, ``next_valid``), so a
+relinked slot starts its new flow with nothing left from the old one. No
+slot flop marks an overflow member. The engine takes a slot as the overflow
+list's member when it equals the list's head register, because only the
+head of the list ever leaves it.
 
 Each bank also holds a switch table of 32 records (tag 32, set 8, type 2 and
-bank 2 bits) written by SWITCH marks, 1,024 tag valid flops (256 sets of four
-ways), the overflow list's head, tail and length, and 32 overflow group
-counts. The slot flops are clock gated in 32 groups of 32 slots, each enabled
+bank 2 bits) written by SWITCH marks, each behind its own clock gate, 1,024
+tag valid flops (256 sets of four ways), the overflow list's head, tail,
+tail index, tail set and length, and 32 overflow group counts. The slot
+flops are clock gated in groups of 32 slots (26 groups at 832), each enabled
 by a write to the group.
 
 Way ``w`` of a set lies in tag macro ``w`` at the set's address. Slot ``s``
@@ -303,68 +443,89 @@ setting of ``ENTRIES_PER_BANK`` uses all four macros and the ascending slots
 of the allocator fall on different macros. For an overflow member the set
 field serves the group count and the way field is unused.
 
-2.9 Append pipeline
--------------------
+2.10 Append pipeline
+--------------------
 
-``oqm_bank_append`` takes one operation every two cycles from three sources.
-Moves in come first, then relinks (same-bank switches from the engine,
-queued two deep), then adds (queued two deep). An add starts only while the
-free slots exceed the slots reserved for moves in and ``mi_req`` is low, so
-moves take a freed slot before work-adds. Adds and moves in take the
-allocator's free slot, and a relink keeps its own slot.
+``oqm_bank_append`` starts one operation every two cycles from three
+queues of two entries. Moves in come first, then relinks (same-bank switches
+from the engine), then adds. A move in and an add need a free slot from the
+allocator, and an add also needs room beyond the slots reserved for moves
+in (section 2.8). A relink keeps its own slot. The slot is claimed when the
+operation starts, which lowers the free count at once, and the allocator
+keeps a claimed slot out of its offers for the three cycles until its
+``valid`` flop reaches the search. The allocator offers the first free slot
+of a registered search over the ``valid`` flops.
 
-The pipeline reads the tag macros in even cycles and writes them in odd ones.
-In S0 the four tag macros are read at the set (not for UNTAGGED). In S1 the
-tags of valid ways are compared, with forwarding from the tag write register
-of the operation before. In S2 the result is committed. The outcomes are
-listed below.
+The pipeline reads the tag macros in even cycles and writes them in odd
+ones. In S0 the four tag macros are read at the set (not for UNTAGGED). In
+S1 the tags of valid ways are compared, with forwarding from the tag write
+register of the operation before, and the outcome is chosen. S2 commits it.
+The outcomes are listed below.
 
 .. table:: Append outcomes
 
    ============================  =================================================
    Outcome                       Action in S2
    ============================  =================================================
-   Hit, old tail still valid     ``nextvalid`` of the old tail set, its link word
+   Hit, old tail still listed    ``next_valid`` of the old tail set, its link word
                                  written whole from the tag word's copy
-   Hit, old tail gone            Flow opened again with the new slot as head
+   Hit, flow emptied             Flow opened again with the new slot as head
    Miss, free way                Way opened by rotation, new slot is head
    Miss, set full or group busy  Appended to the overflow list, group count raised
    UNTAGGED                      Head set, in no list
    ============================  =================================================
 
-``oqm_bank_alloc`` offers the first free slot from a registered search
-over the valid flops, leaving out the slot it offered in the cycle before,
-and keeps the count of free slots. It gives a slot grant (``mi_gnt``) while
-``mi_req`` is high, the free slots exceed those already reserved and fewer
-than two are reserved.
+Whether the old tail is still listed is decided from the hit way's tag valid
+flop, not from the tail's ``valid`` flop, because a relinked tail stays
+valid after it has left the flow. The decision is made in S1, counting a
+clear by the engine in that cycle, and a held commit keeps watching the way
+(or the overflow list) so that a flow that empties meanwhile is opened
+again. An engine that empties the flow in the commit cycle itself takes the
+new slot through the forward described below. An open in the same cycle as
+the engine's clear of that way wins.
 
-Every commit also writes the new slot's own link word, sets its valid,
-type, core and ``atomic_wait`` flops, places the new tag word in the tag
-write register (written in the next odd cycle) and sends the commit event.
-A miss goes to the overflow list while its set is full or while its group of
-eight sets has members in the list, so a tag never has entries both in a
-way and in the list. Link writes go ahead of engine reads, and a second
-write to one macro follows in the next cycle from a one-entry register. When
-the engine holds the old tail whose ``nextvalid`` is set in that cycle, it
-takes the new slot as the successor instead of the stale link data.
+Every commit also writes the new slot's own link word, sets its ``valid``
+(adds and moves in), ``untagged``, ``core`` and ``wait_head`` flops, places
+the new tag word in the tag write register (written in the next odd cycle)
+and sends the commit event. A miss goes to the overflow list while its set
+is full or while its group of eight sets has members in the list, so a tag
+never has entries both in a way and in the list. The list keeps copies of
+its tail's descriptor index and set in flops, so the old tail's link word is
+written whole.
 
-2.10 Head-of-list engine
+Engine reads win the link macros. The new slot's own word and the old tail's
+word each have a hold register, in which a write waits when it meets an
+engine read or the other write on the same macro. S2 is held while either
+register is full. An engine that reads a slot whose word is still held
+takes the held word, and an engine that holds the old tail in the cycle its
+``next_valid`` is set takes the new slot as successor in place of the stale
+link data.
+
+2.11 Head-of-list engine
 ------------------------
 
-The engine works on the set W of slots that are head and valid, and either
-done, or switching within the bank, or switching to another bank with a
-pool grant held. Taking work from W, and not from the marks, means that a
-mark written in the cycle its slot becomes head is never lost. The engine
-handles one slot at a time in two stages. In A the slot's link word is
-addressed, and in D the link data is read and the action decided. A new
-slot enters A from the first of these sources that has one:
+The engine handles one slot at a time in three stages: A, in which the
+slot's link word is addressed, D1, in which the link data arrives and the
+action is taken, and D2, in which the successor is checked and the chain
+decided. A slot enters A from the first of these sources that has one:
 
-1. the successor chained from D,
-2. a DONE mark arriving in this cycle whose slot may be head (the fast
-   path, read at once and checked in D),
-3. a registered find-first over W, with the slot in flight masked.
+1. the fast path: a DONE mark whose slot is head when it arrives, found by
+   reading the slot's ``head`` flop through the mark's predecoded slot
+   lines. One that finds the engine busy waits in a one-entry register and
+   goes first when the engine is free. A chained successor that it
+   displaces stays head for the search.
+2. the successor chained from D2,
+3. a head with a switch to another bank while a pool grant is held, found by
+   a search of its own over 32 classes of slots with equal low five bits,
+   taken in turn,
+4. a registered find-first over the work vector, in round robin over the
+   groups of 32 slots. A head is work when it is done and a release credit
+   is free, when it has a switch within the bank and the relink queue has
+   room, or when it owes a head event.
 
-The actions in D are listed below.
+The searches run two cycles behind the slot flops, so the slot the engine
+handled last is kept off their results until they see it. The actions in D1
+and D2 are listed below.
 
 .. table:: Engine actions
 
@@ -372,44 +533,72 @@ The actions in D are listed below.
    Slot state           Action
    ===================  ======================================================
    Done                 Released with the descriptor index from the link word
-                        (from the mark on the fast path), slot freed, one
-                        release credit used
+                        (from the mark on the fast path), slot freed, one of
+                        four release credits used
    Switch, same bank    Leaves its flow, relink queued with the target from
                         the switch table, slot kept
    Switch, other bank   Leaves its flow, sent to the pool, slot freed, grant used
+   Head event owed      Head event sent, ``wait_head`` cleared, one cycle only
    ===================  ======================================================
 
-After the action, a slot with ``nextvalid`` set passes on to its successor.
-If the successor is in W it is chained, otherwise it becomes head, and an
-ATOMIC successor sends its head event. A slot without a successor empties
-its flow, which clears the tag valid flop, or moves the overflow list's
-head. An overflow member that leaves lowers its group count. A RETYPE that
-arrives as its slot becomes head still gives a head event, because the event
-is raised from every slot that is head with ``atomic_wait`` set.
+After a release or a departure, a slot with ``next_valid`` set passes on to
+its successor. D2 selects the successor's ``done``, ``switch_pending`` and
+``xbank`` flops through slot lines predecoded into registers in D1. A
+successor that can act at once is chained, and a DONE mark arriving for it
+in that cycle counts as done. Every successor is marked head in D2, so one
+that is not chained waits for the search, and an ATOMIC one owes its head
+event. A slot without a successor empties its flow, which clears the tag
+valid flop, or empties the overflow list. An overflow member that leaves
+lowers its group count and moves the list's head. A RETYPE that arrives as
+its slot becomes head still gives a head event, because the event is raised
+from every slot that is head with ``wait_head`` set.
 
-2.11 Egress
+The bank requests pool places by the rule of section 2.8, counting grants
+held, requests outstanding and a move in D1, and counting candidates up to
+two over the classes of the remote search.
+
+2.12 Egress
 -----------
 
-Each bank sends releases on four credits into a release FIFO of four
+Each bank sends releases on four credits into a release queue of four
 places at the top, and gets a credit back when its entry is popped.
 ``oqm_egress`` takes one release a cycle from the banks in round robin and
-sends its index to the descriptor store. The data enters the egress
-register in the next cycle, with an output queue of three words behind it,
-so that ``eg_ready`` held low loses no word. The index returns to the FIFO
-when its word transfers.
+sends its index to the descriptor store, leaving out a queue whose head
+index lies in a pair held for a write (section 2.5). The data enters the
+egress register in the next cycle, with an output queue of three words,
+and reads are issued only while that queue and the read in flight leave a
+place, so that ``eg_ready`` held low loses no word. The index returns to the
+FIFO when its word transfers.
 
-2.12 Control port
+2.13 Control port
 -----------------
 
-The ``ctl_clk`` side registers ``ctl_req`` and, on its rise while idle,
-captures the write flag, address and data into hold registers, which stay
-stable while the request is high. The request crosses to ``clk`` through
-``oqm_sync``. There the access is made once while the request is high, the
-read data is held and the acknowledge is set, unless the ``clk`` domain is
-in reset. Both fall only when the request falls. The acknowledge crosses
-back through ``oqm_sync``, and the ``ctl_clk`` side raises ``ctl_ack`` with
-the held data and lowers it when the synchronized acknowledge falls.
-Counters live in the ``clk`` domain.
+The ``ctl_clk`` side registers ``ctl_req`` and starts an access when the
+registered request is high, no access is out and both ``ctl_ack`` and the
+synchronized acknowledge are low. The start is taken on the level, so a
+request kept high through a control reset starts a new access after it. At
+the start the write flag, address and data are captured into hold registers,
+which stay stable while the access is out. The request crosses to ``clk``
+through ``oqm_sync``.
+
+The ``clk`` side performs the access once while the synchronized request is
+high and its acknowledge is low, unless the ``clk`` domain is in reset or
+entering it. It holds the read data and sets its acknowledge. These two
+flops are not reset by ``rst``. They clear only when the synchronized
+request falls, so an access acknowledged before a core reset completes with
+the data read before it. The acknowledge crosses back through ``oqm_sync``,
+and the ``ctl_clk`` side raises ``ctl_ack`` with the held data and lowers it
+when both the request and the synchronized acknowledge are low.
+
+Counters live in the ``clk`` domain. Core requests reach the counters two
+cycles later than work-adds and egress transfers, so those wait two cycles
+more, and every counter takes an event four edges after the edge at which
+it happened. A read or a clear performed at edge P sees exactly the events
+before edge P - 4, and a clear and an event of one cycle leave the event
+counted. ``SWITCHES`` counts accepted SWITCH requests, type 3 included.
+``ERR_TYPE`` counts a type 3 work-add at its transfer and a type 3 SWITCH
+only when it is accepted. ``IN_FLIGHT`` counts added less released entries
+and is never cleared by CONTROL.
 
 3 Rate and latency
 ==================
@@ -436,13 +625,18 @@ out and one release. The loads that follow are listed below.
    ===========================  ================================  ========  =====
 
 The link figure takes the accesses as spread evenly over the four macros,
-which the low-bit interleave gives for ascending slots.
+which the low-bit interleave gives for ascending slots. A head event of an
+ATOMIC entry takes the engine for one more cycle. The sustained workload run
+(bench run ``workload``) measures 2.717 cycles per packet with 2.101
+switches per packet against the limit of 2.0, with cross-bank moves slowed
+in the pool. The rate is open and is listed in signoff/pending.
 
 3.2 Release latency
 -------------------
 
 A DONE for an entry at the head of its flow passes the stages below, with
-``eg_ready`` high and no other release waiting. Edge 0 is the edge at which
+its core owing no response, ``eg_ready`` high, no other release waiting and
+no other DONE for the same bank in that cycle. Edge 0 is the edge at which
 the DONE transfers on its core port.
 
 .. table:: Release stages
@@ -452,20 +646,34 @@ the DONE transfers on its core port.
    ====  ===========================================================================
    0     Core-port register at the south edge
    1     Middle band register
-   2     Core table read, outbox skipped, crossbar register toward the bank
-   3     Bank input register
-   4     Link address of the marked slot into its macro (fast path start)
-   5     Head check, bank release register
-   6     Top release FIFO of the bank
+   2     Core table and fast path, crossbar register toward the bank
+   3     Bank input register, slot lines predecoded
+   4     Head flop read, link address of the marked slot into its macro
+   5     Bank release register
+   6     Top release queue of the bank
    7     Egress arbitration, descriptor address into the store
    8     Descriptor data into the egress register
    ====  ===========================================================================
 
 ``eg_valid`` is first high at edge 9, so the latency is nine cycles against
-the limit of 12. Without the outbox skip and the engine's fast path, the
-mark would pass the outbox, set ``done`` and wait for the find-first, three
-cycles more, which reaches 12 with nothing left for a link write that delays
-the read. The fast paths therefore hold the margin.
+the limit of 12 (bench run ``latency``, 25 cases). The cases that lose the
+fast paths stay within the limit, as listed below.
+
+.. table:: Latency without a fast path
+
+   =====================================================  ======  ========
+   Case                                                   Added   Latency
+   =====================================================  ======  ========
+   Engine busy in D1, DONE waits in its register          1       10
+   Another DONE for the bank in that cycle                2       11
+   Bank's grant register busy, DONE through its outbox    2       11
+   =====================================================  ======  ========
+
+DONE marks go ahead of SWITCH and RETYPE marks at the crossbar, and the fast
+path goes ahead of a running chain in the engine, so neither a queue of
+switches nor a chain of same-bank relinks adds to these. A DONE that the
+core table holds for an owed response, and one for an entry not yet placed,
+are outside the limit, as the interface specification, section 3.9, states.
 
 3.3 Retirement loop
 -------------------
@@ -480,23 +688,37 @@ read and 50 ps setup), so they are estimates.
    =====  ==========================================================  ===========
    Cycle  Part                                                        Delay (ps)
    =====  ==========================================================  ===========
-   1      SRAM clock to data, 218 x 1.1                               240
-   1      Macro choice by the slot's low bits                         87
-   1      Predecode of the next slot, register setup                  about 146
-   1      Setup uncertainty                                           27
-   1      Total, 393 ps spare                                         about 500
-   2      Select of the next slot's ``done``, ``sw`` and ``xb``       about 588
-   2      Decision and next link address                              80
-   2      SRAM setup, 50 x 1.1                                        55
-   2      Setup uncertainty                                           27
-   2      Total, 143 ps spare                                         about 750
+   D1     SRAM clock to data, 218 x 1.1                               240
+   D1     Macro choice by the slot's low bits                         87
+   D1     Predecode of the next slot, register setup                  about 146
+   D1     Setup uncertainty                                           27
+   D1     Total, 393 ps spare                                         about 500
+   D2     Select of the next slot's ``done``, ``sw`` and ``xb``       about 588
+   D2     Decision and next link address                              80
+   D2     SRAM setup, 50 x 1.1                                        55
+   D2     Setup uncertainty                                           27
+   D2     Total, 143 ps spare                                         about 750
    =====  ==========================================================  ===========
 
-The second cycle carries about 670 ps of logic, on which 5% OCV takes
-about 33 ps of the spare. The ``done``, ``sw`` and ``xb`` flops of all slots
-(3,072 in a bank) form a compact block above the link macros, apart from the
-other slot flops. At 64% density they take about 1,750 um2, a block of
-about 50 x 35 um over the two link pairs.
+The second cycle carries about 670 ps of logic, on which 5% OCV takes about
+33 ps of the spare and the bank's skew most of the rest. The chain decision
+settles last, so it only chooses between two ready addresses at the link
+macros. The ``done``, ``switch_pending`` and ``xbank`` flops are placed
+beside the rest of their slots. A block of them over the link macros was
+tried and dropped, because it stretched every slot's write decode and the
+work search across the core and the route overflowed (*Retirement block*).
+The routed bank meets the loop with margin (*Bank routing and views*), as
+listed below. These slacks include the SRAM views, so they are estimates.
+
+.. table:: Loop paths after routing
+
+   ==================================================  ==================================
+   Path                                                Setup slack, SS
+   ==================================================  ==================================
+   Link ``rd_out`` to the predecode register (D1)      248.8 ps
+   Predecode register to link ``addr_in`` (D2)         64.1 ps, earlier run, same outline
+   Worst path into link ``addr_in``, from the mark     77.7 ps
+   ==================================================  ==================================
 
 4 Memories
 ==========
@@ -543,14 +765,14 @@ and ``ctl_clk`` and the modes ``func`` and ``shift``.
 and hold uncertainty 8 ps in both modes. Both modes are timed at the slow
 corner with maximum RC and the fast corner with minimum RC, and power and IR
 drop are taken at the typical corner. The control crossing is a four-phase
-handshake (section 2.12), the only signal path between the two clocks.
+handshake (section 2.13), the only signal path between the two clocks.
 
 5.2 Clock tree
 --------------
 
 The tree is built in two levels. The top carries ``clk`` from the entry
-over ``u_bank1`` to a distribution point in the middle band, and from there
-on delay-matched branches to the four bank clock pins, padding the shorter
+over ``u_bank1`` to a hub in the middle band, and from there on
+delay-matched branches to the four bank clock pins, padding the shorter
 ones. The top's registers at each bank boundary hang on that bank's branch.
 The bank builds its own tree to every flop and SRAM clock pin. The targets
 are listed below, from the block's clock pin.
@@ -586,8 +808,37 @@ limit.
    Insertion, 5% late derate       575 x 1.05                   604 ps   650 ps
    ==============================  ===========================  =======  =======
 
-SRAM clock pins are balanced to the flops at both levels, and skew and
-insertion are measured flat with the derates of sign-off.
+SRAM clock pins are balanced to the flops at both levels, each SRAM on a
+buffer of its own, and skew and insertion are measured flat with the
+derates of sign-off.
+
+The bank's tree departs from the threshold rule of section 5.6. Trees of
+RVT buffers reached the flops at 296 to 298 ps on average against the
+window of 250 ± 15 ps (*Flow runs*, *Bank clock tree*), so the bank's tree is built of LVT buffers with an SLVT trunk
+and SLVT leaf buffers (*Bank clock tree*). The measured figures of the
+bank and of the top's tree are listed below. The bank's are from the routed
+database with extracted parasitics, and the top's from its clock stage on
+placement estimates. Both rest on the SRAMs' typical-only views.
+
+.. table:: Measured clock arrival, slow corner
+
+   =============================================  ==================  ==========================
+   Sinks                                          Arrival             Run
+   =============================================  ==================  ==========================
+   Bank flops, from the bank pin                  237.9 to 261.7 ps   *Bank clock tree*
+   Bank SRAMs, from the bank pin                  246.3 to 252.8 ps   *Bank clock tree*
+   Bank skew with derates and CRPR                50.9 ps             *Bank clock tree*
+   Bank pins, four placements                     300.1 to 301.3 ps   *Top clock tree*
+   Top registers and boundary registers           535.1 to 564.0 ps   *Top clock tree*
+   Top SRAMs                                      546.1 to 547.3 ps   *Top clock tree*
+   Bank registers, block pin, early to late       504.2 to 596.4 ps   *Top clock tree*
+   Top registers, block pin, early to late        495.3 to 607.6 ps   *Top clock tree*
+   =============================================  ==================  ==========================
+
+The top aims the bank pins at 304.6 ps and its own sinks at 545.4 ps, which
+splits between the two windows the offset of the bank's own range, 222.3 to
+259.4 ps in its slow timing view, from 250 ps. Flat skew and insertion on
+the routed top have not been measured, because the top does not route yet.
 
 5.3 Scan
 --------
@@ -595,32 +846,35 @@ insertion are measured flat with the derates of sign-off.
 Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
-below.
+below, with the lengths traced by the scan shift simulation (*Equivalence,
+scan and reset checks*).
 
 .. table:: Scan chains
 
-   ===================  =================  ======  ===========  =================
-   Scan ports           Level              Chains  Clock        Length, estimate
-   ===================  =================  ======  ===========  =================
-   ``[5:0]``            ``u_bank0``        6       ``clk``      about 3,250
-   ``[11:6]``           ``u_bank1``        6       ``clk``      about 3,250
-   ``[17:12]``          ``u_bank2``        6       ``clk``      about 3,250
-   ``[23:18]``          ``u_bank3``        6       ``clk``      about 3,250
-   ``[30:24]``          top                7       ``clk``      about 1,500
-   ``[31]``             top                1       ``ctl_clk``  about 100
-   ===================  =================  ======  ===========  =================
+   ===================  =================  ======  ===========  ================
+   Scan ports           Level              Chains  Clock        Length (flops)
+   ===================  =================  ======  ===========  ================
+   ``[5:0]``            ``u_bank0``        6       ``clk``      2,597 and 2,598
+   ``[11:6]``           ``u_bank1``        6       ``clk``      2,597 and 2,598
+   ``[17:12]``          ``u_bank2``        6       ``clk``      2,597 and 2,598
+   ``[23:18]``          ``u_bank3``        6       ``clk``      2,597 and 2,598
+   ``[30:24]``          top                7       ``clk``      1,531 to 1,533
+   ``[31]``             top                1       ``ctl_clk``  83
+   ===================  =================  ======  ===========  ================
 
-The lengths follow from the flop estimates of section 7.4 and are revised by
-the first synthesis. The longest chain takes about 32.5 us to load at
-100 MHz.
+Bank ``k`` takes ``scan_in`` and ``scan_out`` bits ``6k`` to ``6k + 5``. In
+the RTL the scan outputs are tied low, and the flow stitches the chains. The
+longest chain takes 2,598 shifts, 26 us at 100 MHz.
 
 5.4 Clock gating
 ----------------
 
-Clock gates sit in the slot state (32 groups of 32 slots in each bank), the
-descriptor and FIFO buffers and the counters. ``oqm_clock_gate`` uses
-``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en`` and its domain's
-reset ORed into the enable, so gated flops take the synchronous reset.
+Clock gates sit in the slot state (one per group of 32 slots, 26 in each
+bank), the switch table (one per core), the descriptor store's write
+register and buffers, the FIFO buffers and the counters. ``oqm_clock_gate``
+uses ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en`` and its
+domain's reset ORed into the enable, so gated flops take the synchronous
+reset.
 
 5.5 Resets
 ----------
@@ -629,26 +883,36 @@ The minimum lengths of ``rst_n`` and ``ctl_rst_n``, and what each does
 alone, are given in the *vireo-oqm interface specification*, section 5.
 Each domain has its own ``oqm_reset_sync`` of three flops, whose second
 stage gives ``rst_early`` and whose third gives ``rst``, both synchronous.
-Ready and acknowledge flops clear from ``rst_early``, so no transfer
-completes into logic that is entering reset. Each bank registers its reset
-once at its edge, and so enters and leaves reset one cycle after the top.
-The first work-add or mark accepted after a reset reaches a bank at least
-two cycles after the bank has left reset. The clk side of the control
-crossing clears its acknowledge and read data only when the request falls,
-whatever the reset.
+Ready, acknowledge and port-valid flops clear from ``rst_early``, so no
+transfer completes into logic that is entering reset. Each bank registers
+the top's ``rst_early`` once at its edge, so it enters and leaves reset in
+the same cycle as the top's logic. The control crossing's ``clk``-side
+acknowledge and read data are left out of the reset (section 2.13).
 
 ``rst`` rises at the third or fourth edge after the reset pin falls,
 depending on how the first stage resolves, and stays high for three edges
 after the pin rises. A pin held low over two edges therefore clears every
-flop, a bank's one edge later than the top's. The minimum lengths of
-16 ``clk`` and 4 ``ctl_clk`` cycles cover this with margin.
+flop. ``rst_n`` has a minimum of 16 ``clk`` cycles, which covers this with
+margin.
+
+``ctl_rst_n`` must also clear the handshake. Its reset lowers the request
+that the ``ctl_clk`` side sends, and the ``clk`` side then clears its
+acknowledge, which returns through two ``ctl_clk`` flops. That round trip
+takes about three ``ctl_clk`` cycles after ``ctl_rst`` rises, which itself
+comes three or four edges after the pin falls. The minimum of 8 ``ctl_clk``
+cycles leaves the synchronized acknowledge low before the side leaves
+reset, so a request kept high starts a new access after the reset.
 
 5.6 Threshold voltages
 ----------------------
 
-RVT is the primary threshold, for flops, the clock tree, taps and fill. LVT
-serves timing repair. SLVT is held under 25% of the cells at each level,
-17,500 cells in a bank of 70,000.
+RVT is the primary threshold, for flops, the top's clock tree, taps and
+fill. LVT serves timing repair, pads of the top's tree and the trees behind
+late clock gates. The bank's clock tree is LVT with SLVT levels, a
+deviation described in section 5.2. SLVT is held under 25% of the cells at
+each level, about 18,150 cells in a bank of 72,630. The routed bank has
+5.4% SLVT cells (*Bank routing and views*) and the top's clock stage 15.8%
+(*Top clock tree*).
 
 6 Floorplan
 ===========
@@ -656,28 +920,35 @@ serves timing repair. SLVT is held under 25% of the cells at each level,
 6.1 Outline and placement
 -------------------------
 
-The outline is an L of 490 x 370 um with a notch of 155 x 193 um at the
-northeast (x from 335, y from 177), where the packet buffer's SRAM array sits.
-Its area is 181,300 um2 less the notch's 29,915 um2, 151,385 um2. The
-placements are listed below, with x and y of the lower left corner in um.
-Every first figure here is revised from synthesis at RTL freeze.
+The outline is an L of 520 x 381 um with a notch of 155 x 193 um at the
+northeast (x from 365, y from 188), where the packet buffer's SRAM array
+sits. It was revised for the bank of 162 x 162 um from the 490 x 370 um of
+the first plan, which could not hold three such banks along its south leg
+(*Top floorplan, 162 um bank*). Its area is 198,120 um2 less the notch's
+29,915 um2, 168,205 um2. The core keeps four rows (1.08 um) inside the die on
+every side and takes 166,246 um2. The placements are listed below, with x
+and y of the lower left corner in um, as ``flow/vireo_oqm/floorplan.tcl``
+derives them from the bank's size and the core.
 
 .. table:: Placements
 
-   =====================  ============  ===============  ==========================================
-   Object                 Place         Size (um)        Orientation
-   =====================  ============  ===============  ==========================================
-   ``u_bank0``            5, 15         150 x 150        R0, pins north
-   ``u_bank1``            167, 15       150 x 150        R0, pins north
-   ``u_bank2``            329, 15       150 x 150        R0, pins north
-   ``u_bank3``            5, 195        150 x 150        MX, pins south
-   FIFO macro             165, 240      33.25 x 84.0     MY, pins east
-   Descriptor store       214, 198      97.32 x 166.6    Two pairs, each MY then R0 around an 8 um channel
-   =====================  ============  ===============  ==========================================
+   =====================  ===============  ===============  ==========================================
+   Object                 Place            Size (um)        Orientation
+   =====================  ===============  ===============  ==========================================
+   ``u_bank0``            1.104, 14.85     162 x 162        R0, pins north
+   ``u_bank1``            175.104, 14.85   162 x 162        R0, pins north
+   ``u_bank2``            349.104, 14.85   162 x 162        R0, pins north
+   ``u_bank3``            5.04, 217.89     162 x 162        MX, pins south
+   FIFO macro             169.2, 240       33.25 x 84.0     MY, pins east
+   Descriptor store       218.2, 213.072   98.62 x 166.6    Two pairs, each MY then R0 around an 8 um channel
+   =====================  ===============  ===============  ==========================================
 
-The store's pairs are 2 x 20.33 + 8 = 48.66 um wide, so the store spans
-x 214 to 311.3. Within a pair both macros face the channel, and the two
-pairs meet back to back.
+The lower banks stand on the M5 pitch (0.048 um) in x and on the row grid
+(0.27 um) in y. Three banks and two channels of 12 um take 510 um of the
+core's 517.8 um width. The store's pairs are 2 x 20.33 + 8 = 48.66 um wide.
+Within a pair both macros face the channel, and the two pairs stand back to
+back 1.296 um apart, because the router warns of the obstructions of
+abutting macros. The store therefore spans x 218.2 to 316.82.
 
 6.2 Top regions and channels
 ----------------------------
@@ -689,49 +960,54 @@ The top's regions are listed below. No top cell is placed over a bank.
    ==============  ===========================  ===========  ================================================
    Region          x and y (um)                 Size (um)    Contents
    ==============  ===========================  ===========  ================================================
-   South strip     0 to 490, 0 to 15            490 x 15     Core-port and response registers, clock entry
-   Middle band     0 to 335, 165 to 195         335 x 30     Crossbar, core table, move pool, bank boundary
-                                                             registers, clock distribution point
-   West strip      0 to 5, beside the banks     5 wide       Work-add and control input registers
-   Inner corner    155 to 335, 195 to 370       180 x 175    FIFO and store, work-add path and FIFO buffers
+   South strip     0 to 520, 0 to 14.85         520 x 14.85  Core-port and response registers, clock entry
+   Middle band     0 to 365, 176.85 to 217.89   365 x 41.04  Crossbar, core table, add tracker, move pool,
+                                                             bank boundary registers, clock hub
+   West strip      0 to 5.04, by ``u_bank3``    5 wide       Work-add and control input registers
+   Inner corner    167 to 365, 213 to 381       198 x 168    FIFO and store, work-add path and FIFO buffers
                                                              in the 15.75 um between them, egress and
-                                                             control in the 23.7 um east of the store
+                                                             control in the 48.18 um east of the store
    ==============  ===========================  ===========  ================================================
 
-The channels that hold no cells are listed below. Each plain channel is at
-most 12 um wide.
+The band is 41.04 um high under ``u_bank3`` and 36.22 um under the store,
+about 14,890 um2 west of the notch. The channels that hold no cells are
+listed below. Each plain channel is at most 12 um wide.
 
 .. table:: Plain channels
 
    ======================================  ===========
    Channel                                 Width (um)
    ======================================  ===========
-   ``u_bank0`` to ``u_bank1``              12
-   ``u_bank1`` to ``u_bank2``              12
-   ``u_bank2`` to the notch                12
-   ``u_bank2`` to the east edge            11
-   ``u_bank3`` to the FIFO                 10
-   Pin channel in each store pair          8
-   Pin channel in each bank macro pair     8
+   ``u_bank0`` to ``u_bank1``              12.0
+   ``u_bank1`` to ``u_bank2``              12.0
+   ``u_bank2`` to the notch                11.15
+   ``u_bank2`` to the east edge            8.9
+   ``u_bank3`` to the FIFO                 2.16
+   Pin channel in each store pair          8.0
+   Between the store's two pairs           1.3
+   Pin channel in each bank macro pair     8.0
    ======================================  ===========
 
-The strip of 25 um between ``u_bank3`` and the north edge lies at the edge
-of the block and holds taps and fill only. The middle of ``u_bank2``'s north
-edge (x 404) lies under the strip below the notch, so its pin wires run west
-over ``u_bank2`` on M6 and M7 to the east end of the middle band, where its
-boundary registers are placed.
+``u_bank3`` stands at the north edge of the core, so no strip is left above
+it. The middle of ``u_bank2``'s pin range (x 404 to 456) lies under the
+strip below the notch. That strip holds no cells, and its port wires run
+west through it and over ``u_bank2`` on M6 and M7 to the east end of the
+band, where its boundary registers are placed.
 
 6.3 Bank floorplan
 ------------------
 
-The eight macros form one row along the bank's south edge, in pairs whose
+The bank is 162 x 162 um, and its core 159.84 x 159.84 um (*Bank outline*).
+The eight macros form one row along the core's south edge, in pairs whose
 pins face an 8 um channel. From west to east the pairs are tag ways 0 and 1,
 tag ways 2 and 3, link macros 0 and 1 and link macros 2 and 3, and in each
 pair the west macro is MY and the east one R0. The row is
-4 x 16.72 + 4 x 8.36 + 4 x 8 = 132.3 um wide, which leaves 17.7 um for the
-gaps. The row is 42 um high, and the ``done``, ``sw`` and ``xb`` block sits
-directly above the link pairs. The bank's 352 signal pins lie at the middle
-of its north edge, so in every placement they face the middle band.
+4 x 16.72 + 4 x 8.36 + 4 x 8 = 132.3 um wide, which leaves three gaps of
+9.17 um between the pairs. No cell stands between the macros, neither in
+the pin channels nor in the gaps, because cells there could reach the logic
+above only over the macros, where M2 to M4 are closed. The row is 42 um
+high. The bank's 352 signal pins lie at the middle of its north edge
+(x 54.8 to 107.2 um), so in every placement they face the middle band.
 
 6.4 Pins
 --------
@@ -744,12 +1020,19 @@ block's LEF.
    ==================================================  ==========================================================
    Ports                                               Place
    ==================================================  ==========================================================
-   ``clk``, ``rst_n``                                  Middle of the south edge (x 245)
-   ``ccN_*``, 53 pins a cluster                        South edge, eight groups from west to east in cluster order
-   ``wa_*``, ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``     West edge of the short leg (y 177 to 370)
-   ``eg_*``                                            West edge of the notch (x 335), beside the egress registers
-   ``scan_en``, ``scan_in``, ``scan_out``              West edge of the long leg (y 15 to 165)
+   ``clk``, ``rst_n``                                  Middle of the south edge (x 260 and 261)
+   ``ccN_*``, 53 pins a cluster                        South edge, eight groups of 24 um in cluster order,
+                                                       centred every 65 um
+   ``wa_*``                                            West edge of the short leg, y 250 to 379
+   ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``               West edge of the short leg, y 191 to 245
+   ``eg_*``                                            West edge of the notch (x 365), beside the egress registers
+   ``scan_*`` of ``u_bank0`` to ``u_bank2``            South edge under their bank, between two clusters' groups
+   Other ``scan_*``, ``scan_en``                       West edge of the long leg, y 15 to 177
    ==================================================  ==========================================================
+
+The chains of a lower bank end on the south edge under it, since a chain in
+the west would cost a wire of up to 460 um inside the 40% of the period that
+the scan ports get in the functional mode.
 
 6.5 Routing layers and power grid
 ---------------------------------
@@ -762,9 +1045,9 @@ straps, and an M8 and M9 mesh that carries power alone.
 The chip's supply bumps lie over the block at a pitch of 60 um for each
 rail, with VSS offset by 30 um in x and y. Each bump is modelled as feed
 points on the M9 straps under a 16 um square. With VDD at
-(30 + 60i, 30 + 60j) and VSS at (60 + 60i, 60 + 60j), 42 VDD and 36 VSS
-bumps fall on the outline. Three VDD squares at x 330 cross the notch's
-edge, and only their part over the block is fed.
+(30 + 60i, 30 + 60j) and VSS at (60 + 60i, 60 + 60j), 45 VDD and 42 VSS
+bumps fall on the outline. Three VDD squares at x 360 cross the notch's
+west edge, and only their part over the block is fed.
 
 7 Budgets
 =========
@@ -794,16 +1077,20 @@ the minimum delays are 0.
 
 Bank ports are registered at both ends. Each budget gives 60% of the period
 outside the bank and 40% inside, 0.6 x 892.8 = 535.7 ps and
-0.4 x 892.8 = 357.1 ps, on inputs and outputs alike, with minimum delays
-of 0. Every path across a bank boundary is also timed flat with extracted
-parasitics. The bank's ports are listed below.
+0.4 x 892.8 = 357.1 ps, on inputs and outputs alike. The budgets count from
+the mean clock arrival at the bank's registers, as the block's do, and the
+minimum delays are 0. An input that changes at that mean arrival needs hold
+repair inside the bank, so the bank's timing models ask for it (135 ps of
+hold on ``add_valid`` at the slow corner, *Bank routing and views*). Every
+path across a bank boundary is also timed flat with extracted parasitics.
+The bank's ports are listed below.
 
 .. table:: Bank ports
 
    ==============  ====  ====  ==================================================================
    Group           Dir   Bits  Ports
    ==============  ====  ====  ==================================================================
-   Clock, reset    in    2     ``clk``, ``rst_n`` (synchronous, from the top's synchronizer)
+   Clock, reset    in    2     ``clk``, ``rst_n`` (synchronous, the top's early reset stage)
    Scan            in    7     ``scan_en``, ``scan_in[5:0]``
    Scan            out   6     ``scan_out[5:0]``
    Work-add        in    60    ``add_valid``, ``add_tag[31:0]``, ``add_set[7:0]``, ``add_type[1:0]``,
@@ -815,7 +1102,7 @@ parasitics. The bank's ports are listed below.
    Move out        out   63    ``mo_req``, ``mo_valid``, ``mo_tag[31:0]``, ``mo_set[7:0]``,
                                ``mo_type[1:0]``, ``mo_bank[1:0]``, ``mo_core[4:0]``, ``mo_desc[11:0]``
    Move out        in    1     ``mo_gnt``
-   Move in         in    61    ``mi_req``, ``mi_valid``, ``mi_tag[31:0]``, ``mi_set[7:0]``,
+   Move in         in    61    ``mi_req`` (not used), ``mi_valid``, ``mi_tag[31:0]``, ``mi_set[7:0]``,
                                ``mi_type[1:0]``, ``mi_core[4:0]``, ``mi_desc[11:0]``
    Move in         out   1     ``mi_gnt``, one slot reserved
    Release         out   29    ``rel_valid``, ``rel_desc[11:0]``, ``rel_slot[9:0]``, ``rel_core[4:0]``,
@@ -829,7 +1116,8 @@ parasitics. The bank's ports are listed below.
 The bank has 207 inputs and 145 outputs, every one registered at the bank's
 edge. ``mark_op`` codes DONE as 1, SWITCH as 2 and RETYPE as 3. The top
 decides whether a switch leaves the bank and says so on ``mark_xbank``, so the
-bank needs no number of its own.
+bank needs no number of its own. ``mo_req`` and ``mi_gnt`` are one-cycle
+pulses, each counted by the pool (section 2.8).
 
 7.3 IR drop
 -----------
@@ -848,49 +1136,62 @@ because their drops add. The shares are listed below.
    =======  =======  ==============  ====================
 
 The drop is computed at the typical corner, so the percentage binds and the
-millivolts are for reference. Macro power is taken from section 4.
+millivolts are for reference. Macro power is taken from section 4. No drop
+has been computed yet at either level.
 
 7.4 Area and utilization
 ------------------------
 
 Utilization is the area of cells, taps and macros over the core. The bank's
-budget at 64% is derived below from the estimate of 70,000 cells.
+size follows from the sizing rule, which sets ``ENTRIES_PER_BANK`` within
+its range nearest 70,000 cells a bank. Trial syntheses of one RTL revision
+gave 72,630 cells at 832 entries and 84,823 at 1024, and the parameter was
+set to 832. The netlist of the decisive layout run has 72,585 cells and
+15,585 registers (*Bank outline*). Of these registers, 10,816 are slot
+flops (13 for each of 832 slots), 1,024 tag valid flops, 1,408 the switch
+table and 352 the group counts, and the rest sit in the ports, queues and
+pipelines. The outline is sized from the area after routing, as listed
+below.
 
-.. table:: Bank area
+.. table:: Bank area at 832 entries
 
    ====================================================  ==========
    Item                                                  Area (um2)
    ====================================================  ==========
-   Outline, 150 x 150                                    22,500
-   At 64%                                                14,400
+   Outline, 162 x 162                                    26,244
+   Core, 159.84 x 159.84                                 25,549
    Macros, 4 x 702.2 + 4 x 351.1                         4,213
-   Left for cells and taps                               10,187
-   Scan flops, about 19,500 x 0.3645                     7,100
-   Left for about 50,500 other cells, 0.061 each         3,087
+   Cells and taps after routing                          12,145
+   Total                                                 16,358
+   Utilization after routing                             64.0%
    ====================================================  ==========
 
-The flop estimate holds 15,360 slot flops, 1,024 tag valid flops, 1,408 in
-the switch table, 383 for the overflow list and about 1,300 in the ports,
-queues and pipelines. An average of 0.061 um2 for the other cells is about
-that of a NAND2xp5 (0.058 um2), so the bank is tight at 1024 entries.
+At 1024 entries the cells grow by about 17%, which would fill about
+(12,145 x 84,823 / 72,630 + 4,213) / 25,549 = 72% of the same core, so 1024
+would need a larger bank and outline. The cell area grows 12.6% at the floorplan (scan flops and taps), 3.5% at
+placement, 2.4% at the clock tree and 1.5% at repair on global routes
+(*Bank outline*).
 
-Of the block's 151,385 um2, the banks take 90,000 um2 and the top's macros
-16,341 um2, which leaves the top 45,044 um2. Its 34,000 cells hold about
-10,600 flops, half of them in the core table, and take about 5,700 um2, most
-of it in the middle band (10,050 um2) and the inner corner.
-
-The first synthesis gives the cell count of each level, and
-``ENTRIES_PER_BANK`` is then set within its range to come nearest the
-estimate. Both results are entered in this section from that run.
+Of the block's 168,205 um2, the banks take 104,976 um2 and the top's macros
+16,341 um2, which leaves the top 46,888 um2. The top's runs hold 68,831
+to 75,676 cells and, in every run but one trial, 10,132 to 12,240 um2 of
+cells and taps (*Flow runs*), about twice the first estimate of 34,000
+cells. With 12,240 um2 the
+top's core of 166,246 um2 is about 80% used, banks and macros included.
+This figure is derived, not measured, since no run has yet placed the top
+in this outline.
 
 7.5 Hold and threshold budgets
 ------------------------------
 
-Hold buffers stay under 7% of the cell area at each level, about 710 um2 in
+Hold buffers stay under 7% of the cell area at each level, about 850 um2 in
 a bank. The SRAM inputs need about 55 ps of hold (50 ps and 10%), about
 five buffers each. A bank's 464 SRAM inputs then take about
-464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. SLVT is held
-under 25% of cells (section 5.6).
+464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. The routed bank
+holds 2,247 hold buffers of 171.7 um2, 1.4% (*Bank routing and views*). The
+top reached 5.8% at its clock stage and 8.6% after repair on global routes,
+which misses the limit (*Top routing*). SLVT is held under 25% of cells
+(section 5.6).
 
 8 Verification
 ==============
@@ -903,56 +1204,66 @@ specification comes before the RTL. It holds every flow's order, each
 entry's descriptor and the responses owed, and checks the order rules of
 the interface specification, section 3.7, at every egress word and
 response, accepting any allowed choice where the order is free. The
-self-checking testbench is written by someone other than the RTL's author.
-It checks per-flow release order, descriptor integrity, that every entry is
-released exactly once, the error counters and the latency limit. Its runs
-are listed below, all under 40 seconds together.
+self-checking testbench of the block is written by someone other than the
+RTL's author. It checks per-flow release order, descriptor integrity, that
+every entry is released exactly once, the error counters and the latency
+limit. Its runs are listed below. Sign-off runs all of them.
 
 .. table:: Testbench runs
 
-   ====================  ============================================================
-   Run                   Covers
-   ====================  ============================================================
-   ``test=workload``     Saturating load, even hash, two switches per packet, rate
-                         figures and power activity
-   ``test=lone``         The same load with one entry per flow, at most 2.0 cycles
-                         a packet or the run fails
-   ``test=latency``      DONE at the head to egress, latency figure
-   ``test=switch``       Same-tag switches both ways with later entries waiting,
-                         switches to and from UNTAGGED, ATOMIC work-adds, four
-                         responses of one cluster in one cycle
-   ``test=reuse``        Slots of multi-entry flows reused for lone entries,
-                         back-to-back adds and moves to one new tag, an add racing
-                         its flow's last release
-   ``test=sweep``        DONE and SWITCH swept over every cycle around the
-                         predecessor's release and around the commit of an add or move
-   ``test=full``         All banks full with switches between banks, pool full, two
-                         moves of one flow into a full bank, egress held off, reads
-                         and writes on one descriptor pair
-   ``test=overflow``     Full sets, group counts, rate after the list empties
-   ``test=errors``       Protocol errors, counters, registers, dropped requests
-   ``test=reset_core``   ``rst_n`` alone at its minimum length in mid-traffic, an
-                         access in the first cycle after
-   ``test=reset_ctl``    ``ctl_rst_n`` alone in every cycle of a control transfer
-   ``test=reset_both``   Both resets alone and together from a random start state,
-                         at minimum length, in every cycle of a control transfer
-   ====================  ============================================================
+   ================  ============================================================
+   Run               Covers
+   ================  ============================================================
+   ``workload``      Saturating load from 32 cores, two or three switches per
+                     packet, index reuse, rate figures and power activity
+   ``latency``       DONE at the head to egress, 25 cases, latency figure
+   ``ordering``      Same-tag retypes with later entries waiting, slot reuse,
+                     back-to-back adds and moves to one new tag, adds and moves
+                     racing a flow's last release, DONE and SWITCH at every
+                     offset around the predecessor's release, switches to and
+                     from UNTAGGED, four responses of one cluster together
+   ``registers``     Every register, every protocol error with exact counters,
+                     held DONEs, CONTROL clears at rest and under traffic
+   ``overflow``      Full sets, group counts, order in the list, rate after the
+                     set drains
+   ``bankfull``      One bank full, pool full, waiting work-adds, freed slots to
+                     the oldest move, then all banks full with cross-bank switches
+   ``backpressure``  Egress held low and throttled under traffic
+   ``random``        Flow sharing, held DONEs, type 3 words, counters cleared
+                     under traffic
+   ``reset_core``    ``rst_n`` alone in mid-traffic, transfers in the first cycle
+                     after, a reset at each cycle around a DONE, a release and a
+                     work-add
+   ``reset_ctl``     ``ctl_rst_n`` alone at each cycle of a control transfer
+   ``reset_min``     Both resets at minimum length, alone and overlapping,
+                     ``rst_n`` at each offset into a control transfer
+   ================  ============================================================
+
+The workload run with ``+unique_tags`` gives every packet a flow of its
+own, the case of one entry per flow, but it is not among the runs that
+sign-off takes. Units are also tested alone. The bank's testbench
+(tests/bank) runs ``directed``, ``random``, ``overflow``, ``throttle``,
+``full``, ``relink_race``, ``credits``, ``requests``, ``busy_writes``,
+``preempt``, ``moves`` and ``reset`` on one bank against its own model. The
+smoke tests of the top (tests/top_smoke) cover the descriptor store, the add
+tracker and the move pool alone, and the whole block in directed cases.
 
 8.2 Protocol models
 -------------------
 
-The ordering protocol is checked in two Murphi models before the bank RTL,
-run by ``make model`` outside CI. The message model holds the core table
-with its outboxes, the banks and the move pool at two banks of two slots,
-three tags, a pool of two places and an exchange place for each bank, with
-the delay of grants across the boundary. The bank model runs the bank's
-pipeline cycle by cycle with its tables, the tag pipeline and its
-forwarding, the next-valid rule, marks that meet a slot as it becomes head,
-the fast path and the two-cycle retirement loop. Both check order, single
-ownership of every entry and slot, and deadlock. Each counterexample becomes
-a testbench case. What the models find, what their authors had to decide,
-and what a cut-down model leaves out are entered in this section when they
-have run.
+The ordering protocol is checked in two Murphi models, run by
+``make model`` outside CI. The message model holds the core table with its
+outboxes and tracker rows, the banks and the move pool with its shared and
+exchange places, the counted grants and the slot credits, and the delay of
+every signal across the boundary. The exchange case of section 2.8, rule 5,
+needs a third bank or a bank with room beside two full ones. The bank model
+runs the bank's pipeline cycle by cycle with its tables, the tag pipeline
+and its forwarding, the next-valid rule, the listed-tail rule of the
+append, marks that meet a slot as it becomes head, the fast path and the
+two-cycle retirement loop. Both check order, single ownership of every
+entry and slot, and deadlock. Each counterexample becomes a testbench case.
+What the models find, what their authors had to decide, and what a cut-down
+model leaves out are entered in this section from their run records.
 
 8.3 Sign-off
 ------------
