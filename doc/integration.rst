@@ -6,8 +6,9 @@
 vireo-oqm integration notes
 ===============================
 
-vireo-oqm is placed once in the chip as a hard block, an L of 490 x 370 um
-whose northeast notch of 155 x 193 um holds the packet buffer's SRAM array.
+vireo-oqm is placed once in the chip as a hard block, an L of 520 x 381 um
+whose northeast notch of 155 x 193 um, from x 365 and y 188 um, holds the
+packet buffer's SRAM array.
 Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
@@ -19,9 +20,11 @@ then.
 =======================
 
 The core-cluster ports lie on the south edge, facing the on-chip network.
-Work-add and control lie on the west edge of the short leg, scan on the west
-edge of the long leg, and egress on the notch's west edge, toward the packet
-buffer. The pin edges are listed in the *vireo-oqm specification*, section
+Work-add and control lie on the west edge of the short leg and egress on the
+notch's west edge, toward the packet buffer. The scan ports of each lower
+bank lie on the edge nearest that bank's pins (``u_bank0`` west, ``u_bank1``
+south, ``u_bank2`` east below the notch), and the rest on the west edge of
+the long leg. The pin edges are listed in the *vireo-oqm specification*, section
 6.4, and the pin shapes and layers in the block's LEF.
 
 The block routes signals on M1 to M7 over its whole outline and carries its
@@ -32,7 +35,7 @@ notch is outside the block and belongs to the packet buffer.
 =======
 
 ``clk`` enters from the chip spine at the middle of the south edge
-(x 245 um, y 0 from the block's lower left corner). ``ctl_clk`` enters on
+(x 260 um, y 0 from the block's lower left corner). ``ctl_clk`` enters on
 the west edge of the short leg with the control port, and is asynchronous to
 ``clk``. The insertion from the block's clock pin is listed below. The chip
 must plan for the latest arrival, and should clock the block's neighbours at
@@ -130,10 +133,13 @@ lengths are listed below.
    ==============  ==========  ========
    Chains          Estimate    Measured
    ==============  ==========  ========
-   0 to 23         3,250
-   24 to 30        1,500
-   31              100
+   0 to 23         3,250       2,597 or 2,598
+   24 to 30        1,500       1,532 to 1,534
+   31              100         83
    ==============  ==========  ========
+
+The measured lengths are those of the flow's placement stage on the
+routed layout of the current RTL.
 
 6 Power
 =======
@@ -141,7 +147,7 @@ lengths are listed below.
 The block takes its supply from the chip's bumps over it, at a pitch of
 60 um for each rail with VSS offset by 30 um in x and y. The block's drop
 analysis places VDD bumps at (30 + 60i, 30 + 60j) and VSS bumps at
-(60 + 60i, 60 + 60j) um from its lower left corner, 42 and 36 of them. If
+(60 + 60i, 60 + 60j) um from its lower left corner, 45 and 42 of them. If
 the chip's bump grid lies otherwise, the block's drop must be run again with
 the real bump places. The block keeps its own static drop within 2.5% of the
 supply from the bumps to its cells (1.0% in a bank and 1.5% at the top), and

@@ -1251,19 +1251,134 @@ tracker and the move pool alone, and the whole block in directed cases.
 8.2 Protocol models
 -------------------
 
-The ordering protocol is checked in two Murphi models, run by
-``make model`` outside CI. The message model holds the core table with its
-outboxes and tracker rows, the banks and the move pool with its shared and
-exchange places, the counted grants and the slot credits, and the delay of
-every signal across the boundary. The exchange case of section 2.8, rule 5,
-needs a third bank or a bank with room beside two full ones. The bank model
-runs the bank's pipeline cycle by cycle with its tables, the tag pipeline
-and its forwarding, the next-valid rule, the listed-tail rule of the
-append, marks that meet a slot as it becomes head, the fast path and the
-two-cycle retirement loop. Both check order, single ownership of every
-entry and slot, and deadlock. Each counterexample becomes a testbench case.
-What the models find, what their authors had to decide, and what a cut-down
-model leaves out are entered in this section from their run records.
+The ordering protocol is checked in two Murphi models, run with Rumur by
+``make model`` outside CI. Each run compiles the generated checker with
+``-O2 -mcx16``, runs it on four threads and must end within five minutes.
+``make model`` fails on any error, unhit cover, crash, time-out or missing
+checker. ``make model-faults`` runs each model with one rule broken on
+purpose and fails unless the checker stops with the expected error. The
+faults are listed below.
+
+.. table:: Faults that each model must catch
+
+   =====================  ==============================================  ===========================================
+   Fault                  Rule broken                                     Checker stops with
+   =====================  ==============================================  ===========================================
+   ``FAULT_EARLY_FREE``   A bank moves an entry out without a grant       move grants counted on both sides
+   ``FAULT_NO_EXCHANGE``  The pool never grants an exchange               work in flight and no step to take it on
+   ``FAULT_NO_FORWARD``   The engine ignores a link written behind the    front of a list is its head
+                          slot in hand
+   ``FAULT_VALID_TAIL``   The append judges the old tail by its valid     front of a list is its head
+                          flop
+   =====================  ==============================================  ===========================================
+
+8.2.1 Message model
+~~~~~~~~~~~~~~~~~~~
+
+``model/oqm_messages.m`` holds the core table, two banks of two slots, three
+tags (two in bank 0, one in bank 1), four descriptor indices, two cores and
+a move pool of one shared place and one exchange place per bank. Every
+signal across the boundary is a counted pulse or a queue that its receiver
+takes in a step of its own, so any delay is allowed. A message that its
+receiver's state does not expect stops the run. The pool and bank rules
+are those of section 2.8. The checks are listed below.
+
+.. table:: Checks of the message model
+
+   ===============================  ==============================================
+   Check                            Holds when
+   ===============================  ==============================================
+   Ownership                        Every index in flight sits in exactly one
+                                    slot, queue, wire or pool store, and every
+                                    core and DONE names the slot of its entry
+   Data                             The egress word matches the DONE, and every
+                                    mark names the descriptor its slot holds
+   Order                            Every join and leave follows rules 1 to 4 of
+                                    the interface specification, section 3.7,
+                                    and a flow has one head
+   Books                            Grants and slot credits agree on both sides,
+                                    and the pool's stores equal its shared and
+                                    exchange counts
+   Deadlock                         Every state with an entry in flight has a
+                                    step that takes it on
+   ===============================  ==============================================
+
+The modeller decided the following. A DONE frees its core at once and
+leaves from its tracker row once the entry is placed. The model runs in two
+scopes: ORDERED entries that fill both banks and the pool, and every type,
+retype and UNTAGGED switch with two entries. The bank keeps one slot of two
+for moves, because with two of two it never takes a work-add, which at
+832 slots costs two slots and no more. The credit rule is a constant, with
+standing credits (section 2.8, rule 1) and credits sent only while the
+bank sees ``mi_req``, with unneeded credits returned.
+
+The results are listed below.
+
+.. table:: Message model results
+
+   ================================  =========  ========  =======
+   Run                               States     Time      Result
+   ================================  =========  ========  =======
+   Standing credits, ORDERED scope   5,811,482  120 s     pass
+   Standing credits, types scope     3,883,840  90 s      pass
+   Asked credits, ORDERED scope      6,268,669  133 s     pass
+   Asked credits, types scope        1,372,845  29 s      pass
+   ================================  =========  ========  =======
+
+The asked runs let the bank see ``mi_req`` at once. With any lag allowed
+they ran past five minutes, so a slot freed while ``mi_req`` is still low is
+not checked for that rule. The model leaves out a second slot credit per
+bank, the pool of two shared
+places, the third bank that the exchange case of rule 5 needs, the
+crossbar's DONE priority, the pool's round robin and the response port's
+timing. Deadlock is checked as a state without an enabled step. A cycle of
+steps that makes no progress is not excluded.
+
+8.2.2 Bank pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/oqm_bank_pipe.m`` runs one bank cycle by cycle with three slots,
+one set of one way, two tags and three descriptor indices. It holds the
+slot flops, the link and tag tables, the tag write register and its
+forward, the overflow list, the in-order append pipeline with its stall on
+a held link write, the allocator's registered search and claim mask, and
+the engine's fast path, late register, chain, registered searches and two
+data stages with the forwards of a link written behind the slot in hand.
+It checks single ownership of every slot, that the engine takes only a
+head with work and reads its own entry's word, that a list is linked in
+join order with its front as head whenever the bank is quiet, that a tag
+is in one list only, the overflow count, and every departure against the
+join order.
+
+The modeller decided to take release credits and move grants as always
+there, to leave moves in, moves out, UNTAGGED entries and ATOMIC head
+events to the message model, and to give each slot a link macro of its
+own. The run explored 5,603,179 states in 127 s and found no error. A
+second way, a third tag and switches to another bank took it past five
+minutes. A bank that never becomes quiet is not caught, since the
+liveness checks took too long.
+
+8.2.3 Findings and testbench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models found no error in the RTL's protocol as it stands. They found
+the two cases below, which depend on rules that a change of the credit
+rule could break. Each is a testbench case.
+
+.. table:: Cases from the models
+
+   ===========================  ==================================================  ==============================================
+   Case                         Stimulus                                            Expected outcome
+   ===========================  ==================================================  ==============================================
+   Reserved slots of an idle    Work-adds to tags of bank 0 only, no DONE, no       With standing credits ``BANK_FREE0`` stops at 2
+   bank                         SWITCH, until ``wa_ready`` stays low; then one      and the next work-add waits until a release;
+                                DONE for the head                                   with asked credits it stops at 0. After the
+                                                                                    DONE the waiting work-add is accepted
+   Exchange against a waiting   Banks 0 and 1 full, the pool's shared places        The move into bank 1 commits before the
+   work-add                     full, one of them with an entry for bank 1; a       work-add; the work-add is placed after the next
+                                work-add for bank 1 waiting in its add queue;       release of bank 1; every entry is released and
+                                then a SWITCH of bank 1's head to a tag of bank 0   ``POOL`` returns to 0
+   ===========================  ==================================================  ==============================================
 
 8.3 Sign-off
 ------------

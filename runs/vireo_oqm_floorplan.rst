@@ -54,12 +54,46 @@ and the notch for egress and control. The scan ports on the west edge of the
 long leg now face ``u_bank0`` across 1.1 um, so their wires must cross the
 bank on M6 or M7. No routed run has shown whether they do so cleanly.
 
-2 Open
+2 Outline of 520 x 381 um
+=========================
+
+The top did not route in the 490 x 370 um outline (*Top routing*): with
+162 um banks the strip between ``u_bank2`` and the notch was 1.2 um, and the
+bank's 352 port wires crowded the east end of the band. The outline is now an
+L of 520 x 381 um, with the notch kept at 155 x 193 um from (365, 188). The
+lower banks stand on the 15 um south strip with channels of 12 um, so the
+strip between ``u_bank2`` and the notch is 11.15 um again and holds no cells.
+The band runs from y 176.85 to 217.89 um (41 um), and 48.2 um are left between
+the store and the notch for egress and control. The M2 to M4 obstruction over
+the old strip is gone. Each lower bank's six scan chains now end on the south
+edge under that bank, between two clusters' pin groups, since at the west
+edge the chains of ``u_bank2`` cost up to 460 um of wire inside the 40% of the
+period that scan ports get in the functional mode (-34.1 ps at placement).
+The store's pairs stand 1.3 um apart, since the router warned of their
+abutting obstructions.
+
+.. table:: Placements in the 520 x 381 um outline
+
+   =====================  ==================  ===========
+   Object                 Place (um)          Orientation
+   =====================  ==================  ===========
+   ``u_bank0``            1.104, 14.85        R0
+   ``u_bank1``            175.104, 14.85      R0
+   ``u_bank2``            349.104, 14.85      R0
+   ``u_bank3``            5.04, 217.89        MX
+   FIFO                   169.2, 240          MY
+   Descriptor store       218.2, 213.072      two pairs, 1.296 um apart
+   =====================  ==================  ===========
+
+On the netlist of the decisive clock run the placed design read setup WNS
+-121.9 ps, against -248.6 to -522.2 ps in the old outline, and the floorplan
+check passed every target of both levels. The global route of the same
+netlist closed without overflow after two extra passes, and the top routed
+with no router marker at the first attempt (*Top routing*).
+
+3 Open
 ======
 
-The specification's placement table, its channel table and the targets of
-``scripts/check_floorplan.tcl`` still give the 150 um figures, so that check
-fails on the macro places and channels until they are revised together.
-The top's placed timing is set by RTL paths across the die (the core
-table's done and bank registers, 1.1 mm of wire and 465 ps of logic), not by
-the floorplan: WNS -522 ps after placement, with 68,831 cells.
+The notch's size is the packet buffer's, which this project does not set;
+the outline keeps the 155 x 193 um of the plan. The outline joins the limits
+only at RTL freeze.
