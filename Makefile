@@ -104,14 +104,13 @@ ci-lock:
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
 
-# The bank runs every stage. The top does not route yet (overflow at the
-# east end of the middle band), so it runs as far as the clock tree.
+# Every stage of each level, the top on the bank's views
 ci-layout-oqm_bank:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) oqm_bank
 
 ci-layout-vireo_oqm: ci-layout-oqm_bank
 	$(MAKE) --no-print-directory THREADS=$(THREADS) views-oqm_bank
-	$(MAKE) --no-print-directory THREADS=$(THREADS) clock-vireo_oqm
+	$(MAKE) --no-print-directory THREADS=$(THREADS) vireo_oqm
 
 ci-early-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) early-$*
@@ -121,6 +120,10 @@ ci-floorplan-check:
 
 ci-equiv-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) equiv-$*
+
+# Sign-off's own routing and timing checks on each level's routed layout
+ci-routed-%:
+	signoff run signoff/$*.toml --only routing,slack --out $(BUILD)/signoff/$*.routed
 
 ci-scan-sim-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) scan-sim-$*

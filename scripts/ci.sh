@@ -54,10 +54,11 @@ group() {
 # Function of both levels, and the layout of the bank
 group lock function-oqm_bank function-vireo_oqm layout-oqm_bank
 
-# Layout of the top on the bank's views, then the checks on placed designs
+# Layout of the top on the bank's views, then the checks on placed and routed designs
 group layout-vireo_oqm
 group early-oqm_bank early-vireo_oqm floorplan-check equiv-oqm_bank equiv-vireo_oqm
 group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim
+group routed-oqm_bank routed-vireo_oqm
 
 echo
 echo "ci: ${passed} passed, ${failed} failed"

@@ -167,8 +167,9 @@ proc scan_drive_output {block port net} {
 # steps of $step ps and by place within a step, and the flops of one leaf by
 # place. A scan input then takes its data from a flop on the same leaf or on a
 # later one, so shift needs hold buffers only where a step is crossed. A
-# synchronizer's later stages keep following its first. Buffers that served
-# the old scan inputs alone are removed. Returns the chains' leaf counts.
+# synchronizer's later stages keep following its first. The buffers at the
+# ports stay; those that served the old scan inputs alone are removed.
+# Returns the chains' leaf counts.
 
 # Flops of the chain ending on port $port, scan input first, the names of
 # the buffers found on its scan paths, and the net of its scan input
@@ -205,7 +206,9 @@ proc scan_chain_trace {block port} {
 proc scan_restitch_by_leaf {block ports scene step} {
     set counts {}
     foreach port $ports {
-        lassign [scan_chain_trace $block $port] flops buffers first_net
+        lassign [scan_chain_trace $block $port] flops buffers
+        set first_net [[[lindex $flops 0] findITerm SI] getNet]
+        set port_driver [[[$block findBTerm $port] getNet] getFirstOutput]
 
         # Units: a synchronizer's later stages ride with the flop before them
         set units {}
@@ -292,7 +295,16 @@ proc scan_restitch_by_leaf {block ports scene step} {
             [$flop findITerm SI] connect $from
             set from [[$flop findITerm QN] getNet]
         }
-        scan_drive_output $block $port $from
+        if {[[$port_driver getInst] findITerm SI] eq "NULL"} {
+            foreach iterm [[$port_driver getInst] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $from
+                }
+            }
+        } else {
+            scan_drive_output $block $port $from
+        }
 
         # Buffers left without a load
         set removed 1

@@ -15,14 +15,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 # -----------------------------------------------------------------------------
-# Clock wires
-# -----------------------------------------------------------------------------
-# The platform prices clock wires at 51 ohm/um. The tree is routed on M5 and
-# the layers below it, at about 19 ohm/um.
-
-set_wire_rc -clock -layer M5
-
-# -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # -----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, balanced apart from
@@ -72,7 +64,7 @@ set gap [tune_insertion $levels $leaves $insertion_target slow mean]
 if {$gap > 8} {
     set root [lindex $levels 0 0]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_pins [$root getName]/A]] \
-        -buffer_name clock_pad -net_name clock_pad
+        -buffer_name clock_pad -net_name clock_pad_out
     set pad [get_cells clock_pad*]
     set best {}
     foreach size {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
@@ -143,7 +135,7 @@ foreach sram $srams {
     set name [$sram getName]
     regsub -all {[^A-Za-z0-9]+} $name _ label
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_sram_$label]
-    set net [odb::dbNet_create $block clock_sram_$label]
+    set net [odb::dbNet_create $block clock_sram_${label}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net

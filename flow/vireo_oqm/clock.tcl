@@ -16,14 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 # -----------------------------------------------------------------------------
-# Clock wires
-# -----------------------------------------------------------------------------
-# The platform prices clock wires at 51 ohm/um. The trees are routed on M5 to
-# M7, at 12 to 19 ohm/um, and M5 is the slowest of them.
-
-set_wire_rc -clock -layer M5
-
-# -----------------------------------------------------------------------------
 # Places
 # -----------------------------------------------------------------------------
 
@@ -150,11 +142,12 @@ set trunk_cell  BUFx16f_ASAP7_75t_R
 set branch_step 60.0
 set manual      {}
 
-# A buffer at x y (um) from net $from to a new net, both named $name
+# A buffer named $name at x y (um) from net $from to a new net, ${name}_out.
+# A net never takes its cell's name, since a Verilog netlist cannot hold both.
 proc clock_buffer {name master from x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $from
     [$inst findITerm Y] connect $net
@@ -359,7 +352,7 @@ proc pad_ahead {pin x y gap} {
     while {$missing > 0} {
         set name clock_pad_[incr ::pad_count]
         set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins $pin]] \
-            -location [list $x $y] -buffer_name $name -net_name $name]
+            -location [list $x $y] -buffer_name $name -net_name ${name}_out]
         lappend pads [$block findInst [get_full_name $pad]]
         lappend ::manual [lindex $pads end]
         detailed_placement
@@ -390,7 +383,7 @@ proc pad_ahead {pin x y gap} {
             $previous swapMaster [$db findMaster BUFx4_ASAP7_75t_R]
         }
         set pad [insert_buffer -buffer_cell [lindex $with_last 1] -load_pins [list [get_pins $pin]] \
-            -location [list $x $y] -buffer_name clock_pad_[incr ::pad_count] -net_name clock_pad_$::pad_count]
+            -location [list $x $y] -buffer_name clock_pad_[incr ::pad_count] -net_name clock_pad_${::pad_count}_out]
         lappend ::manual [$block findInst [get_full_name $pad]]
     }
     detailed_placement
@@ -463,7 +456,10 @@ proc trunk_gap {} {
 
 # Boundary roots: each taps its branch at the latest buffer that lets its
 # registers meet the target once the trunk is padded for every other group,
-# and moves beside that buffer.
+# and moves beside that buffer. A boundary tree too deep for even the
+# branch's head taps the trunk ahead of the hub: u_bank0's egress and
+# crossbar registers lie up to 280 um east of its pin, and its tree of 338 ps
+# left them 41.5 ps late from the head.
 set others [list [top_gap]]
 foreach bank $bank_names {
     lappend others [pin_gap $bank]
@@ -472,8 +468,9 @@ set trunk_room [expr {max(0.0, [tcl::mathfunc::min {*}$others])}]
 foreach bank $bank_names {
     set root   [$block findInst clock_${bank}_boundary]
     set inside [expr {[mean_arrival [pins [dict get $boundary_pins $bank]]] - [arrival clock_${bank}_boundary/A]}]
-    set tap    [lindex [dict get $branch $bank] 0]
-    foreach net [dict get $branch $bank] {
+    set taps   [concat [list [[[$block findInst clock_hub] findITerm A] getNet]] [dict get $branch $bank]]
+    set tap    [lindex $taps 0]
+    foreach net $taps {
         set driver [[$net getFirstOutput] getInst]
         if {[arrival [$driver getName]/Y] + $inside + $trunk_room <= $flop_target - 2.0} {
             set tap $net

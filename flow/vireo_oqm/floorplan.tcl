@@ -280,21 +280,23 @@ for {set n 0} {$n < 8} {incr n} {
 set_io_pin_constraint -pin_names [get_ports ctl_*]  -region left:[expr {$notch_y + 3}]-245
 set_io_pin_constraint -pin_names [get_ports wa_*]   -region left:250-[expr {$die_height - 2}]
 
-# A lower bank's six chains end on the south edge under that bank, between
-# two clusters' groups, since its chains in the west would cost a wire of
-# up to 460 um inside the 40% of the period that the scan ports get in the
-# functional mode. The upper bank's chains and the top's own take the west
-# edge of the long leg.
+# A lower bank's six chains end on the die edge nearest its pins, which lie
+# along the middle of its north edge: u_bank0's on the west edge beside the
+# band, u_bank1's on the south edge under it, u_bank2's on the east edge
+# below the notch. Scan ports get 40% of the period in the functional mode,
+# and at the west edge u_bank2's chains cost up to 460 um of wire. The upper
+# bank's chains and the top's own take the rest of the long leg's west edge.
+set scan_regions [list \
+    left:[expr {$band_bottom - 36.0}]-[expr {$band_bottom - 1.0}] \
+    bottom:187.0-203.0 \
+    right:[expr {$band_bottom - 36.0}]-[expr {$notch_y - 1.0}]]
 set scan_groups {}
 for {set k 0} {$k < 3} {incr k} {
     set bits {}
     for {set bit [expr {6 * $k}]} {$bit < 6 * $k + 6} {incr bit} {
         lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
     }
-    lassign [inst_box [lindex $banks $k]] x0 y0 x1 y1
-    set gap_centre [expr {(floor(($x0 + $x1) / 2 / $cluster_span)) * $cluster_span}]
-    set_io_pin_constraint -pin_names [get_ports $bits] \
-        -region bottom:[expr {$gap_centre - 8.0}]-[expr {$gap_centre + 8.0}]
+    set_io_pin_constraint -pin_names [get_ports $bits] -region [lindex $scan_regions $k]
     lappend scan_groups {*}$bits
 }
 set west_scan {}
@@ -303,7 +305,7 @@ foreach port [get_ports scan_*] {
         lappend west_scan $port
     }
 }
-set_io_pin_constraint -pin_names $west_scan -region left:$south_strip-$band_bottom
+set_io_pin_constraint -pin_names $west_scan -region left:$south_strip-[expr {$band_bottom - 40.0}]
 
 # Egress faces the packet buffer on the notch's west edge, beside the egress
 # registers east of the store. The router's checker marks a pin that touches

@@ -157,6 +157,14 @@ puts "clk chains: [stitch_chains $clk_flops [lrange $free_in 0 end-1]]"
 puts "ctl_clk chain: [stitch_chains $ctl_flops [lrange $free_in end end]]"
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port that switches meets one buffer and nothing else. A scan port
+# wired straight to a bank pin had none, and missed hold at the bank.
+
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
 # Repair and legal placement
 # -----------------------------------------------------------------------------
 # scan_en is held by case analysis, so its port is named for buffering.
