@@ -76,11 +76,11 @@ dict set targets vireo_oqm {
         wa_*                    {west 188 381}
         ctl_*                   {west 188 381}
         eg_*                    {notch 188 381}
-        {scan_*\[[0-5]\]}       {south 57 73}
+        {scan_*\[[0-5]\]}       {west 140.85 175.85}
         {scan_*\[[6-9]\]}       {south 187 203}
         {scan_*\[1[01]\]}       {south 187 203}
-        {scan_*\[1[2-7]\]}      {south 382 398}
-        scan_*                  {west 14.85 176.85}
+        {scan_*\[1[2-7]\]}      {east 140.85 187}
+        scan_*                  {west 14.85 136.85}
     }
     chains {clk clk clk clk clk clk clk ctl_clk}
     bank_ports {u_bank0 u_bank1 u_bank2 u_bank3}
