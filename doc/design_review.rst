@@ -457,10 +457,21 @@ fault gets a row of its own in the tables above.
    |        | with SLVT trunk and leaf       | 298 ps against 250 ± 15  | fast corner.                   | *Bank routing and    | review       |
    |        | levels, not RVT.               | ps (*Bank clock tree*).  |                                | views*               |              |
    +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
-   | AC-17  | Slot credits are given only    | Standing credits keep    | A credit returned as a new     | model (see runs),    | In design    |
+   | AC-17  | Slot credits are given only    | Standing credits keep    | A credit returned as a new     | model (see runs),    | In RTL       |
    |        | while the pool holds entries   | two slots empty in a     | entry for the bank arrives.    | bench bankfull       |              |
    |        | for the bank, and unused       | full bank.               | Progress of full banks.        |                      |              |
    |        | credits are returned, so a     |                          |                                |                      |              |
    |        | bank with no move waiting      |                          |                                |                      |              |
    |        | fills with work-adds.          |                          |                                |                      |              |
    +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
+
+AC-17 was built in a form that mixes the two credit rules: a bank keeps a
+standing credit while more than two slots would stay free, gives further
+credits only while ``mi_req`` is high, and calls unused credits back with
+``mi_recall`` when it has no slot to spare. In the same revision the core
+table asks the pool for a place as soon as it accepts a SWITCH to another
+bank (``place_req``), so the bank's ``mo_req`` is gone, and an entry passes
+straight through the pool when its target holds a credit. These changes
+raised the workload from 2.717 to 2.162 cycles per packet and made the
+bankfull run pass (specification, section 2.8). Neither is yet reviewed,
+and the message model has not been run on the mixed rule.

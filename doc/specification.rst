@@ -346,42 +346,51 @@ are kept as counts. An entry holds the target bank, tag, set, type, core,
 descriptor index and age. The bank's signals are registered at the pool's
 boundary. The rules are listed below.
 
-1. Slot credits stand. The allocator keeps up to two slots reserved for
-   moves in, and sends one ``mi_gnt`` pulse for each slot it reserves,
-   whenever fewer than two are reserved and the free slots exceed the
-   reservations. A reservation ends when its move-in starts in the append
-   pipeline, so a move waiting in the bank's input queue still holds its
-   slot. An add starts only while the free slots exceed the reservations,
-   counting one made in that cycle, so moves take freed slots first.
-   ``mi_req`` is driven by the pool while it holds entries for the bank, and
-   the bank does not use it.
-2. The pool keeps a credit count for each bank. While a bank has a credit
-   and the pool holds an entry for it, the pool sends the oldest such entry
-   (``mi_valid``), over shared and exchange places alike, uses the credit
-   and frees the store. The bank takes moves into a two-entry queue, ahead
-   of relinks and adds.
-3. Grants are counted. Each ``mo_req`` pulse is one request, and the pool
-   answers each with one ``mo_gnt`` pulse, in order. A bank requests while
-   its grants held and requests outstanding are fewer than two, the first
-   only while at least one head of another bank's switch waits, the second
-   only while at least two do. A grant is used by one ``mo_valid``, and the
-   bank frees the slot only then, so the delay across the boundary cannot
-   let two moves claim one place.
-4. The pool grants one request a cycle, taking the banks in round robin. A
-   request takes a shared place that is neither used nor promised.
-   Otherwise it opens an exchange, when the pool holds an entry for that
-   bank, no exchange of that bank is open and no entry leaves for it in that
-   cycle. The entry that arrives then lands in that bank's exchange place.
-5. The first entry that leaves for a bank with an open exchange closes it.
+1. Places for moves out are asked for by the core table, not by the bank.
+   When the core table accepts a SWITCH whose new tag hashes to another
+   bank, it raises ``place_req`` of that cluster port with the source bank
+   in ``place_bank``, so the grant is usually at the bank before the mark.
+   The pool counts the requests of each bank.
+2. Each cycle the banks with requests take free shared places in turn,
+   starting after the bank served first last time. A bank left without one
+   gets an exchange when the pool holds an entry for it, no exchange of that
+   bank is open and no stored entry leaves for it in that cycle. The entry
+   that arrives then lands in that bank's exchange place. Each grant is one
+   ``mo_gnt`` pulse, and a bank holds at most three grants whose entries
+   have not reached the pool.
+3. A bank counts its grants, and a head with a switch to another bank uses
+   one when its move starts. The slot is freed with ``mo_valid`` and only
+   with a grant, so the delay across the boundary cannot let two moves
+   claim one place.
+4. A bank reserves slots for moves in, up to two, and sends one ``mi_gnt``
+   pulse for each. It reserves a slot while the free slots exceed its
+   reservations and the adds it has accepted, and either ``mi_req`` is high
+   or more than two slots would stay free. ``mi_req`` is high while the
+   pool holds more entries for the bank than credits. Moves therefore take
+   freed slots before adds, and with no move waiting a bank fills with adds.
+5. A bank that has no slot beyond its reservations and its accepted adds,
+   while ``mi_req`` is low, raises ``mi_recall``. The pool then returns each
+   credit that no stored or arriving entry needs with one ``mi_return``
+   pulse.
+6. An arriving entry goes straight on to its target when the target has a
+   credit and nothing is stored for it. Otherwise it takes a store. A
+   target with a credit takes its oldest stored entry (``mi_valid``), over
+   shared and exchange places alike. The bank takes moves into a two-entry
+   queue, ahead of relinks and adds.
+7. The first entry that leaves for a bank with an open exchange closes it.
    The exchange entry then takes over the place that the departure left, so
    the shared count stays as it was and no other bank can take that place.
 
-Slots are reserved for a bank and not for a named entry, so entries that
-leave one flow for the same new tag join it in the order they left. A cycle
-of full banks always progresses. A full pool holds an entry for some bank,
-that bank can hand its own head to its exchange place, and the slot it
-frees goes to the entry waiting for it. Rule 5 keeps a third bank from
-taking the shared place that an exchange needs to close.
+``POOL`` counts stored entries, exchange places included. An entry that
+passes straight through is never counted. Slots are reserved for a bank and
+not for a named entry, so entries that leave one flow for the same new tag
+join it in the order they left. A cycle of full banks always progresses. A
+full pool holds an entry for some bank, that bank can hand its own head to
+its exchange place, and the slot it frees goes to the entry waiting for it.
+Rule 7 keeps a third bank from taking the shared place that an exchange
+needs to close. The message model of section 8.2 holds standing credits and
+credits sent only on ``mi_req``. The rule above mixes the two and adds the
+recall, and the model has not been run on it.
 
 2.9 Bank state and tables
 -------------------------
@@ -1099,12 +1108,12 @@ The bank's ports are listed below.
    Marks           in    75    ``mark_valid``, ``mark_op[1:0]``, ``mark_slot[9:0]``, ``mark_desc[11:0]``,
                                ``mark_core[4:0]``, ``mark_tag[31:0]``, ``mark_set[7:0]``,
                                ``mark_type[1:0]``, ``mark_bank[1:0]``, ``mark_xbank``
-   Move out        out   63    ``mo_req``, ``mo_valid``, ``mo_tag[31:0]``, ``mo_set[7:0]``,
+   Move out        out   62    ``mo_valid``, ``mo_tag[31:0]``, ``mo_set[7:0]``,
                                ``mo_type[1:0]``, ``mo_bank[1:0]``, ``mo_core[4:0]``, ``mo_desc[11:0]``
    Move out        in    1     ``mo_gnt``
-   Move in         in    61    ``mi_req`` (not used), ``mi_valid``, ``mi_tag[31:0]``, ``mi_set[7:0]``,
+   Move in         in    62    ``mi_req``, ``mi_return``, ``mi_valid``, ``mi_tag[31:0]``, ``mi_set[7:0]``,
                                ``mi_type[1:0]``, ``mi_core[4:0]``, ``mi_desc[11:0]``
-   Move in         out   1     ``mi_gnt``, one slot reserved
+   Move in         out   2     ``mi_gnt``, one slot reserved, and ``mi_recall``
    Release         out   29    ``rel_valid``, ``rel_desc[11:0]``, ``rel_slot[9:0]``, ``rel_core[4:0]``,
                                ``rel_ordered``
    Release         in    1     ``rel_credit``, one release place freed at the top
@@ -1113,11 +1122,11 @@ The bank's ports are listed below.
    Status          out   22    ``stat_free[10:0]``, ``stat_ovf[10:0]``
    ==============  ====  ====  ==================================================================
 
-The bank has 207 inputs and 145 outputs, every one registered at the bank's
+The bank has 208 inputs and 145 outputs, every one registered at the bank's
 edge. ``mark_op`` codes DONE as 1, SWITCH as 2 and RETYPE as 3. The top
 decides whether a switch leaves the bank and says so on ``mark_xbank``, so the
-bank needs no number of its own. ``mo_req`` and ``mi_gnt`` are one-cycle
-pulses, each counted by the pool (section 2.8).
+bank needs no number of its own. ``mo_gnt``, ``mi_gnt`` and ``mi_return``
+are one-cycle pulses, each counted on the other side (section 2.8).
 
 7.3 IR drop
 -----------

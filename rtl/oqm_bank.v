@@ -31,7 +31,6 @@ module oqm_bank #(
   input  wire [1:0]  mark_bank,
   input  wire        mark_xbank,
 
-  output wire        mo_req,
   input  wire        mo_gnt,
   output wire        mo_valid,
   output wire [31:0] mo_tag,
@@ -43,6 +42,8 @@ module oqm_bank #(
 
   input  wire        mi_req,
   output wire        mi_gnt,
+  output wire        mi_recall,
+  input  wire        mi_return,
   input  wire        mi_valid,
   input  wire [31:0] mi_tag,
   input  wire [7:0]  mi_set,
@@ -71,8 +72,6 @@ module oqm_bank #(
   // Scan chains are stitched by the flow
   assign scan_out = 6'd0;
 
-  // Slot credits for moves in stand without a request, so mi_req is not used
-
   // ---------------------------------------------------------------------------
   // Reset and input registers
   // ---------------------------------------------------------------------------
@@ -92,6 +91,7 @@ module oqm_bank #(
 
   reg        mark_valid_q;
   reg        mark_done_q;
+  reg        mark_switch_q;
   reg [1:0]  mark_op_q;
   reg [9:0]  mark_slot_q;
   reg [31:0] mark_high_q;
@@ -105,6 +105,8 @@ module oqm_bank #(
   reg        mark_xbank_q;
 
   reg        mo_gnt_q;
+  reg        mi_req_q;
+  reg        mi_return_q;
   reg        mi_valid_q;
   reg [31:0] mi_tag_q;
   reg [7:0]  mi_set_q;
@@ -115,19 +117,25 @@ module oqm_bank #(
 
   always @(posedge clk) begin
     if (rst) begin
-      add_valid_q  <= 1'b0;
-      mark_valid_q <= 1'b0;
-      mark_done_q  <= 1'b0;
-      mo_gnt_q     <= 1'b0;
-      mi_valid_q   <= 1'b0;
-      rel_credit_q <= 1'b0;
+      add_valid_q   <= 1'b0;
+      mark_valid_q  <= 1'b0;
+      mark_done_q   <= 1'b0;
+      mark_switch_q <= 1'b0;
+      mo_gnt_q      <= 1'b0;
+      mi_req_q      <= 1'b0;
+      mi_return_q   <= 1'b0;
+      mi_valid_q    <= 1'b0;
+      rel_credit_q  <= 1'b0;
     end else begin
-      add_valid_q  <= add_valid;
-      mark_valid_q <= mark_valid;
-      mark_done_q  <= mark_valid & (mark_op == 2'd1);
-      mo_gnt_q     <= mo_gnt;
-      mi_valid_q   <= mi_valid;
-      rel_credit_q <= rel_credit;
+      add_valid_q   <= add_valid;
+      mark_valid_q  <= mark_valid;
+      mark_done_q   <= mark_valid & (mark_op == 2'd1);
+      mark_switch_q <= mark_valid & (mark_op == 2'd2);
+      mo_gnt_q      <= mo_gnt;
+      mi_req_q      <= mi_req;
+      mi_return_q   <= mi_return;
+      mi_valid_q    <= mi_valid;
+      rel_credit_q  <= rel_credit;
     end
   end
 
@@ -185,6 +193,7 @@ module oqm_bank #(
   wire        commit_head;
   wire        commit_untagged;
   wire        commit_atomic;
+  wire        commit_notified;
   wire [4:0]  commit_core;
   wire        link_valid;
   wire [9:0]  link_slot;
@@ -230,6 +239,10 @@ module oqm_bank #(
   wire        slot_valid;
   wire [9:0]  slot;
   wire        add_room;
+  wire        early_room;
+  wire [2:0]  add_held;
+  wire [1:0]  add_prepaid;
+  wire        head_paid;
   wire        claim_valid;
   wire [9:0]  claim_slot;
   wire        claim_move;
@@ -292,7 +305,7 @@ module oqm_bank #(
     .commit_alloc    (commit_alloc),
     .commit_head     (commit_head),
     .commit_untagged (commit_untagged),
-    .commit_atomic   (commit_atomic),
+    .commit_atomic   (commit_atomic & ~commit_notified),
     .commit_core     (commit_core),
     .link_valid      (link_valid),
     .link_slot       (link_slot),
@@ -338,10 +351,17 @@ module oqm_bank #(
     .claim_move    (claim_move),
     .claim_hold    (claim_hold),
     .release_valid (depart_valid & depart_free),
+    .demand        (mi_req_q),
+    .returned      (mi_return_q),
     .mi_gnt        (mi_gnt),
+    .mi_recall     (mi_recall),
     .slot_valid    (slot_valid),
     .slot          (slot),
+    .add_held      (add_held),
+    .add_prepaid   (add_prepaid),
+    .head_paid     (head_paid),
     .add_room      (add_room),
+    .early_room    (early_room),
     .stat_free     (stat_free)
   );
 
@@ -372,6 +392,10 @@ module oqm_bank #(
     .slot_valid          (slot_valid),
     .slot                (slot),
     .add_room            (add_room),
+    .early_room          (early_room),
+    .add_held            (add_held),
+    .add_prepaid         (add_prepaid),
+    .head_paid           (head_paid),
     .claim_valid         (claim_valid),
     .claim_slot          (claim_slot),
     .claim_move          (claim_move),
@@ -420,6 +444,8 @@ module oqm_bank #(
     .clk                 (clk),
     .rst                 (rst),
     .mark_done           (mark_done_q),
+    .mark_switch         (mark_switch_q),
+    .mark_xbank          (mark_xbank_q),
     .mark_slot           (mark_slot_q),
     .mark_desc           (mark_desc_q),
     .mo_gnt              (mo_gnt_q),
@@ -457,6 +483,11 @@ module oqm_bank #(
     .append_link_valid   (link_valid),
     .append_link_tail    (link_slot),
     .append_new_slot     (commit_slot),
+    .commit_valid        (commit_valid),
+    .commit_head         (commit_head),
+    .commit_atomic       (commit_atomic),
+    .commit_core         (commit_core),
+    .commit_notified     (commit_notified),
     .relink_count        (relink_count),
     .overflow_valid      (overflow_valid),
     .overflow_head       (overflow_head),
@@ -485,7 +516,6 @@ module oqm_bank #(
     .rel_slot            (rel_slot),
     .rel_core            (rel_core),
     .rel_ordered         (rel_ordered),
-    .mo_req              (mo_req),
     .mo_valid            (mo_valid),
     .mo_tag              (mo_tag),
     .mo_set              (mo_set),

@@ -16,16 +16,24 @@ module oqm_bank_alloc #(
   input  wire               claim_hold,
   input  wire               release_valid,
 
+  input  wire               demand,
+  input  wire               returned,
   output reg                mi_gnt,
+  output reg                mi_recall,
 
   output reg                slot_valid,
   output reg  [9:0]         slot,
+  input  wire [2:0]         add_held,
+  input  wire [1:0]         add_prepaid,
+  input  wire               head_paid,
   output wire               add_room,
+  output wire               early_room,
   output reg  [10:0]        stat_free
 );
 
   localparam GROUPS = (ENTRIES + 31) / 32;
-  localparam [10:0] SIZE = ENTRIES[10:0];
+  localparam [10:0] SIZE  = ENTRIES[10:0];
+  localparam [10:0] SPARE = 11'd2;
 
   // ---------------------------------------------------------------------------
   // Free count and reserved slots
@@ -33,27 +41,40 @@ module oqm_bank_alloc #(
 
   reg  [10:0] free_count;
   reg  [1:0]  reserved;
+  wire [10:0] kept;
+  wire        standing;
   wire        grant;
+  wire        recall;
 
-  // Two slots stand reserved for moves in whenever the bank has them, whether
-  // or not the pool holds entries for this bank, and the pool picks which
-  // entry takes each one. A reservation ends when its move-in starts, so a
-  // move waiting in the input queue still holds its slot and the queue never
-  // holds more than two. An add needs a slot beyond the reservations,
-  // counting one made in the same cycle.
-  assign grant    = (reserved != 2'd2) & (free_count > {9'd0, reserved});
-  assign add_room = (free_count > {9'd0, reserved} + {10'd0, grant});
+  // Up to two slots are reserved for moves in, each one a credit held by the
+  // pool, and the pool picks which entry takes it. While the bank has room to
+  // spare the credits stand, so a move goes on without a round trip. Nearer
+  // full, a credit is given only while the pool asks for one (demand), and
+  // the bank calls back the credits it holds out when no free slot is left
+  // beyond them, so that work-adds can fill the bank. A reservation ends when
+  // its move-in starts, or when the pool gives the credit back unused. Paid
+  // adds keep a slot each as well. An add needs a slot beyond the others'
+  // reservations, counting one made in the same cycle, so moves that wait in
+  // the pool take freed slots first.
+  assign kept       = {9'd0, reserved} + {9'd0, add_prepaid};
+  assign standing   = (free_count > kept + SPARE);
+  assign grant      = (reserved != 2'd2) & (free_count > kept) & (demand | standing);
+  assign recall     = ~demand & (reserved != 2'd0) & (free_count <= kept);
+  assign add_room   = (free_count + {10'd0, head_paid} > kept + {10'd0, grant});
+  assign early_room = (free_count > kept + {8'd0, add_held} + SPARE);
 
   always @(posedge clk) begin
     if (rst) begin
       free_count <= SIZE;
       reserved   <= 2'd0;
       mi_gnt     <= 1'b0;
+      mi_recall  <= 1'b0;
       stat_free  <= SIZE;
     end else begin
       free_count <= free_count - {10'd0, claim_valid} + {10'd0, release_valid};
-      reserved   <= reserved + {1'b0, grant} - {1'b0, claim_valid & claim_move};
+      reserved   <= reserved + {1'b0, grant} - {1'b0, claim_valid & claim_move} - {1'b0, returned};
       mi_gnt     <= grant;
+      mi_recall  <= recall;
       stat_free  <= free_count;
     end
   end

@@ -33,6 +33,10 @@ module oqm_bank_append (
   input  wire         slot_valid,
   input  wire [9:0]   slot,
   input  wire         add_room,
+  input  wire         early_room,
+  output wire [2:0]   add_held,
+  output wire [1:0]   add_prepaid,
+  output wire         head_paid,
   output wire         claim_valid,
   output wire [9:0]   claim_slot,
   output wire         claim_move,
@@ -88,31 +92,56 @@ module oqm_bank_append (
   // Add queue
   // ---------------------------------------------------------------------------
 
-  reg  [ENTRY-1:0] add_first;
-  reg  [ENTRY-1:0] add_second;
-  reg  [1:0]       add_count;
+  // An add or move that finds its queue empty may start straight from the
+  // input register, and is queued only when it cannot. The top holds two add
+  // credits. An add returns its credit when it starts, or when it is queued
+  // while the bank has slots to spare, and the slot is then reserved for it
+  // (paid), so that a full bank never holds more than two adds waiting for a
+  // slot. The queue holds the two adds of the top's credits and two paid ones.
+  // One credit pulse a cycle: an add queued while an unpaid one starts is not
+  // paid.
+  reg  [ENTRY-1:0] add_queue [0:3];
+  reg  [3:0]       add_paid;
+  reg  [2:0]       add_count;
+  reg  [1:0]       paid_count;
+  wire [ENTRY-1:0] add_input;
+  wire [ENTRY-1:0] add_first;
   wire             add_pop;
-  wire [1:0]       add_left;
+  wire             add_direct;
+  wire             add_push;
+  wire             pay_now;
+  wire [2:0]       add_left;
 
-  assign add_left = add_count - {1'b0, add_pop};
+  assign add_input   = {add_tag, add_set, add_type, add_core, add_desc};
+  assign add_first   = add_queue[0];
+  assign add_push    = add_valid & ~add_direct;
+  assign pay_now     = add_push & early_room & (paid_count != 2'd2) & ~(add_pop & ~add_paid[0]);
+  assign add_left    = add_count - {2'd0, add_pop};
+  assign head_paid   = (add_count != 3'd0) & add_paid[0];
+  assign add_held    = add_count;
+  assign add_prepaid = paid_count;
 
   always @(posedge clk) begin
     if (rst) begin
-      add_count <= 2'd0;
+      add_count  <= 3'd0;
+      paid_count <= 2'd0;
     end else begin
-      add_count <= add_left + {1'b0, add_valid};
+      add_count  <= add_left + {2'd0, add_push};
+      paid_count <= paid_count + {1'b0, pay_now} - {1'b0, add_pop & add_paid[0]};
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : add_shift
+    integer k;
     if (add_pop) begin
-      add_first <= add_second;
+      for (k = 0; k < 3; k = k + 1) begin
+        add_queue[k] <= add_queue[k + 1];
+        add_paid[k]  <= add_paid[k + 1];
+      end
     end
-    if (add_valid && add_left == 2'd0) begin
-      add_first <= {add_tag, add_set, add_type, add_core, add_desc};
-    end
-    if (add_valid && add_left == 2'd1) begin
-      add_second <= {add_tag, add_set, add_type, add_core, add_desc};
+    if (add_push) begin
+      add_queue[add_left[1:0]] <= add_input;
+      add_paid[add_left[1:0]]  <= pay_now;
     end
   end
 
@@ -123,16 +152,21 @@ module oqm_bank_append (
   reg  [ENTRY-1:0] move_first;
   reg  [ENTRY-1:0] move_second;
   reg  [1:0]       move_count;
+  wire [ENTRY-1:0] move_input;
   wire             move_pop;
+  wire             move_direct;
+  wire             move_push;
   wire [1:0]       move_left;
 
-  assign move_left = move_count - {1'b0, move_pop};
+  assign move_input = {mi_tag, mi_set, mi_type, mi_core, mi_desc};
+  assign move_push  = mi_valid & ~move_direct;
+  assign move_left  = move_count - {1'b0, move_pop};
 
   always @(posedge clk) begin
     if (rst) begin
       move_count <= 2'd0;
     end else begin
-      move_count <= move_left + {1'b0, mi_valid};
+      move_count <= move_left + {1'b0, move_push};
     end
   end
 
@@ -140,11 +174,11 @@ module oqm_bank_append (
     if (move_pop) begin
       move_first <= move_second;
     end
-    if (mi_valid && move_left == 2'd0) begin
-      move_first <= {mi_tag, mi_set, mi_type, mi_core, mi_desc};
+    if (move_push && move_left == 2'd0) begin
+      move_first <= move_input;
     end
-    if (mi_valid && move_left == 2'd1) begin
-      move_second <= {mi_tag, mi_set, mi_type, mi_core, mi_desc};
+    if (move_push && move_left == 2'd1) begin
+      move_second <= move_input;
     end
   end
 
@@ -183,20 +217,16 @@ module oqm_bank_append (
   // Stage 0: choose an operation and read the tag ways
   // ---------------------------------------------------------------------------
 
-  // Operations start every other cycle, so tag reads fall on even cycles and
-  // the tag write of the previous operation on the odd cycle between them. A
-  // held commit holds the phase too, and stage 1 is always empty then.
-  reg  phase;
+  // An operation starts no sooner than two cycles after the one before, and
+  // not in the cycle after a commit, which writes that commit's tag word. So
+  // stage 1 always sees the commit before it, in the macro or in the write
+  // register, and is always empty while a commit is held.
+  reg  first_valid;
+  reg  write_pending;
   wire stall;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      phase <= 1'b0;
-    end else if (!stall) begin
-      phase <= ~phase;
-    end
-  end
-
+  wire             move_ready;
+  wire             add_ready;
   wire             take_move;
   wire             take_relink;
   wire             take_add;
@@ -210,16 +240,25 @@ module oqm_bank_append (
   wire [11:0]      start_desc;
   wire             start_untagged;
 
-  assign take_move   = (move_count != 2'd0) & slot_valid;
+  assign move_ready  = (move_count != 2'd0) | mi_valid;
+  assign add_ready   = (add_count != 3'd0) | add_valid;
+  assign take_move   = move_ready & slot_valid;
   assign take_relink = ~take_move & (relink_count != 2'd0);
-  assign take_add    = ~take_move & ~take_relink & (add_count != 2'd0) & slot_valid & add_room;
-  assign start       = ~phase & ~stall & (take_move | take_relink | take_add);
+  assign take_add    = ~take_move & ~take_relink & add_ready & slot_valid & add_room;
+  assign start       = ~first_valid & ~write_pending & ~stall & (take_move | take_relink | take_add);
 
-  assign add_pop    = start & take_add;
-  assign move_pop   = start & take_move;
-  assign relink_pop = start & take_relink;
+  assign add_pop     = start & take_add & (add_count != 3'd0);
+  assign add_direct  = start & take_add & (add_count == 3'd0);
+  assign move_pop    = start & take_move & (move_count != 2'd0);
+  assign move_direct = start & take_move & (move_count == 2'd0);
+  assign relink_pop  = start & take_relink;
 
-  assign start_entry = take_move ? move_first : (take_relink ? relink_first[ENTRY-1:0] : add_first);
+  wire [ENTRY-1:0] move_entry;
+  wire [ENTRY-1:0] add_entry;
+
+  assign move_entry  = (move_count != 2'd0) ? move_first : move_input;
+  assign add_entry   = (add_count != 3'd0) ? add_first : add_input;
+  assign start_entry = take_move ? move_entry : (take_relink ? relink_first[ENTRY-1:0] : add_entry);
   assign start_slot  = take_relink ? relink_first[RELINK-1:ENTRY] : slot;
   assign {start_tag, start_set, start_type, start_core, start_desc} = start_entry;
 
@@ -235,7 +274,7 @@ module oqm_bank_append (
     if (rst) begin
       add_credit <= 1'b0;
     end else begin
-      add_credit <= add_pop;
+      add_credit <= add_direct | pay_now | (add_pop & ~add_paid[0]);
     end
   end
 
@@ -243,7 +282,6 @@ module oqm_bank_append (
   // Tag write register
   // ---------------------------------------------------------------------------
 
-  reg        write_pending;
   reg        write_known;
   reg [7:0]  write_set;
   reg [1:0]  write_way;
@@ -252,19 +290,18 @@ module oqm_bank_append (
   genvar w;
   generate
     for (w = 0; w < 4; w = w + 1) begin : tag_port
-      assign tag_ce[w] = (start & ~start_untagged) | (phase & write_pending & (write_way == w));
-      assign tag_we[w] = phase & write_pending & (write_way == w);
+      assign tag_ce[w] = (start & ~start_untagged) | (write_pending & (write_way == w));
+      assign tag_we[w] = write_pending & (write_way == w);
     end
   endgenerate
 
-  assign tag_addr  = phase ? write_set : start_set;
+  assign tag_addr  = write_pending ? write_set : start_set;
   assign tag_wdata = write_word;
 
   // ---------------------------------------------------------------------------
   // Stage 1: compare tags, choose hit, open or overflow
   // ---------------------------------------------------------------------------
 
-  reg         first_valid;
   reg         first_move;
   reg         first_relink;
   reg  [9:0]  first_slot;
@@ -377,6 +414,9 @@ module oqm_bank_append (
   reg  [9:0]  second_tail;
   reg  [11:0] second_tail_desc;
   reg         second_behind;
+  reg         second_told;
+  wire        early_event;
+  wire        late_event;
 
   wire commit;
   wire tail_gone;
@@ -406,6 +446,7 @@ module oqm_bank_append (
       second_way       <= decide_overflow ? 2'd0 : chosen_way;
       second_tail      <= first_tail;
       second_tail_desc <= hit_word[53:42];
+      second_told      <= early_event;
     end
   end
 
@@ -458,32 +499,14 @@ module oqm_bank_append (
   assign link_valid      = behind;
   assign link_slot       = tail_slot;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      evt_commit_valid <= 1'b0;
-    end else begin
-      evt_commit_valid <= commit;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (commit) begin
-      evt_commit_core <= second_core;
-      evt_commit_slot <= second_slot;
-      evt_commit_move <= second_move | second_relink;
-    end
-  end
-
   // Tag word of the new tail
   always @(posedge clk) begin
     if (rst) begin
       write_pending <= 1'b0;
       write_known   <= 1'b0;
-    end else if (commit && (second_hit || second_open)) begin
-      write_pending <= 1'b1;
-      write_known   <= 1'b1;
-    end else if (phase) begin
-      write_pending <= 1'b0;
+    end else begin
+      write_pending <= commit & (second_hit | second_open);
+      write_known   <= write_known | (commit & (second_hit | second_open));
     end
   end
 
@@ -644,6 +667,33 @@ module oqm_bank_append (
       own_hold_word  <= own_word;
       tail_hold_slot <= tail_slot;
       tail_hold_word <= tail_word;
+    end
+  end
+
+  // The commit event leaves from stage 1 when both link hold registers are
+  // empty, since stage 2 then commits in the next cycle without a hold, and
+  // otherwise with the commit. Events stay in operation order, because stage
+  // 1 is empty while a commit is held.
+  assign early_event = first_valid & ~own_hold_valid & ~tail_hold_valid;
+  assign late_event  = commit & ~second_told;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      evt_commit_valid <= 1'b0;
+    end else begin
+      evt_commit_valid <= early_event | late_event;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (early_event) begin
+      evt_commit_core <= first_core;
+      evt_commit_slot <= first_slot;
+      evt_commit_move <= first_move | first_relink;
+    end else if (late_event) begin
+      evt_commit_core <= second_core;
+      evt_commit_slot <= second_slot;
+      evt_commit_move <= second_move | second_relink;
     end
   end
 

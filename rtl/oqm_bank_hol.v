@@ -9,6 +9,8 @@ module oqm_bank_hol #(
   input  wire               rst,
 
   input  wire               mark_done,
+  input  wire               mark_switch,
+  input  wire               mark_xbank,
   input  wire [9:0]         mark_slot,
   input  wire [11:0]        mark_desc,
   input  wire               mo_gnt,
@@ -52,6 +54,11 @@ module oqm_bank_hol #(
   input  wire               append_link_valid,
   input  wire [9:0]         append_link_tail,
   input  wire [9:0]         append_new_slot,
+  input  wire               commit_valid,
+  input  wire               commit_head,
+  input  wire               commit_atomic,
+  input  wire [4:0]         commit_core,
+  output wire               commit_notified,
   input  wire [1:0]         relink_count,
   input  wire               overflow_valid,
   input  wire [9:0]         overflow_head,
@@ -85,7 +92,6 @@ module oqm_bank_hol #(
   output reg  [4:0]         rel_core,
   output reg                rel_ordered,
 
-  output reg                mo_req,
   output reg                mo_valid,
   output reg  [31:0]        mo_tag,
   output reg  [7:0]         mo_set,
@@ -436,13 +442,22 @@ module oqm_bank_hol #(
   assign forward_first = append_link_valid & (append_link_tail == first_slot);
   assign next_first    = forward_first ? append_new_slot : word_next;
 
+  // An ATOMIC entry committed as head gets its head event with the commit,
+  // unless the engine sends one in the same cycle, and then its wait flop
+  // is set for the engine instead. The commit event leaves in the same
+  // cycle, so the core table never sees the head of a move before its slot.
+  wire engine_notify;
+
+  assign engine_notify   = first_valid & act_notify;
+  assign commit_notified = commit_valid & commit_head & commit_atomic & ~engine_notify;
+
   always @(posedge clk) begin
     if (rst) begin
       rel_valid      <= 1'b0;
       evt_head_valid <= 1'b0;
     end else begin
       rel_valid      <= first_valid & act_release;
-      evt_head_valid <= first_valid & act_notify;
+      evt_head_valid <= engine_notify | commit_notified;
     end
   end
 
@@ -456,8 +471,10 @@ module oqm_bank_hol #(
   end
 
   always @(posedge clk) begin
-    if (first_valid && act_notify) begin
+    if (engine_notify) begin
       evt_head_core <= read_core;
+    end else if (commit_notified) begin
+      evt_head_core <= commit_core;
     end
   end
 
@@ -571,9 +588,16 @@ module oqm_bank_hol #(
   reg        late_valid;
   reg [9:0]  late_slot;
   reg [11:0] late_desc;
+  reg        held_valid;
+  reg [9:0]  held_slot;
+  reg        held_xbank;
 
   wire        engine_free;
   wire        mark_ok;
+  wire        switch_ok;
+  wire        switch_go;
+  wire        held_ok;
+  wire        held_go;
   wire        late_go;
   wire [9:0]  fast_slot;
   wire [11:0] fast_desc;
@@ -587,31 +611,39 @@ module oqm_bank_hol #(
   // successor, which is then left as head for the work search. One that
   // finds the engine busy waits here, already known to be head, and goes
   // first when the engine is free. A DONE for a slot that is not head is
-  // left to the chain and the search. A move out with a grant goes ahead of
-  // other work, which the grants in flight bound to two per round trip.
+  // left to the chain and the search. A SWITCH mark whose slot is head goes
+  // at once too when its grant or relink place is there, after a chain. One
+  // that cannot is held here and goes ahead of later marks, and a further
+  // one that cannot go is left to the searches. Searches see the same
+  // grants and relink places, so they never take a held slot first. A move
+  // out with a grant goes ahead of other work found by the search.
   assign engine_free = ~first_valid;
   assign mark_ok     = mark_done & mark_head & credit_ok;
+  assign held_ok     = held_valid & (held_xbank ? grant_ok : relink_ok);
+  assign switch_ok   = mark_switch & mark_head & (mark_xbank ? grant_ok : relink_ok);
   assign late_go     = engine_free & late_valid & credit_ok;
   assign fast_slot   = late_valid ? late_slot : mark_slot;
   assign fast_desc   = late_valid ? late_desc : mark_desc;
 
   assign fast_go   = late_go | (engine_free & ~late_valid & mark_ok);
   assign chain_go  = chain & ~fast_go;
-  assign remote_go = engine_free & ~fast_go & ~chain & remote_ready;
-  assign found_go  = engine_free & ~fast_go & ~chain & ~remote_ready & found_ready;
-  assign grant_use = (chain_go & next_remote) | remote_go;
+  assign held_go   = engine_free & ~fast_go & ~chain & held_ok;
+  assign switch_go = engine_free & ~fast_go & ~chain & ~held_ok & switch_ok;
+  assign remote_go = engine_free & ~fast_go & ~chain & ~held_ok & ~switch_ok & remote_ready;
+  assign found_go  = engine_free & ~fast_go & ~chain & ~held_ok & ~switch_ok & ~remote_ready & found_ready;
+  assign grant_use = (chain_go & next_remote) | (held_go & held_xbank) | (switch_go & mark_xbank) | remote_go;
 
   // The chain decision settles late in the cycle, so it selects last
   assign link_chain      = chain;
   assign link_chain_slot = fast_go ? fast_slot : second_next;
-  assign link_other      = fast_go | (engine_free & (remote_ready | (found_ready & ~found_notify)));
-  assign link_other_slot = fast_go ? fast_slot : (remote_ready ? remote_slot : found_slot);
+  assign link_other      = fast_go | (engine_free & (held_ok | switch_ok | remote_ready | (found_ready & ~found_notify)));
+  assign link_other_slot = fast_go ? fast_slot : (held_ok ? held_slot : (switch_ok ? mark_slot : (remote_ready ? remote_slot : found_slot)));
 
   always @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
     end else begin
-      first_valid <= fast_go | chain_go | remote_go | found_go;
+      first_valid <= fast_go | chain_go | held_go | switch_go | remote_go | found_go;
     end
   end
 
@@ -627,6 +659,18 @@ module oqm_bank_hol #(
       first_done   <= next_done;
       first_switch <= select_switch;
       first_xbank  <= select_xbank;
+      first_mark   <= 1'b0;
+    end else if (held_ok) begin
+      first_slot   <= held_slot;
+      first_done   <= 1'b0;
+      first_switch <= 1'b1;
+      first_xbank  <= held_xbank;
+      first_mark   <= 1'b0;
+    end else if (switch_ok) begin
+      first_slot   <= mark_slot;
+      first_done   <= 1'b0;
+      first_switch <= 1'b1;
+      first_xbank  <= mark_xbank;
       first_mark   <= 1'b0;
     end else if (remote_ready) begin
       first_slot   <= remote_slot;
@@ -666,6 +710,26 @@ module oqm_bank_hol #(
     end
   end
 
+  // A SWITCH mark for a head that did not go takes a free hold place
+  wire held_load;
+
+  assign held_load = mark_switch & mark_head & ~switch_go & (~held_valid | held_go);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= (held_valid & ~held_go) | held_load;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (held_load) begin
+      held_slot  <= mark_slot;
+      held_xbank <= mark_xbank;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       rotate <= 5'd0;
@@ -679,35 +743,6 @@ module oqm_bank_hol #(
       remote_rotate <= 5'd0;
     end else if (remote_go) begin
       remote_rotate <= remote_slot[4:0] + 5'd1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Requests for a place in the move pool
-  // ---------------------------------------------------------------------------
-
-  // Each request is one pulse, answered by one grant. A move still counts as
-  // holding its grant in its first data stage, so a new request reaches the
-  // pool no earlier than that move's mo_valid, and the pool never sees more
-  // than two grants held or asked for. Candidates are counted up to two over
-  // the classes of the remote search, so two in one class ask for one grant
-  // until the first leaves.
-  reg  [1:0]  asked;
-  wire [1:0]  held;
-  wire [1:0]  remote_count;
-  wire        request;
-
-  assign held         = grants + {1'b0, first_valid & act_remote};
-  assign remote_count = (|(remote_class & (remote_class - 32'd1))) ? 2'd2 : {1'b0, |remote_class};
-  assign request      = (remote_count > held + asked) & (held + asked != 2'd2);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      asked  <= 2'd0;
-      mo_req <= 1'b0;
-    end else begin
-      asked  <= asked + {1'b0, request} - {1'b0, mo_gnt};
-      mo_req <= request;
     end
   end
 

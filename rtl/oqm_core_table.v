@@ -56,6 +56,9 @@ module oqm_core_table #(
   output wire [39:0]   fast_core,
   input  wire [7:0]    fast_grant,
 
+  output reg  [7:0]    place_req,
+  output reg  [15:0]   place_bank,
+
   output reg  [7:0]    rsp_valid,
   output reg  [15:0]   rsp_core,
 
@@ -105,6 +108,8 @@ module oqm_core_table #(
   wire [31:0]  pulse_switch_error;
   wire [31:0]  pulse_type;
   wire [31:0]  pulse_switches;
+  wire [31:0]  leaves_bank;
+  wire [15:0]  port_target;
   wire [31:0]  response_pending;
   wire [31:0]  response_sent;
   wire [63:0]  core_bank;
@@ -222,6 +227,9 @@ module oqm_core_table #(
       assign pulse_type[c]         = switch_accept & (req_type[2*PORT +: 2] == 2'd3);
       assign pulse_switches[c]     = switch_accept;
 
+      // A move to another bank asks the pool for a place at once
+      assign leaves_bank[c] = switch_move & (new_type != T_UNTAGGED) & (port_target[2*PORT +: 2] != bank);
+
       // Events of the four banks for this core: the slot of its added entry
       // from the add tracker, or the slot of a move
       wire [3:0]  commit_hit;
@@ -254,7 +262,9 @@ module oqm_core_table #(
       assign commit_entry_bank = {commit_hit[3] | commit_hit[2], commit_hit[3] | commit_hit[1]};
 
       // The entry as it stands after this cycle's events, for a DONE that
-      // moves it to the outbox in the same cycle
+      // moves it to the outbox in the same cycle. A waiting SWITCH or RETYPE
+      // mark asks the crossbar in the cycle its slot arrives, since the
+      // crossbar reads the slot a cycle after its grant.
       wire        known_now;
       wire [9:0]  slot_now;
       wire [11:0] desc_now;
@@ -403,7 +413,7 @@ module oqm_core_table #(
       assign done_bank[2*c +: 2]       = done_bank_q;
       assign done_slot[10*c +: 10]     = done_slot_q;
       assign done_desc[12*c +: 12]     = done_desc_q;
-      assign outbox_req[c]             = mark_valid & slot_known;
+      assign outbox_req[c]             = mark_valid & known_now;
       assign outbox_bank[2*c +: 2]     = bank;
       assign outbox_op[2*c +: 2]       = mark_op;
       assign outbox_slot[10*c +: 10]   = slot;
@@ -445,6 +455,8 @@ module oqm_core_table #(
 
       assign addressed = 5'd4 * n + {3'd0, req_core[2*n +: 2]};
 
+      assign port_target[2*n +: 2] = req_tag[32*n +: 2] ^ req_tag[32*n + 10 +: 2] ^ req_tag[32*n + 20 +: 2] ^ req_tag[32*n + 30 +: 2];
+
       assign fast_req[n]           = |fast_candidate[4*n +: 4];
       assign fast_bank[2*n +: 2]   = core_bank[2*addressed +: 2];
       assign fast_slot[10*n +: 10] = core_slot[10*addressed +: 10];
@@ -465,6 +477,18 @@ module oqm_core_table #(
           count_type[n]         <= |pulse_type[4*n +: 4];
           count_switches[n]     <= |pulse_switches[4*n +: 4];
         end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          place_req[n] <= 1'b0;
+        end else begin
+          place_req[n] <= |leaves_bank[4*n +: 4];
+        end
+      end
+
+      always @(posedge clk) begin
+        place_bank[2*n +: 2] <= core_bank[2*addressed +: 2];
       end
 
       // Response queue of the cluster, one pending bit per core

@@ -317,6 +317,8 @@ module vireo_oqm #(
   wire [7:0]    count_switch_error;
   wire [7:0]    count_type;
   wire [7:0]    count_switches;
+  wire [7:0]    place_req;
+  wire [15:0]   place_bank;
 
   oqm_add_tracker #(
     .ROWS (ADD_ROWS)
@@ -396,6 +398,8 @@ module vireo_oqm #(
     .fast_desc          (fast_desc),
     .fast_core          (fast_core),
     .fast_grant         (fast_grant),
+    .place_req          (place_req),
+    .place_bank         (place_bank),
     .rsp_valid          (rsp_valid),
     .rsp_core           (rsp_core),
     .count_opcode       (count_opcode),
@@ -466,7 +470,6 @@ module vireo_oqm #(
   // Move pool
   // ===========================================================================
 
-  wire [3:0]   mo_req;
   wire [3:0]   mo_gnt;
   wire [3:0]   mo_valid;
   wire [127:0] mo_tag;
@@ -477,6 +480,8 @@ module vireo_oqm #(
   wire [47:0]  mo_desc;
   wire [3:0]   mi_req;
   wire [3:0]   mi_gnt;
+  wire [3:0]   mi_recall;
+  wire [3:0]   mi_return;
   wire [3:0]   mi_valid;
   wire [127:0] mi_tag;
   wire [31:0]  mi_set;
@@ -488,7 +493,8 @@ module vireo_oqm #(
   oqm_move_pool u_move_pool (
     .clk        (clk),
     .rst        (rst),
-    .mo_req     (mo_req),
+    .place_req  (place_req),
+    .place_bank (place_bank),
     .mo_gnt     (mo_gnt),
     .mo_valid   (mo_valid),
     .mo_tag     (mo_tag),
@@ -499,6 +505,8 @@ module vireo_oqm #(
     .mo_desc    (mo_desc),
     .mi_req     (mi_req),
     .mi_gnt     (mi_gnt),
+    .mi_recall  (mi_recall),
+    .mi_return  (mi_return),
     .mi_valid   (mi_valid),
     .mi_tag     (mi_tag),
     .mi_set     (mi_set),
@@ -604,7 +612,6 @@ module vireo_oqm #(
     .mark_type        (mark_type[1:0]),
     .mark_bank        (mark_bank[1:0]),
     .mark_xbank       (mark_xbank[0]),
-    .mo_req           (mo_req[0]),
     .mo_gnt           (mo_gnt[0]),
     .mo_valid         (mo_valid[0]),
     .mo_tag           (mo_tag[31:0]),
@@ -615,6 +622,8 @@ module vireo_oqm #(
     .mo_desc          (mo_desc[11:0]),
     .mi_req           (mi_req[0]),
     .mi_gnt           (mi_gnt[0]),
+    .mi_recall        (mi_recall[0]),
+    .mi_return        (mi_return[0]),
     .mi_valid         (mi_valid[0]),
     .mi_tag           (mi_tag[31:0]),
     .mi_set           (mi_set[7:0]),
@@ -660,7 +669,6 @@ module vireo_oqm #(
     .mark_type        (mark_type[3:2]),
     .mark_bank        (mark_bank[3:2]),
     .mark_xbank       (mark_xbank[1]),
-    .mo_req           (mo_req[1]),
     .mo_gnt           (mo_gnt[1]),
     .mo_valid         (mo_valid[1]),
     .mo_tag           (mo_tag[63:32]),
@@ -671,6 +679,8 @@ module vireo_oqm #(
     .mo_desc          (mo_desc[23:12]),
     .mi_req           (mi_req[1]),
     .mi_gnt           (mi_gnt[1]),
+    .mi_recall        (mi_recall[1]),
+    .mi_return        (mi_return[1]),
     .mi_valid         (mi_valid[1]),
     .mi_tag           (mi_tag[63:32]),
     .mi_set           (mi_set[15:8]),
@@ -716,7 +726,6 @@ module vireo_oqm #(
     .mark_type        (mark_type[5:4]),
     .mark_bank        (mark_bank[5:4]),
     .mark_xbank       (mark_xbank[2]),
-    .mo_req           (mo_req[2]),
     .mo_gnt           (mo_gnt[2]),
     .mo_valid         (mo_valid[2]),
     .mo_tag           (mo_tag[95:64]),
@@ -727,6 +736,8 @@ module vireo_oqm #(
     .mo_desc          (mo_desc[35:24]),
     .mi_req           (mi_req[2]),
     .mi_gnt           (mi_gnt[2]),
+    .mi_recall        (mi_recall[2]),
+    .mi_return        (mi_return[2]),
     .mi_valid         (mi_valid[2]),
     .mi_tag           (mi_tag[95:64]),
     .mi_set           (mi_set[23:16]),
@@ -772,7 +783,6 @@ module vireo_oqm #(
     .mark_type        (mark_type[7:6]),
     .mark_bank        (mark_bank[7:6]),
     .mark_xbank       (mark_xbank[3]),
-    .mo_req           (mo_req[3]),
     .mo_gnt           (mo_gnt[3]),
     .mo_valid         (mo_valid[3]),
     .mo_tag           (mo_tag[127:96]),
@@ -783,6 +793,8 @@ module vireo_oqm #(
     .mo_desc          (mo_desc[47:36]),
     .mi_req           (mi_req[3]),
     .mi_gnt           (mi_gnt[3]),
+    .mi_recall        (mi_recall[3]),
+    .mi_return        (mi_return[3]),
     .mi_valid         (mi_valid[3]),
     .mi_tag           (mi_tag[127:96]),
     .mi_set           (mi_set[31:24]),

@@ -67,7 +67,6 @@ module oqm_bank_tb;
   logic [1:0]  mark_type;
   logic [1:0]  mark_bank;
   logic        mark_xbank;
-  logic        mo_req;
   logic        mo_gnt;
   logic        mo_valid;
   logic [31:0] mo_tag;
@@ -78,6 +77,8 @@ module oqm_bank_tb;
   logic [11:0] mo_desc;
   logic        mi_req;
   logic        mi_gnt;
+  logic        mi_recall;
+  logic        mi_return;
   logic        mi_valid;
   logic [31:0] mi_tag;
   logic [7:0]  mi_set;
@@ -127,7 +128,6 @@ module oqm_bank_tb;
     .mark_type        (mark_type),
     .mark_bank        (mark_bank),
     .mark_xbank       (mark_xbank),
-    .mo_req           (mo_req),
     .mo_gnt           (mo_gnt),
     .mo_valid         (mo_valid),
     .mo_tag           (mo_tag),
@@ -138,6 +138,8 @@ module oqm_bank_tb;
     .mo_desc          (mo_desc),
     .mi_req           (mi_req),
     .mi_gnt           (mi_gnt),
+    .mi_recall        (mi_recall),
+    .mi_return        (mi_return),
     .mi_valid         (mi_valid),
     .mi_tag           (mi_tag),
     .mi_set           (mi_set),
@@ -215,7 +217,8 @@ module oqm_bank_tb;
   int count_heads;
   int count_chained;
   int count_fast;
-  int count_requests;
+  int count_grants;
+  int count_returns;
   int max_ovf;
 
   // ---------------------------------------------------------------------------
@@ -369,8 +372,9 @@ module oqm_bank_tb;
   int grant_delay_max;
   int grant_due [$];
   int grants_held;
-  int requests_out;
+  int grants_out;
   int move_credits;
+  bit recall_seen;
   int add_gap;
   int mark_gap;
   bit pool_hold;
@@ -462,6 +466,18 @@ module oqm_bank_tb;
     core_state[c]    = C_OUT;
     mark_queue_desc.push_back(d);
     mark_queue_op.push_back(OP_SWITCH + 16);
+    ask_place();
+  endtask
+
+  // The core table asks the pool for a place with every switch to another
+  // bank, and the pool answers each request with one grant, in order
+  task automatic ask_place();
+    int due;
+    due = cycle + grant_delay_base + random_pick(grant_delay_max);
+    if (grant_due.size() > 0 && due <= grant_due[$]) begin
+      due = grant_due[$] + 1;
+    end
+    grant_due.push_back(due);
   endtask
 
   task automatic queue_retype(input int c);
@@ -483,6 +499,7 @@ module oqm_bank_tb;
     mark_valid = 1'b0;
     mo_gnt     = 1'b0;
     mi_valid   = 1'b0;
+    mi_return  = 1'b0;
     rel_credit = 1'b0;
 
     if (in_reset && !rst_n) begin
@@ -504,6 +521,7 @@ module oqm_bank_tb;
       mark_xbank = $urandom;
       mo_gnt     = chance(50);
       mi_req     = chance(50);
+      mi_return  = chance(50);
       mi_valid   = chance(50);
       rel_credit = chance(50);
     end else if (in_reset) begin
@@ -519,17 +537,25 @@ module oqm_bank_tb;
         end
       end
 
-      // The pool answers each request for a place with one grant, in order
-      if (grant_due.size() > 0 && grant_due[0] <= cycle) begin
+      // Grants come in order, at most three given and not yet used
+      if (grant_due.size() > 0 && grant_due[0] <= cycle && grants_out < 3) begin
         void'(grant_due.pop_front());
         mo_gnt = 1'b1;
-        requests_out--;
+        grants_out++;
         grants_held++;
+        count_grants++;
       end
 
-      // Slot credits stand, so mi_req only says that the pool holds entries
-      // for the bank, and the oldest waiting entry goes on each credit
-      mi_req = (pool_queue.size() > 0) & ~pool_quiet;
+      // mi_req asks for slot credits while the pool holds more entries for
+      // the bank than credits, the oldest waiting entry goes on each credit,
+      // and an unused credit goes back on a recall
+      mi_req = (pool_queue.size() > move_credits) & ~pool_quiet;
+      if (recall_seen && move_credits > 0 && pool_queue.size() == 0) begin
+        mi_return = 1'b1;
+        move_credits--;
+        count_returns++;
+      end
+      recall_seen = 1'b0;
       if (move_credits > 0 && pool_queue.size() > 0 && !pool_hold) begin
         int d;
         d        = pool_queue.pop_front();
@@ -598,6 +624,8 @@ module oqm_bank_tb;
   // ---------------------------------------------------------------------------
 
   int last_release_cycle;
+  int away_cycle;
+  int relink_cycle;
   int reset_age;
   int release_cycle [NDESC];
 
@@ -607,12 +635,12 @@ module oqm_bank_tb;
     // Outputs settle two cycles after rst_n falls, through the reset register,
     // and are watched again from the edge at which rst_n is seen high
     reset_age = !rst_n ? reset_age + 1 : 0;
-    if (reset_age > 3 && (rel_valid || mo_valid || evt_commit_valid || evt_head_valid || mi_gnt || add_credit || mo_req)) begin
+    if (reset_age > 3 && (rel_valid || mo_valid || evt_commit_valid || evt_head_valid || mi_gnt || add_credit || mi_recall)) begin
       fail("bank output valid while in reset");
     end
 
     if (rst_n) begin
-      if ($isunknown({rel_valid, mo_req, mo_valid, mi_gnt, add_credit, evt_commit_valid, evt_head_valid, stat_free, stat_ovf, scan_out})) begin
+      if ($isunknown({rel_valid, mi_recall, mo_valid, mi_gnt, add_credit, evt_commit_valid, evt_head_valid, stat_free, stat_ovf, scan_out})) begin
         fail("a control output or status is unknown after reset");
       end
       if ((rel_valid && $isunknown({rel_desc, rel_slot, rel_core, rel_ordered})) ||
@@ -638,6 +666,7 @@ module oqm_bank_tb;
           fail($sformatf("move out of desc %0d without a granted place", d));
         end else begin
           grants_held--;
+          grants_out--;
         end
         if (entry_state[d] != E_IN || entry_switch[d] != 2) begin
           fail($sformatf("move out of desc %0d in state %0d switch %0d", d, entry_state[d], entry_switch[d]));
@@ -649,6 +678,7 @@ module oqm_bank_tb;
           free_desc(d);
           entry_state[d]  = E_AWAY;
           entry_switch[d] = 0;
+          away_cycle      = cycle;
           core_state[entry_core[d]] = C_AWAY;
           core_timer[entry_core[d]] = 5 + random_pick(40);
           count_moved_out++;
@@ -760,6 +790,7 @@ module oqm_bank_tb;
           end
           entry_wait[d]  = (entry_type[d] == 1);
           core_state[c] = entry_wait[d] ? C_HEAD : C_ACTIVE;
+          relink_cycle  = cycle;
           count_relinked++;
         end else begin
           fail($sformatf("commit for core %0d whose desc %0d is in state %0d", c, d, entry_state[d]));
@@ -798,23 +829,8 @@ module oqm_bank_tb;
         end
       end
 
-      // Each request pulse is one request, and the bank never holds or asks
-      // for more grants than it has entries waiting to leave for other banks
-      if (mo_req) begin
-        int due;
-        requests_out++;
-        due = cycle + grant_delay_base + random_pick(grant_delay_max);
-        if (grant_due.size() > 0 && due <= grant_due[$]) begin
-          due = grant_due[$] + 1;
-        end
-        grant_due.push_back(due);
-        count_requests++;
-      end
-      if (requests_out + grants_held > 2) begin
-        fail($sformatf("%0d grants held and %0d asked for, at most two together", grants_held, requests_out));
-      end
-      if (requests_out + grants_held > remote_candidates()) begin
-        fail($sformatf("%0d grants held or asked for with %0d entries waiting to leave the bank", requests_out + grants_held, remote_candidates()));
+      if (mi_recall) begin
+        recall_seen = 1'b1;
       end
 
       if (stat_ovf > max_ovf) begin
@@ -1007,11 +1023,14 @@ module oqm_bank_tb;
     if (stat_ovf != 0) begin
       fail($sformatf("overflow length %0d after drain", stat_ovf));
     end
-    if (requests_out != 0 || grants_held != 0) begin
-      fail($sformatf("after drain the bank holds %0d grants and asks for %0d", grants_held, requests_out));
+    if (grants_held != 0 || grant_due.size() != 0) begin
+      fail($sformatf("after drain the bank holds %0d grants and %0d are due", grants_held, grant_due.size()));
     end
     if (move_credits != 2) begin
       fail($sformatf("after drain the pool holds %0d slot credits, expected 2", move_credits));
+    end
+    if (add_credits != 2) begin
+      fail($sformatf("after drain the top holds %0d add credits, expected 2", add_credits));
     end
     traffic_on = 1'b1;
   endtask
@@ -1027,7 +1046,8 @@ module oqm_bank_tb;
     add_credits  = 2;
     move_credits = 0;
     grants_held  = 0;
-    requests_out = 0;
+    grants_out   = 0;
+    recall_seen  = 1'b0;
     grant_due.delete();
     for (int k = 0; k < 4; k++) begin
       release_timer[k] = 0;
@@ -1095,10 +1115,7 @@ module oqm_bank_tb;
       queue_done(3);
       step(offset + 2);
       d2 = new_add(4, 20, (offset % 3 == 0) ? 1 : 0);
-      wait_state(4, (offset % 3 == 0) ? C_HEAD : C_ACTIVE, 200);
-      if (offset % 3 == 0) begin
-        wait_state(4, C_ACTIVE, 200);
-      end
+      wait_state(4, C_ACTIVE, 200);
       queue_done(4);
       wait_gone(d1, 200);
       wait_gone(d2, 200);
@@ -1245,10 +1262,7 @@ module oqm_bank_tb;
       queue_done(28);
       step(offset + 2);
       d2 = new_add(29, (offset % 2 == 0) ? 4 : 8, (offset % 3 == 0) ? 1 : 0);
-      wait_state(29, (offset % 3 == 0) ? C_HEAD : C_ACTIVE, 200);
-      if (offset % 3 == 0) begin
-        wait_state(29, C_ACTIVE, 200);
-      end
+      wait_state(29, C_ACTIVE, 200);
       queue_done(29);
       wait_gone(d1, 200);
       wait_gone(d2, 200);
@@ -1339,6 +1353,7 @@ module oqm_bank_tb;
   // and a freed slot goes to a waiting move-in before a waiting add
   task automatic test_full();
     int blocker;
+    int lone;
     int n;
     int extra;
     int mover;
@@ -1346,11 +1361,13 @@ module oqm_bank_tb;
     int chain_start;
     blocker = new_add(0, 0, 0);
     wait_state(0, C_ACTIVE, 200);
-    n     = 1;
+    lone = new_add(2, 2, 0);
+    wait_state(2, C_ACTIVE, 200);
+    n     = 2;
     limit = 0;
-    while ((n < ENTRIES - 2 || add_queue.size() > 0 || mark_queue_desc.size() > 0 || !cores_idle(1)) && limit < 40 * ENTRIES) begin
-      for (int c = 1; c < NCORE; c++) begin
-        if (core_state[c] == C_IDLE && n < ENTRIES - 2 && add_queue.size() < 4) begin
+    while ((n < ENTRIES || add_queue.size() > 0 || mark_queue_desc.size() > 0 || !cores_idle(3)) && limit < 40 * ENTRIES) begin
+      for (int c = 3; c < NCORE; c++) begin
+        if (core_state[c] == C_IDLE && n < ENTRIES && add_queue.size() < 4) begin
           void'(new_add(c, 0, 0));
           n++;
         end
@@ -1361,67 +1378,46 @@ module oqm_bank_tb;
       @(negedge clk);
       limit++;
     end
-    step(20);
-    if (stat_free != 2 || move_credits != 2) begin
-      fail($sformatf("bank filled by adds: free count %0d and %0d slot credits, expected 2 and 2", stat_free, move_credits));
-    end
 
-    // An add waits for a slot beyond the two reserved ones
-    extra = new_add(1, 1, 0);
-    step(40);
-    if (core_state[1] != C_COMMIT) begin
-      fail("an add took a slot reserved for moves in");
-    end
-
-    // A move in uses one credit, and the slot its release frees goes back to
-    // the reservation, not to the waiting add. Adds start every other cycle,
-    // so the release is tried in both phases.
-    for (int round = 0; round < 2; round++) begin
-      mover = new_move_in(2, -1, 2, 0);
-      wait_state(2, C_ACTIVE, 200);
-      step(20);
-      if (stat_free != 1 || move_credits != 1) begin
-        fail($sformatf("after one move in: free count %0d, %0d slot credits, expected 1 and 1", stat_free, move_credits));
-      end
-      step(1 + round);
-      queue_done(2);
-      wait_gone(mover, 200);
-      step(20);
-      if (stat_free != 2 || move_credits != 2 || core_state[1] != C_COMMIT) begin
-        fail($sformatf("freed slot: free count %0d, %0d slot credits, add %0s", stat_free, move_credits, (core_state[1] == C_COMMIT) ? "waiting" : "taken in"));
-      end
-    end
-
-    // Two moves in use the standing credits, and a third waits without one
-    void'(new_move_in(3, -1, 3, 0));
-    void'(new_move_in(5, -1, 5, 0));
-    wait_state(3, C_ACTIVE, 200);
-    wait_state(5, C_ACTIVE, 200);
+    // With no move waiting, adds fill every slot and the bank calls back the
+    // slot credits it had given
     step(20);
     if (stat_free != 0 || move_credits != 0) begin
-      fail($sformatf("bank should be full: free count %0d, %0d slot credits", stat_free, move_credits));
+      fail($sformatf("bank filled by adds: free count %0d and %0d slot credits, expected 0 and 0", stat_free, move_credits));
     end
-    void'(new_move_in(4, -1, 4, 0));
+    if (count_returns < 2) begin
+      fail($sformatf("%0d slot credits returned while the bank filled, expected 2", count_returns));
+    end
+
+    // An add and a move in wait in the full bank
+    extra = new_add(1, 1, 0);
+    mover = new_move_in(4, -1, 4, 0);
     step(40);
     if (core_state[1] != C_COMMIT || core_state[4] != C_COMMIT) begin
       fail("an add or a move-in went into a full bank");
     end
 
-    queue_done(0);
-    chain_start = cycle;
-    limit       = 0;
-    while (core_state[1] == C_COMMIT && core_state[4] == C_COMMIT && limit < 8 * ENTRIES) begin
-      @(posedge clk);
-      limit++;
-    end
-    #0;
-    if (core_state[4] == C_COMMIT) begin
+    // The first freed slot goes to the waiting move, the next to the add
+    queue_done(2);
+    wait_gone(lone, 200);
+    wait_state(4, C_ACTIVE, 200);
+    step(20);
+    if (core_state[1] != C_COMMIT) begin
       fail("the add took a freed slot before the waiting move-in");
     end
-    wait_state(1, C_ACTIVE, 8 * ENTRIES);
+    queue_done(4);
+    wait_gone(mover, 200);
+    wait_state(1, C_ACTIVE, 200);
+    step(20);
+    if (stat_free != 0 || move_credits != 0) begin
+      fail($sformatf("bank should be full again: free count %0d, %0d slot credits", stat_free, move_credits));
+    end
+
+    queue_done(0);
+    chain_start = cycle;
     wait_gone(blocker, 8 * ENTRIES);
     limit = 0;
-    while (count_released < ENTRIES - 2 && limit < 8 * ENTRIES) begin
+    while (count_released < ENTRIES && limit < 8 * ENTRIES) begin
       @(posedge clk);
       limit++;
     end
@@ -1494,40 +1490,47 @@ module oqm_bank_tb;
     pool_quiet = 1'b0;
   endtask
 
-  // Each request for a place in the pool is one pulse, and the bank holds or
-  // asks for at most two grants and never more than it has entries to send.
-  // Three waiting entries raise two requests at once, the third follows.
-  task automatic test_requests();
-    int first;
-    grant_delay_base = 30;
+  // A SWITCH mark for a head goes into the engine in the cycle after it
+  // reaches the bank, when its grant has come with it or its relink place is
+  // free. The move out is then seen five cycles after the mark is driven,
+  // and the relink's commit event seven cycles after it. A mark whose grant
+  // is late waits and goes on the grant.
+  task automatic test_grants();
+    int d;
+    int sent;
+    grant_delay_base = 0;
     grant_delay_max  = 1;
-    for (int k = 0; k < 3; k++) begin
-      void'(new_add(k, 104 + k, 0));
+    for (int k = 0; k < 4; k++) begin
+      d = new_add(k, 104 + k, 0);
       wait_state(k, C_ACTIVE, 200);
+      step(10);
+      if (k < 2) begin
+        queue_remote_switch(k);
+        wait_state(k, C_AWAY, 300);
+        if (away_cycle - mark_sent_cycle[d] != 5) begin
+          fail($sformatf("move out %0d cycles after its mark with the grant held, expected 5", away_cycle - mark_sent_cycle[d]));
+        end
+      end else begin
+        queue_local_switch(k, 108 + k, 0);
+        wait_state(k, C_ACTIVE, 300);
+        if (relink_cycle - mark_sent_cycle[d] != 7) begin
+          fail($sformatf("relink commit %0d cycles after its mark, expected 7", relink_cycle - mark_sent_cycle[d]));
+        end
+        queue_done(k);
+        wait_gone(d, 200);
+      end
     end
-    first = count_requests;
-    for (int k = 0; k < 3; k++) begin
-      queue_remote_switch(k);
+
+    // A grant that comes 30 cycles late
+    grant_delay_base = 30;
+    d = new_add(4, 112, 0);
+    wait_state(4, C_ACTIVE, 200);
+    queue_remote_switch(4);
+    sent = cycle;
+    wait_state(4, C_AWAY, 300);
+    if (away_cycle - sent < 30) begin
+      fail("move out before its grant");
     end
-    step(20);
-    if (count_requests - first != 2 || requests_out != 2) begin
-      fail($sformatf("three entries to send: %0d requests, %0d open, expected 2 and 2", count_requests - first, requests_out));
-    end
-    for (int k = 0; k < 3; k++) begin
-      wait_state(k, C_AWAY, 300);
-    end
-    if (count_requests - first != 3) begin
-      fail($sformatf("three entries sent after %0d requests", count_requests - first));
-    end
-    void'(new_add(3, 107, 0));
-    wait_state(3, C_ACTIVE, 200);
-    first = count_requests;
-    queue_remote_switch(3);
-    step(20);
-    if (count_requests - first != 1) begin
-      fail($sformatf("one entry to send: %0d requests, expected 1", count_requests - first));
-    end
-    wait_state(3, C_AWAY, 300);
     grant_delay_base = 1;
     grant_delay_max  = 6;
     drain(2000);
@@ -1691,7 +1694,7 @@ module oqm_bank_tb;
         test_relink_pressure();
         test_relink_race();
         test_credits();
-        test_requests();
+        test_grants();
         test_busy_writes();
         test_preempt();
         drain(5000);
@@ -1734,9 +1737,9 @@ module oqm_bank_tb;
         test_credits();
         drain(5000);
       end
-      "requests": begin
+      "grants": begin
         build_tags(32, 4, 0, 8);
-        test_requests();
+        test_grants();
         drain(5000);
       end
       "busy_writes": begin
@@ -1751,7 +1754,7 @@ module oqm_bank_tb;
       end
       "moves": begin
         // Nearly every request is a move out and the pool grants at once, so
-        // the figure shows how many moves the request round trip lets out.
+        // the figure shows how many moves the engine lets out.
         // Each tag has a set of its own, so that no overflow list joins the
         // flows into one.
         build_tags(64, 1, 0, 4);

@@ -13,7 +13,8 @@ module move_pool_tb;
 
   always #(PERIOD / 2.0) clk = ~clk;
 
-  reg  [3:0]   mo_req   = 4'd0;
+  reg  [7:0]   place_req  = 8'd0;
+  reg  [15:0]  place_bank = 16'd0;
   wire [3:0]   mo_gnt;
   reg  [3:0]   mo_valid = 4'd0;
   reg  [127:0] mo_tag   = 128'd0;
@@ -24,6 +25,8 @@ module move_pool_tb;
   reg  [47:0]  mo_desc  = 48'd0;
   wire [3:0]   mi_req;
   reg  [3:0]   mi_gnt   = 4'd0;
+  reg  [3:0]   mi_recall = 4'd0;
+  wire [3:0]   mi_return;
   wire [3:0]   mi_valid;
   wire [127:0] mi_tag;
   wire [31:0]  mi_set;
@@ -35,7 +38,8 @@ module move_pool_tb;
   oqm_move_pool dut (
     .clk        (clk),
     .rst        (rst),
-    .mo_req     (mo_req),
+    .place_req  (place_req),
+    .place_bank (place_bank),
     .mo_gnt     (mo_gnt),
     .mo_valid   (mo_valid),
     .mo_tag     (mo_tag),
@@ -46,6 +50,8 @@ module move_pool_tb;
     .mo_desc    (mo_desc),
     .mi_req     (mi_req),
     .mi_gnt     (mi_gnt),
+    .mi_recall  (mi_recall),
+    .mi_return  (mi_return),
     .mi_valid   (mi_valid),
     .mi_tag     (mi_tag),
     .mi_set     (mi_set),
@@ -72,18 +78,32 @@ module move_pool_tb;
   int        departed [4][$];
   int        in_pool = 0;
   int        credits_out [4];
+  int        returns [4];
+  int        grant_cycle [4];
+  int        send_cycle [4];
+  int        cycle = 0;
   bit [11:0] serial = 12'd1;
 
   always @(posedge clk) begin
+    cycle++;
     for (int b = 0; b < 4; b++) begin
       if (!rst && mo_gnt[b]) begin
         grants[b]++;
         held_grants[b]++;
+        grant_cycle[b] = cycle;
+      end
+      if (!rst && mi_return[b]) begin
+        returns[b]++;
+        credits_out[b]--;
+        if (credits_out[b] < 0) begin
+          fail($sformatf("bank %0d got back a credit it had not given", b));
+        end
       end
       if (!rst && mi_valid[b]) begin
         int id;
         id = int'(mi_desc[12*b +: 12]);
         departed[b].push_back(id);
+        send_cycle[b] = cycle;
         in_pool--;
         credits_out[b]--;
         if (arrived[b].size() == 0) begin
@@ -101,11 +121,17 @@ module move_pool_tb;
     end
   end
 
+  // The core table asks for a place for bank b on one of its eight ports
+  task automatic request_on(input int port, input int b);
+    place_req[port]          = 1'b1;
+    place_bank[2*port +: 2]  = 2'(b);
+  endtask
+
   task automatic request(input int b);
     @(negedge clk);
-    mo_req[b] = 1'b1;
+    request_on(0, b);
     @(negedge clk);
-    mo_req[b] = 1'b0;
+    place_req = 8'd0;
   endtask
 
   // Bank b sends an entry for bank target on a grant it holds
@@ -188,6 +214,7 @@ module move_pool_tb;
       held_grants[b] = 0;
       grants[b]      = 0;
       credits_out[b] = 0;
+      returns[b]     = 0;
       arrived[b].delete();
       departed[b].delete();
     end
@@ -199,32 +226,97 @@ module move_pool_tb;
   // Tests
   // ===========================================================================
 
-  // Each request pulse is one grant, two may be outstanding, and slot credits
-  // stand without any request from the pool.
+  // Each request is one grant, and at most three grants of a bank wait for
+  // their entries. Requests on several ports in one cycle all count.
   task automatic test_counted();
     int id;
     restart();
-    request(0);
-    request(0);
+    @(negedge clk);
+    request_on(0, 0);
+    request_on(3, 0);
+    request_on(5, 0);
+    request_on(6, 0);
+    @(negedge clk);
+    place_req = 8'd0;
     wait_cycles(6);
-    if (grants[0] != 2) fail($sformatf("two requests of bank 0 gave %0d grants", grants[0]));
+    if (grants[0] != 3) fail($sformatf("four requests of bank 0 gave %0d grants with no entry sent", grants[0]));
     send(0, 1, id);
+    wait_cycles(4);
+    if (grants[0] != 4) fail($sformatf("the fourth request of bank 0 was not granted after an entry came: %0d grants", grants[0]));
     send(0, 1, id);
     expect_count(2, "two entries sent");
-    if (mi_req[1] !== 1'b1) fail("mi_req low with entries for bank 1");
+    if (mi_req[1] !== 1'b1) fail("mi_req low with entries for bank 1 and no credit");
     credit(1);
+    wait_cycles(4);
+    if (departed[1].size() != 1) fail($sformatf("one credit of bank 1 took %0d entries", departed[1].size()));
+    if (mi_req[1] !== 1'b1) fail("mi_req low with one entry for bank 1 beyond its credits");
     credit(1);
     wait_cycles(4);
     if (departed[1].size() != 2) fail($sformatf("two credits of bank 1 took %0d entries", departed[1].size()));
-    expect_count(0, "both sent on");
+    if (mi_req[1] !== 1'b0) fail("mi_req high with nothing held for bank 1");
+    send(0, 2, id);
+    expect_count(1, "third entry held");
+    drain();
+    expect_count(0, "counted grants drained");
 
-    // A credit given while nothing waits is used by the next entry
+    // Four banks asking in the same cycle are all granted in that cycle
+    @(negedge clk);
+    for (int b = 0; b < 4; b++) begin
+      request_on(2 * b, b);
+    end
+    @(negedge clk);
+    place_req = 8'd0;
+    wait_cycles(4);
+    for (int b = 0; b < 4; b++) begin
+      if (grants[b] != (b == 0 ? 5 : 1)) fail($sformatf("bank %0d: %0d grants after one request of each bank", b, grants[b]));
+      if (b > 0 && grant_cycle[b] != grant_cycle[0]) fail($sformatf("bank %0d granted in cycle %0d, bank 0 in %0d", b, grant_cycle[b], grant_cycle[0]));
+    end
+  endtask
+
+  // A credit given while nothing waits is used by the next entry, which goes
+  // straight on in the cycle after it arrives. A recall gives an unused credit
+  // back, and a credit that a held entry needs is never given back.
+  task automatic test_credits();
+    int id;
+    int arrive;
+    restart();
     credit(2);
     wait_cycles(4);
-    move_out(3, 2);
+    request(3);
     wait_cycles(6);
+    send(3, 2, id);
+    arrive = cycle;
+    wait_cycles(4);
     if (departed[2].size() != 1) fail("a standing credit of bank 2 was not used");
+    else if (send_cycle[2] != arrive + 2) fail($sformatf("entry for a bank with a credit sent %0d cycles after mo_valid, expected 2", send_cycle[2] - arrive));
     expect_count(0, "credit used later");
+
+    // Recall of an unused credit
+    credit(2);
+    credit(2);
+    wait_cycles(4);
+    @(negedge clk);
+    mi_recall[2] = 1'b1;
+    @(negedge clk);
+    mi_recall[2] = 1'b0;
+    wait_cycles(4);
+    if (returns[2] != 1 || credits_out[2] != 1) fail($sformatf("one recall: %0d credits returned, %0d left", returns[2], credits_out[2]));
+
+    // No credit comes back while an entry waits for it
+    request(3);
+    wait_cycles(6);
+    request(1);
+    wait_cycles(6);
+    send(3, 2, id);
+    send(1, 2, id);
+    wait_cycles(6);
+    @(negedge clk);
+    mi_recall[2] = 1'b1;
+    wait_cycles(6);
+    mi_recall[2] = 1'b0;
+    if (returns[2] != 1) fail("a credit was returned while an entry for its bank waited");
+    drain();
+    expect_count(0, "recall test drained");
   endtask
 
   // With the shared places full, a bank with entries waiting for it sends its
@@ -321,8 +413,10 @@ module move_pool_tb;
   initial begin
     wait_cycles(4);
     rst = 1'b0;
-    $display("POOL step counted grants and standing credits");
+    $display("POOL step counted grants");
     test_counted();
+    $display("POOL step credits, recall and pass-through");
+    test_credits();
     $display("POOL step exchange closing");
     test_exchange();
     $display("POOL step two full banks");

@@ -922,8 +922,8 @@ module top_smoke_tb;
   endtask
 
   // One bank filled behind a head that is not done, then moves into it
-  // through a full pool and one move out of it by exchange. The bank keeps
-  // two slots granted to the pool, so its last two adds wait in the bank.
+  // through a full pool and one move out of it by exchange. With no move
+  // waiting, the bank calls back its slot credits, so adds fill every slot.
   task automatic test_full_bank();
     bit [77:0] stuck;
     bit [77:0] batch [32];
@@ -954,17 +954,17 @@ module top_smoke_tb;
       filled += size;
     end
     wait_cycles(40);
-    expect_register(12'h034, 32'd2, "BANK_FREE1 when full");
+    expect_register(12'h034, 32'd0, "BANK_FREE1 when full");
 
-    // Core 31's last add waits in the bank with its DONE sent. Its next entry,
-    // in bank 0, gets a DONE that waits behind the first one's.
+    // Core 31's next entry, in bank 0, gets a DONE right after its last one
+    // in the full bank.
     late = new_desc();
     work_add(late, tag_in_bank[0], 2'd0, 5'd31);
     wait_cycles(20);
     done(late);
 
-    // Twelve entries of bank 2 switch to tags of bank 1: two take the slots
-    // granted to the pool, and eight fill the pool
+    // Twelve entries of bank 2 switch to tags of bank 1: eight fill the pool
+    // and none enters the full bank
     for (int k = 0; k < 12; k++) begin
       movers[k] = new_desc();
       work_add(movers[k], fresh_tag(2), 2'd0, 5'(k + 1));
@@ -985,7 +985,7 @@ module top_smoke_tb;
     for (int k = 1; k <= 12; k++) begin
       moved += response_count[k] - baseline[k];
     end
-    if (moved != 2) fail($sformatf("%0d moves completed into a full bank, expected the two granted slots", moved));
+    if (moved != 0) fail($sformatf("%0d moves completed into a full bank, expected none", moved));
 
     // The stuck head leaves bank 1 by exchange, and the bank drains
     count_before = baseline[0];
