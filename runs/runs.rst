@@ -113,3 +113,43 @@ and the south strip's come up over the lower banks on M7 (*Top routing*).
 Routability-driven placement left the placed database unchanged. The trial
 that let the overflow through to the detailed router was stopped by
 extraction on 13,526 shorts after two routes that ended at 65,294 markers.
+
+The bank was laid out again on the same outline after the flow began to
+estimate wires from the kit's extraction rules (*Top routing*, section 5),
+and again on the RTL whose move pool asks for places at the SWITCH.
+
+.. table:: Later runs of ``oqm_bank`` at ``ENTRIES_PER_BANK`` 832
+
+   ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
+   Run                                          Stage      WNS      TNS     Hold WNS  Overflow  DRC   Area (um2)  Util
+   ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
+   Estimates from extraction rules              final      +36.6    0.0     +6.4      0         0     n/r         63.7%
+   Places asked at the SWITCH, 71,662 cells     final      +14.4    0.0     +7.8      0         0     12,020      63.5%
+   ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
+
+The top was then laid out in the 520 x 381 um outline of *Top floorplan,
+162 um bank*, section 2. The runs are listed below, in the same terms as
+the top's earlier table, with utilization over the new core of 196,150 um2.
+Every final row is timed on extracted parasitics
+in both modes at the slow, typical and fast corners.
+
+.. table:: Runs of ``vireo_oqm`` in the 520 x 381 um outline
+
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   Run                                          Stage      WNS      TNS         Hold WNS  Overflow  DRC   Area (um2)  Util
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   New outline, 65,501 cells placed             place      -121.9   -2,265.9    +17.5     n/r       n/r   9,813       66.7%
+   Same                                         clock      -65.9    -5,197.3    +3.7      n/r       n/r   n/r         n/r
+   Same, first route (8.93% hold buffers)       route      +20.1    0.0         +5.3      0         0     11,484      67.7%
+   Chains stitched by clock leaf                clock      -41.0    -908.6      +2.4      n/r       n/r   10,807      n/r
+   Same (4.53% hold buffers)                    route      +7.2     0.0         +7.2      0         0     10,942      67.4%
+   Estimates from extraction rules              final      +5.6     0.0         +5.5      0         0     n/r         n/r
+   Same, deep boundary trees tap the trunk      final      +9.9     0.0         -11.7     0         0     10,565      67.2%
+   Port buffers, clock nets named apart         final      +7.4     0.0         +8.5      0         0     10,615      67.3%
+   Places asked at the SWITCH, 75,921 cells     final      +7.9     0.0         +7.0      0         0     10,734      67.3%
+   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+
+The records of these runs are *Top floorplan, 162 um bank* and *Top
+routing*, sections 4 to 6. The hold miss of -11.7 ps lay on a scan input
+wired straight to ``u_bank2``'s pin without a port buffer.
+
