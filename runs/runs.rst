@@ -82,25 +82,25 @@ afresh.
 
 .. table:: Runs of ``vireo_oqm``
 
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
-   Run                                          Stage      WNS      TNS         Hold WNS  Overflow  DRC   Area (um2)  Util
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
-   Banks of 162 um, derived floorplan           floorplan  fail     n/r         n/r       n/r       n/r   n/r         n/r
-   Same, 70,971 cells placed                    place      -506.7   -154,422.9  +16.8     n/r       n/r   10,365      73.4%
-   Next RTL, 68,831 cells placed                place      -522.2   -129,571.6  +14.4     n/r       n/r   10,132      73.3%
-   Same, gates fed from the hub                 clock      -384.5   -101,362.9  +1.0      n/r       n/r   11,158      73.8%
-   Same, gates on their own feed (decisive)     clock      -184.2   -84,436.9   +1.2      n/r       n/r   10,675      73.6%
-   Same, global route before repair             route      -322.0   -140,469.3  -22.0     0         n/r   10,675      73.6%
-   Same, after repair on global routes          route      -134.0   -38,502.6   +4.4      0         n/r   12,240      74.4%
-   Same, detailed route                         route      n/r      n/r         n/r       0         1     n/r         n/r
-   Next RTL, 70,391 cells placed                place      -248.6   -36,536.4   +13.7     n/r       n/r   10,301      73.4%
-   Same                                         clock      -131.5   -20,449.8   +4.0      n/r       n/r   11,238      73.9%
-   Same                                         route      n/r      n/r         n/r       793       n/r   n/r         n/r
-   Next RTL, M2 to M4 closed under the notch    clock      -282.8   -88,504.9   +1.1      n/r       n/r   11,276      73.9%
-   Same                                         route      n/r      n/r         n/r       522       n/r   n/r         n/r
-   Same, routability-driven placement           place      -248.4   n/r         n/r       n/r       n/r   n/r         n/r
-   Same, overflow let through (trial)           route      -727.1   -195,082.7  +1.3      522       65294 13,139      74.9%
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   ===========================================  =========  =======  ==========  ========  ========  ======  ==========  =====
+   Run                                          Stage      WNS      TNS         Hold WNS  Overflow  DRC     Area (um2)  Util
+   ===========================================  =========  =======  ==========  ========  ========  ======  ==========  =====
+   Banks of 162 um, derived floorplan           floorplan  fail     n/r         n/r       n/r       n/r     n/r         n/r
+   Same, 70,971 cells placed                    place      -506.7   -154,422.9  +16.8     n/r       n/r     10,365      73.4%
+   Next RTL, 68,831 cells placed                place      -522.2   -129,571.6  +14.4     n/r       n/r     10,132      73.3%
+   Same, gates fed from the hub                 clock      -384.5   -101,362.9  +1.0      n/r       n/r     11,158      73.8%
+   Same, gates on their own feed (decisive)     clock      -184.2   -84,436.9   +1.2      n/r       n/r     10,675      73.6%
+   Same, global route before repair             route      -322.0   -140,469.3  -22.0     0         n/r     10,675      73.6%
+   Same, after repair on global routes          route      -134.0   -38,502.6   +4.4      0         n/r     12,240      74.4%
+   Same, detailed route                         route      n/r      n/r         n/r       0         1       n/r         n/r
+   Next RTL, 70,391 cells placed                place      -248.6   -36,536.4   +13.7     n/r       n/r     10,301      73.4%
+   Same                                         clock      -131.5   -20,449.8   +4.0      n/r       n/r     11,238      73.9%
+   Same                                         route      n/r      n/r         n/r       793       n/r     n/r         n/r
+   Next RTL, M2 to M4 closed under the notch    clock      -282.8   -88,504.9   +1.1      n/r       n/r     11,276      73.9%
+   Same                                         route      n/r      n/r         n/r       522       n/r     n/r         n/r
+   Same, routability-driven placement           place      -248.4   n/r         n/r       n/r       n/r     n/r         n/r
+   Same, overflow let through (trial)           route      -727.1   -195,082.7  +1.3      522       65,294  13,139      74.9%
+   ===========================================  =========  =======  ==========  ========  ========  ======  ==========  =====
 
 Slack is in ps. The first floorplan stopped on a bank placed outside the core
 (*Top floorplan, 162 um bank*). The clock rows are recorded in *Top clock
