@@ -46,27 +46,35 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean register arrival ``M``         550 ps
-   Earliest register or SRAM           525 ps
-   Latest register or SRAM             575 ps
-   Latest, with 5% late derate         604 ps
-   Limit                               650 ps
-   Flat skew                           at most 115 ps
+   Mean top register arrival ``M``     550 ps              551.1   404.2   318.5
+   Earliest top register or SRAM       530 ps              541.7   393.5   306.1
+   Latest top register or SRAM         570 ps              572.9   425.4   338.9
+   Latest sink, flat, late derate      at most 650 ps      615.3           372.2
+   Flat skew, derated                  at most 120 ps      134.4           94.7
    ==================================  ==================  ======  ======  ======
 
+The first three rows are midpoints of early and late arrival from the top's
+final stage on extracted parasitics, and the last two come from the flat
+run of both levels (``make flat-timing``), which was made at the slow and
+fast corners only. Every figure rests on typical-only SRAM views.
+
 The clock arrival at each bank's clock pin, the budget that each partition
-was built for, is listed below with its measured value in each placement.
+was built for, is listed below with its measured value in each placement,
+in ps. Inside the bank the tree reaches its registers and SRAMs in 238.2 to
+258.7 ps at SS, 183.3 to 199.2 ps at TT and 151.6 to 167.9 ps at FF.
 
 .. table:: Bank clock pin arrival
 
    ===========  ==================  ======  ======  ======
-   Instance     Budget              SS      TT      FF
+   Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps
-   ``u_bank1``  300 ps ± 10 ps
-   ``u_bank2``  300 ps ± 10 ps
-   ``u_bank3``  300 ps ± 10 ps
+   ``u_bank0``  300 ps ± 10 ps      297.6   221.7   177.6
+   ``u_bank1``  300 ps ± 10 ps      299.0   217.8   170.3
+   ``u_bank2``  300 ps ± 10 ps      298.5   220.1   174.9
+   ``u_bank3``  300 ps ± 10 ps      303.4   226.0   180.9
    ===========  ==================  ======  ======  ======
+
+These figures come from the build of commit cb8bf87.
 
 3 Port timing
 =============
