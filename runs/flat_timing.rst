@@ -171,16 +171,46 @@ The measures agree with the flow's own summaries of the same databases:
 12,057 hold buffers of 1,010.3 um2 and 9.6% SLVT at the top's route stage,
 2,247 hold buffers and 5.4% SLVT at the bank's final stage.
 
-5 Not yet measured
+5 Final layouts of both levels
+==============================
+
+``make flat-timing`` and ``make measure-NAME`` ran on the final databases
+of the build of commit cb8bf87, both levels routed and extracted. The
+figures are listed below (ps, and percent of cell area or of cells).
+
+.. table:: Flat figures of the final layouts
+
+   ========================  =========  =========  ==========
+   Figure                    Slow       Fast       Limit
+   ========================  =========  =========  ==========
+   Setup WNS, func           +11.0      +148.2     0
+   Hold WNS, func            +4.2       +7.0       0
+   Insertion                 615.3      372.2      650
+   Flat skew                 134.4      94.7       120
+   Skew in each bank         47.9       n/r        60
+   Hold buffers, bank, top   1.01, 3.98            under 7
+   SLVT share, bank, top     4.31, 9.26            at most 25
+   Widest plain channel      12.00 um              12 um
+   ========================  =========  =========  ==========
+
+The shift mode gave the same clock figures. Every path across a bank
+boundary has positive setup and hold slack. Flat skew misses at the slow
+corner. Its earliest sink is a register of ``u_ctl.counter[6]``, whose gated
+group lies at 514.7 ps (midpoint) against its target of 550 ps, 35 ps
+earlier than the clock stage had it; its latest is a top register of
+``u_egress`` at 615.3 ps late. The next earliest sinks lie at 490.2 ps
+early, which would give about 119 ps. The gated groups of ``u_ctl`` are fed
+over about 210 um of wire from their buffers at the hub, and their
+estimates at the clock stage did not hold after routing.
+
+6 Not yet measured
 ==================
 
-The top has no final stage, so no run used its final netlist and SPEF, and
-no flat result here is a sign-off figure. The SRAM views are typical-only,
-so every slack and arrival rests on them and is an estimate. The skew figure
-takes the credit of the part of the tree that a whole group shares, not that
-of each pair, so it can read high by the credit of the deeper common parts.
-Port delays follow ``at_mean_arrival``, which in the flat design counts the
-banks' registers too, so the top's port paths are timed against a slightly
-different reference than in the top's own sign-off run. Only ``clk`` is
-measured for skew and insertion; ``ctl_clk`` reaches 83 flops of the control
-port alone.
+The SRAM views are typical-only, so every slack and arrival rests on them
+and is an estimate. The skew figure takes the credit of the part of the
+tree that a whole group shares, not that of each pair, so it can read high
+by the credit of the deeper common parts. Port delays follow
+``at_mean_arrival``, which in the flat design counts the banks' registers
+too, so the top's port paths are timed against a slightly different
+reference than in the top's own sign-off run. Only ``clk`` is measured for
+skew and insertion; ``ctl_clk`` reaches 83 flops of the control port alone.
