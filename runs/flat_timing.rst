@@ -188,10 +188,21 @@ figures are listed below (ps, and percent of cell area or of cells).
    Insertion                 615.3      372.2      650
    Flat skew                 134.4      94.7       120
    Skew in each bank         47.9       n/r        60
-   Hold buffers, bank, top   1.01, 3.98            under 7
-   SLVT share, bank, top     4.31, 9.26            at most 25
-   Widest plain channel      12.00 um              12 um
    ========================  =========  =========  ==========
+
+The layout measurements of the same databases are listed below.
+
+.. table:: Layout measurements of the final layouts
+
+   ========================  ==========  ==========
+   Figure                    Measured    Limit
+   ========================  ==========  ==========
+   Hold buffers, bank        1.01%       under 7%
+   Hold buffers, top         3.98%       under 7%
+   SLVT share, bank          4.31%       25%
+   SLVT share, top           9.26%       25%
+   Widest plain channel      12.00 um    12 um
+   ========================  ==========  ==========
 
 The shift mode gave the same clock figures. Every path across a bank
 boundary has positive setup and hold slack. Flat skew misses at the slow
