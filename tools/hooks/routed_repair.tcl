@@ -4,7 +4,9 @@
 
 # Setup, hold and slew on extracted wires, each round routed and extracted
 # again. The nets of ports under case analysis (scan_en) are repaired too.
-repair_routed_timing -setup_margin 5 -hold_margin 5 -design_args {-case_ports} \
+# A level may ask for another hold margin in ::routed_hold_margin.
+set hold_margin [expr {[info exists ::routed_hold_margin] ? $::routed_hold_margin : 5}]
+repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -design_args {-case_ports} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Extraction drops the router's patches, which finish_route puts back.
