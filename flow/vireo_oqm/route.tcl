@@ -85,6 +85,11 @@ write_spef $parasitics
 read_spef $parasitics
 report_clock_groups detailed_route $corners
 
+# Sign-off times one corner a session, and at the fast corner alone the
+# register that the port budgets count from arrives about 8 ps later than in
+# this session of two corners, so an input that met hold here by 7 ps missed
+# it there by 1.2 ps. The top's hold is repaired 12 ps past zero.
+set ::routed_hold_margin 12
 run_hook routed_repair
 
 # -----------------------------------------------------------------------------
