@@ -80,3 +80,15 @@ and constraint checks passed. The run of the top was not made, since its
 built from commit dfe0f1a passed both checks (routing 6 of 6 items, slack
 36 of 36) in 12 minutes, with setup slack of 9.0 ps and hold slack of
 9.1 ps.
+
+3 Later runs
+============
+
+A second whole run of the bank, on the build of commit cb8bf87 with four
+cores, passed lock, size, structure, placement, design, LVS and crossings
+(structure and crossings now read the final netlist) and was then stopped
+by the machine for memory while CI ran beside it; it gave no verdict.
+Clean-clone CI on commit cb8bf87 failed only sign-off's slack on the routed
+top, by -1.2 ps of hold at the fast corner on an input into ``u_cc_in``.
+The top's routed hold repair now keeps 12 ps of margin; the flow reads hold
++14.4 ps on that build, and sign-off's check was not run on it again.
