@@ -105,10 +105,13 @@ The bank units are listed below.
 An accepted work-add gives its core the entry at once. The opening is
 evaluated two cycles after the transfer, in the same cycle as a core
 request that transferred at the same edge, so a DONE from an earlier edge
-is applied first and a request from a later edge finds the entry open. The
-word is issued from the head of the input queue once its entry is open, its
-bank has an add credit, a descriptor index is available and the store can
-take the write. The issue takes the index, writes the descriptor and sends
+is applied first and a request from a later edge finds the entry open. A
+word that arrives in an empty queue may open a cycle earlier, when its core
+is free and has no request in the middle band or the port register, since
+the order of its requests is then the same either way. The word is issued
+from the head of the input queue in the cycle its entry opens or later,
+once its bank has an add credit, a descriptor index is available and the
+store can take the write. The issue takes the index, writes the descriptor and sends
 the add to the bank. The bank takes a free slot, looks the tag up and
 appends the slot to its flow, then reports the slot in a commit event. The
 add tracker passes the slot and the index to the core table, which from
@@ -142,7 +145,8 @@ early reset stage (section 5.5). A word passes the states below.
    =======  ==============================================================
    State    Meaning
    =======  ==============================================================
-   FRESH    Taken at the last edge
+   FRESH    Taken at the last edge. At the head of an empty queue it
+            tries an early opening
    DUE      Its opening is tried in this cycle, aligned with a core request
             of the same transfer edge
    WAIT     Its core was not free, so it opens at the head of the queue once
@@ -156,9 +160,22 @@ blocked, because the older word takes that core first. The core table opens
 the entry when the core holds none and owes no response (section 2.6), and
 the add tracker gives the opening a row.
 
-The head word issues when it is OPEN, its bank has an add credit, the FIFO
-shows a valid index, the store's pair for that index has room and the
-tracker has room. Each bank starts with two add credits and returns one each
+A fresh word is at the head only if it arrived in an empty queue, so it
+competes with no other opening. It opens early when its core is free and no
+request of that core stands in the middle band register (the previous edge)
+or the port register (the same edge). A request of an earlier edge has then
+been applied, and none of the transfer edge can meet the new entry, so the
+early opening gives the same result as the due one. A fresh word that does
+not open early becomes DUE and is tried again.
+
+The head word issues in the cycle it opens, or later once OPEN, when its
+bank has an add credit, the FIFO shows a valid index, the store's pair for
+that index has room and the tracker has room. A word that opens early and
+issues at once leaves the queue at the next edge, and one that opens when
+due leaves two edges after its transfer, so the two places take a word in
+most cycles with ``wa_ready`` still registered. With issue only from OPEN,
+a word stayed three edges and the port took at most two words in four
+cycles, which bounded the rate at 2.0 cycles per packet. Each bank starts with two add credits and returns one each
 time an add leaves its add queue. Type 3 is issued as UNTAGGED. ADDED and
 the work-add's ``ERR_TYPE`` count at the transfer.
 
@@ -315,11 +332,15 @@ listed below.
    head        core               An ATOMIC entry is head, the owed response is raised
    ==========  =================  ====================================================
 
-A raised response sets ``rsp_pend``, which stays set until the cluster's
-response register sends it. Each cluster takes its pending cores in
-round-robin order, one a cycle, as the interface specification, section
+A raised response competes for the cluster's response register in the
+cycle it is raised, and sets ``rsp_pend`` only if it loses; ``rsp_pend``
+stays set until the register sends it. Each cluster takes its pending cores
+in round-robin order, one a cycle, as the interface specification, section
 3.6, requires. A same-tag switch answered at once raises its response in
-the same way, so it too is owed until sent.
+the same way, so it too is owed until sent. The core stays owed through the
+cycle of the raise (``rsp_owed``) and the two after the send
+(``sent_last``, ``sent_before``), so a request or an opening never sees the
+response as gone before it is on the port.
 
 2.7 Crossbar and fast path
 --------------------------
@@ -635,10 +656,20 @@ out and one release. The loads that follow are listed below.
 
 The link figure takes the accesses as spread evenly over the four macros,
 which the low-bit interleave gives for ascending slots. A head event of an
-ATOMIC entry takes the engine for one more cycle. The sustained workload run
-(bench run ``workload``) measures 2.717 cycles per packet with 2.101
-switches per packet against the limit of 2.0, with cross-bank moves slowed
-in the pool. The rate is open and is listed in signoff/pending.
+ATOMIC entry takes the engine for one more cycle.
+
+The 32 cores each hold one entry, so the rate is also bound by the loop of
+one core: work-add, two or three switches with their responses, DONE and the
+next work-add, which at 2.0 cycles per packet must close in 64 cycles. In
+the workload run the append pipelines start 0.35 to 0.38 operations a cycle
+and are busy about 80% of cycles, and the engines about 78%, so queueing at
+these two takes much of the loop. Two changes shortened the loop: the input
+queue issues a word in the cycle it opens, and opens a word that arrives in
+an empty queue one cycle early (section 2.3), so that the two places are no
+longer a limit of two words in four cycles; and a response competes for its
+port in the cycle it is raised (section 2.6). The rate measured in the
+workload run is given in the README with its commit; it meets 2.0 with a
+margin of about 1%, which the open list names.
 
 3.2 Release latency
 -------------------

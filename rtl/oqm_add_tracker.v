@@ -42,10 +42,11 @@ module oqm_add_tracker #(
 
   // A row is taken when its work-add opens, and freed when its slot reaches
   // the core table or, for an entry whose DONE came first, when its DONE
-  // mark is granted. Rows not yet issued belong to words in the two-place
-  // input queue, so at most two exist. Issue waits unless fewer than
-  // ROWS-3 rows were issued in the cycle before, and one word issues per
-  // cycle, so at most ROWS-2 rows are ever issued. Every opening therefore
+  // mark is granted. A word may issue in the cycle its row is taken. Rows
+  // not yet issued belong to words in the two-place input queue, so at most
+  // two exist. Issue waits unless fewer than ROWS-3 rows were issued in the
+  // cycle before, and one word issues per cycle, so at most ROWS-2 rows are
+  // ever issued. Every opening therefore
   // finds a free row and never waits. The wait on issue ends by itself: at
   // most two issued adds per bank wait for a free slot (the bank's add
   // credits), eight in all, and every other issued row leaves in bounded
@@ -366,7 +367,7 @@ module oqm_add_tracker #(
           row_delivering[r] <= 1'b0;
         end else if (take) begin
           row_valid[r]      <= 1'b1;
-          row_issued[r]     <= 1'b0;
+          row_issued[r]     <= issue_here;
           row_placed[r]     <= 1'b0;
           row_finished[r]   <= 1'b0;
           row_delivering[r] <= 1'b0;

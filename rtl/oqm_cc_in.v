@@ -15,7 +15,8 @@ module oqm_cc_in (
   output reg  [15:0]  req_op,
   output reg  [15:0]  req_core,
   output reg  [15:0]  req_type,
-  output reg  [255:0] req_tag
+  output reg  [255:0] req_tag,
+  output wire [31:0]  port_core
 );
 
   // ---------------------------------------------------------------------------
@@ -56,6 +57,13 @@ module oqm_cc_in (
           port_word <= cc_data[48*n +: 38];
         end
       end
+
+      // Cores of this port with a transfer at the last edge, whatever its
+      // opcode, for the early opening of a work-add (section 2.3)
+      assign port_core[4*n]     = port_valid[n] & (port_word[3:2] == 2'd0);
+      assign port_core[4*n + 1] = port_valid[n] & (port_word[3:2] == 2'd1);
+      assign port_core[4*n + 2] = port_valid[n] & (port_word[3:2] == 2'd2);
+      assign port_core[4*n + 3] = port_valid[n] & (port_word[3:2] == 2'd3);
 
       always @(posedge clk) begin
         if (port_valid[n]) begin

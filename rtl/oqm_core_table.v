@@ -22,7 +22,11 @@ module oqm_core_table #(
   input  wire [1:0]    open_type,
   input  wire          open_blocked,
   input  wire [3:0]    open_row,
+  input  wire          open_early,
+  input  wire [31:0]   port_core,
   output wire          open_accept,
+  output wire [31:0]   core_free,
+  output wire [31:0]   core_free_early,
 
   input  wire [3:0]    event_valid,
   input  wire [19:0]   event_core,
@@ -101,7 +105,6 @@ module oqm_core_table #(
   // Per-core vectors
   // ---------------------------------------------------------------------------
 
-  wire [31:0]  core_free;
   wire         open_go;
   wire [31:0]  fast_candidate;
   wire [31:0]  pulse_idle;
@@ -220,7 +223,7 @@ module oqm_core_table #(
       assign switch_now    = switch_accept & same_tag & ~((entry_type == T_ORDERED) & (new_type == T_ATOMIC));
       assign switch_move   = switch_accept & ~same_tag;
 
-      assign open_here = open_go & open_select[c] & core_free[c];
+      assign open_here = open_go & open_select[c] & (open_early ? core_free_early[c] : core_free[c]);
 
       assign pulse_idle[c]         = (is_done | is_switch) & idle;
       assign pulse_switch_error[c] = is_switch & ~idle & owed;
@@ -291,9 +294,11 @@ module oqm_core_table #(
       // Completion of an owed response
       wire move_done;
       wire head_done;
+      wire rsp_now;
 
       assign move_done = commit_entry & commit_entry_move & rsp_owed & (pending_type != T_ATOMIC);
       assign head_done = head_here & rsp_owed;
+      assign rsp_now   = switch_now | move_done | head_done;
 
       // Entry flags
       always @(posedge clk) begin
@@ -333,11 +338,11 @@ module oqm_core_table #(
           // The SWITCH outbox and the pending response each hold one. A
           // SWITCH or an ATOMIC work-add is taken only while no response is
           // owed, and a response comes only after its SWITCH mark has left,
-          // so neither is ever loaded while full.
+          // so neither is ever loaded while full. A response that is due in
+          // this cycle competes at once, and waits here only if it loses.
           if (response_sent[c]) begin
             rsp_pend <= 1'b0;
-          end
-          if (switch_now || move_done || head_done) begin
+          end else if (rsp_now) begin
             rsp_pend <= 1'b1;
           end
           if (outbox_grant[c]) begin
@@ -407,7 +412,8 @@ module oqm_core_table #(
       end
 
       assign core_free[c]              = ~held & ~owed;
-      assign response_pending[c]       = rsp_pend;
+      assign core_free_early[c]        = ~held & ~owed & ~hit & ~port_core[c];
+      assign response_pending[c]       = rsp_pend | rsp_now;
       assign outbox_busy[c]            = done_valid;
       assign done_req[c]               = done_valid;
       assign done_bank[2*c +: 2]       = done_bank_q;
@@ -431,7 +437,11 @@ module oqm_core_table #(
 
   assign open_go = open_valid & ~open_blocked;
 
-  assign open_accept = open_go & (|(open_select & core_free));
+  // An early opening, one cycle after the transfer, finds the core free
+  // only if no request of the core is in the middle band or the port
+  // register, so it never overtakes a request of the same or the previous
+  // edge (section 2.3).
+  assign open_accept = open_go & (|(open_select & (open_early ? core_free_early : core_free)));
 
   // ---------------------------------------------------------------------------
   // DONEs for entries not yet placed, by tracker row

@@ -20,6 +20,9 @@ module oqm_wa_in (
   output wire         open_blocked,
   input  wire         open_accept,
   input  wire [3:0]   open_row,
+  output wire         open_early,
+  input  wire [31:0]  core_free,
+  input  wire [31:0]  core_free_early,
 
   input  wire         idx_valid,
   input  wire [11:0]  idx,
@@ -44,7 +47,8 @@ module oqm_wa_in (
   output reg          count_type_error
 );
 
-  // A word passes these states in the queue. FRESH: taken at the last edge.
+  // A word passes these states in the queue. FRESH: taken at the last edge;
+  // at the head of an otherwise empty queue it tries an early opening.
   // DUE: its opening is evaluated in this cycle, aligned with a core request
   // of the same transfer edge. WAIT: its core was not free, so it opens once
   // it is at the head and the core is free. OPEN: the core holds its entry.
@@ -160,8 +164,16 @@ module oqm_wa_in (
   // One opening a cycle. A word that is due goes first, and a waiting head
   // takes the cycles between. A due word behind a waiting word of the same
   // core must not take that core, because the older word owns it next.
+  //
+  // A fresh word at the head is alone in the queue, since a word behind it
+  // came later, so nothing else is tried in its cycle. It opens early if its
+  // core is free and has no request in the middle band or the port register;
+  // the core table then sees no request of an earlier edge unapplied and no
+  // request of the transfer edge, which keeps the order of the due opening.
+  // A fresh word that does not open early becomes due as usual.
   wire head_present;
   wire next_present;
+  wire head_fresh;
   wire head_due;
   wire next_due;
   wire head_late;
@@ -169,12 +181,14 @@ module oqm_wa_in (
 
   assign head_present = (queue_count != 2'd0);
   assign next_present = (queue_count == 2'd2);
+  assign head_fresh   = head_present & (head_state == FRESH);
   assign head_due     = head_present & (head_state == DUE);
   assign next_due     = next_present & (next_state == DUE);
   assign head_late    = head_present & (head_state == WAIT) & ~next_due;
-  assign open_head    = head_due | head_late;
+  assign open_head    = head_fresh | head_due | head_late;
 
-  assign open_valid   = head_due | next_due | head_late;
+  assign open_valid   = head_fresh | head_due | next_due | head_late;
+  assign open_early   = head_fresh;
   assign open_select  = open_head ? head_select : next_select;
   assign open_core    = open_head ? head_core : next_core;
   assign open_bank    = open_head ? head_bank : next_bank;
@@ -196,7 +210,7 @@ module oqm_wa_in (
       next_after = DUE;
     end
     if (open_head) begin
-      head_after = open_accept ? OPEN : WAIT;
+      head_after = open_accept ? OPEN : (head_fresh ? DUE : WAIT);
     end
     if (next_due) begin
       next_after = open_accept ? OPEN : WAIT;
@@ -296,8 +310,18 @@ module oqm_wa_in (
   // Issue
   // ---------------------------------------------------------------------------
 
-  assign issue_valid  = head_present & (head_state == OPEN) & credit_left[head_bank] & idx_valid & pair_room[idx[0]] & issue_room & ~rst;
-  assign issue_row    = head_row;
+  // The head issues in the cycle it opens, so that a word spends two cycles
+  // in the queue and the two places take two words in three cycles. Whether
+  // the head opens is taken from the core table's free vector here, rather
+  // than from open_accept, to keep the path short: an opening head is never
+  // blocked, so the two agree.
+  wire head_free;
+  wire head_ready;
+
+  assign head_free    = |(head_select & (head_fresh ? core_free_early : core_free));
+  assign head_ready   = (head_state == OPEN) | (open_head & head_free);
+  assign issue_valid  = head_present & head_ready & credit_left[head_bank] & idx_valid & pair_room[idx[0]] & issue_room & ~rst;
+  assign issue_row    = (head_state == OPEN) ? head_row : open_row;
   assign idx_pop      = issue_valid;
   assign issue_idx    = idx;
   assign issue_desc   = head_desc;

@@ -127,6 +127,7 @@ module vireo_oqm #(
   wire [15:0]  req_core;
   wire [15:0]  req_type;
   wire [255:0] req_tag;
+  wire [31:0]  port_core;
 
   assign cc_valid = {cc7_valid, cc6_valid, cc5_valid, cc4_valid, cc3_valid, cc2_valid, cc1_valid, cc0_valid};
   assign cc_data  = {cc7_data, cc6_data, cc5_data, cc4_data, cc3_data, cc2_data, cc1_data, cc0_data};
@@ -169,7 +170,8 @@ module vireo_oqm #(
     .req_op    (req_op),
     .req_core  (req_core),
     .req_type  (req_type),
-    .req_tag   (req_tag)
+    .req_tag   (req_tag),
+    .port_core (port_core)
   );
 
   // ===========================================================================
@@ -184,6 +186,9 @@ module vireo_oqm #(
   wire [1:0]   open_type;
   wire         open_blocked;
   wire         open_accept;
+  wire         open_early;
+  wire [31:0]  core_free;
+  wire [31:0]  core_free_early;
   wire [3:0]   open_row;
   wire         idx_valid;
   wire [11:0]  idx;
@@ -222,6 +227,9 @@ module vireo_oqm #(
     .open_blocked     (open_blocked),
     .open_accept      (open_accept),
     .open_row         (open_row),
+    .open_early       (open_early),
+    .core_free        (core_free),
+    .core_free_early  (core_free_early),
     .idx_valid        (idx_valid),
     .idx              (idx),
     .idx_pop          (idx_pop),
@@ -370,7 +378,11 @@ module vireo_oqm #(
     .open_type          (open_type),
     .open_blocked       (open_blocked),
     .open_row           (open_row),
+    .open_early         (open_early),
+    .port_core          (port_core),
     .open_accept        (open_accept),
+    .core_free          (core_free),
+    .core_free_early    (core_free_early),
     .event_valid        (event_valid),
     .event_core         (event_core),
     .event_slot         (event_slot),
