@@ -85,11 +85,13 @@ write_spef $parasitics
 read_spef $parasitics
 report_clock_groups detailed_route $corners
 
-# Sign-off times one corner a session, and at the fast corner alone the
-# register that the port budgets count from arrives about 8 ps later than in
-# this session of two corners, so an input that met hold here by 7 ps missed
-# it there by 1.2 ps. The top's hold is repaired 12 ps past zero.
-set ::routed_hold_margin 12
+# Sign-off's own extraction gives the clock trunk, whose nets carry the
+# tree's wider spacing rule, more delay than this session's: at the fast
+# corner the cc_in port registers were clocked 18 ps later there, and the
+# register that the port budgets count from 4 ps later. An input that met
+# hold here by 12.9 ps missed it at sign-off by 1.1 ps (runs/signoff.rst),
+# so the top's hold is repaired 20 ps past zero.
+set ::routed_hold_margin 20
 run_hook routed_repair
 
 # -----------------------------------------------------------------------------
