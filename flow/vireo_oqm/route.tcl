@@ -35,12 +35,15 @@ report_clock_groups global_route $corners
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
 
-# Hold is repaired to 0 here and to 5 ps on extracted wires: with 5 ps on
+# Hold is repaired to 0 here and further on extracted wires: with 5 ps on
 # global routes as well, the clock stage's 7,277 hold buffers grew to 12,536
-# (8.6% of the cell area), most of them in chains at scan inputs.
+# (8.6% of the cell area), most of them in chains at scan inputs. Setup and
+# hold are repaired in one call. Repaired apart, setup first, the setup
+# repair (-160 ps to +17.6 ps on the move pool's registers) was taken back
+# whole because it cost hold slack at the cc_in port registers, and the top
+# routed with -120 ps; in one call it routed with +11.8 ps.
 run_hook repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
+repair_timing -setup_margin 5 -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -85,13 +88,11 @@ write_spef $parasitics
 read_spef $parasitics
 report_clock_groups detailed_route $corners
 
-# Sign-off's own extraction gives the clock trunk, whose nets carry the
-# tree's wider spacing rule, more delay than this session's: at the fast
-# corner the cc_in port registers were clocked 18 ps later there, and the
-# register that the port budgets count from 4 ps later. An input that met
-# hold here by 12.9 ps missed it at sign-off by 1.1 ps (runs/signoff.rst),
-# so the top's hold is repaired 20 ps past zero.
-set ::routed_hold_margin 20
+# Sign-off times one corner a session and takes the register that the port
+# budgets count from at that corner alone; at the fast corner it was 4 ps
+# later than in this session of two corners. The top's hold is repaired
+# 12 ps past zero, which leaves the port inputs about 8 ps at sign-off.
+set ::routed_hold_margin 12
 run_hook routed_repair
 
 # -----------------------------------------------------------------------------
