@@ -202,7 +202,7 @@ architecture are listed below, with their fixes as the RTL now has them.
    | AR-02  | With one grant per bank, a move out      | high     | Each request is one pulse answered by    | bank moves (figure),     | Fixed in    |
    |        | takes a round trip of about seven cycles |          | one grant, and a bank holds or asks for  | bank requests, bench     | RTL, rate   |
    |        | (request, grant, search, address, send), |          | up to two. Slot credits for moves in     | workload                 | open        |
-   |        | about 1.14 moves in 8 cycles against 1.5 |          | stand without a request.                 |                          | (2.717)     |
+   |        | about 1.14 moves in 8 cycles against 1.5 |          | stand without a request.                 |                          | met (1.991) |
    |        | needed.                                  |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | AR-03  | An append hits flow T whose only entry   | high     | The old tail counts as gone when the hit | bank relink_race, model  | Fixed       |
@@ -474,4 +474,7 @@ bank (``place_req``), so the bank's ``mo_req`` is gone, and an entry passes
 straight through the pool when its target holds a credit. These changes
 raised the workload from 2.717 to 2.162 cycles per packet and made the
 bankfull run pass (specification, section 2.8). Neither is yet reviewed,
-and the message model has not been run on the mixed rule.
+and the message model has not been run on the mixed rule. A later revision
+of the work-add queue (issue in the opening cycle, early opening of a word
+in an empty queue) and of the response path brought the workload to 1.991
+cycles per packet in sign-off's bench check (specification, section 3.1).

@@ -175,8 +175,10 @@ issues at once leaves the queue at the next edge, and one that opens when
 due leaves two edges after its transfer, so the two places take a word in
 most cycles with ``wa_ready`` still registered. With issue only from OPEN,
 a word stayed three edges and the port took at most two words in four
-cycles, which bounded the rate at 2.0 cycles per packet. Each bank starts with two add credits and returns one each
-time an add leaves its add queue. Type 3 is issued as UNTAGGED. ADDED and
+cycles, which bounded the rate at 2.0 cycles per packet.
+
+Each bank starts with two add credits and returns one each time an add
+leaves its add queue. Type 3 is issued as UNTAGGED. ADDED and
 the work-add's ``ERR_TYPE`` count at the transfer.
 
 ``oqm_free_fifo`` issues indices 0 to 4095 from a 13-bit counter after reset
