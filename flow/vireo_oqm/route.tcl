@@ -88,10 +88,12 @@ write_spef $parasitics
 read_spef $parasitics
 report_clock_groups detailed_route $corners
 
-# Sign-off times one corner a session and takes the register that the port
-# budgets count from at that corner alone; at the fast corner it was 4 ps
-# later than in this session of two corners. The top's hold is repaired
-# 12 ps past zero, which leaves the port inputs about 8 ps at sign-off.
+# Sign-off's extraction gives each cut the platform's resistance, and this
+# one, which takes resistance from the extraction rules alone, gives them
+# none. Sign-off therefore clocked the cc_in port registers up to 18 ps later
+# at the fast corner than this session did, and a port input that met hold
+# here by 12.9 ps missed it there by 1.1 ps. The top's hold is repaired 12 ps
+# past zero; with that margin sign-off read +14.3 ps of hold.
 set ::routed_hold_margin 12
 run_hook routed_repair
 
