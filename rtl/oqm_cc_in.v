@@ -52,12 +52,10 @@ module oqm_cc_in (
     for (n = 0; n < 8; n = n + 1) begin : port
       reg [37:0] port_word;
 
-      // The word loads at every edge and port_valid tells whether it holds a
-      // transfer. With cc_valid as the enable of all 38 bits, the input's
-      // fan-out tree and the hold buffers behind it missed the port budget
-      // at the slow corner.
       always @(posedge clk) begin
-        port_word <= cc_data[48*n +: 38];
+        if (cc_valid[n]) begin
+          port_word <= cc_data[48*n +: 38];
+        end
       end
 
       // Cores of this port with a transfer at the last edge, whatever its
