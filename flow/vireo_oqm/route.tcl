@@ -93,8 +93,12 @@ report_clock_groups detailed_route $corners
 # none. Sign-off therefore clocked the cc_in port registers up to 18 ps later
 # at the fast corner than this session did, and a port input that met hold
 # here by 12.9 ps missed it there by 1.1 ps. The top's hold is repaired 12 ps
-# past zero; with that margin sign-off read +14.3 ps of hold.
+# past zero; with that margin sign-off read +14.3 ps of hold. The same gap
+# cost setup at the slow corner, where a cc_in port input that met setup
+# here by 5.7 ps missed it at sign-off by 7.6 ps, so setup is repaired 15 ps
+# past zero.
 set ::routed_hold_margin 12
+set ::routed_setup_margin 15
 run_hook routed_repair
 
 # -----------------------------------------------------------------------------
