@@ -1852,26 +1852,33 @@ module vireo_oqm_tb;
     drain(4000);
   endtask
 
-  task automatic run_overflow();
+  // BANK_FREE and BANK_OVF of one bank, and with whole set the idle values of
+  // the other banks and the pool as well
+  task automatic check_one_bank(input int bank, input int used, input int listed, input bit whole);
+    int free [4];
+    int ovf [4];
+    for (int b = 0; b < 4; b++) begin
+      free[b] = whole ? entries_per_bank : -1;
+      ovf[b] = whole ? 0 : -1;
+    end
+    free[bank] = entries_per_bank - used;
+    ovf[bank] = listed;
+    check_bank_status(free[0], free[1], free[2], free[3], ovf[0], ovf[1], ovf[2], ovf[3], whole ? 0 : -1);
+  endtask
+
+  // A full set, its overflow list and the group rule in one bank. The set and
+  // the set three above it share a group of eight, and the set eight above
+  // lies in the next group. Only the run with churn reads every status
+  // register, to keep the other banks' runs short.
+  task automatic overflow_in_bank(input int bank, input int set, input bit churn);
     int        way [5];
     int        list [3];
     int        other;
-    int        extra;
     int        late [2];
-    int        bank;
-    int        set;
-    int        e;
-    real       cpp;
     bit [31:0] way_tag [4];
     bit [31:0] list_tag;
     bit [31:0] group_tag;
     bit [31:0] other_tag;
-
-    traffic_defaults();
-    manual_cores();
-    e = entries_per_bank;
-    bank = 1;
-    set = 40;
 
     // four flows fill the ways of one set
     for (int i = 0; i < 4; i++) begin
@@ -1879,14 +1886,14 @@ module vireo_oqm_tb;
       add_held(i, way_tag[i], ORDERED, way[i]);
     end
     settle();
-    check_bank_status(e, e - 4, e, e, 0, 0, 0, 0, 0);
+    check_one_bank(bank, 4, 0, churn);
 
     // a fifth tag of the set goes to the overflow list with its order
     list_tag = tag_aimed(bank, set, $urandom);
     add_held(4, list_tag, ORDERED, list[0]);
     add_held(5, list_tag, ORDERED, list[1]);
     settle();
-    check_bank_status(e, e - 6, e, e, 0, 2, 0, 0, 0);
+    check_one_bank(bank, 6, 2, churn);
 
     // a new tag of another set in the group joins the list too
     group_tag = tag_aimed(bank, set + 3, $urandom);
@@ -1897,7 +1904,7 @@ module vireo_oqm_tb;
     add_held(7, other_tag, ORDERED, other);
     add_held(8, way_tag[0], ORDERED, way[4]);
     settle();
-    check_bank_status(e, e - 9, e, e, 0, 3, 0, 0, 0);
+    check_one_bank(bank, 9, 3, churn);
 
     // order inside the list; order between its tags is free
     done(5);
@@ -1908,36 +1915,38 @@ module vireo_oqm_tb;
     wait_released(list[1], 300);
     wait_released(list[2], 300);
     settle();
-    check_bank_status(e, e - 6, e, e, 0, 0, 0, 0, 0);
+    check_one_bank(bank, 6, 0, churn);
 
     // churn through the list while the set stays full
-    traffic_defaults();
-    for (int c = 0; c < 11; c++)
-      core_auto[c] = 0;
-    aim_enable = 1;
-    aim_bank = bank;
-    aim_set = set;
-    switches_min = 0;
-    third_switch_pct = 0;
-    wa_untagged_pct = 0;
-    tag_pool.delete();
-    for (int i = 0; i < 6; i++)
-      tag_pool.push_back($urandom);
-    start_traffic(400);
-    wait_dispatched(400, 20000);
-    stop_traffic(20000);
-    drain(4000);
-    for (int c = 0; c < CORES; c++)
-      core_auto[c] = 0;
-    aim_enable = 0;
-    settle();
-    check_bank_status(e, e - 6, e, e, 0, 0, 0, 0, 0);
+    if (churn) begin
+      traffic_defaults();
+      for (int c = 0; c < 11; c++)
+        core_auto[c] = 0;
+      aim_enable = 1;
+      aim_bank = bank;
+      aim_set = set;
+      switches_min = 0;
+      third_switch_pct = 0;
+      wa_untagged_pct = 0;
+      tag_pool.delete();
+      for (int i = 0; i < 6; i++)
+        tag_pool.push_back($urandom);
+      start_traffic(400);
+      wait_dispatched(400, 20000);
+      stop_traffic(20000);
+      drain(4000);
+      for (int c = 0; c < CORES; c++)
+        core_auto[c] = 0;
+      aim_enable = 0;
+      settle();
+      check_one_bank(bank, 6, 0, churn);
+    end
 
     // with the list empty the group takes ways again; the full set does not
     add_held(9, tag_aimed(bank, set + 3, $urandom), ORDERED, late[0]);
     add_held(10, tag_aimed(bank, set, $urandom), ORDERED, late[1]);
     settle();
-    check_bank_status(e, e - 8, e, e, 0, 1, 0, 0, 0);
+    check_one_bank(bank, 8, 1, churn);
 
     // drain the set
     for (int c = 0; c < 4; c++)
@@ -1948,8 +1957,22 @@ module vireo_oqm_tb;
     done(10);
     wait_released(late[1], 600);
     drain(3000);
-    check_bank_status(e, e, e, e, 0, 0, 0, 0, 0);
-    check_counters();
+    check_one_bank(bank, 0, 0, churn);
+    if (churn)
+      check_counters();
+  endtask
+
+  task automatic run_overflow();
+    real cpp;
+
+    traffic_defaults();
+    manual_cores();
+    overflow_in_bank(1, 40, 1);
+
+    // the same rules in the other three banks, each in its own group
+    overflow_in_bank(0, 200, 0);
+    overflow_in_bank(2, 96, 0);
+    overflow_in_bank(3, 160, 0);
 
     // the whole block runs at full rate again
     measure_rate(2400, cpp);
