@@ -104,6 +104,10 @@ ci-lock:
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
 
+# Line and branch coverage of the bench, and the mutants drawn at the level
+ci-mutants-%:
+	signoff run signoff/$*.toml --only coverage,mutants --out $(BUILD)/signoff/$*.mutants
+
 # Every stage of each level, the top on the bank's views
 ci-layout-oqm_bank:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) oqm_bank

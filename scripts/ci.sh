@@ -31,15 +31,20 @@ step() {
   fi
 }
 
-# Run a group of steps in parallel; each writes its verdict to a file
-group() {
-  local pids=()
+# Start steps in the background; each writes its verdict to a file
+start() {
   local name
   for name in "$@"; do
     ( step "$name" make --no-print-directory THREADS="$threads" "ci-$name" > "$log_dir/$name.verdict" ) &
     pids+=($!)
   done
+}
+
+# Wait for the steps started and count their verdicts
+finish() {
+  local name
   wait "${pids[@]}"
+  pids=()
   for name in "$@"; do
     cat "$log_dir/$name.verdict"
     if grep -q '^PASS' "$log_dir/$name.verdict"; then
@@ -51,6 +56,18 @@ group() {
   done
 }
 
+# Run a group of steps in parallel
+group() {
+  start "$@"
+  finish "$@"
+}
+
+# Coverage and mutants need only the sources and run beside the layouts
+pids=()
+start mutants-oqm_bank mutants-vireo_oqm
+background=("${pids[@]}")
+pids=()
+
 # Function of both levels, and the layout of the bank
 group lock function-oqm_bank function-vireo_oqm layout-oqm_bank
 
@@ -59,6 +76,9 @@ group layout-vireo_oqm
 group early-oqm_bank early-vireo_oqm floorplan-check equiv-oqm_bank equiv-vireo_oqm
 group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim
 group routed-oqm_bank routed-vireo_oqm
+
+pids=("${background[@]}")
+finish mutants-oqm_bank mutants-vireo_oqm
 
 echo
 echo "ci: ${passed} passed, ${failed} failed"
