@@ -92,3 +92,74 @@ Clean-clone CI on commit cb8bf87 failed only sign-off's slack on the routed
 top, by -1.2 ps of hold at the fast corner on an input into ``u_cc_in``.
 The top's routed hold repair now keeps 12 ps of margin; the flow reads hold
 +14.4 ps on that build, and sign-off's check was not run on it again.
+
+4 Bank, whole run with the revised work-add path
+================================================
+
+``signoff run signoff/oqm_bank.toml --record`` read the bank built from
+commit bdf7765 (the bank's RTL and flow are those of the later commits
+too). It took 42 minutes beside other runs and wrote ``runs/signoff.csv``.
+Every check passed but mutants:
+
+.. code-block:: text
+
+   PASS  bench        5 of 5 items passed, 335 s
+   PASS  equiv        6 of 6 items passed, 418 s
+   PASS  coverage     3 of 3 items passed, 557 s
+   PASS  rtl          6 of 6 items passed, 740 s
+   PASS  slack        36 of 36 items passed, 745 s
+   PASS  lvs          7 of 7 items passed, 886 s
+   PASS  routing      6 of 6 items passed, 1632 s
+   PASS  gatesim      4 of 4 items passed, 1722 s
+   PASS  drc          3 of 3 items passed, 1830 s
+   FAIL  mutants      0 of 2 items passed, 2028 s
+           fail all: 23.333 % (at least 85), 7 of 30 caught
+           fail control: 65 % (at least 70), 13 of 20 caught
+   PASS  power        3 of 3 items passed, 2326 s
+   PASS  ir           2 of 2 items passed, 2541 s
+   figures: bench_cycles_per_packet=1.991 synth_cells=71654
+            die_area_um2=26244 cell_area_um2=11956 power_mw=49.645
+            setup_slack_ns=0.034714 hold_slack_ns=0.007145
+   SIGNOFF FAIL oqm_bank (not signed off): 26 passed; failed: mutants
+
+The bench tests the bank through the top, as ``u_bank0`` to ``u_bank3``.
+Of the 23 survivors of the first draw, 17 lie in the flops or decoders of
+one slot (``u_state.slot[17]``, ``slot[252]``, ``slot[488]``, ``slot[803]``
+and others) or one group of 32 slots, which a run reaches only if it fills
+that slot while the fault can show. The miss is listed in signoff/pending
+and has no test yet.
+
+5 Routed top after the work-add revision
+========================================
+
+Sign-off's routing and slack checks were run on each top build of this
+revision, as listed below.
+
+.. table:: Routed top, sign-off's routing and slack checks
+
+   ==========  ====================================  ======================================================
+   Build of    Flow, route stage                     Sign-off
+   ==========  ====================================  ======================================================
+   672edc0     setup +7.9 ps, hold +14.4 ps          routing passed; hold -1.1 ps at FF, cc1_valid to
+                                                     ``u_cc_in.port[1].port_word[33]``
+   06849e8     setup -120.5 ps                       not run
+   a2319a3     setup +5.7 ps, hold +14.8 ps          routing passed; hold +14.3 ps; setup -7.6 ps at SS,
+                                                     cc3_valid to ``u_cc_in.port[3].port_word[33]``
+   ==========  ====================================  ======================================================
+
+The hold miss on 672edc0 came from the extraction. Sign-off gives each cut
+the platform's resistance (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2
+for V6 and V7), while the router's extractor takes resistance from the
+extraction rules, which hold no via model. The clock trunk to M6 and M7 then
+reached the cc_in port registers 18 ps later in sign-off at the fast corner
+(``clkbuf_3_3_0`` 58.6 ps in the flow, 71.3 ps in sign-off), and the
+register that the port budgets count from 4 ps later. Setting the cut
+resistances in the flow changed nothing, since its extractor does not read
+them (a byte-identical SPEF and bank database), so the top's routed repair
+keeps a hold margin of 12 ps and a setup margin of 15 ps.
+
+On 06849e8 the global-route repair of setup was taken back whole, because it
+cost hold at the cc_in port registers, and the top routed at -120.5 ps.
+Setup and hold are now repaired in one call there. An RTL change that loaded
+the port word registers at every edge placed at -163 ps and routed at
+-48 ps, and was taken back.
