@@ -123,11 +123,12 @@ Every check passed but mutants:
    SIGNOFF FAIL oqm_bank (not signed off): 26 passed; failed: mutants
 
 The bench tests the bank through the top, as ``u_bank0`` to ``u_bank3``.
-Of the 23 survivors of the first draw, 17 lie in the flops or decoders of
-one slot (``u_state.slot[17]``, ``slot[252]``, ``slot[488]``, ``slot[803]``
-and others) or one group of 32 slots, which a run reaches only if it fills
-that slot while the fault can show. The miss is listed in signoff/pending
-and has no test yet.
+Of the 23 survivors of the first draw, 18 lie in the logic of one slot
+(``u_state.slot[17]``, ``slot[252]``, ``slot[488]``, ``slot[803]`` and
+others), one set's way, one group of slots or one core's entry, which a run
+reaches only if it uses that element while the fault can show. This was
+read from ``mutants.csv``; no survivor was simulated further. The miss is
+listed in signoff/pending and has no test yet.
 
 5 Routed top after the work-add revision
 ========================================
