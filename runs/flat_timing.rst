@@ -225,3 +225,29 @@ by the credit of the deeper common parts. Port delays follow
 too, so the top's port paths are timed against a slightly different
 reference than in the top's own sign-off run. Only ``clk`` is measured for
 skew and insertion; ``ctl_clk`` reaches 83 flops of the control port alone.
+
+7 Build of commit 6fbe7bd
+=========================
+
+``make flat-timing`` and ``make measure-NAME`` ran again on the final
+databases of the build of commit 6fbe7bd, after the work-add revision and
+the top's new routed margins. The figures are listed below.
+
+.. table:: Flat figures, build of 6fbe7bd
+
+   ========================  =========  =========  ==========
+   Figure                    Slow       Fast       Limit
+   ========================  =========  =========  ==========
+   Setup WNS, func           +11.0      +151.5     0
+   Hold WNS, func            +21.8      +2.7       0
+   Insertion                 624.0      384.2      650
+   Flat skew                 134.6      102.0      120
+   Skew in each bank         47.9       34.0       60
+   Hold buffers, top         4.77%                 under 7%
+   SLVT share, top           5.09%                 25%
+   ========================  =========  =========  ==========
+
+The shift mode gave the same clock figures and hold slack. The earliest
+sinks at the slow corner are the registers of ``u_ctl.counter[1]`` (483.2 ps
+early), and the latest the ``u_add_tracker.seen_*`` registers on the banks'
+boundary branches (623.7 ps late). Flat skew stays open.
