@@ -30,7 +30,7 @@ all:
 LEVELS :=
 include $(sort $(wildcard flow/*/level.mk))
 
-all: $(LEVELS)
+all: $(LEVELS) $(addprefix gds-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -114,7 +114,7 @@ ci-layout-oqm_bank:
 
 ci-layout-vireo_oqm: ci-layout-oqm_bank
 	$(MAKE) --no-print-directory THREADS=$(THREADS) views-oqm_bank
-	$(MAKE) --no-print-directory THREADS=$(THREADS) vireo_oqm
+	$(MAKE) --no-print-directory THREADS=$(THREADS) vireo_oqm gds-vireo_oqm
 
 ci-early-%:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) early-$*
