@@ -85,12 +85,6 @@ from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its own domain's reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ctl_rst_n"]
-modes  = ["shift"]
-reason = "asynchronous reset pins; in shift the synchronizers' first stages take the chain, not the pin"
-
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
