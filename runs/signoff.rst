@@ -164,3 +164,49 @@ cost hold at the cc_in port registers, and the top routed at -120.5 ps.
 Setup and hold are now repaired in one call there. An RTL change that loaded
 the port word registers at every edge placed at -163 ps and routed at
 -48 ps, and was taken back.
+
+6 Top, first whole run
+======================
+
+``signoff run signoff/vireo_oqm.toml`` read the top built from commit
+6fbe7bd, with the bank's views of the same build. It was still running when
+this record was written; the lines it had printed are these:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  placement    4 of 4 items passed, 230 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   FAIL  crossings    7 of 8 items passed, 266 s
+           fail reset/rst_n#2: rst_n, ctl_rst_n: matches no crossing that an
+           earlier entry has not taken
+   PASS  bench        15 of 15 items passed, 379 s
+   ERROR drc          0 of 1 items passed, 447 s
+           error run: files.gds: there is no file build/vireo_oqm/final.gds
+   ERROR lvs          0 of 1 items passed, 447 s
+   PASS  rtl          6 of 6 items passed, 506 s
+   PASS  coverage     3 of 3 items passed, 628 s
+   PASS  grid         7 of 7 items passed, 952 s
+   PASS  macros       15 of 15 items passed, 1046 s
+   PASS  gatesim      22 of 22 items passed, 1207 s
+   PASS  electrical   13 of 13 items passed, 1593 s
+   PASS  parasitics   3 of 3 items passed, 1598 s
+   PASS  slack        36 of 36 items passed, 1604 s
+   PASS  corners      11 of 11 items passed, 1608 s
+   PASS  power        4 of 4 items passed, 1921 s
+   PASS  mutants      2 of 2 items passed, 2076 s
+
+Three faults were found and two mended. The second reset crossing entry,
+for the shift mode, matched nothing, since sign-off searches crossings in
+the functional mode alone; without it ``--only crossings`` passed (7 of 7).
+The top's GDS was not streamed by the layout step or make's default goal;
+both now stream it (``make gds-vireo_oqm``, about two minutes).
+
+``--only drc,lvs`` on the streamed GDS then failed LVS: ``u_bank3 (oqm_bank)
+is not at its place in the GDS, only the GDS has a oqm_bank at 5.040
+217.890 um``. ``u_bank3`` is the mirrored (MX) placement, and the merge
+script puts the bank's GDS at the DEF location without the offset that the
+mirror needs. This is open; the connections were not traced, and DRC on the
+top had not ended when this was written.
