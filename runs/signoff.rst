@@ -206,7 +206,7 @@ both now stream it (``make gds-vireo_oqm``, about two minutes).
 
 ``--only drc,lvs`` on the streamed GDS then failed LVS: ``u_bank3 (oqm_bank)
 is not at its place in the GDS, only the GDS has a oqm_bank at 5.040
-217.890 um``. ``u_bank3`` is the mirrored (MX) placement, and the merge
-script puts the bank's GDS at the DEF location without the offset that the
-mirror needs. This is open; the connections were not traced, and DRC on the
+217.890 um``. ``u_bank3`` is the only mirrored (MX) placement, so the merge
+script most likely places the mirrored bank without the offset that the
+mirror needs; this was not checked further. The miss is open; the connections were not traced, and DRC on the
 top had not ended when this was written.
