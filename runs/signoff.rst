@@ -197,6 +197,11 @@ this record was written; the lines it had printed are these:
    PASS  corners      11 of 11 items passed, 1608 s
    PASS  power        4 of 4 items passed, 1921 s
    PASS  mutants      2 of 2 items passed, 2076 s
+   FAIL  ir           0 of 2 items passed, 2520 s
+           fail drop/VDD: 3.1699 % (at most 1.5), 22.2 mV at
+             clock_gate_u_ctl_counter_1_u_gate_u_cell (258.444, 197.37)
+           fail drop/VSS: 3.7087 % (at most 1.5), 26 mV at
+             clkbuf_leaf_126_clock_top_out (319.14, 248.4)
 
 Three faults were found and two mended. The second reset crossing entry,
 for the shift mode, matched nothing, since sign-off searches crossings in
@@ -209,4 +214,7 @@ is not at its place in the GDS, only the GDS has a oqm_bank at 5.040
 217.890 um``. ``u_bank3`` is the only mirrored (MX) placement, so the merge
 script most likely places the mirrored bank without the offset that the
 mirror needs; this was not checked further. The miss is open; the connections were not traced, and DRC on the
-top had not ended when this was written.
+top had not ended when this was written. The static drop of the top, fed
+at the 210 and 180 source points of the bump model, is two to two and a
+half times its limit of 1.5%, with the worst points in the middle band; the
+grid has not been revised for it.
