@@ -16,7 +16,9 @@ cell_gds = $(foreach vt,$1,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121
 # Merge
 # -----------------------------------------------------------------------------
 # The cells take their layout from the kit's GDS and hardened levels from
-# their own. The kit's SRAMs have none and stay empty.
+# their own. The kit's SRAMs have none and stay empty. A macro that the reader
+# could not find in the LEF files is placed without its size, so the merge
+# fails on that warning.
 
 stream_env = -rd tech_file=$(KLAYOUT_TECH) \
   -rd lef_files="$(TECH_LEF) $(call cell_lefs,$($1.vts)) $(call macro_lefs,$1)" \
@@ -26,6 +28,8 @@ stream_env = -rd tech_file=$(KLAYOUT_TECH) \
 define stream_rules
 $(BUILD)/$1/final.gds: $(BUILD)/$1/final.def flow/lib/stream.py $(foreach b,$($1.blocks),$(BUILD)/$b/views/$b.gds)
 	$$(call run,$(BUILD)/$1/logs/stream,$(KLAYOUT) -zz $(call stream_env,$1) -rd def_file=$$< -rd out_file=$$@ -r flow/lib/stream.py)
+	@if grep -q 'Macro not found in LEF' $(BUILD)/$1/logs/stream.log; then \
+	  grep 'Macro not found in LEF' $(BUILD)/$1/logs/stream.log | head -n 5; rm -f $$@; exit 1; fi
 
 $(BUILD)/$1/views/$1.gds: $(BUILD)/$1/final.gds
 	@mkdir -p $$(@D)

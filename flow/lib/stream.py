@@ -4,6 +4,7 @@
 # Run by KLayout (klayout -zz -r), with these values given by -rd:
 # tech_file, lef_files, def_file, gds_files, top, out_file and allow_empty.
 
+import os
 import re
 import sys
 
@@ -12,13 +13,20 @@ import pya
 # -----------------------------------------------------------------------------
 # DEF
 # -----------------------------------------------------------------------------
-# The technology's reader options carry the kit's layer map. The LEF files are
-# named in full, so the vias of the DEF are found wherever it lies.
+# The technology's reader options carry the kit's layer map. The reader takes
+# a relative LEF path from the DEF's folder, not the working one, and then
+# places a hardened level from a dummy macro without its size, so a mirrored
+# copy lands one height away. Every path is made absolute and must exist.
 
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
+lef_paths = [os.path.abspath(name) for name in lef_files.split()]
+missing = [name for name in lef_paths if not os.path.isfile(name)]
+if missing:
+    print("ERROR: no LEF file " + " ".join(missing))
+    sys.exit(1)
+options.lefdef_config.lef_files = lef_paths
 
 layout = pya.Layout()
 layout.read(def_file, options)
