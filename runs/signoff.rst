@@ -218,3 +218,60 @@ top had not ended when this was written. The static drop of the top, fed
 at the 210 and 180 source points of the bump model, is two to two and a
 half times its limit of 1.5%, with the worst points in the middle band; the
 grid has not been revised for it.
+
+7 Top, LVS after the merge fix, and the static drop by layer
+=============================================================
+
+The mirrored bank was misplaced because the GDS merge named the bank's LEF
+by a relative path, which the reader takes from the DEF's folder. It made a
+dummy macro without the bank's size (``Macro not found in LEF file:
+oqm_bank``), so the mirror moved ``u_bank3`` down by its own height. The
+merge now passes every LEF by its absolute path and fails on that warning;
+run on the old script, the check stopped as it should. ``signoff run
+signoff/vireo_oqm.toml --only lvs`` on the top built from 6fbe7bd and
+streamed by commit 993b4a4 then read:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 1137 s
+           fail pending/gds/cells: nothing fails under the pending row
+             vireo_oqm:lvs:gds/cells: remove the row
+
+The row was removed. DRC of the top has not been run to its end.
+
+The first whole run counted no power for the banks, since the top's
+configuration named none and none was found for them. The configuration
+now gives each bank the 49.6 mW of its whole run. ``make ir-layers``
+(scripts/ir_layers.tcl) solves the top's drop in the layout tool from the
+bump squares of the specification, section 6.5, with that bank power, the
+cells at a uniform activity of 0.2 and the routed parasitics, and then again
+with each layer group made near ideal. The difference is that group's share
+of the worst drop. On the same build it read:
+
+.. table:: Static drop of the top by layer group (make ir-layers, build of 6fbe7bd)
+
+   ==============  ==========  ==========
+   Layer group     VDD         VSS
+   ==============  ==========  ==========
+   Worst drop      4.42%       5.14%
+   M1 and M2       1.45        0.40
+   Vias 1 to 4     0.39        0.16
+   M5 and V5       1.19        1.20
+   M6 and V6       0.84        1.50
+   M7 and V7       0.82        0.92
+   M8 and V8       0.85        1.62
+   M9              0.67        1.30
+   ==============  ==========  ==========
+
+No group carries most of the drop, so no single change brings it under
+1.5%. The banks' current, about 71 mA each, enters at their M5 straps
+through the top's M6 straps at 10.8 um and M7 straps at 21.6 um, and the
+mesh of 1.6 um straps at 20 um on M8 and M9 spreads it from one strap under
+each bump. The cells of the middle band and the inner corner reach about
+2 W/mm2 and draw through M1 and M2 rails up to 5.4 um from an M5 strap. The
+revision that follows from this is a denser grid on every layer group: M8
+and M9 at the deck's widest straps (2 um, 1 um apart), M6 and M7 at half
+their pitch, and M5 at half its pitch, with the bump sources on every strap
+of the net under each bump. It costs M5 to M7 routing tracks that the top
+needs for its crossings of the banks, so it must be judged at global route
+and by sign-off's slack before it stands. It has not been built.

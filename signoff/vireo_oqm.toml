@@ -126,9 +126,11 @@ reason = "the layout flow swaps every flop for its scan twin and stitches the to
 # -----------------------------------------------------------------------------
 # Each supply bump feeds the M9 strap of its net under its 16 um square, at
 # five points 4 um apart. VDD bumps lie at (30 + 60i, 30 + 60j) and VSS bumps
-# at (60 + 60i, 60 + 60j), those on the outline alone.
+# at (60 + 60i, 60 + 60j), those on the outline alone. Each bank draws the
+# power of its own whole sign-off run through the top's grid.
 
 [power]
+macro_mw.oqm_bank = 49.6
 sources.VDD = [
     ["M9", 30.0, 22.0], ["M9", 30.0, 26.0], ["M9", 30.0, 30.0], ["M9", 30.0, 34.0], ["M9", 30.0, 38.0],
     ["M9", 30.0, 82.0], ["M9", 30.0, 86.0], ["M9", 30.0, 90.0], ["M9", 30.0, 94.0], ["M9", 30.0, 98.0],
