@@ -101,3 +101,26 @@ measure-$1: $(BUILD)/$1/$(or $(MEASURE_STAGE),$(lastword $($1.stages))).odb scri
 	  exit $$$$status
 endef
 $(foreach L,$(LEVELS),$(eval $(call measure_rule,$L)))
+
+# =============================================================================
+# Static drop by layer
+# =============================================================================
+# scripts/ir_layers.tcl solves the top's static drop in laypnr from its bump
+# squares, with each bank's power from its own sign-off run, and the share of
+# each layer group. It exits 1 if the drop is over the top's share.
+
+IR_BANK_MW  ?= 49.6
+IR_ACTIVITY ?= 0.2
+IR_LIMIT    ?= 1.5
+
+.PHONY: ir-layers
+ir-layers: $(BUILD)/vireo_oqm/final.odb scripts/ir_layers.tcl scripts/bump_sources.py FORCE
+	@mkdir -p $(BUILD)/vireo_oqm/ir
+	@python3 scripts/bump_sources.py $(BUILD)/vireo_oqm/ir
+	@log=$(BUILD)/vireo_oqm/logs/ir_layers.log; status=0; \
+	  env $(call layout_env,vireo_oqm,final) DATABASE=$< SPEF=$(BUILD)/vireo_oqm/final.spef \
+	    OUT=$(BUILD)/vireo_oqm/ir BANK_LIB=$(BUILD)/oqm_bank/views/oqm_bank_typical.lib \
+	    BANK_MW=$(IR_BANK_MW) ACTIVITY=$(IR_ACTIVITY) LIMIT=$(IR_LIMIT) \
+	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/ir_layers.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E '^(IR|FAIL)' $$log || tail -n 20 $$log; \
+	  exit $$status
