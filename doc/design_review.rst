@@ -153,11 +153,11 @@ fix of each has been adopted in the specification.
    |        | ORDERED) in place is in no list and is   |          |                                          |                          |             |
    |        | never released.                          |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | R2-2   | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and each  | unit pool, bench         | Adopted, to |
-   |        | whose bank 1 is full. The exchange       |          | reserved slot goes to the oldest entry   | bankfull, model (see     | be          |
-   |        | reserved a slot of bank 1 for E1 by      |          | waiting for that bank.                   | runs)                    | confirmed   |
-   |        | name. A release in bank 1 freed another  |          |                                          |                          |             |
-   |        | slot, E2 took it and joined T ahead of   |          |                                          |                          |             |
+   | R2-2   | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and each  | model (exchange scope    | Model       |
+   |        | whose bank 1 is full. The exchange       |          | reserved slot goes to the oldest entry   | and fault, see runs);    | confirmed,  |
+   |        | reserved a slot of bank 1 for E1 by      |          | waiting for that bank.                   | unit pool and bench      | bench open  |
+   |        | name. A release in bank 1 freed another  |          |                                          | bankfull lack the        |             |
+   |        | slot, E2 took it and joined T ahead of   |          |                                          | race                     |             |
    |        | E1.                                      |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | R2-3   | One full set sent every later new flow   | medium   | Overflow members are counted per group   | bench overflow, bank     | Adopted,    |

@@ -1303,23 +1303,26 @@ faults are listed below.
 
 .. table:: Faults that each model must catch
 
-   =====================  ==============================================  ===========================================
-   Fault                  Rule broken                                     Checker stops with
-   =====================  ==============================================  ===========================================
-   ``FAULT_EARLY_FREE``   A bank moves an entry out without a grant       move grants counted on both sides
-   ``FAULT_NO_EXCHANGE``  The pool never grants an exchange               work in flight and no step to take it on
-   ``FAULT_NO_FORWARD``   The engine ignores a link written behind the    front of a list is its head
-                          slot in hand
-   ``FAULT_VALID_TAIL``   The append judges the old tail by its valid     front of a list is its head
-                          flop
-   =====================  ==============================================  ===========================================
+   ============================  ==============================================  ===========================================
+   Fault                         Rule broken                                     Checker stops with
+   ============================  ==============================================  ===========================================
+   ``FAULT_EARLY_FREE``          A bank moves an entry out without a grant       move grants counted on both sides
+   ``FAULT_NO_EXCHANGE``         The pool never grants an exchange               work in flight and no step to take it on
+   ``FAULT_RESERVE_BY_ENTRY``    An exchange reserves its slot for a named       joined out of order
+                                 entry, not for the bank
+   ``FAULT_NO_FORWARD``          The engine ignores a link written behind the    front of a list is its head
+                                 slot in hand
+   ``FAULT_VALID_TAIL``          The append judges the old tail by its valid     front of a list is its head
+                                 flop
+   ============================  ==============================================  ===========================================
 
 8.2.1 Message model
 ~~~~~~~~~~~~~~~~~~~
 
 ``model/oqm_messages.m`` holds the core table, two banks of two slots, three
 tags (two in bank 0, one in bank 1), four descriptor indices, two cores and
-a move pool of one shared place and one exchange place per bank. Every
+a move pool of one shared place, or two in the exchange scope, and one
+exchange place per bank. Every
 signal across the boundary is a counted pulse or a queue that its receiver
 takes in a step of its own, so any delay is allowed. A message that its
 receiver's state does not expect stops the run. The pool and bank rules
@@ -1346,9 +1349,12 @@ are those of section 2.8. The checks are listed below.
    ===============================  ==============================================
 
 The modeller decided the following. A DONE frees its core at once and
-leaves from its tracker row once the entry is placed. The model runs in two
-scopes: ORDERED entries that fill both banks and the pool, and every type,
-retype and UNTAGGED switch with two entries. The bank keeps one slot of two
+leaves from its tracker row once the entry is placed. The model runs in three
+scopes: ORDERED entries that fill both banks and the pool, every type,
+retype and UNTAGGED switch with two entries, and an exchange scope with two
+shared places, three cores and four ORDERED entries, in which two entries
+of one flow wait in the pool for a full bank. The exchange scope leaves out
+DONEs held through a pending switch and DONEs of entries not yet placed. The bank keeps one slot of two
 for moves, because with two of two it never takes a work-add, which at
 832 slots costs two slots and no more. The credit rule is a constant, with
 standing credits (section 2.8, rule 1) and credits sent only while the
@@ -1365,13 +1371,14 @@ The results are listed below.
    Standing credits, types scope     3,883,840  90 s      pass
    Asked credits, ORDERED scope      6,268,669  133 s     pass
    Asked credits, types scope        1,372,845  29 s      pass
+   Standing credits, exchange scope  7,439,689  247 s     pass
+   Asked credits, exchange scope     5,449,071  178 s     pass
    ================================  =========  ========  =======
 
 The asked runs let the bank see ``mi_req`` at once. With any lag allowed
 they ran past five minutes, so a slot freed while ``mi_req`` is still low is
 not checked for that rule. The model leaves out a second slot credit per
-bank, the pool of two shared
-places, the third bank that the exchange case of rule 5 needs, the
+bank, three shared places, the third bank that the exchange case of rule 5 needs, the
 crossbar's DONE priority, the pool's round robin and the response port's
 timing. Deadlock is checked as a state without an enabled step. A cycle of
 steps that makes no progress is not excluded.

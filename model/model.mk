@@ -13,26 +13,33 @@ MODEL_SECONDS := 300
 # Runs: source model, then the constants a run sets
 # -----------------------------------------------------------------------------
 
-messages_standing_pool  := oqm_messages SCOPE_RUN=0 MOVE_CREDITS=1
-messages_standing_types := oqm_messages SCOPE_RUN=1 MOVE_CREDITS=1
-messages_asked_pool     := oqm_messages SCOPE_RUN=0 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false
-messages_asked_types    := oqm_messages SCOPE_RUN=1 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false
-pipeline                := oqm_bank_pipe
+messages_standing_pool       := oqm_messages SCOPE_RUN=0 MOVE_CREDITS=1
+messages_standing_types      := oqm_messages SCOPE_RUN=1 MOVE_CREDITS=1
+messages_asked_pool          := oqm_messages SCOPE_RUN=0 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false
+messages_asked_types         := oqm_messages SCOPE_RUN=1 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false
+pipeline                     := oqm_bank_pipe
 
-MODEL_RUNS := messages_standing_pool messages_standing_types messages_asked_pool messages_asked_types pipeline
+# Pool of two shared places, exchange scope
+messages_standing_exchange   := oqm_messages SCOPE_RUN=2 SHARED=2 CORES=3 MOVE_CREDITS=1
+messages_asked_exchange      := oqm_messages SCOPE_RUN=2 SHARED=2 CORES=3 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false
+
+MODEL_RUNS := messages_standing_pool messages_standing_types messages_asked_pool messages_asked_types pipeline \
+              messages_standing_exchange messages_asked_exchange
 
 # Faults, each with a line its counterexample must print
-fault_early_free  := oqm_messages MOVE_CREDITS=1 FAULT=FAULT_EARLY_FREE
-fault_no_exchange := oqm_messages MOVE_CREDITS=1 FAULT=FAULT_NO_EXCHANGE
-fault_no_forward  := oqm_bank_pipe FAULT=FAULT_NO_FORWARD
-fault_valid_tail  := oqm_bank_pipe FAULT=FAULT_VALID_TAIL
+fault_early_free             := oqm_messages MOVE_CREDITS=1 FAULT=FAULT_EARLY_FREE
+fault_no_exchange            := oqm_messages MOVE_CREDITS=1 FAULT=FAULT_NO_EXCHANGE
+fault_no_forward             := oqm_bank_pipe FAULT=FAULT_NO_FORWARD
+fault_valid_tail             := oqm_bank_pipe FAULT=FAULT_VALID_TAIL
+fault_reserve_by_entry       := oqm_messages SCOPE_RUN=2 SHARED=2 CORES=3 MOVE_CREDITS=1 CREDIT_RULE=CREDITS_ASKED MI_REQ_LAG=false FAULT=FAULT_RESERVE_BY_ENTRY
 
-fault_early_free_error  := move grants counted on both sides
-fault_no_exchange_error := work in flight and no step to take it on
-fault_no_forward_error  := front of a list is its head
-fault_valid_tail_error  := front of a list is its head
+fault_early_free_error       := move grants counted on both sides
+fault_no_exchange_error      := work in flight and no step to take it on
+fault_no_forward_error       := front of a list is its head
+fault_valid_tail_error       := front of a list is its head
+fault_reserve_by_entry_error := joined out of order
 
-MODEL_FAULTS := fault_early_free fault_no_exchange fault_no_forward fault_valid_tail
+MODEL_FAULTS := fault_early_free fault_no_exchange fault_no_forward fault_valid_tail fault_reserve_by_entry
 
 # -----------------------------------------------------------------------------
 # Build and run one checker
@@ -77,6 +84,7 @@ model-faults: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODEL_FAULTS)))
 	    fault_no_exchange) expect="$(fault_no_exchange_error)";; \
 	    fault_no_forward) expect="$(fault_no_forward_error)";; \
 	    fault_valid_tail) expect="$(fault_valid_tail_error)";; \
+	    fault_reserve_by_entry) expect="$(fault_reserve_by_entry_error)";; \
 	  esac; \
 	  if grep -q "^exit 1$$" $$log && grep -q "$$expect" $$log; then echo "CAUGHT $$run: $$expect"; \
 	  else echo "MISSED $$run (see $$log)"; failed=1; fi; \

@@ -2,21 +2,25 @@
 -- oqm_messages.m  Core table, bank and move pool messages
 -- ============================================================================
 
--- The model runs in two scopes. SCOPE_POOL has both cores and four
+-- The model runs in three scopes. SCOPE_POOL has both cores and four
 -- entries, the least that fills both banks and the pool at once, with ORDERED
 -- entries of tags 0 and 2 only and responses that reach the core at once.
 -- SCOPE_TYPES has every type and switch kind, and the response queue, with
--- two entries.
+-- two entries. SCOPE_EXCHANGE is run with two shared places and three cores,
+-- the least that holds two entries of one flow in the pool while the target
+-- bank is full and one of its entries waits for its own move. It has ORDERED
+-- entries only, tag 0 in bank 0 and tags 1 and 2 in bank 1, so that bank 1
+-- can release one flow's head while another flow's head waits for a grant.
 
 const
-  SCOPE_RUN:     0;    -- 0 SCOPE_POOL, 1 SCOPE_TYPES
+  SCOPE_RUN:     0;    -- 0 SCOPE_POOL, 1 SCOPE_TYPES, 2 SCOPE_EXCHANGE
   BANKS:         2;
   SLOTS:         2;
   TAGS:          3;
   CORES:         2;
   ENTRIES:       4;
   SHARED:        1;    -- shared pool places
-  STORES:        3;    -- SHARED plus one exchange place per bank
+  STORES:        SHARED + BANKS;    -- one exchange place per bank
   MOVE_CREDITS:  2;    -- slots a bank keeps for moves in
   GRANT_CAP:     2;    -- grants held plus requests outstanding, per bank
   MARK_DEPTH:    1;
@@ -37,10 +41,13 @@ const
 
   -- Rule broken on purpose to see a check fail. FAULT_EARLY_FREE: a bank
   -- sends a move out without a grant. FAULT_NO_EXCHANGE: the pool never
-  -- grants an exchange.
-  FAULT_NONE:        0;
-  FAULT_EARLY_FREE:  1;
-  FAULT_NO_EXCHANGE: 2;
+  -- grants an exchange. FAULT_RESERVE_BY_ENTRY: an exchange reserves the
+  -- slot it frees for the oldest entry waiting at the grant, by name, and
+  -- every other slot goes to the oldest entry not named.
+  FAULT_NONE:             0;
+  FAULT_EARLY_FREE:       1;
+  FAULT_NO_EXCHANGE:      2;
+  FAULT_RESERVE_BY_ENTRY: 3;
   FAULT:             FAULT_NONE;
 
 type
@@ -53,7 +60,7 @@ type
   Source:    0..NO_SOURCE;
   Pulses:    0..GRANT_CAP;
   Credits:   0..MOVE_CREDITS;
-  Scope:     enum {SCOPE_POOL, SCOPE_TYPES};
+  Scope:     enum {SCOPE_POOL, SCOPE_TYPES, SCOPE_EXCHANGE};
 
   Await:     enum {AWAIT_NONE, AWAIT_HEAD, AWAIT_COMMIT};
   Outbox:    enum {OUT_NONE, OUT_SWITCH, OUT_RETYPE};
@@ -165,6 +172,7 @@ type
     shared:   0..SHARED;
     exchange: array[Bank] of boolean;
     credit:   array[Bank] of Credits;
+    named:    array[Bank] of boolean;    -- FAULT_RESERVE_BY_ENTRY only
   end;
 
   -- Order record, not hardware
@@ -201,7 +209,7 @@ var
 
 function home(t: Tag): Bank;
 begin
-  if t = TAGS - 1 then
+  if t = TAGS - 1 | (SCOPE_RUN = 2 & t = 1) then
     return 1;
   end;
   return 0;
@@ -475,7 +483,7 @@ end;
 procedure respond(c: Core);
 begin
   assert !response[c] "second response while one is pending";
-  cover "DONE held through a switch" core[c].done_held & core[c].await = AWAIT_COMMIT;
+  cover "DONE held through a switch" scope = SCOPE_EXCHANGE | core[c].done_held & core[c].await = AWAIT_COMMIT;
   response[c] := scope = SCOPE_TYPES;
   core[c].await := AWAIT_NONE;
   if core[c].done_held then
@@ -490,7 +498,7 @@ end;
 ruleset t: Tag; k: Kind do
   rule "work-add"
     k != UNTAGGED & adds[home(t)].n < ADD_DEPTH &
-    (scope = SCOPE_POOL -> k = ORDERED) &
+    (scope != SCOPE_TYPES -> k = ORDERED) &
     (scope = SCOPE_TYPES -> in_flight() < TYPES_LIMIT & busy_cores() < TYPES_LIMIT) &
     exists c: Core do !busy(c) end & exists d: Desc do free[d] end
   ==>
@@ -526,9 +534,18 @@ ruleset t: Tag; k: Kind do
   end;
 end;
 
+-- In the exchange scope a core sends its DONE only once its entry is placed
+-- and no switch is pending. DONEs held in the core table are left to the
+-- other scopes, since with them the exchange scope runs far past its limit.
+function done_allowed(c: Core): boolean;
+begin
+  return core[c].held & !core[c].done_held &
+         (scope = SCOPE_EXCHANGE -> core[c].slot_known & core[c].await = AWAIT_NONE);
+end;
+
 ruleset c: Core do
   rule "core DONE"
-    core[c].held & !core[c].done_held
+    done_allowed(c)
   ==>
   begin
     if core[c].await != AWAIT_NONE then
@@ -544,7 +561,7 @@ ruleset c: Core; t: Tag; k: Kind do
   rule "core SWITCH"
     core[c].held & !core[c].done_held & core[c].outbox = OUT_NONE &
     core[c].await = AWAIT_NONE & !response[c] &
-    (k != UNTAGGED | t = core[c].tag) & (scope = SCOPE_POOL -> k = ORDERED)
+    (k != UNTAGGED | t = core[c].tag) & (scope != SCOPE_TYPES -> k = ORDERED)
   ==>
   begin
     if t = core[c].tag & k != UNTAGGED & core[c].kind != UNTAGGED then
@@ -557,8 +574,8 @@ ruleset c: Core; t: Tag; k: Kind do
         respond(c);
       end;
     else
-      cover "switch from UNTAGGED to its own tag" scope = SCOPE_POOL | core[c].kind = UNTAGGED & t = core[c].tag & k != UNTAGGED;
-      cover "switch to UNTAGGED" scope = SCOPE_POOL | k = UNTAGGED;
+      cover "switch from UNTAGGED to its own tag" scope != SCOPE_TYPES | core[c].kind = UNTAGGED & t = core[c].tag & k != UNTAGGED;
+      cover "switch to UNTAGGED" scope != SCOPE_TYPES | k = UNTAGGED;
       core[c].next_tag := t;
       core[c].next_kind := k;
       core[c].await := AWAIT_COMMIT;
@@ -606,9 +623,11 @@ ruleset b: Bank do
     alias ce: core[ev.core] do
       switch ev.kind
       case EVENT_ADD:
+        cover "DONE before the entry was placed"
+          scope = SCOPE_EXCHANGE | done_mark[ev.desc].state = DONE_UNPLACED;
+        cover "core named again before its entry was placed"
+          scope = SCOPE_EXCHANGE | done_mark[ev.desc].state = DONE_UNPLACED & ce.held;
         if done_mark[ev.desc].state = DONE_UNPLACED then
-          cover "DONE before the entry was placed" true;
-          cover "core named again before its entry was placed" ce.held;
           assert done_mark[ev.desc].core = ev.core "add commit for another core";
           done_mark[ev.desc].state := DONE_READY;
           done_mark[ev.desc].bank := b;
@@ -778,6 +797,8 @@ ruleset b: Bank; s: Slot do
     bank[b].slot[s].valid & bank[b].slot[s].head & bank[b].slot[s].done & events[b].n < EVENT_DEPTH
   ==>
   begin
+    cover "release while an exchange move is on its way and two entries wait"
+      scope != SCOPE_EXCHANGE | pool.exchange[b] & pool.promised[b] > 0 & waiting(b) = 2;
     alias e: bank[b].slot[s] do
       assert !isundefined(done_order[e.desc]) "release without a DONE";
       assert (e.kind != UNTAGGED) = done_order[e.desc] "egress word differs from the DONE";
@@ -819,8 +840,8 @@ ruleset b: Bank do
     candidates(b) > bank[b].grants + bank[b].asked & bank[b].grants + bank[b].asked < GRANT_CAP
   ==>
   begin
-    cover "second request while a grant is held" scope = SCOPE_TYPES | bank[b].grants > 0;
-    cover "second request outstanding" scope = SCOPE_TYPES | bank[b].asked > 0;
+    cover "second request while a grant is held" scope != SCOPE_POOL | bank[b].grants > 0;
+    cover "second request outstanding" scope != SCOPE_POOL | bank[b].asked > 0;
     bank[b].asked := bank[b].asked + 1;
     pool.requests[b] := pool.requests[b] + 1;
   end;
@@ -961,6 +982,9 @@ ruleset b: Bank do
     else
       cover "exchange with the bank full" scope = SCOPE_TYPES | free_slots(b) = 0 & bank[b].reserved = 0;
       pool.exchange[b] := true;
+      if FAULT = FAULT_RESERVE_BY_ENTRY then
+        pool.named[b] := true;
+      end;
     end;
     pool.requests[b] := pool.requests[b] - 1;
     pool.promised[b] := pool.promised[b] + 1;
@@ -999,16 +1023,30 @@ ruleset b: Bank do
   rule "pool sends move-in"
     pool.credit[b] > 0 & waiting(b) > 0
   ==>
+  var skip: 0..1;
   var found: boolean;
   var at: 0..STORES-1;
   begin
+    -- The named entry waits for its exchange while another entry can go
+    skip := 0;
+    if pool.named[b] then
+      if waiting(b) > 1 then
+        skip := 1;
+      else
+        pool.named[b] := false;
+      end;
+    end;
     found := false;
     at := 0;
     for i := 0 to STORES - 1 do
       if !found & i < pool.n then
         if pool.entry[i].bank = b then
-          found := true;
-          at := i;
+          if skip = 0 then
+            found := true;
+            at := i;
+          else
+            skip := 0;
+          end;
         end;
       end;
     end;
@@ -1049,7 +1087,7 @@ begin
   undefine joining;
   undefine done_order;
 
-  scope := (SCOPE_RUN = 0 ? SCOPE_POOL : SCOPE_TYPES);
+  scope := (SCOPE_RUN = 0 ? SCOPE_POOL : (SCOPE_RUN = 1 ? SCOPE_TYPES : SCOPE_EXCHANGE));
   for c: Core do
     clear_core(c);
     response[c] := false;
@@ -1080,6 +1118,7 @@ begin
     pool.promised[b] := 0;
     pool.exchange[b] := false;
     pool.credit[b] := 0;
+    pool.named[b] := false;
   end;
   pool.n := 0;
   pool.shared := 0;
@@ -1165,7 +1204,7 @@ invariant "pool stores"
 
 invariant "exchange backed by a waiting entry"
   forall b: Bank do
-    pool.exchange[b] -> waiting(b) > 0
+    (pool.exchange[b] | pool.named[b]) -> waiting(b) > 0
   end;
 
 invariant "move grants counted on both sides"
@@ -1180,18 +1219,18 @@ invariant "slot credits counted on both sides"
     free_slots(b) >= bank[b].reserved
   end;
 
--- Covers of one scope, held in the other
+-- Covers of the types scope, held in the others
 cover "response pending as the core is freed"
-  scope = SCOPE_POOL | exists c: Core do response[c] & !core[c].held end;
+  scope != SCOPE_TYPES | exists c: Core do response[c] & !core[c].held end;
 
 cover "retype of a slot behind the head"
-  scope = SCOPE_POOL |
+  scope != SCOPE_TYPES |
   exists b: Bank do
     marks[b].n > 0 & marks[b].q[0].op = MARK_RETYPE & !bank[b].slot[marks[b].q[0].slot].head
   end;
 
 cover "retype of a slot left ATOMIC"
-  scope = SCOPE_POOL |
+  scope != SCOPE_TYPES |
   exists b: Bank do
     marks[b].n > 0 & marks[b].q[0].op = MARK_RETYPE & bank[b].slot[marks[b].q[0].slot].kind = ATOMIC
   end;
@@ -1211,7 +1250,7 @@ function step_enabled(): boolean;
 begin
   return
     exists c: Core do
-      (core[c].held & !core[c].done_held) | can_send(c) | response[c]
+      done_allowed(c) | can_send(c) | response[c]
     end |
     exists d: Desc do
       done_mark[d].state = DONE_READY & marks[done_mark[d].bank].n < MARK_DEPTH
