@@ -143,13 +143,13 @@ fix of each has been adopted in the specification.
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
    +========+==========================================+==========+==========================================+==========================+=============+
-   | R2-1   | Flow T holds P1, P2 and P3. The core of  | high     | The in-place rule applies only between   | bench ordering, bank     | Adopted, to |
-   |        | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to UNTAGGED | directed, model (see     | be          |
-   |        | applied in place. P2 stays linked, is    |          | removes the entry at the head and        | runs)                    | confirmed   |
-   |        | released at once when done, and its slot |          | relinks it in its own bank outside any   |                          |             |
-   |        | is reused while P1 still links to it, so |          | list. A switch from UNTAGGED appends it  |                          |             |
-   |        | the release of P1 follows a stale link.  |          | to the new flow.                         |                          |             |
-   |        | An UNTAGGED entry switched to (T,        |          |                                          |                          |             |
+   | R2-1   | Flow T holds P1, P2 and P3. The core of  | high     | The in-place rule applies only between   | bench ordering, bank     | Confirmed:  |
+   |        | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to UNTAGGED | directed, model (see     | the ordering|
+   |        | applied in place. P2 stays linked, is    |          | removes the entry at the head and        | runs)                    | run fails   |
+   |        | released at once when done, and its slot |          | relinks it in its own bank outside any   |                          | with the    |
+   |        | is reused while P1 still links to it, so |          | list. A switch from UNTAGGED appends it  |                          | in-place    |
+   |        | the release of P1 follows a stale link.  |          | to the new flow.                         |                          | rule        |
+   |        | An UNTAGGED entry switched to (T,        |          |                                          |                          | restored    |
    |        | ORDERED) in place is in no list and is   |          |                                          |                          |             |
    |        | never released.                          |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+

@@ -1614,22 +1614,28 @@ module vireo_oqm_tb;
       wait_released(p3, 300);
     end
 
-    // an UNTAGGED entry switching to its own tag value joins the flow's tail
+    // an UNTAGGED entry switching to its own tag value joins the flow's
+    // tail, ahead of an entry added after its response
     for (int iter = 0; iter < 4; iter++) begin
       tag = tag_in(iter);
       add_held(1, tag, ATOMIC, p1);
       wait_response(p1, 300);
       add_held(6, tag, iter % 2 == 0 ? UNTAGGED : 3, p2);
       switch_to(6, tag, iter < 2 ? ORDERED : ATOMIC);
-      if (iter < 2)
+      if (iter < 2) begin
         wait_response(p2, 300);
-      else
+        add_held(10, tag, ORDERED, p3);
+        done(10);
+        expect_not_released(p3, 40);
+      end else
         expect_no_response(p2, 40);
       done(6);
       expect_not_released(p2, 40);
       done(1);
       wait_released(p1, 300);
       wait_released(p2, 300);
+      if (iter < 2)
+        wait_released(p3, 300);
     end
   endtask
 
