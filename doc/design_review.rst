@@ -144,12 +144,12 @@ fix of each has been adopted in the specification.
    | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
    +========+==========================================+==========+==========================================+==========================+=============+
    | R2-1   | Flow T holds P1, P2 and P3. The core of  | high     | The in-place rule applies only between   | bench ordering, bank     | Confirmed:  |
-   |        | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to UNTAGGED | directed, model (see     | the ordering|
-   |        | applied in place. P2 stays linked, is    |          | removes the entry at the head and        | runs)                    | run fails   |
-   |        | released at once when done, and its slot |          | relinks it in its own bank outside any   |                          | with the    |
-   |        | is reused while P1 still links to it, so |          | list. A switch from UNTAGGED appends it  |                          | in-place    |
-   |        | the release of P1 follows a stale link.  |          | to the new flow.                         |                          | rule        |
-   |        | An UNTAGGED entry switched to (T,        |          |                                          |                          | restored    |
+   |        | P2 switches to (T, UNTAGGED), which was  |          | ORDERED and ATOMIC. A switch to UNTAGGED | directed, model (see     | ordering    |
+   |        | applied in place. P2 stays linked, is    |          | removes the entry at the head and        | runs)                    | fails if    |
+   |        | released at once when done, and its slot |          | relinks it in its own bank outside any   |                          | in place    |
+   |        | is reused while P1 still links to it, so |          | list. A switch from UNTAGGED appends it  |                          | applies to  |
+   |        | the release of P1 follows a stale link.  |          | to the new flow.                         |                          | UNTAGGED    |
+   |        | An UNTAGGED entry switched to (T,        |          |                                          |                          |             |
    |        | ORDERED) in place is in no list and is   |          |                                          |                          |             |
    |        | never released.                          |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
