@@ -51,7 +51,10 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=bankfull",
+      "+test=overflow",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2652,6 +2652,183 @@ module vireo_oqm_tb;
   endtask
 
   // ==========================================================================
+  // sweep: every slot, set, way, group and core entry of every bank
+  // ==========================================================================
+
+  // Lone heads and a long flow take turns in the slots of one bank. The head
+  // of the long flow is held, so each slot freed by a lone head is taken by a
+  // done member of the long flow, and the allocator walks the whole bank. The
+  // lone heads of a batch are finished while egress is held low, so several
+  // done heads of one group of 32 wait for release credits together.
+  task automatic sweep_slots(input int bank);
+    int        holder;
+    int        lone [16];
+    int        member;
+    int        kind;
+    bit [31:0] flow_tag;
+    int        placed;
+    int        e;
+
+    e = entries_per_bank;
+    flow_tag = tag_in(bank);
+    add_held(31, flow_tag, ORDERED, holder);
+    placed = 1;
+    while (placed < e) begin
+      for (int i = 0; i < 16 && placed + i < e; i++) begin
+        kind = (placed + i) % 3 == 0 ? UNTAGGED : ((placed + i) % 3 == 1 ? ATOMIC : ORDERED);
+        add_held(i, tag_in(bank), kind, lone[i]);
+      end
+      wait_cycles(20);
+      eg_hold_low = 1;
+      for (int i = 0; i < 16 && placed + i < e; i++) begin
+        if (model.owes(lone[i]))
+          wait_response(lone[i], 300);
+        done(i);
+      end
+      wait_cycles(30);
+      eg_hold_low = 0;
+      for (int i = 0; i < 16 && placed + i < e; i++)
+        wait_released(lone[i], 600);
+      for (int i = 0; i < 16 && placed < e; i++) begin
+        add_held(16 + i % 15, flow_tag, ORDERED, member);
+        done(16 + i % 15);
+        placed++;
+      end
+    end
+    settle();
+    expect_status(R_BANK_FREE + 12'(4 * bank), 0, $sformatf("BANK_FREE%0d with every slot taken", bank));
+    expect_not_released(member, 20);
+    done(31);
+    wait_released(holder, 300);
+    wait_released(member, 4 * e + 2000);
+    drain(4000);
+    expect_status(R_BANK_FREE + 12'(4 * bank), e, $sformatf("BANK_FREE%0d after the long flow left", bank));
+  endtask
+
+  // Four flows of two entries open the four ways of every set, the second
+  // entry done before its head and settled before the heads are done. Four
+  // flows fit a set, so none joins the overflow list. The same tags then
+  // open the ways again.
+  task automatic sweep_ways(input int bank);
+    int        head [4];
+    int        second [4];
+    int        again [4];
+    bit [31:0] tag [4];
+    for (int set = 0; set < 256; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        tag[w] = tag_aimed(bank, set, $urandom);
+        add_held(w, tag[w], ORDERED, head[w]);
+        add_held(4 + w, tag[w], ORDERED, second[w]);
+        done(4 + w);
+      end
+      wait_cycles(20);
+      expect_status(R_BANK_OVF + 12'(4 * bank), 0, $sformatf("BANK_OVF%0d with four flows in set %0d", bank, set));
+      for (int w = 0; w < 4; w++)
+        done(w);
+      for (int w = 0; w < 4; w++)
+        wait_released(second[w], 400);
+      for (int w = 0; w < 4; w++) begin
+        add_held(8 + w, tag[w], w % 2 == 0 ? ORDERED : ATOMIC, again[w]);
+        if (model.owes(again[w]))
+          wait_response(again[w], 300);
+        done(8 + w);
+      end
+      for (int w = 0; w < 4; w++)
+        wait_released(again[w], 400);
+    end
+    expect_status(R_BANK_OVF + 12'(4 * bank), 0, $sformatf("BANK_OVF%0d after every set was opened", bank));
+  endtask
+
+  // Two entries of one tag in the overflow list of a full set, the second
+  // done first, in one set of every group
+  task automatic sweep_overflow(input int bank);
+    int        way [4];
+    int        list [2];
+    bit [31:0] list_tag;
+    for (int group = 0; group < 32; group++) begin
+      for (int w = 0; w < 4; w++)
+        add_held(w, tag_aimed(bank, 8 * group + group % 8, $urandom), ORDERED, way[w]);
+      list_tag = tag_aimed(bank, 8 * group + group % 8, $urandom);
+      add_held(4, list_tag, ORDERED, list[0]);
+      add_held(5, list_tag, ORDERED, list[1]);
+      done(5);
+      expect_not_released(list[1], 30);
+      done(4);
+      wait_released(list[1], 300);
+      for (int w = 0; w < 4; w++)
+        done(w);
+      for (int w = 0; w < 4; w++)
+        wait_released(way[w], 300);
+    end
+    expect_status(R_BANK_OVF + 12'(4 * bank), 0, $sformatf("BANK_OVF%0d after the lists drained", bank));
+  endtask
+
+  // Every core moves its entry out of every bank to a tag and to the tag's
+  // complement, which hashes to the same bank, so each bit of a switch
+  // target is carried once as 1 and once as 0. A later work-add of the
+  // target tag, done at once, must wait for the moved entry.
+  task automatic sweep_moves();
+    int        mover;
+    int        later;
+    int        other;
+    bit [31:0] target;
+    for (int c = 0; c < CORES; c++)
+      for (int source = 0; source < 4; source++)
+        for (int pass = 0; pass < 4; pass++) begin
+          other = (c + 1) % CORES;
+          target = tag_aimed(pass < 2 ? source : (source + 1) % 4, urange(0, 255), $urandom);
+          if (pass % 2 == 1)
+            target = ~target;
+          add_held(c, tag_in(source), ORDERED, mover);
+          switch_to(c, target, pass == 3 ? ATOMIC : ORDERED);
+          wait_response(mover, 600);
+          add_held(other, target, ORDERED, later);
+          done(other);
+          expect_not_released(later, 20);
+          done(c);
+          wait_released(mover, 300);
+          wait_released(later, 300);
+        end
+  endtask
+
+  // Twelve moves into one bank in one cycle, so the move-in queue fills
+  task automatic sweep_move_bursts(input int bank);
+    int        mover [12];
+    longint    at_edge;
+    for (int k = 0; k < 12; k++)
+      add_held(k, tag_in((bank + 1 + k % 3) % 4), ORDERED, mover[k]);
+    at_edge = soon(8);
+    for (int k = 0; k < 12; k++)
+      request_later(k, switch_word(k, tag_in(bank), k % 4 == 3 ? ATOMIC : ORDERED), at_edge);
+    for (int k = 0; k < 12; k++)
+      wait_request_sent(k, 200);
+    for (int k = 0; k < 12; k++)
+      wait_response(mover[k], 1500);
+    for (int k = 0; k < 12; k++)
+      done(k);
+    for (int k = 0; k < 12; k++)
+      wait_released(mover[k], 600);
+  endtask
+
+  task automatic run_sweep();
+    traffic_defaults();
+    manual_cores();
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+    for (int b = 0; b < 4; b++)
+      sweep_slots(b);
+    for (int b = 0; b < 4; b++)
+      sweep_ways(b);
+    for (int b = 0; b < 4; b++)
+      sweep_overflow(b);
+    sweep_moves();
+    for (int b = 0; b < 4; b++)
+      sweep_move_bursts(b);
+    drain(4000);
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2729,6 +2906,7 @@ module vireo_oqm_tb;
 
     case (test_name)
       "workload":   max_cycles = 60000;
+      "sweep":      max_cycles = 2000000;
       default:      max_cycles = 200000;
     endcase
     if (test_name == "reset_min")
@@ -2755,6 +2933,7 @@ module vireo_oqm_tb;
       "reset_core":   run_reset_core();
       "reset_ctl":    run_reset_ctl();
       "reset_min":    run_reset_min();
+      "sweep":        run_sweep();
       default:    fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
