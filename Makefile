@@ -77,6 +77,15 @@ model:
 endif
 
 # -----------------------------------------------------------------------------
+# Unit benches
+# -----------------------------------------------------------------------------
+# The descriptor store, add tracker and move pool alone
+
+.PHONY: unit-tests
+unit-tests:
+	OUT=$(BUILD)/units bash tests/top_smoke/run.sh units
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 
@@ -134,3 +143,6 @@ ci-scan-sim-%:
 
 ci-reset-sim:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) reset-sim
+
+ci-unit-tests:
+	$(MAKE) --no-print-directory unit-tests

@@ -153,12 +153,12 @@ fix of each has been adopted in the specification.
    |        | ORDERED) in place is in no list and is   |          |                                          |                          |             |
    |        | never released.                          |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | R2-2   | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and each  | model (exchange scope    | Model       |
-   |        | whose bank 1 is full. The exchange       |          | reserved slot goes to the oldest entry   | and fault, see runs);    | confirmed,  |
-   |        | reserved a slot of bank 1 for E1 by      |          | waiting for that bank.                   | unit pool and bench      | bench open  |
-   |        | name. A release in bank 1 freed another  |          |                                          | bankfull lack the        |             |
-   |        | slot, E2 took it and joined T ahead of   |          |                                          | race                     |             |
-   |        | E1.                                      |          |                                          |                          |             |
+   | R2-2   | E1 and E2 of flow A switch to tag T,     | high     | Slots are reserved for a bank, and each  | model (exchange scope    | Confirmed:  |
+   |        | whose bank 1 is full. The exchange       |          | reserved slot goes to the oldest entry   | and fault, see runs),    | pool race   |
+   |        | reserved a slot of bank 1 for E1 by      |          | waiting for that bank.                   | unit pool race with a    | fails if a  |
+   |        | name. A release in bank 1 freed another  |          |                                          | slot credit between an   | grant binds |
+   |        | slot, E2 took it and joined T ahead of   |          |                                          | exchange grant and the   | an entry    |
+   |        | E1.                                      |          |                                          | exchange entry           |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | R2-3   | One full set sent every later new flow   | medium   | Overflow members are counted per group   | bench overflow, bank     | Adopted,    |
    |        | of its bank into the single overflow     |          | of eight sets. A tag that misses joins   | overflow                 | rate after  |
@@ -167,11 +167,11 @@ fix of each has been adopted in the specification.
    |        | Under load the list never empties and    |          |                                          |                          |             |
    |        | the whole bank stays slow.               |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | R2-4   | Indices are issued in order and reissued | medium   | The pair is chosen by the index's low    | bench workload, unit     | Adopted, to |
-   |        | in release order, so runs of consecutive |          | bit, so consecutive packets alternate    | store                    | be          |
-   |        | packets share the high half of the       |          | pairs.                                   |                          | confirmed   |
-   |        | index. With the store split by that      |          |                                          |                          |             |
-   |        | half, their writes and reads all fell on |          |                                          |                          |             |
+   | R2-4   | Indices are issued in order and reissued | medium   | The pair is chosen by the index's low    | bench workload, unit     | Confirmed:  |
+   |        | in release order, so runs of consecutive |          | bit, so consecutive packets alternate    | store sustained run      | store run   |
+   |        | packets share the high half of the       |          | pairs.                                   | (occupancy per pair,     | fails on a  |
+   |        | index. With the store split by that      |          |                                          | stalls)                  | split by    |
+   |        | half, their writes and reads all fell on |          |                                          |                          | index half  |
    |        | one single-port pair.                    |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
 

@@ -74,7 +74,7 @@ group lock function-oqm_bank function-vireo_oqm layout-oqm_bank
 # Layout of the top on the bank's views, then the checks on placed and routed designs
 group layout-vireo_oqm
 group early-oqm_bank early-vireo_oqm floorplan-check equiv-oqm_bank equiv-vireo_oqm
-group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim
+group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim unit-tests
 group routed-oqm_bank routed-vireo_oqm
 
 pids=("${background[@]}")

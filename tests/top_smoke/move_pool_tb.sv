@@ -406,6 +406,82 @@ module move_pool_tb;
     expect_count(0, "full pair drained");
   endtask
 
+  function automatic string listed(input int entries [$]);
+    string text;
+    text = "";
+    foreach (entries[k]) text = {text, (k == 0) ? "" : " ", $sformatf("%0d", entries[k])};
+    return text;
+  endfunction
+
+  // Full bank 1 is granted an exchange (mo_gnt) for its head X while the
+  // pool holds E1 then E2 of one flow for it. A freed slot is an mi_gnt
+  // credit, which names no slot, and X arrives on mo_valid. The credit of
+  // another slot comes while the grant travels, so E1 must take it and E2
+  // the credit of the slot that X left.
+  task automatic test_exchange_race(input int credit_delay);
+    localparam int ARRIVAL = 5;
+    int first_entry;
+    int second_entry;
+    int outgoing;
+    int earlier;
+    int waited;
+    int granted_at;
+    int credit_at;
+    int arrival_at;
+    int second_credit_at;
+    restart();
+
+    first_entry = int'(serial);
+    move_out(0, 1);
+    second_entry = int'(serial);
+    move_out(0, 1);
+    for (int k = 0; k < 6; k++) begin
+      move_out(k % 2 == 0 ? 0 : 2, 3);
+    end
+    expect_count(8, "race: shared places full");
+
+    earlier = grants[1];
+    request(1);
+    waited = 0;
+    while (grants[1] == earlier && waited < 10) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (grants[1] == earlier) begin
+      fail("race: bank 1 got no exchange while the pool held two entries for it");
+      return;
+    end
+    granted_at = grant_cycle[1];
+    if (dut.exchange_open[1] !== 1'b1) fail("race: the grant to bank 1 is not an exchange");
+
+    // Credit of another slot, then the exchange entry
+    wait_cycles(credit_delay);
+    credit_at = cycle + 1;
+    credit(1);
+    wait_cycles(ARRIVAL - credit_delay - 2);
+    arrival_at = cycle + 1;
+    send(1, 2, outgoing);
+    wait_cycles(4);
+    if (departed[1].size() != 1 || departed[1][0] != first_entry) begin
+      fail($sformatf("race %0d: after the first credit bank 1 took (%s), expected E1 (%0d) alone", credit_delay, listed(departed[1]), first_entry));
+    end
+
+    // Credit of the slot that X left
+    second_credit_at = cycle + 1;
+    credit(1);
+    wait_cycles(4);
+    if (departed[1].size() != 2 || departed[1][0] != first_entry || departed[1][1] != second_entry) begin
+      fail($sformatf("race %0d: bank 1 took (%s), expected E1 then E2 (%0d %0d)", credit_delay, listed(departed[1]), first_entry, second_entry));
+    end
+    if (arrived[1].size() != 0) fail($sformatf("race %0d: %0d entries for bank 1 left in the pool", credit_delay, arrived[1].size()));
+    if (credits_out[1] != 0) fail($sformatf("race %0d: %0d credits of bank 1 unused", credit_delay, credits_out[1]));
+    $display("POOL race %0d: E1 %0d, E2 %0d, exchange grant in cycle %0d, other credit %0d, X arrives %0d, its credit %0d, bank 1 took (%s)",
+             credit_delay, first_entry, second_entry, granted_at, credit_at, arrival_at, second_credit_at, listed(departed[1]));
+
+    drain();
+    expect_count(0, "race drained");
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -421,6 +497,10 @@ module move_pool_tb;
     test_exchange();
     $display("POOL step two full banks");
     test_full_pair();
+    $display("POOL step slot credit racing an exchange grant");
+    for (int delay = 0; delay < 4; delay++) begin
+      test_exchange_race(delay);
+    end
     if (errors == 0) begin
       $display("POOL PASS");
     end else begin

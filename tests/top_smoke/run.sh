@@ -4,6 +4,13 @@
 # =============================================================================
 set -euo pipefail
 
+# With "units" only the three unit benches are built and run
+scope=${1:-all}
+case $scope in
+  all|units) ;;
+  *) echo "usage: $0 [units]" >&2; exit 2 ;;
+esac
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top_smoke
 out=${OUT:-$root/build/top_smoke}
@@ -30,21 +37,27 @@ build() {
     -Mdir "$out/$name" "${defines[@]}" "$@" > "$out/$name.build.log" 2>&1 || { tail -40 "$out/$name.build.log"; exit 1; }
 }
 
-# Descriptor store, add tracker and move pool alone
-build store desc_store_tb "$rtl/oqm_desc_store.v" "$rtl/oqm_clock_gate.v" \
+# Descriptor store, add tracker and move pool alone. Their generated C++ is
+# split into small files so that the four build jobs share the compile.
+split=(--output-split 4000)
+build store desc_store_tb "${split[@]}" "$rtl/oqm_desc_store.v" "$rtl/oqm_clock_gate.v" \
   "$rtl/oqm_sram_2048x39.v" "$root/tb/models/fakeram7_2048x39.v" "$cells" "$here/desc_store_tb.sv"
 "$out/store/Vdesc_store_tb" | tee "$out/store.log"
 grep -q "^STORE PASS" "$out/store.log"
 
 if [ -f "$rtl/oqm_add_tracker.v" ]; then
-  build track add_tracker_tb "$rtl/oqm_add_tracker.v" "$here/add_tracker_tb.sv"
+  build track add_tracker_tb "${split[@]}" "$rtl/oqm_add_tracker.v" "$here/add_tracker_tb.sv"
   "$out/track/Vadd_tracker_tb" | tee "$out/track.log"
   grep -q "^TRACK PASS" "$out/track.log"
 fi
 
-build pool move_pool_tb "$rtl/oqm_move_pool.v" "$here/move_pool_tb.sv"
+build pool move_pool_tb "${split[@]}" "$rtl/oqm_move_pool.v" "$here/move_pool_tb.sv"
 "$out/pool/Vmove_pool_tb" | tee "$out/pool.log"
 grep -q "^POOL PASS" "$out/pool.log"
+
+if [ "$scope" = units ]; then
+  exit 0
+fi
 
 # The whole block
 build obj top_smoke_tb "$rtl"/*.v "$root"/tb/models/*.v "$cells" "$here/top_smoke_tb.sv"
