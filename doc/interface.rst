@@ -195,7 +195,11 @@ the first rule that applies decides.
    ==================================================  ==================================================
 
 A core owes a response from an accepted ATOMIC work-add, and from an
-accepted SWITCH, until the response has appeared on ``ccN_rsp_valid``. An
+accepted SWITCH, until the response has appeared on ``ccN_rsp_valid``. A
+request at the same clock edge as its core's response is taken as arriving
+after the response, so it no longer finds the response owed. A same-tag
+SWITCH answered at once may therefore be answered before a request sent a
+few cycles after it; a core must not count on any latency. An
 accepted SWITCH counts in ``SWITCHES``, type 3 included. The same-tag
 rows apply only when both the old and new types are ORDERED or ATOMIC. A
 SWITCH between UNTAGGED and a tagged type, or between two UNTAGGED values,

@@ -1205,14 +1205,15 @@ module top_smoke_tb;
     expect_deltas(start, 1, 0, 0, 0, 0, "DONE before the entry was placed");
   endtask
 
-  // A response is owed until it has been on the port. SWITCHes sent two and
-  // three edges after a same-tag SWITCH answered at once are refused, and a
-  // DONE one edge later is applied.
+  // A response is owed until it has been on the port. After a same-tag SWITCH
+  // answered at once, a retype sent at every edge before the response's edge
+  // is refused, and a DONE at the edge after it is applied.
   task automatic test_response_owed();
     bit [77:0] held;
     bit [31:0] tag;
     counts_t   start;
     int        responses_before;
+    int        refused;
     realtime   when;
     read_counts(start);
     held = new_desc();
@@ -1229,19 +1230,31 @@ module top_smoke_tb;
     @(negedge clk);
     cc_valid[7] = 1'b1;
     cc_data[7]  = request_word(5'd28, 2'd2, 2'd0, tag);
+
+    // Retypes until the response
+    refused = 0;
     @(negedge clk);
+    while (!(rsp_valid[7] && rsp_core[7] == 2'd0) && refused < 16) begin
+      cc_data[7] = request_word(5'd28, 2'd2, 2'd1, tag);
+      refused++;
+      @(negedge clk);
+    end
+
+    // The response shows at the falling edge before the edge that takes it,
+    // so no request is driven for that edge.
     cc_valid[7] = 1'b0;
+    if (refused == 16) fail("same-tag SWITCH not answered within 16 edges");
+    if (refused == 0) fail("same-tag SWITCH answered at the next edge, so no SWITCH met an owed response");
+
+    // DONE at the edge after the response
     @(negedge clk);
     cc_valid[7] = 1'b1;
-    cc_data[7]  = request_word(5'd28, 2'd2, 2'd1, tag);
-    @(negedge clk);
-    cc_data[7]  = request_word(5'd28, 2'd2, 2'd1, tag);
-    @(negedge clk);
     cc_data[7]  = request_word(5'd28, 2'd1, 2'd0, 32'd0);
     @(negedge clk);
     cc_valid[7] = 1'b0;
     wait_drained(200);
     if (response_count[28] != responses_before + 1) fail($sformatf("same-tag SWITCH gave %0d responses, expected 1", response_count[28] - responses_before));
+    $display("SMOKE response owed: %0d SWITCHes sent before the response", refused);
 
     // A type 3 SWITCH counts ERR_TYPE only when it is accepted
     core_request(5'd28, 2'd2, 2'd3, fresh_tag(0), when);
@@ -1255,7 +1268,7 @@ module top_smoke_tb;
     if (response_count[29] != responses_before + 1) fail("type 3 SWITCH gave no response");
     done(held);
     wait_drained(200);
-    expect_deltas(start, 1, 2, 1, 0, 2, "responses owed and type 3 switches");
+    expect_deltas(start, 1, refused, 1, 0, 2, "responses owed and type 3 switches");
   endtask
 
   // Seven SWITCH marks for one bank wait at its crossbar input when a DONE
