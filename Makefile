@@ -146,3 +146,7 @@ ci-reset-sim:
 
 ci-unit-tests:
 	$(MAKE) --no-print-directory unit-tests
+
+# The top's static drop with each bank's power spread over its supply pins
+ci-ir-layers:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) ir-layers

@@ -1082,13 +1082,28 @@ the scan ports get in the functional mode.
 Banks route signals on M1 to M5, and their grid ends on M5. The top routes
 on M1 to M7 and crosses the banks on M6 and M7. The grid is made of M1 and
 M2 rails, M5 straps (which also cross the SRAMs' M4 pins), M6 and M7
-straps, and an M8 and M9 mesh that carries power alone.
+straps, and an M8 and M9 mesh that carries power alone. The top's straps
+are listed below, as width and pitch for each net. The strong clock buffers
+at the clock hub and the clock gates are placed with 12 sites of space on
+each side, since packed together they drew their current from a few rail
+segments.
+
+.. table:: Top power straps
+
+   =========  ==========  ==========
+   Layer      Width       Pitch
+   =========  ==========  ==========
+   M5         0.12 um     5.4 um
+   M6         0.288 um    5.4 um
+   M7         0.544 um    10.8 um
+   M8, M9     2.0 um      6.0 um
+   =========  ==========  ==========
 
 The chip's supply bumps lie over the block at a pitch of 60 um for each
 rail, with VSS offset by 30 um in x and y. Each bump is modelled as feed
 points on the M9 straps under a 16 um square. With VDD at
 (30 + 60i, 30 + 60j) and VSS at (60 + 60i, 60 + 60j), 45 VDD and 42 VSS
-bumps fall on the outline. Three VDD squares at x 360 cross the notch's
+bumps fall on the outline. Three VSS squares at x 360 cross the notch's
 west edge, and only their part over the block is fed.
 
 7 Budgets

@@ -75,7 +75,7 @@ group lock function-oqm_bank function-vireo_oqm layout-oqm_bank
 group layout-vireo_oqm
 group early-oqm_bank early-vireo_oqm floorplan-check equiv-oqm_bank equiv-vireo_oqm
 group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim unit-tests
-group routed-oqm_bank routed-vireo_oqm
+group routed-oqm_bank routed-vireo_oqm ir-layers
 
 pids=("${background[@]}")
 finish mutants-oqm_bank mutants-vireo_oqm

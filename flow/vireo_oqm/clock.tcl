@@ -248,6 +248,11 @@ dict for {name root} $boundary_root {
 }
 puts "top tree: [expr {[llength [$top_root getITerms]] - 1}] registers, [llength $gates] clock gates"
 
+# Twenty-odd strong buffers stand at the hub, and the gates near it. Packed
+# side by side they drew their current from a few rail segments between two
+# M5 straps, which made the hub the grid's worst drop; 12 sites of padding on
+# each side spread them over the straps.
+set_placement_padding -instances [concat $::manual $gates] -left 12 -right 12
 detailed_placement
 
 # -----------------------------------------------------------------------------

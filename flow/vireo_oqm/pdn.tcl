@@ -12,23 +12,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # M1 and M2 follow the rails and M5 straps feed them; the banks block M5, so
 # these stop at each bank. M6 and M7 straps cross the whole outline, banks
-# included. The M8 and M9 mesh carries power alone and takes the chip's
-# bumps: VDD at (30 + 60i, 30 + 60j) and VSS 30 um further in x and y. At a
-# pitch of 20 um for each net, with VDD straps on x and y of 10 + 20k and VSS
-# on 20k, a strap of each net runs under the middle of every bump of it.
-# Strap offsets count from the core's corner to the strap's centre line.
+# included, and feed each bank's M5 straps. The M8 and M9 mesh carries power
+# alone at the deck's widest strap (2 um) and least wide spacing (1 um), a
+# pitch of 6 um for each net, so that two or three straps of each net run
+# under every 16 um bump. VDD bumps lie at (30 + 60i, 30 + 60j) and VSS 30 um
+# further in x and y. The pitches are half those of the first grid, whose
+# drop was spread over every layer group (4.4% and 5.1% with the banks'
+# power). Strap offsets count from the core's corner to the strap's centre
+# line.
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 5.4
 
-set mesh_width  1.6
-set mesh_pitch  20.0
+set mesh_width  2.0
+set mesh_pitch  6.0
 set core_corner [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set mesh_offset [expr {10.0 - $core_corner}]
+set mesh_offset [expr {6.0 - $core_corner}]
 set mesh_space  [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $mesh_offset
