@@ -54,7 +54,8 @@
       "+test=latency",
       "+test=bankfull",
       "+test=overflow",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=fullset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2708,7 +2708,8 @@ module vireo_oqm_tb;
   // Four flows of two entries open the four ways of every set, the second
   // entry done before its head and settled before the heads are done. Four
   // flows fit a set, so none joins the overflow list. The same tags then
-  // open the ways again.
+  // open the ways again. The second entries are added after all four heads,
+  // so their lookups find each way's valid bit long after it was set.
   task automatic sweep_ways(input int bank);
     int        head [4];
     int        second [4];
@@ -2718,6 +2719,8 @@ module vireo_oqm_tb;
       for (int w = 0; w < 4; w++) begin
         tag[w] = tag_aimed(bank, set, $urandom);
         add_held(w, tag[w], ORDERED, head[w]);
+      end
+      for (int w = 0; w < 4; w++) begin
         add_held(4 + w, tag[w], ORDERED, second[w]);
         done(4 + w);
       end
@@ -2737,6 +2740,91 @@ module vireo_oqm_tb;
         wait_released(again[w], 400);
     end
     expect_status(R_BANK_OVF + 12'(4 * bank), 0, $sformatf("BANK_OVF%0d after every set was opened", bank));
+  endtask
+
+  // Add an entry and wait until its commit has reached the allocator, so
+  // that the next add takes the next free slot of the same group
+  task automatic add_placed(input int core, input bit [31:0] tag, input int kind, output int eid);
+    add_held(core, tag, kind, eid);
+    wait_cycles(10);
+  endtask
+
+  // Thirty-one lone heads fill one group of 32 slots. With egress held low,
+  // six of them use up the release credits and the waiting place, and the
+  // heads from the ninth slot of the group up are then done together, while
+  // the seventh and eighth stay not done. Each release the search then finds
+  // must be the lowest done head of the group.
+  task automatic select_group(input int bank);
+    int lone [31];
+    for (int i = 0; i < 31; i++)
+      add_placed(i, tag_in(bank), ORDERED, lone[i]);
+    eg_hold_low = 1;
+    for (int i = 0; i < 6; i++)
+      done(i);
+    wait_cycles(20);
+    for (int i = 8; i < 31; i++)
+      done(i);
+    wait_cycles(20);
+    eg_hold_low = 0;
+    for (int i = 0; i < 31; i++)
+      if (i < 6 || i > 7)
+        wait_released(lone[i], 600);
+    expect_not_released(lone[6], 10);
+    done(6);
+    done(7);
+    wait_released(lone[6], 300);
+    wait_released(lone[7], 300);
+  endtask
+
+  // Every slot of one bank in turn holds an UNTAGGED entry, then a head
+  // whose core switches it to ATOMIC behind a head not yet done, then that
+  // head. A long flow with its head held keeps every lower slot taken, and
+  // each step leaves one done member of it in the slot just probed. Each
+  // group of 32 slots also gets a search over many done heads at once.
+  //   UNTAGGED entry: released with its ordered bit clear after a tagged
+  //     entry was committed next to it
+  //   ORDERED head: not released by the DONE of its neighbour, and no head
+  //     response for its ATOMIC switch until the head ahead of it is done
+  task automatic sweep_heads(input int bank);
+    int        holder;
+    int        lone;
+    int        mover;
+    int        blocker;
+    int        member;
+    bit [31:0] flow_tag;
+    bit [31:0] blocker_tag;
+    int        e;
+
+    e = entries_per_bank;
+    flow_tag = tag_in(bank);
+    add_placed(31, flow_tag, ORDERED, holder);
+    for (int s = 1; s < e; s++) begin
+      if (s % 32 == 0 && s + 31 <= e)
+        select_group(bank);
+      if (s + 2 < e) begin
+        blocker_tag = tag_in(bank);
+        add_placed(0, tag_in(bank), UNTAGGED, lone);
+        add_placed(1, tag_in(bank), ORDERED, mover);
+        add_placed(2, blocker_tag, ORDERED, blocker);
+        done(0);
+        wait_released(lone, 300);
+        switch_to(1, blocker_tag, ATOMIC);
+        expect_no_response(mover, 24);
+        done(2);
+        wait_released(blocker, 300);
+        wait_response(mover, 300);
+        done(1);
+        wait_released(mover, 300);
+      end
+      add_placed(3 + s % 28, flow_tag, ORDERED, member);
+      done(3 + s % 28);
+    end
+    settle();
+    expect_status(R_BANK_FREE + 12'(4 * bank), 0, $sformatf("BANK_FREE%0d with every slot taken", bank));
+    done(31);
+    wait_released(holder, 300);
+    wait_released(member, 4 * e + 2000);
+    drain(4000);
   endtask
 
   // Two entries of one tag in the overflow list of a full set, the second
@@ -2818,6 +2906,7 @@ module vireo_oqm_tb;
       sweep_slots(b);
     for (int b = 0; b < 4; b++)
       sweep_ways(b);
+    sweep_heads(0);
     for (int b = 0; b < 4; b++)
       sweep_overflow(b);
     sweep_moves();
@@ -2826,6 +2915,196 @@ module vireo_oqm_tb;
     drain(4000);
     check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // fullset: the rate while one set stays full and its overflow list holds a member
+  // ==========================================================================
+
+  localparam int  HELD_FIRST  = CORES - 5;
+  localparam real RATE_MARGIN = 0.03;
+
+  bit [31:0]    fullset_pool[$];
+  bit           fullset_running;
+  bit           fullset_watching;
+  int           fullset_reads;
+
+  // Workload tags for a bank with one full set. No tag of the set's group is
+  // kept, since a new tag of that group joins the list behind the held member
+  // and waits there for the whole run. No other set of the bank gets more than
+  // four tags, so no other set can fill. Only these two limits make the list's
+  // length exact.
+  function automatic void fullset_tags(int bank, int group);
+    int per_set [256];
+    int set;
+    for (int s = 0; s < 256; s++)
+      per_set[s] = 0;
+    fullset_pool.delete();
+    while (fullset_pool.size() < 1024) begin
+      bit [31:0] tag;
+      tag = $urandom;
+      set = tag_set(tag);
+      if (tag_bank(tag) == bank) begin
+        if (set / 8 == group || per_set[set] == 4)
+          continue;
+        per_set[set]++;
+      end
+      fullset_pool.push_back(tag);
+    end
+  endfunction
+
+  // Workload settings with the held cores left out and the pool above
+  function automatic void fullset_defaults();
+    traffic_defaults();
+    tag_pool = fullset_pool;
+    for (int c = HELD_FIRST; c < CORES; c++)
+      core_auto[c] = 0;
+  endfunction
+
+  // Saturating workload traffic, rate over the workload run's steady window.
+  // With watch set, BANK_OVF of the bank is read while the traffic runs and
+  // must stay at the one held member.
+  task automatic fullset_traffic(input int bank, input longint packets, input bit watch,
+                                 output real cpp, output real spp, output int reads);
+    longint    start_count;
+    longint    start_cycle;
+    longint    window_start;
+    longint    window_end;
+    longint    first;
+    longint    last;
+    longint    switch_sum;
+    longint    count;
+    bit [31:0] listed;
+
+    fullset_defaults();
+    start_count = releases;
+    start_cycle = cyc;
+    fullset_reads = 0;
+    fullset_running = 1;
+    fullset_watching = watch;
+    start_traffic(packets);
+
+    // list length and counters read while traffic runs
+    fork
+      begin
+        while (fullset_running && fullset_watching) begin
+          ctl_read(R_BANK_OVF + 12'(4 * bank), listed);
+          fullset_reads++;
+          if (listed != 1) begin
+            fail($sformatf("fullset (3.8): BANK_OVF%0d read %0d under load, expected the 1 held member", bank, listed));
+            break;
+          end
+          if (fullset_reads % 16 == 0)
+            check_counters();
+          wait_cycles(100);
+        end
+        fullset_watching = 0;
+      end
+    join_none
+
+    wait_dispatched(packets, packets * 6);
+    stop_traffic(5000);
+    fullset_running = 0;
+    while (fullset_watching)
+      @(posedge clk);
+    reads = fullset_reads;
+
+    // steady window as in the workload run
+    window_start = start_count + packets / 6;
+    window_end = start_count + packets * 9 / 10 - 1;
+    if (release_edges.size() <= window_end) begin
+      cpp = real'(cyc - start_cycle) / real'(releases > start_count ? releases - start_count : 1);
+      spp = 0.0;
+      fail($sformatf("fullset (3.9): %0d of %0d packets released in %0d cycles", releases - start_count,
+                     packets, cyc - start_cycle));
+      return;
+    end
+    first = release_edges[window_start];
+    last = release_edges[window_end];
+    cpp = real'(last - first) / real'(window_end - window_start);
+    switch_sum = 0;
+    count = 0;
+    for (int i = model.first_after_reset; i < model.entry_count; i++)
+      if (model.e_shown[i] >= first && model.e_shown[i] <= last) begin
+        switch_sum += model.e_switches[i];
+        count++;
+      end
+    spp = count > 0 ? real'(switch_sum) / real'(count) : 0.0;
+  endtask
+
+  // One bank: the rate without and then with a full set and one overflow
+  // member, from the same cores and tags
+  task automatic fullset_in_bank(input int bank, input int set, input longint packets);
+    int        way [4];
+    int        member;
+    real       open_cpp;
+    real       open_spp;
+    real       full_cpp;
+    real       full_spp;
+    int        reads;
+
+    fullset_tags(bank, set / 8);
+    fullset_traffic(bank, packets, 0, open_cpp, open_spp, reads);
+    drain(4000);
+    manual_cores();
+
+    // four held flows fill the set, and a fifth held flow joins the list
+    for (int i = 0; i < 4; i++)
+      add_held(HELD_FIRST + i, tag_aimed(bank, set, $urandom), ORDERED, way[i]);
+    add_held(HELD_FIRST + 4, tag_aimed(bank, set, $urandom), ORDERED, member);
+    settle();
+    check_one_bank(bank, 5, 1, 1);
+
+    fullset_traffic(bank, packets, 1, full_cpp, full_spp, reads);
+    expect_status(R_BANK_OVF + 12'(4 * bank), 1, $sformatf("BANK_OVF%0d after the traffic", bank));
+    for (int i = 0; i < 4; i++)
+      if (model.e_shown[way[i]] >= 0)
+        fail($sformatf("fullset (3.7): held entry %0d released before its DONE", way[i]));
+    if (model.e_shown[member] >= 0)
+      fail($sformatf("fullset (3.7): held overflow member %0d released before its DONE", member));
+
+    $display("fullset: bank %0d set %0d, %0.3f cycles per packet with the set full and one member listed, %0.3f without",
+             bank, set, full_cpp, open_cpp);
+    $display("fullset: bank %0d, %0.3f and %0.3f switches per packet, BANK_OVF%0d read %0d times under load",
+             bank, full_spp, open_spp, bank, reads);
+
+    // The held cores leave 27 to offer load, and the loop of each core bounds
+    // the rate, so the rate is compared with the same cores' rate before the
+    // set filled rather than with the limit of 2.0.
+    if (full_cpp > open_cpp * (1.0 + RATE_MARGIN))
+      fail($sformatf("rate (3.8, 3.9): %0.3f cycles per packet with a full set in bank %0d, %0.3f before it filled",
+                     full_cpp, bank, open_cpp));
+    if (full_spp < 2.0)
+      fail($sformatf("fullset: %0.3f switches per packet, expected at least 2.0", full_spp));
+    if (reads < 10)
+      fail($sformatf("fullset: BANK_OVF%0d read only %0d times under load", bank, reads));
+
+    // release the set and its member
+    for (int i = 0; i < 4; i++)
+      done(HELD_FIRST + i);
+    done(HELD_FIRST + 4);
+    for (int i = 0; i < 4; i++)
+      wait_released(way[i], 600);
+    wait_released(member, 600);
+    stop_traffic(20000);
+    drain(20000);
+    manual_cores();
+    check_one_bank(bank, 0, 0, 1);
+    check_counters();
+  endtask
+
+  task automatic run_fullset();
+    longint packets;
+    if (!$value$plusargs("packets=%d", packets))
+      packets = 6000;
+    traffic_defaults();
+    manual_cores();
+    fullset_in_bank(1, 77, packets);
+    if (!$test$plusargs("one_bank")) begin
+      fullset_in_bank(0, 130, packets);
+      fullset_in_bank(2, 9, packets);
+      fullset_in_bank(3, 250, packets);
+    end
   endtask
 
   // ==========================================================================
@@ -2907,6 +3186,7 @@ module vireo_oqm_tb;
     case (test_name)
       "workload":   max_cycles = 60000;
       "sweep":      max_cycles = 2000000;
+      "fullset":    max_cycles = 400000;
       default:      max_cycles = 200000;
     endcase
     if (test_name == "reset_min")
@@ -2934,6 +3214,7 @@ module vireo_oqm_tb;
       "reset_ctl":    run_reset_ctl();
       "reset_min":    run_reset_min();
       "sweep":        run_sweep();
+      "fullset":      run_fullset();
       default:    fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
