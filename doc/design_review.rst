@@ -160,12 +160,13 @@ fix of each has been adopted in the specification.
    |        | slot, E2 took it and joined T ahead of   |          |                                          | exchange grant and the   | an entry    |
    |        | E1.                                      |          |                                          | exchange entry           |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | R2-3   | One full set sent every later new flow   | medium   | Overflow members are counted per group   | bench overflow, bank     | Adopted,    |
-   |        | of its bank into the single overflow     |          | of eight sets. A tag that misses joins   | overflow                 | rate after  |
-   |        | list, because a tag that misses must     |          | the list only while its group's count is |                          | drain open  |
-   |        | join the list while it is not empty.     |          | not zero or its own set is full.         |                          |             |
-   |        | Under load the list never empties and    |          |                                          |                          |             |
-   |        | the whole bank stays slow.               |          |                                          |                          |             |
+   | R2-3   | One full set sent every later new flow   | medium   | Overflow members are counted per group   | bench overflow, bank     | Confirmed:  |
+   |        | of its bank into the single overflow     |          | of eight sets. A tag that misses joins   | overflow, bench fullset  | fullset     |
+   |        | list, because a tag that misses must     |          | the list only while its group's count is | (a set held full under   | fails if    |
+   |        | join the list while it is not empty.     |          | not zero or its own set is full.         | the workload's mix)      | any miss    |
+   |        | Under load the list never empties and    |          |                                          |                          | joins a     |
+   |        | the whole bank stays slow.               |          |                                          |                          | non-empty   |
+   |        |                                          |          |                                          |                          | list        |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | R2-4   | Indices are issued in order and reissued | medium   | The pair is chosen by the index's low    | bench workload, unit     | Confirmed:  |
    |        | in release order, so runs of consecutive |          | bit, so consecutive packets alternate    | store sustained run      | store run   |

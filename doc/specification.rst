@@ -44,7 +44,11 @@ The main figures of the block are listed below.
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               nine cycles (bench run ``latency``), limit 12
+   RTL freeze                    at commit ad5c1a0, the last to change rtl/
    ============================  =================================================
+
+The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. It is a parameter of
 ``vireo_oqm`` and of ``oqm_bank`` with equal defaults, and the top

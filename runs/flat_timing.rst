@@ -251,3 +251,35 @@ The shift mode gave the same clock figures and hold slack. The earliest
 sinks at the slow corner are the registers of ``u_ctl.counter[1]`` (483.2 ps
 early), and the latest the ``u_add_tracker.seen_*`` registers on the banks'
 boundary branches (623.7 ps late). Flat skew stays open.
+
+8 Build of the revised grid
+===========================
+
+``make flat-timing`` and ``make measure-vireo_oqm`` ran on the top built
+from commit 2707316's flow (the revised grid and the clock hub's padding),
+with the bank of the earlier builds. The figures are listed below.
+
+.. table:: Flat figures, build of the revised grid
+
+   ========================  =========  =========  ==========
+   Figure                    Slow       Fast       Limit
+   ========================  =========  =========  ==========
+   Setup WNS, func           +0.9       +145.8     0
+   Hold WNS, func            +21.8      +7.8       0
+   Insertion                 616.1      378.4      650
+   Flat skew                 129.1      93.1       120
+   Skew in each bank         47.9       34.0       60
+   Hold buffers, top         3.88%                 under 7%
+   SLVT share, top           10.43%                25%
+   Plain top channels        12.00 um              12 um
+   ========================  =========  =========  ==========
+
+The shift mode gave the same clock figures and hold slack. The earliest
+sinks at the slow corner now are the top's registers at the move pool, the
+core table and the control port (480.8 ps early), and the latest the gated
+``u_ctl.counter`` registers (616.1 ps late, 13 ps after the next group).
+Flat skew stays open. The worst setup path, +0.9 ps, runs from
+``u_core_table.rsp_core`` to the output port ``cc7_rsp_core``, timed
+against the flat reference of section 6; paths across the partition
+boundaries keep at least 63.6 ps of setup and 76.9 ps of hold at the slow
+corner.

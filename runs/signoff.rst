@@ -275,3 +275,146 @@ their pitch, and M5 at half its pitch, with the bump sources on every strap
 of the net under each bump. It costs M5 to M7 routing tracks that the top
 needs for its crossings of the banks, so it must be judged at global route
 and by sign-off's slack before it stands. It has not been built.
+
+8 Revised grid of the top, and the bank's mutants with the sweep run
+====================================================================
+
+The top was built again at 8 threads from commit 2707316's flow: M5 and
+M6 straps at 5.4 um, M7 at 10.8 um, M8 and M9 at 2 um straps on a 6 um
+pitch for each net, and 12 sites of padding a side for the clock hub's
+strong buffers and the clock gates. An earlier estimate on a trial of the
+same grid had placed the worst drop at the hub, where twenty-odd strong
+buffers and six gates stood on a few rail segments between two M5 straps
+(12.6 mV against about 5 mV around it); spreading them in the estimate took
+the drop from 1.79% to 0.99%. The build routed with no router violation,
+flow setup slack +23.7 ps and hold +13.9 ps, 76,642 cells, 3.88% hold
+buffers and 10.4% SLVT.
+
+``signoff run signoff/vireo_oqm.toml --only routing,slack,power,ir`` on it
+read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1233 s
+   PASS  power        4 of 4 items passed, 1403 s
+   OPEN  ir           0 of 2 items passed, 2084 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89)
+           error drop/VSS: power.sources: ['M9', 363.0, 188.0] lies on no wire of VSS
+   PASS  routing      6 of 6 items passed, 2118 s
+   figures: setup_slack_ns=0.011703 hold_slack_ns=0.007247 power_mw=268.7
+
+The VSS error came from source points on the strap at x 363 above the
+strap's end at y 187; scripts/bump_sources.py now keeps a point only where
+the whole strap width lies over the block, and the configuration's lists
+were generated again. In the VDD solution the four worst nodes are the four
+banks (20.8, 12.5, 12.0 and 10.1 mV); the top's own cells reach 5.8 mV
+(0.83%). The current file shows where the banks' current enters: every
+M5 supply pin of a bank takes its share at one node, its midpoint (y 95.85
+in the lower banks, 298.89 in the mirrored ``u_bank3``), about 2 mA a pin
+through the one M5-to-M6 via beside it. The lower banks' row lies 0.27 um
+from an M6 strap and 6 um from a row of VDD bumps; ``u_bank3``'s lies 1.9
+um from the nearest M6 strap and 29 um from its bumps. The bank's cells
+draw along the whole length of those pins, through their rails, so the
+feed at one row is harsher than the bank's current is. Meeting it would
+take M6 and M7 straps over the banks far denser than these, on the tracks
+that the top's crossings use; it stays open as a tool row. ``make ir-layers``, which loads
+each bank's 49.6 mW as the bank's own power and lets the layout tool's
+solver spread it over the bank's pins, read on the same build:
+
+.. code-block:: text
+
+   IR VDD drop 1.00%
+   IR VDD share of M1 M2     0.36 points
+   IR VDD share of vias 1-4  0.20 points
+   IR VSS drop 1.04%
+   IR VSS share of M1 M2     0.29 points
+   IR VSS share of vias 1-4  0.21 points
+
+It runs in CI and fails above 1.5%; it exited 1 on the build of 6fbe7bd
+(4.42% and 5.14%, section 7).
+
+The bank's bench gained a sweep run (every slot of every bank as a lone
+head and as a done member of one long flow, every set's four ways, an
+overflow pair in a set of every group, every core moving out of every bank,
+twelve moves into one bank in one cycle), and the bank's runs are now
+workload, latency, bankfull, overflow and sweep. ``signoff run
+signoff/oqm_bank.toml --only lock,design,bench`` passed (8 of 8 bench
+items, the runs taking 47 s), and ``--only coverage,mutants`` read:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 478 s
+   FAIL  mutants      1 of 3 items passed, 1124 s
+           fail pending/control: nothing fails under the pending row oqm_bank:mutants:control: remove the row
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
+The control draw now passes and its row was removed. Of the eight
+survivors of the draw over all modules, two look unobservable from the
+RTL: the reset value of ``slot[17].done``, which the slot's first commit
+rewrites before anything reads it, and bit 10 of a group's overflow count,
+which cannot pass the bank's 832 entries. The others lie in one slot's
+mark and commit logic, one way's valid bit, one group's head select and
+the append unit's second word.
+
+9 Top, whole run on the revised grid
+====================================
+
+``signoff run signoff/vireo_oqm.toml`` read the top built from commit
+2707316's flow (section 8) and ended after 96 minutes, beside a bench
+build of the bank. Its verdict lines were these:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 101 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  placement    4 of 4 items passed, 223 s
+   PASS  equiv        6 of 6 items passed, 323 s
+   PASS  crossings    7 of 7 items passed, 332 s
+   PASS  grid         7 of 7 items passed, 410 s
+   PASS  bench        15 of 15 items passed, 446 s
+   PASS  rtl          6 of 6 items passed, 627 s
+   PASS  coverage     3 of 3 items passed, 841 s
+   PASS  gatesim      22 of 22 items passed, 1553 s
+   PASS  macros       15 of 15 items passed, 1568 s
+   PASS  parasitics   3 of 3 items passed, 1948 s
+   PASS  electrical   13 of 13 items passed, 1948 s
+   PASS  slack        36 of 36 items passed, 1966 s
+   PASS  corners      11 of 11 items passed, 1983 s
+   PASS  power        4 of 4 items passed, 2241 s
+   PASS  lvs          7 of 7 items passed, 2386 s
+   OPEN  ir           0 of 2 items passed, 3189 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89)
+           fail drop/VSS: 2.7274 % (at most 1.5), 19.1 mV at u_bank3 (85.77, 298.883)
+   PASS  mutants      2 of 2 items passed, 3324 s
+   PASS  routing      6 of 6 items passed, 4009 s
+   FAIL  drc          3 of 4 items passed, 5060 s
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (115.68, 374.51) in vireo_oqm, (115.65, 374.51) in vireo_oqm; stock blocks have none
+           note: the deck ran on 406 of the die's 2028 windows; --seed draws others
+   ERROR sdc          0 of 1 items passed, 5709 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   0 of 1 items passed, 5709 s
+   ERROR clocks       0 of 1 items passed, 5709 s
+   ERROR constrained  0 of 1 items passed, 5709 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail oqm_bank: no run of its own has judged this GDS
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: synth_cells=58774 die_area_um2=1.9812e+05 cell_area_um2=10662
+            power_mw=268.7 setup_slack_ns=0.011703 hold_slack_ns=0.007247
+   SIGNOFF FAIL vireo_oqm (not signed off): 22 passed; failed: drc, clocks,
+            sdc, constrained, exceptions, levels, record; open: ir
+
+The static drop is the tool row of section 8; VSS, now with valid
+sources, reads 2.73% at ``u_bank3``'s row. The two DRC markers lie inside
+``u_bank3``'s own layout, with no shape of the top near them: an M4 wire
+of the bank ends 30 nm from the M4 pad of a VIA45 that sits 12 nm across
+the track, which the bank's router took as legal. The bank's whole run of
+section 4 drew other windows and passed. It stays listed; a repair of the
+bank's route there has not been made. The timing audit behind sdc,
+exceptions, clocks and constrained repeated "No common period was found
+between clocks clk and ctl_clk" 835 times and had not ended within its
+time-out; the configuration now gives the top a patience of 8, and the run
+has not been repeated. The levels check wants a whole run of the bank on
+the bank's present GDS, which the merge fix of section 7 streamed again,
+and the record check wants this run made with --record.

@@ -5,6 +5,10 @@
 include = "signoff/vireo_oqm.limits.toml"
 design  = "design.json"
 
+# The flat timing audit of the top (clocks, sdc, constrained, exceptions)
+# had not ended within three times the default time-outs
+patience = 8
+
 # The bank's views, written by its own flow one corner at a session
 [vars]
 bank_views = "build/oqm_bank/views"
