@@ -418,3 +418,25 @@ time-out; the configuration now gives the top a patience of 8, and the run
 has not been repeated. The levels check wants a whole run of the bank on
 the bank's present GDS, which the merge fix of section 7 streamed again,
 and the record check wants this run made with --record.
+
+10 Bank, whole run with the sweep and fullset runs
+==================================================
+
+``signoff run signoff/oqm_bank.toml --record`` read the bank of the same
+build as section 4 with the bench of commit 2bcd49a, beside a clean-clone
+CI run, and took about 130 minutes. It passed 25 checks, bench (9 of 9), drc,
+lvs, slack, routing, power, ir, sdc, clocks, constrained and exceptions
+among them, and wrote the same figures to runs/signoff.csv. Two failed:
+
+.. code-block:: text
+
+   FAIL  gatesim      11 of 12 items passed, 6567 s
+           fail final/test=sweep: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+   FAIL  mutants      2 of 3 items passed, 6669 s
+           fail pending/all: nothing fails under the pending row oqm_bank:mutants:all: remove the row
+
+The run read the pending list as it stood at its start; the mutants row
+was removed by commit 83925ae, and the CI run of that commit passed the
+bank's mutants with 27 of 30 and 18 of 20 caught. The sweep run, about
+330,000 cycles, did not end at gate level within the time-out on the
+loaded machine; it is listed.
