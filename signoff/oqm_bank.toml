@@ -5,6 +5,10 @@
 include = "signoff/oqm_bank.limits.toml"
 design  = "designs/oqm_bank.json"
 
+# The gate-level sweep run (about 330,000 cycles at each of four starts) gave
+# no verdict within the default 20 minutes on the routed netlist
+patience = 3
+
 [files]
 synth = "build/oqm_bank/synth.v"
 def   = "build/oqm_bank/final.def"

@@ -10,7 +10,7 @@ oqm_bank.macros         = fakeram_256x64 fakeram7_256x32
 oqm_bank.blocks         =
 oqm_bank.sdc            = constraints/oqm_bank.func.sdc
 oqm_bank.shift_sdc      = constraints/oqm_bank.shift.sdc
-oqm_bank.stages         = floorplan place clock route final
+oqm_bank.stages         = floorplan place clock route eco final
 oqm_bank.parameters     = ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
 
 # Slots of each bank. Synthesis overrides the RTL's default with it, so the two
