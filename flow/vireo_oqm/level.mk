@@ -11,7 +11,7 @@ vireo_oqm.macros         = fakeram7_256x256 fakeram7_2048x39
 vireo_oqm.blocks         = oqm_bank
 vireo_oqm.sdc            = constraints/vireo_oqm.func.sdc
 vireo_oqm.shift_sdc      = constraints/vireo_oqm.shift.sdc
-vireo_oqm.stages         = floorplan place clock route final
+vireo_oqm.stages         = floorplan place clock route eco final
 
 # Flops map to DFFHQN, whose scan twin is SDFH. Scan flops and clock gates come
 # from the flow and the RTL, never from synthesis.

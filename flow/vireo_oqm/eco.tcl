@@ -1,0 +1,295 @@
+# =============================================================================
+# eco.tcl  vireo_oqm clock arrivals of the top's outlying registers
+# =============================================================================
+# On the routed top, flat timing (scripts/flat_timing.tcl, slow corner) read
+# 129.1 ps of skew against 120 (runs/flat_timing.rst). Its extremes were the
+# top's own registers: 32 counter registers behind one clock gate of the
+# control block, late at up to 616.1 ps, and about 260 registers of the
+# move-in pool, the work-add input, the crossbar and the control block, early
+# from 480.8 ps. The banks' own registers and SRAMs, which the top cannot
+# move, spanned 486.4 ps (u_bank3's earliest, early arrival) to 606.1 ps
+# (u_bank2's latest SRAM clock pin, late arrival) in that run. With every
+# sink of the top inside a window a little within that span, flat skew is at
+# most the span less the shared trunk's credit (6.2 ps), about 113.5 ps.
+#
+# The stage changes cell flavours alone (SLVT, LVT, RVT), whose layouts have
+# the same pins, so the routed wires stay as they are:
+#   - the clock cells above a late group, nearest the group first, take
+#     faster flavours while the group is late;
+#   - the leaf buffer of an early register, or failing that the buffer
+#     ahead of it, takes a slower flavour while the register is early.
+# A change is kept only if the sinks below the cell come nearer the window
+# and none leaves it, and the worst setup and hold slack of every scene stay
+# at or above the lesser of their value before the stage and a floor of 5 ps.
+# The report lists every change and any sink still outside the window; flat
+# timing judges the result.
+
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/clock_tree.tcl
+
+set corners {slow fast}
+read_stage_corners $::env(STAGE_INPUT) $corners
+read_modes $corners 1
+source $::env(LEVEL_DIR)/setup.tcl
+read_spef $::env(BUILD_DIR)/route.spef
+
+set block [ord::get_db_block]
+
+# Window of the top's clock sinks at the slow corner, ps
+set early_floor  488.0
+set late_ceiling 604.0
+# Least slack that a change may leave where a scene had more, ps
+set slack_floor  5.0
+
+# -----------------------------------------------------------------------------
+# Sinks and the tree above them
+# -----------------------------------------------------------------------------
+
+# Clock pins of the top's own registers and SRAMs on clk; the banks' clock
+# pins lead into their own trees, and clock gates are no sinks
+set sink_set [dict create]
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set cell [$pin instance]
+    if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] eq "oqm_bank"} {
+        continue
+    }
+    dict set sink_set [get_full_name $pin] 1
+}
+set sinks [dict keys $sink_set]
+if {![llength $sinks]} {
+    error "eco: no clock sink of clk found at the top"
+}
+
+# {early late} of a sink at the slow corner
+proc slow_arrival {pin} {
+    set times [pin_arrival [get_pins $pin] slow]
+    if {![llength $times]} {
+        error "eco: no arrival at $pin"
+    }
+    return $times
+}
+
+# Name of the cell that drives the net of a pin, or "" where none does
+proc driver_of {pin} {
+    set driver [get_pins -quiet -of_objects [[get_pins $pin] net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    get_full_name [$driver instance]
+}
+
+# Clock input pin of a clock cell (a buffer's A, a gate's CLK)
+proc clock_input {cell} {
+    set inputs [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+    foreach pin $inputs {
+        if {[get_property $pin is_clock]} {
+            return [get_full_name $pin]
+        }
+    }
+    get_full_name [lindex $inputs 0]
+}
+
+# Clock pins of the top's sinks below a cell, through buffers and gates
+proc sinks_below {cell} {
+    set found {}
+    set outs [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+    set nets [lmap out $outs { $out net }]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set name [get_full_name $pin]
+            set inst [$pin instance]
+            if {[dict exists $::sink_set $name]} {
+                lappend found $name
+            } elseif {[get_property $inst is_buffer] ||
+                      ([get_property $inst is_clock_gate] && [get_property $pin is_clock])} {
+                foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+                    lappend nets [$out net]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# {early_min late_max} over sinks
+proc window_of {pins} {
+    set early inf
+    set late -inf
+    foreach pin $pins {
+        lassign [slow_arrival $pin] e l
+        set early [expr {min($early, $e)}]
+        set late  [expr {max($late, $l)}]
+    }
+    list $early $late
+}
+
+# How far a set of sinks lies outside the window, ps (0 inside it)
+proc outside {pins} {
+    lassign [window_of $pins] early late
+    expr {max(0.0, $::early_floor - $early) + max(0.0, $late - $::late_ceiling)}
+}
+
+# -----------------------------------------------------------------------------
+# Slack guard
+# -----------------------------------------------------------------------------
+
+proc scene_slacks {} {
+    set result [dict create]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        dict set result $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+    return $result
+}
+
+set slacks_before [scene_slacks]
+
+proc slacks_held {} {
+    dict for {scene slacks} [scene_slacks] {
+        lassign $slacks setup hold
+        lassign [dict get $::slacks_before $scene] setup0 hold0
+        if {$setup < min($setup0, $::slack_floor) || $hold < min($hold0, $::slack_floor)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# -----------------------------------------------------------------------------
+# Flavour steps
+# -----------------------------------------------------------------------------
+
+proc flavour_of {cell} {
+    set master [[[ord::get_db_block] findInst $cell] getMaster]
+    if {[regexp {_(R|L|SL)$} [$master getName] -> flavour]} {
+        return $flavour
+    }
+    return ""
+}
+
+proc set_cell_flavour {cell flavour} {
+    set_flavour [list [[ord::get_db_block] findInst $cell]] $flavour
+}
+
+set faster_flavour {R L L SL}
+set slower_flavour {SL L L R}
+
+set changes {}
+
+# Steps a cell's flavour towards $direction (faster or slower) while that
+# brings its sinks nearer the window, keeps them all out of the far side and
+# holds the slacks. Returns 1 if the cell changed.
+proc step_cell {cell direction} {
+    set steps [dict create {*}[set ::${direction}_flavour]]
+    set below [sinks_below $cell]
+    if {![llength $below]} {
+        return 0
+    }
+    set changed 0
+    while {1} {
+        set from [flavour_of $cell]
+        if {![dict exists $steps $from]} {
+            break
+        }
+        set to [dict get $steps $from]
+        set before [outside $below]
+        set_cell_flavour $cell $to
+        set after [outside $below]
+        if {$after < $before - 0.05 && [slacks_held]} {
+            lappend ::changes [list $cell $from $to [llength $below] $before $after]
+            set changed 1
+            if {$after == 0.0} {
+                break
+            }
+        } else {
+            set_cell_flavour $cell $from
+            break
+        }
+    }
+    return $changed
+}
+
+# -----------------------------------------------------------------------------
+# Late sinks: the cells above them, nearest first, up to six levels
+# -----------------------------------------------------------------------------
+
+set outside_before [window_of $sinks]
+set late {}
+set early {}
+foreach pin $sinks {
+    lassign [slow_arrival $pin] e l
+    if {$l > $late_ceiling} {
+        lappend late $pin
+    }
+    if {$e < $early_floor} {
+        lappend early $pin
+    }
+}
+set late_count [llength $late]
+set early_count [llength $early]
+
+set tried [dict create]
+foreach pin $late {
+    set cell [driver_of $pin]
+    for {set level 0} {$level < 6 && $cell ne "" && ![dict exists $tried $cell]} {incr level} {
+        dict set tried $cell 1
+        if {[lindex [slow_arrival $pin] 1] <= $late_ceiling} {
+            break
+        }
+        step_cell $cell faster
+        set cell [driver_of [clock_input $cell]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Early sinks: the leaf buffer, then the buffer ahead of it
+# -----------------------------------------------------------------------------
+
+set tried [dict create]
+foreach pin $early {
+    set cell [driver_of $pin]
+    for {set level 0} {$level < 2 && $cell ne "" && ![dict exists $tried $cell]} {incr level} {
+        dict set tried $cell 1
+        if {[lindex [slow_arrival $pin] 0] >= $early_floor} {
+            break
+        }
+        step_cell $cell slower
+        set cell [driver_of [clock_input $cell]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Report and database
+# -----------------------------------------------------------------------------
+
+set left {}
+foreach pin $sinks {
+    lassign [slow_arrival $pin] e l
+    if {$e < $early_floor - 0.05 || $l > $late_ceiling + 0.05} {
+        lappend left [format "%s %.1f %.1f" $pin $e $l]
+    }
+}
+
+set report [open $::env(BUILD_DIR)/reports/eco.rpt w]
+puts $report [format "window at the slow corner: early arrival from %.1f ps, late arrival to %.1f ps" \
+    $early_floor $late_ceiling]
+puts $report [format "top sinks on clk: %d; before the stage %d late and %d early, range %.1f to %.1f ps" \
+    [llength $sinks] $late_count $early_count {*}$outside_before]
+puts $report "changes (cell, flavour from, to, sinks below, ps outside the window before and after):"
+foreach change $changes {
+    puts $report [format "  %s %s %s %d %.1f %.1f" {*}$change]
+}
+puts $report [format "after the stage: range %.1f to %.1f ps, %d sinks outside the window" \
+    {*}[window_of $sinks] [llength $left]]
+foreach line [lrange $left 0 49] {
+    puts $report "  $line"
+}
+puts $report "worst slack by scene, setup and hold, before and after:"
+set slacks_after [scene_slacks]
+dict for {scene slacks} $slacks_before {
+    puts $report [format "  %-12s %8.1f %8.1f   %8.1f %8.1f" $scene {*}$slacks {*}[dict get $slacks_after $scene]]
+}
+close $report
+
+save_stage eco
+puts "eco: [llength $changes] flavour changes, [llength $left] top sinks outside the window"
