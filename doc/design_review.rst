@@ -116,10 +116,12 @@ specification.
    |        | signal pins, and two stacked rows were   |          | um (AR-14).                              | floorplan check holds    |             |
    |        | 333 um tall against a leg of 173 um.     |          |                                          | old targets              |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | DR-11  | The skew budgets used the whole limit    | medium   | Bank tree ± 15 ps, bank pin window ± 10  | *Bank clock tree* for    | Open        |
-   |        | before OCV. A bank tree of 250 ± 30 ps   |          | ps, boundary registers on their bank's   | the bank. Flat skew and  |             |
-   |        | gave 77 ps in a bank with 5% OCV, and    |          | branch. Skew is measured with the        | insertion not yet        |             |
-   |        | the flat spread was 145 ps.              |          | derates of sign-off.                     | measured                 |             |
+   | DR-11  | The skew budgets used the whole limit    | medium   | Bank tree ± 15 ps, bank pin window ± 10  | *Bank clock tree*; make  | Fixed       |
+   |        | before OCV. A bank tree of 250 ± 30 ps   |          | ps, boundary registers on their bank's   | flat-timing on the build |             |
+   |        | gave 77 ps in a bank with 5% OCV, and    |          | branch. Skew is measured with the        | of d265286: flat skew    |             |
+   |        | the flat spread was 145 ps.              |          | derates of sign-off. The top's eco stage | 119.2 ps (SS), 93.1 ps   |             |
+   |        |                                          |          | moves its latest gated group into the    | (FF), 47.9 ps in each    |             |
+   |        |                                          |          | banks' span.                             | bank                     |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | DR-12  | Six lesser points. Four responses of one | low      | A pending bit per core with round robin  | bench ordering, bench    | Fixed       |
    |        | cluster could complete in one cycle. The |          | in each cluster. The egress word holds   | latency, bench           |             |

@@ -46,11 +46,11 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean top register arrival ``M``     550 ps              551.1   404.2   318.5
-   Earliest top register or SRAM       530 ps              541.7   393.5   306.1
-   Latest top register or SRAM         570 ps              572.9   425.4   338.9
-   Latest sink, flat, late derate      at most 650 ps      615.3           372.2
-   Flat skew, derated                  at most 120 ps      134.4           94.7
+   Mean top register arrival ``M``     550 ps              543.7   400.7   317.3
+   Earliest top register or SRAM       530 ps              513.5   385.7   302.7
+   Latest top register or SRAM         570 ps              563.9   430.8   351.3
+   Latest sink, flat, late derate      at most 650 ps      606.1           378.4
+   Flat skew, derated                  at most 120 ps      119.2           93.1
    ==================================  ==================  ======  ======  ======
 
 The first three rows are midpoints of early and late arrival from the top's
@@ -68,13 +68,17 @@ in ps. Inside the bank the tree reaches its registers and SRAMs in 238.2 to
    ===========  ==================  ======  ======  ======
    Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps      297.6   221.7   177.6
-   ``u_bank1``  300 ps ± 10 ps      299.0   217.8   170.3
-   ``u_bank2``  300 ps ± 10 ps      298.5   220.1   174.9
-   ``u_bank3``  300 ps ± 10 ps      303.4   226.0   180.9
+   ``u_bank0``  300 ps ± 10 ps      297.4   224.7   181.9
+   ``u_bank1``  300 ps ± 10 ps      297.5   220.6   175.1
+   ``u_bank2``  300 ps ± 10 ps      300.6   225.9   182.0
+   ``u_bank3``  300 ps ± 10 ps      293.3   222.1   180.2
    ===========  ==================  ======  ======  ======
 
-These figures come from the build of commit cb8bf87.
+These figures come from the build of commit d265286. The earliest top
+registers are ``u_bank0``'s boundary registers (midpoint 513.5 ps at SS),
+whose tree taps the trunk at its start; they lie below the planned band of
+550 ps ± 20 ps, and flat skew, the figure that the specification limits,
+stays within its 120 ps with them.
 
 3 Port timing
 =============

@@ -283,3 +283,54 @@ Flat skew stays open. The worst setup path, +0.9 ps, runs from
 against the flat reference of section 6; paths across the partition
 boundaries keep at least 63.6 ps of setup and 76.9 ps of hold at the slow
 corner.
+
+9 Top clock ECO
+===============
+
+The extremes of section 8 were the top's own sinks: the 32 registers behind
+the clock gate of ``u_ctl.counter[4]``, latest at 616.1 ps, and about 260
+boundary registers of ``u_bank0``, earliest at 480.8 ps. The banks' own
+registers and SRAMs spanned 486.4 ps (``u_bank3``, early arrival) to
+606.1 ps (``u_bank2``'s SRAM clock pins, late arrival), and the trunk that
+every sink shares gives 6.2 ps of credit, so flat skew stays within 120 ps
+once every top sink lies inside that span.
+
+The stage ``eco`` (flow/vireo_oqm/eco.tcl), between routing and the final
+stage, changes cell flavours alone, so no wire moves. It steps the clock
+cells above a late group to faster flavours and the leaf buffer of an
+early register (or the buffer ahead of it) to a slower one, within a
+window of 488 to 604 ps, and keeps a change only where the sinks below come
+nearer the window and every scene's worst setup and hold slack stays at or
+above the lesser of its value and 5 ps. On the routed top it made one
+change: the root buffer behind the gate of ``u_ctl.counter[4]`` went from
+RVT to LVT, and those registers from 616.1 to 603.7 ps. The early boundary
+registers of ``u_bank0`` sit on a tree that is RVT from its root, at the
+trunk's start, so no slower flavour is left for them; 261 sinks stay below
+488 ps and are listed in build/vireo_oqm/reports/eco.rpt. Slack at the top
+was unchanged (setup +23.7 ps, hold +13.9 ps).
+
+``make flat-timing`` and ``make measure-vireo_oqm`` on the rebuilt top, with
+the bank of *Bank routing and views*, section 6, on commit d265286:
+
+.. table:: Flat figures, build of the clock ECO
+
+   ========================  =========  =========  ==========
+   Figure                    Slow       Fast       Limit
+   ========================  =========  =========  ==========
+   Setup WNS, func           +14.4      +145.9     0
+   Hold WNS, func            +21.8      +7.8       0
+   Insertion                 606.1      378.4      650
+   Flat skew                 119.2      93.1       120
+   Skew in each bank         47.9       34.0       60
+   ========================  =========  =========  ==========
+
+The shift mode gave the same clock figures. Flat skew now meets its limit,
+with 0.8 ps to spare at the slow corner: its ends are ``u_bank0``'s
+boundary registers (480.8 ps early) and ``u_bank2``'s SRAM clock pins
+(606.1 ps late), whose pin net runs unbuffered under the notch with a slew
+of 97 ps. Both could only move with a change of cell size or an added
+buffer, which needs the router again; that was not done. Setup rose from
++0.9 to +14.4 ps because the flat reference of the port budgets, the
+register at the mean arrival, moved with the counter group. The boundary
+crossings keep at least 54.3 ps of setup and 76.9 ps of hold at the slow
+corner.

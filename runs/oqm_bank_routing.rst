@@ -166,3 +166,41 @@ The SRAMs' timing rests on typical-only views with a 10% derate, so every
 path that touches them is an estimate. The RTL's own default of
 ``ENTRIES_PER_BANK`` is now 832 too, and synthesis of that RTL gave the same
 netlist, byte for byte.
+
+6 Supply vias against the M4 end spacing
+========================================
+
+The top's whole sign-off run (*Sign-off runs*, section 9) found two markers
+of the deck's M4 end spacing rule (M4.S.2, 40 nm) inside ``u_bank3``. The
+bank's own GDS, searched whole with a short KLayout script (M4 merged,
+spacing under 40 nm between vertical edges that face each other), held five:
+each an SRAM ``rd_out`` wire that leaves the macro's pin 30 nm from the M4
+pad of a VIA45 that joins the SRAM's M4 supply bar to the core's M5 strap at
+x 110.59 um. The router keeps the technology LEF's 24 nm there.
+
+The stage ``eco`` (flow/oqm_bank/eco.tcl), between routing and the final
+stage, reads the routed database, lists every supply via whose M4 box lies
+under 40 nm in x from a signal net's M4 wire, via pad or macro pin that it
+overlaps in y, removes each with the rest of its stack at that point, and
+searches again; it fails if anything is left. Its report
+(build/oqm_bank/reports/eco.rpt) read:
+
+.. code-block:: text
+
+   supply vias with an M4 box less than 40 nm in x from a signal shape: 5
+     VDD via at (110.590, 41.472) um, 0.030 um from net _071375_
+     VDD via at (110.590, 31.488) um, 0.030 um from net _019833_
+     VDD via at (110.590, 23.040) um, 0.030 um from net _019774_
+     VDD via at (110.590, 13.824) um, 0.030 um from net _015748_
+     VDD via at (110.590, 5.376) um, 0.030 um from net _015732_
+   vias removed, with the rest of each stack: 5
+   left after removal: 0
+
+The search found the same five places as the KLayout script on the GDS
+before the stage, and the script read none on the GDS streamed after it.
+Each of those supply bars keeps 19 of its 20 vias. Signal wires, cells and
+pins are untouched: the final stage's timing is that of the route (setup
++14.4 ps, hold +7.8 ps), and the abstract and the three timing models came
+out byte for byte as before, so the top was not laid out again for them;
+its GDS was streamed again with the bank's new one. The run was made on
+commit ceabd3a.

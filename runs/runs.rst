@@ -125,6 +125,7 @@ and again on the RTL whose move pool asks for places at the SWITCH.
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
    Estimates from extraction rules              final      +36.6    0.0     +6.4      0         0     n/r         63.7%
    Places asked at the SWITCH, 71,662 cells     final      +14.4    0.0     +7.8      0         0     12,020      63.5%
+   Same, 5 supply vias off M4 wire ends (eco)   final      +14.4    0.0     +7.8      0         0     12,020      63.5%
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
 
 The top was then laid out in the 520 x 381 um outline of *Top floorplan,
@@ -147,9 +148,12 @@ in both modes at the slow, typical and fast corners.
    Same, deep boundary trees tap the trunk      final      +9.9     0.0         -11.7     0         0     10,565      67.2%
    Port buffers, clock nets named apart         final      +7.4     0.0         +8.5      0         0     10,615      67.3%
    Places asked at the SWITCH, 75,921 cells     final      +7.9     0.0         +7.0      0         0     10,734      67.3%
+   Revised grid, hub buffers spread             final      +23.7    0.0         +13.9     0         0     10,837      67.4%
+   Same, one clock cell in LVT (eco)            final      +23.7    0.0         +13.9     0         0     10,837      67.4%
    ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
-routing*, sections 4 to 6. The hold miss of -11.7 ps lay on a scan input
+routing*, sections 4 to 6, and for the two eco rows *Bank routing and
+views*, section 6, and *Flat timing*, section 9. The hold miss of -11.7 ps lay on a scan input
 wired straight to ``u_bank2``'s pin without a port buffer.
 
