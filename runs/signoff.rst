@@ -440,3 +440,57 @@ was removed by commit 83925ae, and the CI run of that commit passed the
 bank's mutants with 27 of 30 and 18 of 20 caught. The sweep run, about
 330,000 cycles, did not end at gate level within the time-out on the
 loaded machine; it is listed.
+
+11 Top, static drop tried again
+===============================
+
+``signoff run signoff/vireo_oqm.toml --only ir`` read the top after the
+bank's and the top's eco stages (commit 3ff5adf), with the bank's whole run
+beside it, and took 80 minutes. Its lines were these:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 4785 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89)
+           fail drop/VSS: 2.7274 % (at most 1.5), 19.1 mV at u_bank3 (85.77, 298.883)
+           note: static, with ideal supplies: VDD at the 675 points of power.sources; VSS at the 400 points of power.sources
+
+The figures are those of section 9 to the digit: the grid is the same, and
+the banks' current still enters at the row of their M5 pin midpoints. The
+two rows stay as tool rows, with ``make ir-layers`` standing in.
+
+12 Bank, whole run after its eco stage
+======================================
+
+``signoff run signoff/oqm_bank.toml --record`` read the bank built from
+commit ceabd3a (its eco stage removes the five supply vias that stood 30 nm
+from SRAM pin wires on M4; *Bank routing and views*, section 6), with
+patience 3 and the gate-level sweep row off the pending list (commit
+98ab09e). It ran beside an ``--only ir`` run of the top and, for its last
+40 minutes, the top's whole run, and took 121 minutes. Its verdict:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 915 s
+   PASS  rtl          6 of 6 items passed, 1820 s
+   PASS  bench        9 of 9 items passed, 3030 s
+   PASS  sdc          20 of 20 items passed, 3935 s
+   PASS  coverage     3 of 3 items passed, 3979 s
+   PASS  routing      6 of 6 items passed, 5082 s
+   PASS  drc          3 of 3 items passed, 5228 s
+   PASS  power        3 of 3 items passed, 6210 s
+   PASS  ir           2 of 2 items passed, 6786 s
+   PASS  mutants      2 of 2 items passed, 6965 s
+   PASS  gatesim      12 of 12 items passed, 7279 s
+   figures: synth_cells=71654 die_area_um2=26244 power_mw=49.645
+            setup_slack_ns=0.034714 hold_slack_ns=0.007145
+   SIGNOFF PASS oqm_bank: 27 passed; not applicable: frozen, antenna,
+            rebuilt, levels, goals, faults, record
+
+Every other check (size, placement, structure, design, grid, macros,
+crossings, equiv, parasitics, electrical, slack, corners, exceptions,
+constrained, clocks) passed as well. Mutants read 27 of 30 and 18 of 20
+caught; the gate-level sweep run passed from all four starts, each within
+about 45 minutes on the loaded machine. The figures in runs/signoff.csv
+are the same as before, so the file did not change. This is the bank's
+first run with the verdict SIGNOFF PASS.
