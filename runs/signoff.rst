@@ -494,3 +494,44 @@ caught; the gate-level sweep run passed from all four starts, each within
 about 45 minutes on the loaded machine. The figures in runs/signoff.csv
 are the same as before, so the file did not change. This is the bank's
 first run with the verdict SIGNOFF PASS.
+
+13 Top, whole run after both eco stages
+=======================================
+
+``signoff run signoff/vireo_oqm.toml --record`` read the top built from
+commit d265286 (the top's clock eco stage), with the bank of section 12
+streamed into its GDS, and took 162 minutes, the bank's whole run beside it
+for its first 40. Its verdict lines were these:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 3363 s
+   PASS  bench        15 of 15 items passed, 3682 s
+   PASS  slack        36 of 36 items passed, 4058 s
+   PASS  gatesim      22 of 22 items passed, 5557 s
+   OPEN  ir           0 of 2 items passed, 5581 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89) [open: tool: ...]
+           fail drop/VSS: 2.7274 % (at most 1.5), 19.1 mV at u_bank3 (85.77, 298.883) [open: tool: ...]
+   PASS  routing      6 of 6 items passed, 6444 s
+   PASS  drc          3 of 3 items passed, 7207 s
+   PASS  mutants      2 of 2 items passed, 7393 s
+   PASS  exceptions   3 of 3 items passed, 9504 s
+   PASS  clocks       16 of 16 items passed, 9505 s
+   PASS  constrained  19 of 19 items passed, 9505 s
+   PASS  sdc          21 of 21 items passed, 9506 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: synth_cells=58774 die_area_um2=1.9812e+05 power_mw=268.7
+            setup_slack_ns=0.010356 hold_slack_ns=0.0075 timed_endpoints=45876
+   SIGNOFF OPEN vireo_oqm (not signed off): 28 passed; open: ir; not applicable:
+            frozen, antenna, rebuilt, faults, record
+
+The other checks (size, structure, design, placement, crossings, equiv,
+grid, rtl, parasitics, electrical, corners, coverage, power, macros) passed
+too. DRC found nothing in its windows, where the run of section 9 had found
+the two markers that the bank's eco stage removed. The timing audit behind
+sdc, exceptions, clocks and constrained ended, with patience 8, after about
+95 minutes of its own. The levels check found the bank's run of section 12
+(SIGNOFF PASS) on the same GDS. The only open check is the static drop of
+the tool rows (section 11). The run wrote its 16 figures to
+runs/signoff.csv.
