@@ -55,6 +55,7 @@
       "+test=bankfull",
       "+test=overflow",
       "+test=sweep",
+      "+test=move_queue",
       "+test=fullset"
     ]
   },

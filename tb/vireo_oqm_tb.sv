@@ -2918,6 +2918,83 @@ module vireo_oqm_tb;
   endtask
 
   // ==========================================================================
+  // move_queue: two moves waiting in a bank while its slot search is blocked
+  // ==========================================================================
+
+  // Bank 1 is filled to four free slots, all in its last group of 32. A
+  // work-add then claims the lowest of them, which hides that group from the
+  // slot search for three cycles, while two moves from banks 2 and 3 arrive.
+  // The add's arrival is swept against the moves', so that in some steps both
+  // moves wait and the second arrives in the last blocked cycle. Each move
+  // must then reach its own core's response and release exactly once.
+  task automatic move_queue_step(input int bank, input int offset, input int gap);
+    int        mover [2];
+    int        added;
+    longint    base;
+    add_held(0, tag_in((bank + 1) % 4), ORDERED, mover[0]);
+    add_held(4, tag_in((bank + 2) % 4), ORDERED, mover[1]);
+    settle();
+    base = soon(10);
+    request_later(0, switch_word(0, tag_in(bank), ORDERED), base + 24);
+    request_later(4, switch_word(4, tag_in(bank), ORDERED), base + 24 + gap);
+    add_later(8, tag_in(bank), ORDERED, base + offset);
+    wait_request_sent(0, 200);
+    wait_request_sent(4, 200);
+    wait_script_empty(400);
+    added = last_script_eid;
+    wait_response(mover[0], 600);
+    wait_response(mover[1], 600);
+    if (model.owes(added))
+      wait_response(added, 300);
+    done(8);
+    done(0);
+    done(4);
+    wait_released(added, 300);
+    wait_released(mover[0], 300);
+    wait_released(mover[1], 300);
+  endtask
+
+  task automatic run_move_queue();
+    int        holder;
+    int        member;
+    int        bank;
+    int        e;
+    bit [31:0] flow_tag;
+
+    traffic_defaults();
+    manual_cores();
+    bank = 1;
+    e = entries_per_bank;
+
+    // A fast fill can leave holes a group or two ahead, so the last hundred
+    // slots are taken one at a time, lowest first.
+    flow_tag = tag_in(bank);
+    add_held(31, flow_tag, ORDERED, holder);
+    fill_flow(flow_tag, e - 101, 16, 30);
+    settle();
+    for (int i = 0; i < 96; i++) begin
+      add_placed(16 + i % 15, flow_tag, ORDERED, member);
+      done(16 + i % 15);
+    end
+    settle();
+    expect_status(R_BANK_FREE + 12'(4 * bank), 4, $sformatf("BANK_FREE%0d with four slots left", bank));
+
+    // A lost move leaves the bank one slot short for every later step, so the
+    // sweep stops at the first failed check.
+    for (int gap = 0; gap < 3 && model.errors == 0; gap++)
+      for (int offset = 0; offset < 48 && model.errors == 0; offset++)
+        move_queue_step(bank, offset, gap);
+    expect_status(R_BANK_FREE + 12'(4 * bank), 4, $sformatf("BANK_FREE%0d after the moves left", bank));
+
+    done(31);
+    wait_released(holder, 300);
+    wait_released(member, 4 * e + 2000);
+    drain(4000);
+    check_bank_status(e, e, e, e, 0, 0, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // fullset: the rate while one set stays full and its overflow list holds a member
   // ==========================================================================
 
@@ -3214,6 +3291,7 @@ module vireo_oqm_tb;
       "reset_ctl":    run_reset_ctl();
       "reset_min":    run_reset_min();
       "sweep":        run_sweep();
+      "move_queue":   run_move_queue();
       "fullset":      run_fullset();
       default:    fail($sformatf("bench: unknown test %s", test_name));
     endcase
