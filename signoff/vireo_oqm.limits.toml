@@ -91,3 +91,9 @@ min = 2.0
 [[goal]]
 figure = "bench_release_latency_cycles"  # DONE at the head, core port to egress port
 max = 12
+
+# Outline at RTL freeze: an L of 520 x 381 um less the packet buffer's notch
+# of 155 x 193 um (168,205 um2). die_area_um2 counts the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 198120
