@@ -3,7 +3,8 @@
 # =============================================================================
 # Run in the layout tool with one corner's Liberty, once for each mode and
 # corner. Every result is printed as MEASURE NAME VALUE LIMIT PASS|FAIL, and
-# the exit code is 1 if any result fails or an input is missing.
+# the exit code is 1 if any result fails or an input is missing. The lines
+# are also written to summary.txt, whose last line closes the run.
 
 set mode      $::env(MODE)
 set corner    $::env(CORNER)
@@ -17,6 +18,7 @@ set partition_skew_limit $::env(PARTITION_SKEW_LIMIT)
 set insertion_limit      $::env(INSERTION_LIMIT)
 
 file mkdir $out
+file delete $out/summary.txt
 set failures 0
 
 # A figure against its limit; the first kind must not exceed the limit,
@@ -38,8 +40,16 @@ proc measure {name value limit kind} {
     puts $::summary $line
 }
 
+# A run that stops ends its summary with the same line, so that a summary
+# without a last line is known to be cut short
 proc stop {message} {
-    puts "FAIL flat_timing/$::mode/$::corner: $message"
+    set line "FAIL flat_timing/$::mode/$::corner: $message"
+    puts $line
+    if {![info exists ::summary]} {
+        set ::summary [open $::out/summary.txt w]
+    }
+    puts $::summary $line
+    close $::summary
     exit 1
 }
 
@@ -290,24 +300,28 @@ proc clock_path {pin} {
         error "clock net $key has [llength $drivers] drivers"
     } else {
         set driver [lindex $drivers 0]
-        set inputs [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
-        set clock_inputs {}
-        foreach input $inputs {
-            if {[get_property $input is_clock]} {
-                lappend clock_inputs $input
-            }
-        }
-        if {[llength $clock_inputs] == 1} {
-            set input [lindex $clock_inputs 0]
-        } elseif {[llength $inputs] == 1} {
-            set input [lindex $inputs 0]
-        } else {
-            error "no single clock input on [get_full_name [get_property $driver instance]]"
-        }
-        set path [concat [clock_path $input] [list $driver]]
+        set path [concat [clock_path [clock_input $driver]] [list $driver]]
     }
     set ::clock_paths($key) $path
     return $path
+}
+
+# Input pin through which the clock reaches a driver pin
+proc clock_input {driver} {
+    set inputs [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    set clock_inputs {}
+    foreach input $inputs {
+        if {[get_property $input is_clock]} {
+            lappend clock_inputs $input
+        }
+    }
+    if {[llength $clock_inputs] == 1} {
+        return [lindex $clock_inputs 0]
+    }
+    if {[llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    error "no single clock input on [get_full_name [get_property $driver instance]]"
 }
 
 # {pin credit} of the deepest pin that every sink of the records shares
@@ -383,6 +397,80 @@ foreach instance $instances {
 }
 
 # -----------------------------------------------------------------------------
+# Clock arrival at each instance
+# -----------------------------------------------------------------------------
+# The tree of every sink in an instance is followed back to the last driver
+# outside it. The boundary pin on that driver's net takes the driver's own
+# arrival, without the wire, so the arrival at the first clock cell inside,
+# with the wire on both sides of the boundary, is given too. Arrivals are of
+# the rising edge, early and late.
+
+proc rise_arrivals {pins} {
+    set early [lmap pin $pins { get_property $pin arrival_min_rise }]
+    set late  [lmap pin $pins { get_property $pin arrival_max_rise }]
+    foreach value [concat $early $late] {
+        if {![string is double -strict $value] || abs($value) > 1e9} {
+            stop "no clock arrival at [join [lmap pin $pins { get_full_name $pin }] ,]"
+        }
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+foreach instance $instances {
+    set name [lindex $instance 0]
+    set prefix "$name/"
+    set outside_drivers [dict create]
+    set first_pins [dict create]
+    foreach record [dict get $groups $name] {
+        set sink [lindex $record 0]
+        set path [clock_path $sink]
+        set index [lsearch -glob [lmap pin $path { get_full_name $pin }] "$prefix*"]
+        if {$index == 0} {
+            stop "the clock of $name has no driver outside it"
+        }
+        if {$index < 0} {
+            set driver [lindex $path end]
+            set first $sink
+        } else {
+            set driver [lindex $path [expr {$index - 1}]]
+            set first [lindex $path $index]
+        }
+        dict set outside_drivers [get_full_name $driver] $driver
+        dict set first_pins [get_full_name $first] $first
+    }
+
+    set boundary {}
+    dict for {driver_name driver} $outside_drivers {
+        foreach pin [get_pins -quiet -of_objects [get_property $driver net]] {
+            set pin_name [get_full_name $pin]
+            if {[string first $prefix $pin_name] == 0 && $pin_name ni [lmap b $boundary { get_full_name $b }]} {
+                lappend boundary $pin
+            }
+        }
+    }
+    if {![llength $boundary]} {
+        stop "no boundary pin of $name on the nets of [join [dict keys $outside_drivers] ,]"
+    }
+
+    # A first cell that is itself a driver is timed at its clock input
+    set first_inputs {}
+    dict for {first_name first} $first_pins {
+        if {[get_property $first direction] eq "output"} {
+            set first [clock_input $first]
+        }
+        lappend first_inputs $first
+    }
+
+    foreach {label pins} [list clock_pin $boundary first_clock_cell $first_inputs] {
+        lassign [rise_arrivals $pins] early late
+        set line [format "INFO %s/%s/%s/%s %s early %.1f late %.1f" $label $mode $corner $name \
+            [join [lsort [lmap pin $pins { get_full_name $pin }]] ,] $early $late]
+        puts $line
+        puts $summary $line
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Paths across block boundaries
 # -----------------------------------------------------------------------------
 # Into each instance from the top, the other instances and the inputs, and
@@ -416,13 +504,28 @@ foreach instance $instances {
     }
     foreach {direction from to} [list into $outside_clock $inside_data out_of $inside_clock $outside_data] {
         set line [format "INFO crossing/%s/%s/%s/%s" $mode $corner $name $direction]
+        set path_lines {}
         foreach {kind delay} {setup max hold min} {
             set ends [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
             set worst inf
+            set worst_end {}
             foreach end $ends {
-                set worst [expr {min($worst, [get_property $end slack])}]
+                set slack [get_property $end slack]
+                if {$slack < $worst} {
+                    set worst $slack
+                    set worst_end $end
+                }
             }
             append line [format " %s %s" $kind [expr {$worst eq "inf" ? "none" : [format %.1f $worst]}]]
+            set path_line [format "INFO crossing_path/%s/%s/%s/%s %s" $mode $corner $name $direction $kind]
+            if {$worst_end eq ""} {
+                append path_line " none"
+            } else {
+                append path_line [format " %.1f from %s to %s" $worst \
+                    [get_full_name [get_property $worst_end startpoint]] \
+                    [get_full_name [get_property $worst_end endpoint]]]
+            }
+            lappend path_lines $path_line
             with_output_to_variable text {
                 report_checks -path_delay $delay -from $from -to $to -group_path_count 3 -digits 1
             }
@@ -430,11 +533,15 @@ foreach instance $instances {
             puts $report "==== $name $direction $kind\n$text"
             close $report
         }
-        puts $line
-        puts $summary $line
+        foreach output [concat [list $line] $path_lines] {
+            puts $output
+            puts $summary $output
+        }
     }
 }
 
+set line "flat timing $mode $corner: $failures failed"
+puts $summary $line
 close $summary
-puts "flat timing $mode $corner: $failures failed, results in $out"
+puts "$line, results in $out"
 exit [expr {$failures > 0}]
