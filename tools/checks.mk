@@ -24,8 +24,9 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 # session for each mode and corner with that corner's Liberty alone.
 # scripts/measure_level.tcl measures a level's last database. Both print
 # MEASURE lines and exit 1 on any failure. The limits are the specification's.
+# scripts/flat_table.py gathers the flat summaries into build/flat/table.rst.
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-table
 
 FLAT_SKEW_LIMIT      ?= 120
 PARTITION_SKEW_LIMIT ?= 60
@@ -34,8 +35,10 @@ HOLD_BUFFER_LIMIT    ?= 7
 SLVT_LIMIT           ?= 25
 CHANNEL_LIMIT        ?= 12
 
+# Typical runs too, for the bank clock arrivals given to integration. The
+# kit's SRAM views are one typical Liberty, read at every corner.
 flat_modes   := func shift
-flat_corners := slow fast
+flat_corners := slow typical fast
 FLAT_CLOCK   ?= clk
 
 # The top is the level that holds hardened blocks
@@ -85,6 +88,15 @@ flat-timing:
 	    $(MAKE) --no-print-directory flat-timing-$$run || status=1; \
 	  done; \
 	  exit $$status
+
+# Every mode and corner as a column, whether it ran or not
+flat-table: scripts/flat_table.py FORCE
+	@mkdir -p $(BUILD)/flat
+	@table=$(BUILD)/flat/table.rst; \
+	  python3 scripts/flat_table.py --modes "$(flat_modes)" --corners "$(flat_corners)" $(BUILD)/flat \
+	    > $$table.new || { rm -f $$table.new; exit 1; }; \
+	  mv $$table.new $$table; \
+	  echo "flat table: $$table"
 
 # Hold buffers and SLVT share at every level, channels where a level holds
 # hardened blocks. MEASURE_STAGE=S measures another stage's database.
