@@ -83,10 +83,13 @@ specification.
    |        | needed 9 cycles in 8.                    |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | DR-06  | The bank chose an exchange from its own  | high     | The bank asks and the pool grants a free | unit pool, bench         | Fixed,      |
-   |        | delayed view of the pool. Bank 0 sent    |          | place or an exchange. The bank frees its | bankfull, model (see     | bankfull    |
-   |        | two moves against one pool entry meant   |          | slot only when it sends on a grant.      | runs)                    | open        |
-   |        | for it, and the second arrived after its |          |                                          |                          |             |
-   |        | slot was freed with no place to go.      |          |                                          |                          |             |
+   |        | delayed view of the pool. Bank 0 sent    |          | place or an exchange. The bank frees its | bankfull, model (see     | bench       |
+   |        | two moves against one pool entry meant   |          | slot only when it sends on a grant.      | runs)                    | bankfull    |
+   |        | for it, and the second arrived after its |          |                                          |                          | passes      |
+   |        | slot was freed with no place to go.      |          |                                          |                          | (*Sign-off  |
+   |        |                                          |          |                                          |                          | runs*,      |
+   |        |                                          |          |                                          |                          | sections 12 |
+   |        |                                          |          |                                          |                          | and 13)     |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | DR-07  | Reset held the clock-gate enables low,   | high     | The clock-gate wrapper ORs its domain's  | reset simulation         | Fixed       |
    |        | so gated flops missed the synchronous    |          | reset into the enable.                   | (*Equivalence, scan and  |             |
@@ -110,11 +113,15 @@ specification.
    |        | of uncertainty, 1,069 ps against 892.8   |          | flops first planned at the link macros   |                          |             |
    |        | ps.                                      |          | was dropped (AC-9).                      |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | DR-10  | The descriptor store had no pin access.  | high     | Two mirrored pairs, each around an 8 um  | None yet. The top has no | Fixed in    |
-   |        | Four 20.33 um macros abutting in an 82   |          | pin channel, 98.6 um wide. The outline   | global route without     | the         |
-   |        | um column blocked 276 of their 368       |          | became 490 x 370 um, and later 520 x 381 | overflow, and the        | floorplan   |
-   |        | signal pins, and two stacked rows were   |          | um (AR-14).                              | floorplan check holds    |             |
-   |        | 333 um tall against a leg of 173 um.     |          |                                          | old targets              |             |
+   | DR-10  | The descriptor store had no pin access.  | high     | Two mirrored pairs, each around an 8 um  | None yet. The top has no | Fixed, the  |
+   |        | Four 20.33 um macros abutting in an 82   |          | pin channel, 98.6 um wide. The outline   | global route without     | top routes  |
+   |        | um column blocked 276 of their 368       |          | became 490 x 370 um, and later 520 x 381 | overflow, and the        | with no     |
+   |        | signal pins, and two stacked rows were   |          | um (AR-14).                              | floorplan check holds    | overflow    |
+   |        | 333 um tall against a leg of 173 um.     |          |                                          | old targets              | (*Top       |
+   |        |                                          |          |                                          |                          | floorplan,  |
+   |        |                                          |          |                                          |                          | 162 um      |
+   |        |                                          |          |                                          |                          | bank*,      |
+   |        |                                          |          |                                          |                          | section 2)  |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | DR-11  | The skew budgets used the whole limit    | medium   | Bank tree ± 15 ps, bank pin window ± 10  | *Bank clock tree*; make  | Fixed       |
    |        | before OCV. A bank tree of 250 ± 30 ps   |          | ps, boundary registers on their bank's   | flat-timing on the build |             |
@@ -191,22 +198,25 @@ architecture are listed below, with their fixes as the RTL now has them.
    | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
    +========+==========================================+==========+==========================================+==========================+=============+
    | AR-01  | Banks A and B are full. The shared       | high     | The first entry that leaves for a bank   | unit pool (full pair),   | Fixed,      |
-   |        | places hold six entries for A and two    |          | with an open exchange closes it, and the | bench bankfull, model    | bankfull    |
-   |        | for B. A and B get exchange grants, a1   |          | exchange entry takes over the place that | (see runs)               | open        |
-   |        | goes to A's exchange place and b1 to     |          | departure left, so no other bank can     |                          |             |
-   |        | B's. The slot credits of A and B take    |          | take it.                                 |                          |             |
-   |        | entries for them from shared places, and |          |                                          |                          |             |
-   |        | banks C and D, not full, take the two    |          |                                          |                          |             |
-   |        | freed places. Now each exchange place    |          |                                          |                          |             |
+   |        | places hold six entries for A and two    |          | with an open exchange closes it, and the | bench bankfull, model    | bench       |
+   |        | for B. A and B get exchange grants, a1   |          | exchange entry takes over the place that | (see runs)               | bankfull    |
+   |        | goes to A's exchange place and b1 to     |          | departure left, so no other bank can     |                          | passes      |
+   |        | B's. The slot credits of A and B take    |          | take it.                                 |                          | (*Sign-off  |
+   |        | entries for them from shared places, and |          |                                          |                          | runs*,      |
+   |        | banks C and D, not full, take the two    |          |                                          |                          | sections 12 |
+   |        | freed places. Now each exchange place    |          |                                          |                          | and 13)     |
    |        | holds an entry for the other full bank,  |          |                                          |                          |             |
    |        | the shared places are full and no grant  |          |                                          |                          |             |
    |        | is possible.                             |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | AR-02  | With one grant per bank, a move out      | high     | Each request is one pulse answered by    | bank moves (figure),     | Fixed in    |
-   |        | takes a round trip of about seven cycles |          | one grant, and a bank holds or asks for  | bank requests, bench     | RTL, rate   |
-   |        | (request, grant, search, address, send), |          | up to two. Slot credits for moves in     | workload                 | open        |
-   |        | about 1.14 moves in 8 cycles against 1.5 |          | stand without a request.                 |                          | met (1.991) |
-   |        | needed.                                  |          |                                          |                          |             |
+   | AR-02  | With one grant per bank, a move out      | high     | Each request is one pulse answered by    | bank moves (figure),     | Fixed,      |
+   |        | takes a round trip of about seven cycles |          | one grant, and a bank holds or asks for  | bank requests, bench     | 1.991       |
+   |        | (request, grant, search, address, send), |          | up to two. Slot credits for moves in     | workload                 | cycles a    |
+   |        | about 1.14 moves in 8 cycles against 1.5 |          | stand without a request.                 |                          | packet      |
+   |        | needed.                                  |          |                                          |                          | (*Sign-off  |
+   |        |                                          |          |                                          |                          | runs*,      |
+   |        |                                          |          |                                          |                          | sections 12 |
+   |        |                                          |          |                                          |                          | and 13)     |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | AR-03  | An append hits flow T whose only entry   | high     | The old tail counts as gone when the hit | bank relink_race, model  | Fixed       |
    |        | relinks in the same bank. The relinked   |          | way's tag valid flop has been cleared,   | (see runs)               |             |
@@ -266,10 +276,11 @@ architecture are listed below, with their fixes as the RTL now has them.
    |        | pending bit, so a response was lost or   |          | is owed counts in ERR_SWITCH.            |                          |             |
    |        | the switch dropped.                      |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | AR-14  | At 1024 entries the bank does not fit    | medium   | ENTRIES_PER_BANK is 832, the bank 162 x  | *Bank outline*, *Bank    | Fixed in    |
-   |        | 64%: macros 4,213 um2 and 19,500 scan    |          | 162 um, and the top's outline 520 x 381  | routing and views*       | the bank,   |
-   |        | flops of 0.3645 um2, 7,108 um2, already  |          | um around it.                            | (64.0%)                  | top open    |
-   |        | make 50.3% of the core.                  |          |                                          |                          |             |
+   | AR-14  | At 1024 entries the bank does not fit    | medium   | ENTRIES_PER_BANK is 832, the bank 162 x  | *Bank outline*, *Bank    | Fixed, bank |
+   |        | 64%: macros 4,213 um2 and 19,500 scan    |          | 162 um, and the top's outline 520 x 381  | routing and views*       | at 63.5%,   |
+   |        | flops of 0.3645 um2, 7,108 um2, already  |          | um around it.                            | (64.0%)                  | top routed  |
+   |        | make 50.3% of the core.                  |          |                                          |                          | (*Flow      |
+   |        |                                          |          |                                          |                          | runs*)      |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | AR-15  | A control reset of four cycles left no   | medium   | The control side starts an access on the | bench reset_ctl, bench   | Fixed       |
    |        | margin against the handshake's round     |          | level of the request, and ctl_rst_n      | reset_min, smoke         |             |

@@ -12,9 +12,10 @@ packet buffer's SRAM array.
 Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
-Planned figures come from the specification. Measured figures are entered
-from the flat sign-off run of each corner, and their cells stay empty until
-then.
+Planned figures come from the specification. Measured figures come from the
+runs of the present build, the bank of commit ceabd3a and the top of commit
+d265286, and each table names its runs. A cell marked "release build" is
+filled from the release build.
 
 1 Placement and routing
 =======================
@@ -145,13 +146,13 @@ lengths are listed below.
    ==============  ==========  ========
    Chains          Estimate    Measured
    ==============  ==========  ========
-   0 to 23         3,250       2,597 or 2,598
-   24 to 30        1,500       1,532 to 1,534
+   0 to 23         3,250       2,620 or 2,621
+   24 to 30        1,500       1,523 to 1,525
    31              100         83
    ==============  ==========  ========
 
-The measured lengths are those of the flow's placement stage on the
-routed layout of the current RTL.
+The measured lengths are those that the placement stage stitched in the
+present build, on the frozen RTL.
 
 6 Power
 =======
@@ -168,14 +169,24 @@ listed below.
 
 .. table:: Power
 
-   ===================================  ==========  ========
-   Figure                               Estimate    Measured
-   ===================================  ==========  ========
-   SRAM macros at full rate             73.2 mW
-   Whole block, sustained workload
-   Static drop, VDD
-   Static drop, VSS
-   ===================================  ==========  ========
+   ===================================  ==========  =================================  =====================================
+   Figure                               Estimate    Measured                           Run
+   ===================================  ==========  =================================  =====================================
+   SRAM macros at full rate             73.2 mW     release build
+   Whole block, sustained workload                  268.7 mW                           *Sign-off runs*, section 13
+   Static drop, VDD                                 1.25%, bank 0.249% and top 1.00%   *Sign-off runs*, sections 12 and 8
+   Static drop, VSS                                 1.30%, bank 0.255% and top 1.04%   *Sign-off runs*, sections 12 and 8
+   ===================================  ==========  =================================  =====================================
+
+Power is taken at the typical corner with the activity of the sustained
+workload, and the whole block's figure holds each bank's 49.6 mW from the
+bank's own whole run. The SRAMs' power comes from their views, which are not
+characterized, so every figure here is an estimate. The bank's drop is
+sign-off's own check. The top's is that of ``make ir-layers``, which spreads
+each bank's power over the bank's supply pins. Sign-off's check of the top
+feeds each bank's current at one row of its pins instead, reads 2.97% (VDD)
+and 2.73% (VSS) at ``u_bank3``, and stays open as a fault of the tool
+(*vireo-oqm specification*, section 7.3).
 
 7 Views
 =======
@@ -185,3 +196,41 @@ views for the slow, typical and fast corners, the netlist, the SPEF and the
 SDC of each mode. The Liberty clock arcs hold the block's own insertion, and
 the SDC's port delays count from the mean register clock, as in section 3.
 The flat timing report of both levels comes with them.
+
+8 What the chip provides
+========================
+
+The chip must provide the items below. The clock slews were read at the
+pins of the top's final database of commit d265286, timed at SS in the
+functional mode with extracted parasitics, with every input driven by
+``BUFx4_ASAP7_75t_R`` as the block's constraints assume. The last column
+names the section of these notes that says more.
+
+.. table:: What the chip provides
+
+   ==========================  ==============================================================  ================
+   Item                        Requirement                                                     Section
+   ==========================  ==============================================================  ================
+   Supply bumps                VDD at (30 + 60i, 30 + 60j) um and VSS at (60 + 60i,            6
+                               60 + 60j) um from the block's lower left corner, 45 and 42
+                               over the outline, each feeding the M9 straps under a 16 um
+                               square
+   Supply drop to the bumps    On top of the block's own 2.5%                                  6
+   ``clk`` entry               M5 pin on the south edge at x 260 um, into one buffer 4 um      2
+                               inside, 2.0 to 2.6 fF with its wire
+   ``clk`` drive and slew      At least the drive of ``BUFx4_ASAP7_75t_R`` at the pin, which   2
+                               gives 20.0 ps of slew at SS
+   ``ctl_clk`` entry           M4 pin on the west edge of the short leg at y 195.4 um, with    2
+                               the same drive, 26.9 ps of slew at SS
+   Neighbours' clocks          Registers that face the block's ports clocked at about the      3
+                               mean register arrival ``M``, 543.7 ps at SS, 400.7 ps at TT
+                               and 317.3 ps at FF after the block's clock pin
+   Other inputs and outputs    Inputs driven no weaker than ``BUFx4_ASAP7_75t_R``, outputs     3
+                               loaded with at most 4 fF
+   ``rst_n``                   Low for at least 16 ``clk`` cycles with ``clk`` running         4
+   ``ctl_rst_n``               Low for at least 8 ``ctl_clk`` cycles with ``ctl_clk`` running  4
+   Both resets at power-up     Asserted together                                               4
+   ``scan_en``                 Held low in the functional mode, high only for scan shift at    5
+                               100 MHz on both clocks
+   Routing over the block      None, since the block uses M1 to M9                             1
+   ==========================  ==============================================================  ================

@@ -26,9 +26,9 @@ The main figures of the block are listed below.
 
 .. table:: Main figures
 
-   ============================  =================================================
+   ============================  =============================================================================
    Item                          Value
-   ============================  =================================================
+   ============================  =============================================================================
    Kit and corner                ASAP7, SS, 0.63 V, 100 C
    Core clock ``clk``            1.12 GHz, 892.8 ps
    Control clock ``ctl_clk``     250 MHz, asynchronous to ``clk``
@@ -39,13 +39,13 @@ The main figures of the block are listed below.
    Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
-   Cells per bank                72,630 (trial synthesis)
-   Cells in the top              68,831 to 75,676 (*Flow runs*, *Top clock tree*)
+   Cells per bank                71,654 synthesized, 80,834 after routing (*Sign-off runs*, section 12)
+   Cells in the top              58,774 synthesized, 76,642 after routing (*Sign-off runs*, section 13)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               nine cycles (bench run ``latency``), limit 12
    RTL freeze                    at commit ad5c1a0, the last to change rtl/
-   ============================  =================================================
+   ============================  =============================================================================
 
 The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -673,8 +673,9 @@ these two takes much of the loop. Two changes shortened the loop: the input
 queue issues a word in the cycle it opens, and opens a word that arrives in
 an empty queue one cycle early (section 2.3), so that the two places are no
 longer a limit of two words in four cycles; and a response competes for its
-port in the cycle it is raised (section 2.6). The rate measured in the
-workload run is given in the README with its commit; it meets 2.0 with a
+port in the cycle it is raised (section 2.6). The workload run measures
+1.991 cycles and 2.103 switches per packet in sign-off's bench check of
+both levels (*Sign-off runs*, sections 12 and 13), which meets 2.0 with a
 margin of about 0.5%. Other seeds of the same run gave 1.965 to 1.992.
 
 3.2 Release latency
@@ -772,7 +773,8 @@ listed below. These slacks include the SRAM views, so they are estimates.
 The 37 macros are listed below. All are single-port, read out 218 ps after
 the clock, take 50 ps of setup and of hold, and have every pin on the west
 edge on M4. Data is valid only in the cycle after a read with ``ce_in``.
-Power is the estimate at full rate used for IR drop.
+Power is the estimate at full rate planned for IR drop. The drop runs take
+the SRAM views' own power instead (section 7.3).
 
 .. table:: Macros
 
@@ -883,8 +885,28 @@ placement estimates. Both rest on the SRAMs' typical-only views.
 
 The top aims the bank pins at 304.6 ps and its own sinks at 545.4 ps, which
 splits between the two windows the offset of the bank's own range, 222.3 to
-259.4 ps in its slow timing view, from 250 ps. Flat skew and insertion on
-the routed top have not been measured, because the top does not route yet.
+259.4 ps in its slow timing view, from 250 ps.
+
+Flat skew and insertion are measured on the routed and extracted layouts of
+both levels, the top of commit d265286 with the bank of commit ceabd3a
+(*Flat timing*, section 9). The figures are listed below. The shift mode
+gives the same clock figures. The routed arrivals at each bank's clock pin
+and at the top's registers are given in the *vireo-oqm integration notes*,
+section 2.
+
+.. table:: Flat clock figures of the routed block
+
+   ===============================  ==========  ==========  =======
+   Figure                           SS          FF          Limit
+   ===============================  ==========  ==========  =======
+   Flat insertion, late derate      606.1 ps    378.4 ps    650 ps
+   Flat skew, derated               119.2 ps    93.1 ps     120 ps
+   Skew in each bank                47.9 ps     34.0 ps     60 ps
+   ===============================  ==========  ==========  =======
+
+The flat skew's ends at the slow corner are the boundary registers of
+``u_bank0`` (480.8 ps early), on a branch that taps the trunk at its start,
+and the SRAM clock pins of ``u_bank2`` (606.1 ps late).
 
 5.3 Scan
 --------
@@ -892,25 +914,27 @@ the routed top have not been measured, because the top does not route yet.
 Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
-below, with the lengths traced by the scan shift simulation (*Equivalence,
-scan and reset checks*).
+below, with the lengths that the placement stage stitched in the build of
+the bank of commit ceabd3a and the top of commit d265286, on the frozen RTL.
+The scan shift simulation traces every chain (*Equivalence, scan and reset
+checks*).
 
 .. table:: Scan chains
 
    ===================  =================  ======  ===========  ================
    Scan ports           Level              Chains  Clock        Length (flops)
    ===================  =================  ======  ===========  ================
-   ``[5:0]``            ``u_bank0``        6       ``clk``      2,597 and 2,598
-   ``[11:6]``           ``u_bank1``        6       ``clk``      2,597 and 2,598
-   ``[17:12]``          ``u_bank2``        6       ``clk``      2,597 and 2,598
-   ``[23:18]``          ``u_bank3``        6       ``clk``      2,597 and 2,598
-   ``[30:24]``          top                7       ``clk``      1,531 to 1,533
+   ``[5:0]``            ``u_bank0``        6       ``clk``      2,620 and 2,621
+   ``[11:6]``           ``u_bank1``        6       ``clk``      2,620 and 2,621
+   ``[17:12]``          ``u_bank2``        6       ``clk``      2,620 and 2,621
+   ``[23:18]``          ``u_bank3``        6       ``clk``      2,620 and 2,621
+   ``[30:24]``          top                7       ``clk``      1,523 to 1,525
    ``[31]``             top                1       ``ctl_clk``  83
    ===================  =================  ======  ===========  ================
 
 Bank ``k`` takes ``scan_in`` and ``scan_out`` bits ``6k`` to ``6k + 5``. In
 the RTL the scan outputs are tied low, and the flow stitches the chains. The
-longest chain takes 2,598 shifts, 26 us at 100 MHz.
+longest chain takes 2,621 shifts, 26.2 us at 100 MHz.
 
 5.4 Clock gating
 ----------------
@@ -956,9 +980,8 @@ RVT is the primary threshold, for flops, the top's clock tree, taps and
 fill. LVT serves timing repair, pads of the top's tree and the trees behind
 late clock gates. The bank's clock tree is LVT with SLVT levels, a
 deviation described in section 5.2. SLVT is held under 25% of the cells at
-each level, about 18,150 cells in a bank of 72,630. The routed bank has
-5.4% SLVT cells (*Bank routing and views*) and the top's clock stage 15.8%
-(*Top clock tree*).
+each level. The routed bank has 4.31% SLVT cells and the routed top 10.43%
+(section 7.5).
 
 6 Floorplan
 ===========
@@ -1197,8 +1220,32 @@ because their drops add. The shares are listed below.
    =======  =======  ==============  ====================
 
 The drop is computed at the typical corner, so the percentage binds and the
-millivolts are for reference. Macro power is taken from section 4. No drop
-has been computed yet at either level.
+millivolts are for reference. Section 4 gives the macro power planned for
+the drop. The runs take the SRAMs' power from their own views at the
+workload's activity instead, and feed the top's grid with each bank's
+49.6 mW from the bank's whole run. The drops computed so far are listed
+below. The top's figures rest on the grid of commit 2707316's flow, which
+later builds keep.
+
+.. table:: Static drop computed
+
+   =====================================  =======  =======  =====  ===============================
+   Level and computation                  VDD      VSS      Share  Run
+   =====================================  =======  =======  =====  ===============================
+   Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, section 12
+   Top, stand-in, ``make ir-layers``      1.00%    1.04%    1.5%   *Sign-off runs*, section 8
+   Sum of the bank and the stand-in       1.25%    1.30%    2.5%
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 13
+   Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
+   =====================================  =======  =======  =====  ===============================
+
+The bank's figures are 1.74 mV and 1.78 mV, both at the root buffer of its
+clock tree. Sign-off's check of the top feeds each bank's current into the
+top's grid at one row, the midpoints of the bank's M5 supply pins, and
+reads its worst drop at ``u_bank3``'s row (20.8 mV and 19.1 mV). That miss
+stays open as a fault of the tool. ``make ir-layers``, which lets the
+solver spread each bank's power over the bank's pins, stands in for it and
+runs in CI, failing above 1.5%.
 
 7.4 Area and utilization
 ------------------------
@@ -1234,13 +1281,63 @@ placement, 2.4% at the clock tree and 1.5% at repair on global routes
 (*Bank outline*).
 
 Of the block's 168,205 um2, the banks take 104,976 um2 and the top's macros
-16,341 um2, which leaves the top 46,888 um2. The top's runs hold 68,831
-to 75,676 cells and, in every run but one trial, 10,132 to 12,240 um2 of
-cells and taps (*Flow runs*), about twice the first estimate of 34,000
-cells. With 12,240 um2 the
-top's core of 166,246 um2 is about 80% used, banks and macros included.
-This figure is derived, not measured, since no run has yet placed the top
-in this outline.
+16,341 um2, which leaves the top 46,888 um2.
+
+The measured synthesis of both levels, on the frozen RTL, is listed below
+against the first estimates, with the routed layouts of the present build.
+Cells and registers are sign-off's counts of the synthesized netlist. Area
+is the standard-cell area with taps after routing, and utilization counts
+it with the macros, and for the top with the banks, over the core. The
+top's core is the L of 166,246 um2. Sign-off counts the 196,150 um2
+rectangle around the notch and reads 67.4% for the top.
+
+.. table:: Size of both levels
+
+   ==========================  ==============  ==============  =====================================
+   Figure                      ``oqm_bank``    ``vireo_oqm``   Run
+   ==========================  ==============  ==============  =====================================
+   First estimate, cells       70,000          34,000          Estimate before synthesis
+   Synthesized cells           71,654          58,774          *Sign-off runs*, sections 12 and 13
+   Synthesized registers       15,723          10,748          *Sign-off runs*, sections 12 and 13
+   Cells after routing         80,834          76,642          *Sign-off runs*, sections 12 and 13
+   Cells and taps (um2)        12,020          10,837          *Flow runs*, the eco rows
+   Utilization                 63.5%           79.5%           *Flow runs*, the eco rows
+   ==========================  ==============  ==============  =====================================
+
+The top's own logic came out at 1.7 times its first estimate. The cells of
+its synthesized netlist are listed below by unit (*Top cells by unit*).
+Synthesis keeps the unit's name only on flops, clock gates and macros, so
+every other gate is counted in the unit whose flops its output reaches
+first. Clock gates are counted with the other cells.
+
+.. table:: Top cells by unit, synthesized netlist
+
+   ======================  =======  =======  =======  ======
+   Unit                    Cells    Flops    Other    Share
+   ======================  =======  =======  =======  ======
+   ``oqm_core_table``      19,991   4,320    15,671   34.0%
+   ``oqm_xbar``            11,437   920      10,517   19.5%
+   ``oqm_move_pool``       9,534    1,438    8,096    16.2%
+   ``oqm_add_tracker``     6,292    785      5,507    10.7%
+   ``oqm_egress``          2,369    631      1,738    4.0%
+   ``oqm_ctl``             2,172    523      1,649    3.7%
+   ``oqm_wa_in``           2,004    587      1,417    3.4%
+   ``oqm_desc_store``      1,895    456      1,439    3.2%
+   ``oqm_cc_in``           1,656    632      1,024    2.8%
+   ``oqm_free_fifo``       1,415    450      965      2.4%
+   Reset synchronizers     9        6        3        0.0%
+   Total                   58,774   10,748   48,026   100%
+   ======================  =======  =======  =======  ======
+
+The core table, crossbar, move pool and add tracker take 80% of the top.
+The core table holds 135 flops for each of the 32 cores, with the request
+rules, both outboxes and the response logic of each. The crossbar selects,
+for each of the four banks, among 32 DONE outboxes, twelve tracker rows and
+32 SWITCH outboxes. The add tracker was not in the first plan. How the
+gates between two units are shared out is a choice of the count: given to
+the unit that drives them, the crossbar falls to 4,012 cells, the core
+table rises to 21,660 and the core-port registers to 4,274, and the four
+units take 75%.
 
 7.5 Hold and threshold budgets
 ------------------------------
@@ -1248,11 +1345,26 @@ in this outline.
 Hold buffers stay under 7% of the cell area at each level, about 850 um2 in
 a bank. The SRAM inputs need about 55 ps of hold (50 ps and 10%), about
 five buffers each. A bank's 464 SRAM inputs then take about
-464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. The routed bank
-holds 2,247 hold buffers of 171.7 um2, 1.4% (*Bank routing and views*). The
-top reached 5.8% at its clock stage and 8.6% after repair on global routes,
-which misses the limit (*Top routing*). SLVT is held under 25% of cells
-(section 5.6).
+464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. SLVT is held
+under 25% of cells (section 5.6). The measured figures of the routed
+layouts are listed below, as ``make measure-NAME`` read them on the present
+build, the top's on the build of commit d265286 and the bank's before its
+eco stage, which removes supply vias alone. *Flat timing*, sections 5 and
+8, records the same figures. Areas are those of the cells without taps.
+
+.. table:: Hold buffers and SLVT share, routed layouts
+
+   ==============  ============  ====================  ========  ===========  ========
+   Level           Hold buffers  Area (um2)            Share     SLVT cells   Share
+   ==============  ============  ====================  ========  ===========  ========
+   ``oqm_bank``    1,609         120.4 of 11,955.6     1.01%     3,484        4.31%
+   ``vireo_oqm``   5,206         414.1 of 10,661.7     3.88%     7,996        10.43%
+   Limit                                               under 7%               25%
+   ==============  ============  ====================  ========  ===========  ========
+
+The top's first routes in this outline held 8.93% and 4.53% of hold
+buffers, before and after the scan chains were stitched by clock leaf
+(*Flow runs*).
 
 8 Verification
 ==============
@@ -1268,7 +1380,10 @@ response, accepting any allowed choice where the order is free. The
 self-checking testbench of the block is written by someone other than the
 RTL's author. It checks per-flow release order, descriptor integrity, that
 every entry is released exactly once, the error counters and the latency
-limit. Its runs are listed below. Sign-off runs all of them.
+limit. Its runs are listed below. Sign-off of the top runs the first
+eleven. Sign-off of the bank runs ``workload``, ``latency``, ``bankfull``,
+``overflow``, ``sweep`` and ``fullset``, and ``move_queue`` was added to its
+list after the bank's whole run (*Sign-off runs*, section 12).
 
 .. table:: Testbench runs
 
@@ -1298,6 +1413,13 @@ limit. Its runs are listed below. Sign-off runs all of them.
    ``reset_ctl``     ``ctl_rst_n`` alone at each cycle of a control transfer
    ``reset_min``     Both resets at minimum length, alone and overlapping,
                      ``rst_n`` at each offset into a control transfer
+   ``sweep``         Every slot of every bank as a lone head and as a done member
+                     of one long flow, every set's four ways, an overflow pair in
+                     a set of every group, every core moving out of every bank
+   ``fullset``       Rate with one set held full and a member in its overflow
+                     list, against the same cores' rate without it (within 3%)
+   ``move_queue``    Two moves waiting in a bank while a work-add's claim hides
+                     its last free slots from the search, swept over the arrival
    ================  ============================================================
 
 The workload run with ``+unique_tags`` gives every packet a flow of its

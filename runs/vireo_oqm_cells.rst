@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. vireo_oqm_cells.rst  top's synthesized cells counted by unit
+.. ===========================================================================
+
+=================
+Top cells by unit
+=================
+
+The top was first estimated at 34,000 cells of its own logic. The frozen RTL
+synthesizes to 58,774 cells and 10,748 registers, the figures of sign-off's
+whole run of the top on the build of commit d265286 (*Sign-off runs*,
+section 13). This record counts that netlist by unit, to show where the
+cells beyond the estimate lie.
+
+1 Method
+========
+
+The netlist is the top's synthesized netlist of the build of commit
+d265286, ``build/vireo_oqm/synth.v``, whose recorded RTL checksums match the
+frozen RTL. It is flat. Synthesis keeps the unit's instance name (``u_xbar.``,
+``u_core_table.``, ...) on flops, clock gates and macros, and names every
+other gate by a number. ``scripts/unit_cells.py`` reads the netlist and the
+kit's Liberty files, from which it takes each cell's output pins, its area
+and whether it is a flop or a clock gate. It gives every named cell its
+unit, and then gives each numbered gate the unit of the named cells that its
+output reaches first, the most common one where it reaches several. Gates
+that reach only ports or banks take the unit of the cells that drive them.
+The four banks and the five SRAMs are not counted. The command was::
+
+   python3 scripts/unit_cells.py build/vireo_oqm/synth.v \
+       $KIT/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+       $KIT/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+       $KIT/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+       $KIT/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+       $KIT/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+       $KIT/fakeram7_2048x39.lib $KIT/fakeram7_256x256.lib \
+       build/oqm_bank/views/oqm_bank.lib
+
+with ``KIT`` the kit's NLDM folder. It ran in 8 s.
+
+2 Result
+========
+
+The script printed the lines below (the netlist's path shortened). Area is
+the synthesized cell area in um2, before scan flops, taps and repair.
+
+.. code-block:: text
+
+   # build/vireo_oqm/synth.v: 58774 cells, 5 macros, 4 hardened blocks
+   unit                     cells   flops  gates   other      area   share
+   u_core_table             19991    4320      0   15671    2753.3   34.0%
+   u_xbar                   11437     920      0   10517    1491.3   19.5%
+   u_move_pool               9534    1438      0    8096    1304.2   16.2%
+   u_add_tracker             6292     785      0    5507     827.5   10.7%
+   u_egress                  2369     631      0    1738     338.5    4.0%
+   u_ctl                     2172     523      8    1641     309.0    3.7%
+   u_wa_in                   2004     587      0    1417     296.9    3.4%
+   u_desc_store              1895     456      3    1436     261.6    3.2%
+   u_cc_in                   1656     632      0    1024     277.1    2.8%
+   u_free_fifo               1415     450      2     963     226.5    2.4%
+   reset synchronizers          9       6      0       3       1.9    0.0%
+   total                    58774   10748     13   48013    8087.8  100.0%
+
+The totals agree with sign-off's own counts of the same netlist, 58,774
+cells and 10,748 registers. The core table, crossbar, move pool and add
+tracker take 47,254 cells, 80% of the top. The core table holds 135 flops
+for each of its 32 cores. The crossbar's gates select, for each bank,
+among 32 DONE outboxes, twelve tracker rows and 32 SWITCH outboxes. The add
+tracker, 6,292 cells, was not in the first plan.
+
+3 How far the split can be trusted
+==================================
+
+Gates that lie between the registers of two units can be counted in either.
+The script gives them to the unit whose flops they feed. Counted the other
+way, each gate in the unit of the flops that drive it, the split is as
+listed below. The other units move by less than 350 cells, apart from the
+reset synchronizers, which take 550 gates of reset fan-out, and 8 gates
+then reach no named cell.
+
+.. table:: Split by the two rules
+
+   ===================  ==============  ==============
+   Unit                 Fed unit        Driving unit
+   ===================  ==============  ==============
+   ``oqm_core_table``   19,991          21,660
+   ``oqm_xbar``         11,437          4,012
+   ``oqm_move_pool``    9,534           9,395
+   ``oqm_add_tracker``  6,292           8,880
+   ``oqm_cc_in``        1,656           4,274
+   ===================  ==============  ==============
+
+The crossbar's selection logic feeds the crossbar's registers and is driven
+by the outboxes in the core table, so it is the part that moves. Either way
+the core table is the largest unit, and the four units above take 75 to 80%.
+
+4 Checks that fail
+==================
+
+The script exits 1 on each of the inputs below, each tried once.
+
+.. table:: Failing inputs
+
+   ================================================  ==================================================================
+   Input                                             Result
+   ================================================  ==================================================================
+   Netlist missing                                   ``cannot read /nonexistent.v``
+   Sequential cells' Liberty left out                ``cell ICGx1_ASAP7_75t_R of u_ctl.counter[5].u_gate.u_cell is in
+                                                     no Liberty file``
+   Netlist cut in the middle of a connection         ``unparsed connection``
+   Netlist cut after a whole instance                ``has no endmodule, so it is cut short``
+   Every unit prefix taken out of the names          ``no cell carries a unit name``
+   ================================================  ==================================================================
