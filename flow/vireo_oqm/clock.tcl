@@ -116,15 +116,31 @@ set boundary {}
 foreach bank $banks {
     dict set boundary [$bank getName] {}
 }
+# A register farther than boundary_reach from the end of its bank's branch
+# stays on the top's tree too. u_bank0's egress and crossbar registers lie up
+# to 280 um east of its pin; on the branch they made a tree of 357 ps that
+# could only tap the trunk ahead of the hub, and were its earliest sinks.
+set boundary_reach 150.0
+set far_count {}
 dict for {cell_name names} $owner {
     set inst [$block findInst $cell_name]
     set pin  [$inst findITerm CLK]
-    if {[dict size $names] == 1 && $pin ne "NULL" && [$pin getNet] eq $clock_net} {
-        dict lappend boundary [lindex [dict keys $names] 0] $pin
+    if {[dict size $names] != 1 || $pin eq "NULL" || [$pin getNet] ne $clock_net} {
+        continue
     }
+    set name [lindex [dict keys $names] 0]
+    lassign [dict get $bank_pin $name] pin_x pin_y
+    set end_x [expr {min(max($pin_x, $band_x0), $band_x1)}]
+    lassign [$inst getLocation] x y
+    if {abs([um $x] - $end_x) + abs([um $y] - $band_y) > $boundary_reach} {
+        dict incr far_count $name
+        continue
+    }
+    dict lappend boundary $name $pin
 }
 dict for {name pins} $boundary {
-    puts "$name: [llength $pins] boundary registers"
+    set far [expr {[dict exists $far_count $name] ? [dict get $far_count $name] : 0}]
+    puts "$name: [llength $pins] boundary registers on the branch, $far on the top's tree"
 }
 
 
@@ -199,12 +215,14 @@ foreach bank $banks {
 # The top's own tree takes every other register. The SRAMs leave the clock
 # net here and join this tree once it stands, since the tree builder would
 # give them a tree of their own, clocked well ahead of the registers. Each
-# clock gate gets a buffer of its own at the hub, fed from the trunk by a
-# buffer beside the hub and ahead of its pads: the tree builder does not
-# count the tree behind a gate when it balances, so the gates are taken early
-# and each is padded to the registers' time below.
+# clock gate gets a buffer of its own at the hub, fed by a buffer on the
+# hub's net: the tree builder does not count the tree behind a gate when it
+# balances, so each gate is padded to the registers' time below. Every sink
+# of clk then shares the trunk up to the hub, whose derates cancel in the
+# skew between any two of them; fed ahead of the trunk's pads, the gates
+# left only the entry buffer in common and cost 17 ps of flat skew.
 set top_root   [clock_buffer clock_top BUFx12f_ASAP7_75t_R $hub_net $hub_x $band_y]
-set gate_net   [clock_buffer clock_gates $trunk_cell $trunk_net $hub_x $band_y]
+set gate_net   [clock_buffer clock_gates $trunk_cell $hub_net $hub_x $band_y]
 set bank_names [lmap bank $banks { $bank getName }]
 set moved      [concat {*}[dict values $boundary]]
 set gates      {}
@@ -510,9 +528,14 @@ foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
         lappend end_cells ${size}_ASAP7_75t_$flavour
     }
 }
+# The pads stand ahead of the branch's last buffer, which keeps driving the
+# pin: a pad of BUFx2 on u_bank2's pin net, which runs 70 um over the bank,
+# gave the pin 97 ps of slew and made its SRAMs the latest sinks.
 foreach bank $bank_names {
     lassign [dict get $branch_end $bank] x y
-    set gap [pad_ahead $bank/clk $x $y [list pin_gap $bank]]
+    set last [[[$block findInst $bank] findITerm clk] getNet]
+    set last [[$last getFirstOutput] getInst]
+    set gap [pad_ahead [$last getName]/A $x $y [list pin_gap $bank]]
 
     set chain {}
     set tapped [[[$block findInst clock_${bank}_boundary] findITerm A] getNet]
