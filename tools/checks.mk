@@ -118,21 +118,40 @@ $(foreach L,$(LEVELS),$(eval $(call measure_rule,$L)))
 # Static drop by layer
 # =============================================================================
 # scripts/ir_layers.tcl solves the top's static drop in laypnr from its bump
-# squares, with each bank's power from its own sign-off run, and the share of
-# each layer group. It exits 1 if the drop is over the top's share.
+# squares, with the share of each layer group, and adds the bank's drop from
+# its own sign-off report. Every instance draws the workload's power: from the
+# top's per-instance power of a sign-off run when IR_INSTANCES exists, or else
+# the layout tool's at IR_ACTIVITY scaled to the top's total in
+# IR_FIGURES (IR_POWER=instances or scaled forces one). Each bank draws its own
+# power_mw from IR_FIGURES. The target exits 1 if the top is over its share,
+# or the bank's report gives more than the bank's share or a sum over the
+# total. IR_REQUIRE_BANK=1 also fails when the bank's report is missing.
 
-IR_BANK_MW  ?= 49.6
-IR_ACTIVITY ?= 0.2
-IR_LIMIT    ?= 1.5
+IR_LIMIT        ?= 1.5
+IR_BANK_LIMIT   ?= 1.0
+IR_TOTAL_LIMIT  ?= 2.5
+IR_POWER        ?= auto
+IR_ACTIVITY     ?= 0.2
+IR_REQUIRE_BANK ?= 0
+IR_FIGURES      ?= runs/signoff.csv
+IR_MACRO_POWER  ?= signoff/vireo_oqm.limits.toml signoff/vireo_oqm.toml
+IR_INSTANCES    ?= $(BUILD)/signoff/vireo_oqm/power/instances.tsv
+IR_BANK_REPORT  ?= $(BUILD)/signoff/oqm_bank/report.json
+IR_DATABASE     ?= $(BUILD)/vireo_oqm/final.odb
+IR_SPEF         ?= $(BUILD)/vireo_oqm/final.spef
+IR_BANK_LIB     ?= $(BUILD)/oqm_bank/views/oqm_bank_typical.lib
+IR_OUT          ?= $(BUILD)/vireo_oqm/ir
 
 .PHONY: ir-layers
-ir-layers: $(BUILD)/vireo_oqm/final.odb scripts/ir_layers.tcl scripts/bump_sources.py FORCE
-	@mkdir -p $(BUILD)/vireo_oqm/ir
-	@python3 scripts/bump_sources.py $(BUILD)/vireo_oqm/ir
-	@log=$(BUILD)/vireo_oqm/logs/ir_layers.log; status=0; \
-	  env $(call layout_env,vireo_oqm,final) DATABASE=$< SPEF=$(BUILD)/vireo_oqm/final.spef \
-	    OUT=$(BUILD)/vireo_oqm/ir BANK_LIB=$(BUILD)/oqm_bank/views/oqm_bank_typical.lib \
-	    BANK_MW=$(IR_BANK_MW) ACTIVITY=$(IR_ACTIVITY) LIMIT=$(IR_LIMIT) \
+ir-layers: $(IR_DATABASE) scripts/ir_layers.tcl scripts/bump_sources.py FORCE
+	@mkdir -p $(IR_OUT)
+	@python3 scripts/bump_sources.py $(IR_OUT)
+	@log=$(IR_OUT)/run.log; status=0; \
+	  env $(call layout_env,vireo_oqm,final) DATABASE=$< SPEF=$(IR_SPEF) OUT=$(IR_OUT) BANK_LIB=$(IR_BANK_LIB) \
+	    POWER=$(IR_POWER) ACTIVITY=$(IR_ACTIVITY) INSTANCES=$(IR_INSTANCES) FIGURES=$(IR_FIGURES) \
+	    MACRO_POWER_FILES="$(IR_MACRO_POWER)" BANK_REPORT=$(IR_BANK_REPORT) REQUIRE_BANK=$(IR_REQUIRE_BANK) \
+	    LIMIT=$(IR_LIMIT) BANK_LIMIT=$(IR_BANK_LIMIT) TOTAL_LIMIT=$(IR_TOTAL_LIMIT) \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit scripts/ir_layers.tcl > $$log 2>&1 || status=$$?; \
 	  grep -E '^(IR|FAIL)' $$log || tail -n 20 $$log; \
+	  [ $$status -ne 0 ] || ! grep -q '^FAIL' $$log || status=1; \
 	  exit $$status
