@@ -142,7 +142,8 @@ $(BUILD)/$1/views/lef.stamp: $(call last_stage,$1).odb flow/lib/views.tcl flow/l
 $(BUILD)/$1/views/$1.lef: $(BUILD)/$1/views/lef.stamp
 	$$(call run,$(BUILD)/$1/logs/abstract,env $$(call layout_env,$1,$(lastword $($1.stages))) VIEW=abstract $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl)
 
-$(BUILD)/$1/views/lib.stamp: $(call last_stage,$1).odb $(BUILD)/$1/views/$1.sdc flow/lib/views.tcl flow/lib/stage.tcl FORCE
+$(BUILD)/$1/views/lib.stamp: $(call last_stage,$1).odb $(BUILD)/$1/views/$1.sdc flow/lib/views.tcl flow/lib/stage.tcl \
+                             $(foreach C,$(view_corners),$(call macro_libs,$1,$C)) FORCE
 	$$(call stamp,timing)
 
 views-$1: $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.sdc \
