@@ -25,6 +25,7 @@ all:
 #   make place-NAME      global placement, scan chains, repair, legal placement
 #   make views-NAME      abstract LEF, timing model and SDC for the level above
 #   make early-NAME      sign-off's early check on the placed DEF
+#   make handoff-NAME    every view of the level in build/handoff/NAME
 #   make NAME            every stage that the level has scripts for
 
 LEVELS :=
@@ -55,6 +56,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/handoff.mk
 include $(sort $(wildcard flow/*/rules.mk))
 
 # -----------------------------------------------------------------------------
@@ -63,6 +65,17 @@ include $(sort $(wildcard flow/*/rules.mk))
 
 early-%: $(BUILD)/%/place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+# Every level built to GDS, sign-off's whole run of the bank and then of the
+# top, and the project's own scripts. scripts/signoff_all.sh prints one line
+# a check and writes them to build/signoff/summary.txt. It runs outside CI.
+
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
 
 # -----------------------------------------------------------------------------
 # Protocol models
@@ -92,8 +105,9 @@ unit-tests:
 help:
 	@echo "levels: $(LEVELS)"
 	@for level in $(LEVELS); do \
-	  echo "  make synth-$$level floorplan-$$level place-$$level views-$$level early-$$level"; \
+	  echo "  make synth-$$level floorplan-$$level place-$$level views-$$level early-$$level handoff-$$level"; \
 	done
+	@echo "  make handoff signoff"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -191,11 +191,37 @@ and 2.73% (VSS) at ``u_bank3``, and stays open as a fault of the tool
 7 Views
 =======
 
-``make`` builds the views handed to the chip: the GDS, the LEF, Liberty
-views for the slow, typical and fast corners, the netlist, the SPEF and the
-SDC of each mode. The Liberty clock arcs hold the block's own insertion, and
-the SDC's port delays count from the mean register clock, as in section 3.
-The flat timing report of both levels comes with them.
+``make handoff`` builds the views of both levels and gathers them in
+``build/handoff/NAME/``, with the flat timing reports in
+``build/handoff/flat/``. The views come from each level's final database and
+are never committed. The files of a level ``NAME`` are listed below.
+
+.. table:: Hand-off views
+
+   ============================  ==================  ===============================
+   File                          Make target         Corner or mode
+   ============================  ==================  ===============================
+   ``NAME.gds``                  ``gds-NAME``        Layout
+   ``NAME.lef``                  ``views-NAME``      Abstract
+   ``NAME.lib``                  ``views-NAME``      Slow (SS)
+   ``NAME_typical.lib``          ``views-NAME``      Typical (TT)
+   ``NAME_fast.lib``             ``views-NAME``      Fast (FF)
+   ``NAME.v``                    ``final-NAME``      Gate netlist
+   ``NAME.spef``                 ``final-NAME``      One extraction, every corner
+   ``NAME.func.sdc``             ``handoff-NAME``    Functional mode
+   ``NAME.shift.sdc``            ``handoff-NAME``    Scan shift mode
+   ``NAME.odb``, ``NAME.def``    ``final-NAME``      Routed database
+   ``flat/MODE_CORNER/``         ``flat-timing``     func and shift, SS, TT, FF
+   ============================  ==================  ===============================
+
+Each Liberty view is written with its own corner alone, from the functional
+SDC without its driving cell, and its clock arcs hold the block's own
+insertion with propagated clocks. Each mode's SDC is written out from the
+final database with every port delay counted from its reference register,
+the one nearest the mean register clock of section 3, so it needs no
+procedure of its own. The reasons for its exceptions stand in the block's
+constraint files. The abstract blocks every layer over the L itself and
+leaves the notch open, while its size is the bounding box of 520 x 381 um.
 
 8 What the chip provides
 ========================

@@ -16,7 +16,35 @@ file mkdir $views
 
 if {$::env(VIEW) eq "abstract"} {
     read_stage $database
-    write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
+    set lef $views/$::env(LEVEL).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The abstract blocks the outline's bounding box on every layer. An outline
+    # with a notch (the top's L) gets its blockages cut back to the outline, so
+    # that the chip can place and route in the notch.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[llength [lsort -unique $points]] > 4} {
+        set die [$block getDieArea]
+        set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+            format %g [expr {double($value) / $dbu}]
+        }]
+        set corners [lmap point $points {
+            format "%g %g" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]
+        }]
+        set file [open $lef]
+        set text [read $file]
+        close $file
+        set cuts [regsub -all "RECT\\s+[join $box {\s+}]\\s*;" $text "POLYGON [join $corners { }] ;" text]
+        if {$cuts == 0} {
+            error "no blockage of the bounding box $box in $lef"
+        }
+        set file [open $lef w]
+        puts -nonewline $file $text
+        close $file
+        puts "abstract: $cuts blockages cut back to the outline"
+    }
     exit
 }
 
