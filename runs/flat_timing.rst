@@ -334,3 +334,56 @@ buffer, which needs the router again; that was not done. Setup rose from
 register at the mean arrival, moved with the counter group. The boundary
 crossings keep at least 54.3 ps of setup and 76.9 ps of hold at the slow
 corner.
+
+10 Top clock mended at its causes
+=================================
+
+The figure of section 9 left 0.8 ps of margin, and its three causes lay in
+the top's clock structure, which section 9's flavour changes could not
+reach. ``scripts/flat_timing.tcl`` takes off a group's spread only the
+credit of the pin that every sink shares; with the clock gates fed from the
+trunk ahead of its pads, that pin was the entry buffer, worth 5.8 ps. The
+clock stage (flow/vireo_oqm/clock.tcl, commit 8604408) now:
+
+* feeds the gates' buffer from the hub's net, so every sink of ``clk``
+  shares the trunk up to the hub (credit 21.6 ps); each gate's pads absorb
+  the extra 40 ps;
+* hangs a boundary register on its bank's branch only within 150 um of the
+  branch's end, and leaves the rest on the top's tree: ``u_bank0``'s
+  boundary tree fell from 357 ps to 151 ps and taps its branch instead of
+  the trunk's start (174 of its 384 registers moved, 311 of ``u_bank2``'s);
+* puts each bank pin's pads ahead of the branch's last buffer, which keeps
+  driving the pin. ``u_bank2``'s pin net had been driven by a BUFx2 pad
+  over 70 um of wire above the bank; its registers' latest arrival by the
+  bank's Liberty went from 591.3 to 580.6 ps at the clock stage.
+
+Each change was judged at the clock stage (its latency report) and then
+routed. The build below was made at 8 threads from the tree of commit
+2976501 (bank byte for byte as before, DEF digest 1d4eef80); the top's
+eco stage made 3 flavour changes. ``make flat-timing``, ``make flat-table``
+and ``make measure-vireo_oqm`` gave:
+
+.. table:: Flat figures, top clock mended (build of commit 2976501)
+
+   ========================  =========  =========  =========  ==========
+   Figure                    Slow       Typical    Fast       Limit
+   ========================  =========  =========  =========  ==========
+   Setup WNS, func           +14.1      +95.4      +131.3     0
+   Hold WNS, both modes      +21.8      +16.0      +7.8       0
+   Insertion                 603.2      449.9      369.3      650
+   Flat skew                 98.7       80.5       81.3       120
+   Skew in each bank         47.9       37.5       34.0       60
+   ========================  =========  =========  =========  ==========
+
+The shift mode was run too and gave the same clock and hold figures (setup
+over 5,490 ps at its slower shift clock). Flat skew has 21.3 ps of margin
+at the slow corner; its ends are now ``u_bank3``'s own registers (482.9 ps
+early, the top's earliest sinks within 1 ps of them) and the top's egress
+registers by the notch (603.2 ps late). Bank clock pins arrive at 291.6 to
+299.0 ps at the slow corner (midpoint of early and late), inside the
+300 +/- 10 ps window. The worst crossing is into and out of ``u_bank2``
+(setup +29.0 and +25.3 ps at the slow corner; it was +63.6 ps with all its
+boundary registers on its branch). Hold buffers are 3.71% of the top's
+cell area (was 3.88%) and SLVT 8.74% of its cells; route-stage slack is
++15.4 ps setup and +14.5 ps hold. The release build's figures are in
+section 11.
