@@ -62,23 +62,31 @@ group() {
   finish "$@"
 }
 
-# Coverage and mutants need only the sources and run beside the layouts
+# Steps that need only the sources start at once and run beside the
+# layouts: lock, function, coverage and mutants of both levels, the reset
+# simulation and the unit benches. The mutants of the top are the longest.
 pids=()
-start mutants-oqm_bank mutants-vireo_oqm
-background=("${pids[@]}")
+sources=(lock function-oqm_bank function-vireo_oqm mutants-oqm_bank mutants-vireo_oqm reset-sim unit-tests)
+start "${sources[@]}"
+source_pids=("${pids[@]}")
 pids=()
 
-# Function of both levels, and the layout of the bank
-group lock function-oqm_bank function-vireo_oqm layout-oqm_bank
-
-# Layout of the top on the bank's views, then the checks on placed and routed designs
+# The bank's layout, then its checks beside the top's layout, which reads
+# only the bank's views
+group layout-oqm_bank
+bank_checks=(early-oqm_bank equiv-oqm_bank scan-sim-oqm_bank routed-oqm_bank)
+start "${bank_checks[@]}"
+bank_pids=("${pids[@]}")
+pids=()
 group layout-vireo_oqm
-group early-oqm_bank early-vireo_oqm floorplan-check equiv-oqm_bank equiv-vireo_oqm
-group scan-sim-oqm_bank scan-sim-vireo_oqm reset-sim unit-tests
-group routed-oqm_bank routed-vireo_oqm ir-layers
 
-pids=("${background[@]}")
-finish mutants-oqm_bank mutants-vireo_oqm
+# The checks on the top's placed and routed layout
+group early-vireo_oqm floorplan-check equiv-vireo_oqm scan-sim-vireo_oqm routed-vireo_oqm ir-layers
+
+pids=("${bank_pids[@]}")
+finish "${bank_checks[@]}"
+pids=("${source_pids[@]}")
+finish "${sources[@]}"
 
 echo
 echo "ci: ${passed} passed, ${failed} failed"
