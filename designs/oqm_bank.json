@@ -56,7 +56,8 @@
       "+test=overflow",
       "+test=sweep",
       "+test=move_queue",
-      "+test=fullset"
+      "+test=fullset",
+      "+test=reset_flows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -492,3 +492,25 @@ and the message model has not been run on the mixed rule. A later revision
 of the work-add queue (issue in the opening cycle, early opening of a word
 in an empty queue) and of the response path brought the workload to 1.991
 cycles per packet in sign-off's bench check (specification, section 3.1).
+
+5 Findings after RTL freeze
+===========================
+
+The finding below came from the mutants check of the bank after the RTL was
+frozen. It is left for the next change of the RTL, and this release keeps
+the frozen form. It has no row in signoff/pending, because the mutants check
+passes with this survivor among its misses.
+
+.. table:: Findings after RTL freeze
+
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
+   +========+==========================================+==========+==========================================+==========================+=============+
+   | RF-01  | ``group_count`` in the append unit is 11 | low      | The next RTL change takes the counter's  | Mutants check of the     | Open, not   |
+   |        | bits wide for every value of             |          | width from ``ENTRIES_PER_BANK``, so that | bank (sign-off), its     | changed in  |
+   |        | ``ENTRIES_PER_BANK``. A group of eight   |          | it just holds the bank's slot count (10  | survivor at bit 10       | this        |
+   |        | sets never holds more list members than  |          | bits at 832). No change in this release, |                          | release     |
+   |        | the bank has slots, so at 832 entries    |          | because the RTL is frozen.               |                          |             |
+   |        | its top bit is never set. A mutant that  |          |                                          |                          |             |
+   |        | holds that bit at 0 cannot be caught.    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+

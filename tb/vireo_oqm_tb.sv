@@ -3185,6 +3185,64 @@ module vireo_oqm_tb;
   endtask
 
   // ==========================================================================
+  // reset_flows: tags of a flow and of an overflow list used again after rst_n
+  // ==========================================================================
+
+  // The commit stage of a bank's append pipeline keeps its last operation's
+  // fields through a reset, since they have no reset of their own. Each step
+  // therefore ends with that operation opening a flow, or joining the
+  // overflow list, and resets with the bank at rest. A commit that fired
+  // again after the reset would bring back the flow's way or the list member,
+  // and the tag used again would then wait behind a slot that nothing releases.
+  task automatic reset_flows_in_bank(input int bank, input int set);
+    int        way [4];
+    int        member;
+    int        again;
+    bit [31:0] flow_tag;
+    bit [31:0] list_tag;
+
+    // flow opened last
+    flow_tag = tag_aimed(bank, set, $urandom);
+    add_held(0, flow_tag, ORDERED, member);
+    settle();
+    pulse_core_reset(RESET_ACT, 0.3);
+    wait_cycles(READY_RISE + 4);
+    check_one_bank(bank, 0, 0, 1);
+    add_held(1, flow_tag, ATOMIC, again);
+    wait_response(again, 300);
+    done(1);
+    wait_released(again, 300);
+    settle();
+
+    // overflow member joined last
+    for (int i = 0; i < 4; i++)
+      add_held(i, tag_aimed(bank, set, $urandom), ORDERED, way[i]);
+    list_tag = tag_aimed(bank, set, $urandom);
+    add_held(4, list_tag, ORDERED, member);
+    settle();
+    check_one_bank(bank, 5, 1, 0);
+    pulse_core_reset(RESET_ACT, 0.3);
+    wait_cycles(READY_RISE + 4);
+    check_one_bank(bank, 0, 0, 1);
+    add_held(5, list_tag, ATOMIC, again);
+    wait_response(again, 300);
+    done(5);
+    wait_released(again, 300);
+    settle();
+  endtask
+
+  task automatic run_reset_flows();
+    traffic_defaults();
+    manual_cores();
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+    for (int b = 0; b < 4; b++)
+      reset_flows_in_bank(b, urange(0, 255));
+    drain(2000);
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3293,6 +3351,7 @@ module vireo_oqm_tb;
       "sweep":        run_sweep();
       "move_queue":   run_move_queue();
       "fullset":      run_fullset();
+      "reset_flows":  run_reset_flows();
       default:    fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
