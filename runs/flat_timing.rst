@@ -9,11 +9,12 @@ Flat timing and layout measures
 The block is timed flat with the top's netlist and the bank's netlist linked
 together, the bank instantiated as ``u_bank0`` to ``u_bank3``, the top's SPEF
 on its own nets and the bank's SPEF read into each instance by path. Each run
-loads one corner's Liberty (SS or FF, the kit's three flavours and the four
+loads one corner's Liberty (SS, TT or FF, the kit's three flavours and the four
 SRAM views) and one mode's SDC of the top, with propagated clocks and the
 sign-off derates that the SDC sets (5% early and late on cells and nets, 10%
 on the SRAM views). ``make flat-timing`` runs ``scripts/flat_timing.tcl``
-once for each of func and shift at slow and fast, and ``make measure-NAME``
+once for each of func and shift at slow, typical and fast (the typical
+corner since section 10), and ``make measure-NAME``
 runs ``scripts/measure_level.tcl`` on a level's last database. Both print
 ``MEASURE NAME VALUE LIMIT PASS|FAIL`` and fail on any miss, missing input or
 error.
