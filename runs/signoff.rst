@@ -535,3 +535,70 @@ sdc, exceptions, clocks and constrained ended, with patience 8, after about
 (SIGNOFF PASS) on the same GDS. The only open check is the static drop of
 the tool rows (section 11). The run wrote its 16 figures to
 runs/signoff.csv.
+
+14 Static drop stand-in at the workload's power
+===============================================
+
+``make ir-layers`` (scripts/ir_layers.tcl) had loaded the top's own cells
+at a uniform activity of 0.2. It now loads them with the workload's power:
+each instance's power from the top's whole sign-off run
+(``build/signoff/vireo_oqm/power/instances.tsv``) when that run is in the
+build, or else the layout tool's own power scaled to the top's own total
+in that run, 268.7 mW less the 4 x 49.6 mW at which it counts the banks,
+70.3 mW with the SRAMs' stated power. Each bank draws its own 49.65 mW from
+runs/signoff.csv, spread over its supply pins, and the bank's own drop is
+read from the bank's whole run and added per rail. The figures below were
+read on the build of commit d265286 (the bank of section 12), whose
+per-instance power came from the run of section 13.
+
+.. table:: Top drop by source of the top's power (d265286 build)
+
+   =====================================  ======  ======
+   Source                                 VDD     VSS
+   =====================================  ======  ======
+   Uniform activity 0.2 (section 8)       1.00%   1.04%
+   Scaled to sign-off's total             0.76%   0.80%
+   Per instance, sign-off's run           0.98%   0.98%
+   Bank's own, its whole run (sec. 12)    0.249%  0.255%
+   Sum, per instance                      1.23%   1.23%
+   =====================================  ======  ======
+
+The worst node with per-instance power is a top clock buffer beside the
+descriptor store (6.86 mV), not a bank's pin row. A second V5 via beside
+each of the 7,020 over the banks, tried on the loaded database alone, moved
+the banks' pin voltages by 2 to 7 uV and left both figures at 0.98%; even
+near-ideal V5 cuts gave 0.97%. The grid at the bank connection was
+therefore left as it is, and sign-off's rows stay tool rows: its figure
+comes from the banks' current fed at one row, which no cut changes. The
+script fails on a truncated or stale per-instance table, a missing bank
+power or report (with ``IR_REQUIRE_BANK=1``), an unknown source, and each
+limit; each of these was run once on a bad input. On the build of section
+16, in CI's form (no whole run, power scaled), it read 0.82% (VDD) and
+0.80% (VSS).
+
+15 Bank mutants that survived
+=============================
+
+The whole run of section 12 left five of the bank's mutants alive. Two of
+them now have bench runs, made on a copy of the RTL with each mutant
+switched on by hand and run in the simulator the bench uses:
+
+* The second move-in word's load cycle (``oqm_bank_append.v``, line 181):
+  ``move_queue`` fails on it at seeds 1 and 2 from starts of zeros and of
+  ones (``entry 919 of core 4 got no response``) and passes on the RTL.
+* The reset value of the append unit's ``second_valid`` (line 426): with it
+  at 1 the commit stage fires once after each reset with fields that have
+  no reset. After the power-up reset these hold their start values, and
+  sign-off's start of all ones makes that commit an UNTAGGED relink of slot
+  1023, which does not exist at 832 entries, so no port shows it; from
+  zeros or random starts ``sweep`` already fails on it. After a later reset
+  they hold the last real operation, so the new run ``reset_flows`` resets
+  each bank just after a flow opens and just after a member joins the
+  overflow list, and uses those tags again. It fails on the mutant from
+  zeros, ones and 15 random starts (``entry 1 of core 1 got no response``,
+  or ``BANK_OVFn read 1``) and passes on the RTL from the same starts.
+
+The other three stay unobservable, as the README lists; the overflow
+count's bit 10 is entered as finding RF-01 in the *vireo-oqm design
+review*, section 5. The release run of section 16 is the first whole run
+with both new runs in the bench list.
