@@ -13,9 +13,8 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-runs of the present build, the bank of commit ceabd3a and the top of commit
-d265286, and each table names its runs. A cell marked "release build" is
-filled from the release build.
+release build, release 1.0: a clean build of commit 486d564 at 8 threads,
+with ``make signoff`` run on it, and each table names its runs.
 
 1 Placement and routing
 =======================
@@ -47,17 +46,17 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean top register arrival ``M``     550 ps              543.7   400.7   317.3
-   Earliest top register or SRAM       530 ps              513.5   385.7   302.7
-   Latest top register or SRAM         570 ps              563.9   430.8   351.3
-   Latest sink, flat, late derate      at most 650 ps      606.1           378.4
-   Flat skew, derated                  at most 120 ps      119.2           93.1
+   Mean top register arrival ``M``     550 ps              535.4   390.1   305.4
+   Earliest top register or SRAM       530 ps              522.1   380.9   296.3
+   Latest top register or SRAM         570 ps              559.6   416.8   344.3
+   Latest sink, flat, late derate      at most 650 ps      603.2   449.9   369.3
+   Flat skew, derated                  at most 120 ps      98.7    80.5    81.3
    ==================================  ==================  ======  ======  ======
 
 The first three rows are midpoints of early and late arrival from the top's
 final stage on extracted parasitics, and the last two come from the flat
-run of both levels (``make flat-timing``), which was made at the slow and
-fast corners only. Every figure rests on typical-only SRAM views.
+run of both levels (``make flat-timing``) at each corner; the shift mode
+gives the same figures. Every figure rests on typical-only SRAM views.
 
 The clock arrival at each bank's clock pin, the budget that each partition
 was built for, is listed below with its measured value in each placement,
@@ -69,17 +68,19 @@ in ps. Inside the bank the tree reaches its registers and SRAMs in 238.2 to
    ===========  ==================  ======  ======  ======
    Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps      297.4   224.7   181.9
-   ``u_bank1``  300 ps ± 10 ps      297.5   220.6   175.1
-   ``u_bank2``  300 ps ± 10 ps      300.6   225.9   182.0
-   ``u_bank3``  300 ps ± 10 ps      293.3   222.1   180.2
+   ``u_bank0``  300 ps ± 10 ps      292.3   219.6   176.6
+   ``u_bank1``  300 ps ± 10 ps      298.5   218.3   170.8
+   ``u_bank2``  300 ps ± 10 ps      294.8   219.9   175.8
+   ``u_bank3``  300 ps ± 10 ps      291.1   218.4   175.5
    ===========  ==================  ======  ======  ======
 
-These figures come from the build of commit d265286. The earliest top
-registers are ``u_bank0``'s boundary registers (midpoint 513.5 ps at SS),
-whose tree taps the trunk at its start; they lie below the planned band of
-550 ps ± 20 ps, and flat skew, the figure that the specification limits,
-stays within its 120 ps with them.
+These figures are midpoints of early and late arrival at the top's final
+stage. The top's registers arrive 14.6 ps earlier than planned on the
+mean, and span 522.1 to 559.6 ps at SS, 7.9 ps below the planned earliest
+of 530 ps at that end. The flat run reads the
+same pins at 292.8, 299.0, 295.3 and 291.6 ps at SS, with the wire to the
+bank's first clock cell. Flat skew, the figure that the specification
+limits, has 21.3 ps of margin at SS.
 
 3 Port timing
 =============
@@ -102,7 +103,10 @@ than ``M``.
                                                                chip register's hold time
    ==============  ==========================================  ==========================================
 
-``B`` is the port's budget. A chip register clocked earlier than the block's
+``B`` is the port's budget, and ``M`` the measured mean register arrival
+of section 2: 535.4 ps at SS, 390.1 ps at TT and 305.4 ps at FF in the
+release build, against 550 ps planned. The block's timing views hold the
+port arcs as built, so the chip's own timing of them needs no ``M``. A chip register clocked earlier than the block's
 registers gains time into the block and loses it out of the block, and must
 cover the hold of its inputs into the block itself. At the planned
 ``M`` of 550 ps, a neighbour clocked at the block's pin time has
