@@ -150,10 +150,14 @@ in both modes at the slow, typical and fast corners.
    Places asked at the SWITCH, 75,921 cells     final      +7.9     0.0         +7.0      0         0     10,734      67.3%
    Revised grid, hub buffers spread             final      +23.7    0.0         +13.9     0         0     10,837      67.4%
    Same, one clock cell in LVT (eco)            final      +23.7    0.0         +13.9     0         0     10,837      67.4%
+   Clock mended at its causes (release 1.0)     final      +15.4    0.0         +14.5     0         0     10,763      67.3%
    ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
 routing*, sections 4 to 6, and for the two eco rows *Bank routing and
-views*, section 6, and *Flat timing*, section 9. The hold miss of -11.7 ps lay on a scan input
+views*, section 6, and *Flat timing*, section 9, and for the last row *Flat timing*, section
+10, whose clock stage (far boundary registers on the top's tree, bank pins
+driven by their branch's last buffer, clock gates fed after the hub) took
+flat skew from 119.2 to 98.7 ps. The hold miss of -11.7 ps lay on a scan input
 wired straight to ``u_bank2``'s pin without a port buffer.
 
