@@ -888,25 +888,28 @@ splits between the two windows the offset of the bank's own range, 222.3 to
 259.4 ps in its slow timing view, from 250 ps.
 
 Flat skew and insertion are measured on the routed and extracted layouts of
-both levels, the top of commit d265286 with the bank of commit ceabd3a
-(*Flat timing*, section 9). The figures are listed below. The shift mode
-gives the same clock figures. The routed arrivals at each bank's clock pin
+both levels in the release build, a clean build of commit 486d564
+(*Flat timing*, sections 10 and 11). The figures are listed below. The
+shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
 section 2.
 
 .. table:: Flat clock figures of the routed block
 
-   ===============================  ==========  ==========  =======
-   Figure                           SS          FF          Limit
-   ===============================  ==========  ==========  =======
-   Flat insertion, late derate      606.1 ps    378.4 ps    650 ps
-   Flat skew, derated               119.2 ps    93.1 ps     120 ps
-   Skew in each bank                47.9 ps     34.0 ps     60 ps
-   ===============================  ==========  ==========  =======
+   ===============================  ==========  ==========  ==========  =======
+   Figure                           SS          TT          FF          Limit
+   ===============================  ==========  ==========  ==========  =======
+   Flat insertion, late derate      603.2 ps    449.9 ps    369.3 ps    650 ps
+   Flat skew, derated               98.7 ps     80.5 ps     81.3 ps     120 ps
+   Skew in each bank                47.9 ps     37.5 ps     34.0 ps     60 ps
+   ===============================  ==========  ==========  ==========  =======
 
-The flat skew's ends at the slow corner are the boundary registers of
-``u_bank0`` (480.8 ps early), on a branch that taps the trunk at its start,
-and the SRAM clock pins of ``u_bank2`` (606.1 ps late).
+The flat skew's ends at the slow corner are ``u_bank3``'s own registers
+(482.9 ps early) and the top's egress registers by the notch (603.2 ps
+late); every sink of ``clk`` shares the trunk up to the hub, whose derates
+cancel. A top register farther than 150 um from the end of its bank's
+branch stays on the top's tree, and each bank pin is driven by its branch's
+last buffer, with the pads ahead of it.
 
 5.3 Scan
 --------
@@ -914,8 +917,8 @@ and the SRAM clock pins of ``u_bank2`` (606.1 ps late).
 Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
-below, with the lengths that the placement stage stitched in the build of
-the bank of commit ceabd3a and the top of commit d265286, on the frozen RTL.
+below, with the lengths that the placement stage stitched in the release
+build, on the frozen RTL.
 The scan shift simulation traces every chain (*Equivalence, scan and reset
 checks*).
 
@@ -980,7 +983,7 @@ RVT is the primary threshold, for flops, the top's clock tree, taps and
 fill. LVT serves timing repair, pads of the top's tree and the trees behind
 late clock gates. The bank's clock tree is LVT with SLVT levels, a
 deviation described in section 5.2. SLVT is held under 25% of the cells at
-each level. The routed bank has 4.31% SLVT cells and the routed top 10.43%
+each level. The routed bank has 4.31% SLVT cells and the routed top 8.74%
 (section 7.5).
 
 6 Floorplan
@@ -1347,10 +1350,8 @@ a bank. The SRAM inputs need about 55 ps of hold (50 ps and 10%), about
 five buffers each. A bank's 464 SRAM inputs then take about
 464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. SLVT is held
 under 25% of cells (section 5.6). The measured figures of the routed
-layouts are listed below, as ``make measure-NAME`` read them on the present
-build, the top's on the build of commit d265286 and the bank's before its
-eco stage, which removes supply vias alone. *Flat timing*, sections 5 and
-8, records the same figures. Areas are those of the cells without taps.
+layouts are listed below, as ``make measure-NAME`` read them on the release
+build. *Flat timing*, section 10, records the same figures. Areas are those of the cells without taps.
 
 .. table:: Hold buffers and SLVT share, routed layouts
 
@@ -1358,7 +1359,7 @@ eco stage, which removes supply vias alone. *Flat timing*, sections 5 and
    Level           Hold buffers  Area (um2)            Share     SLVT cells   Share
    ==============  ============  ====================  ========  ===========  ========
    ``oqm_bank``    1,609         120.4 of 11,955.6     1.01%     3,484        4.31%
-   ``vireo_oqm``   5,206         414.1 of 10,661.7     3.88%     7,996        10.43%
+   ``vireo_oqm``   4,763         392.9 of 10,587.9     3.71%     6,658        8.74%
    Limit                                               under 7%               25%
    ==============  ============  ====================  ========  ===========  ========
 
