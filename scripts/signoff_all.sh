@@ -41,19 +41,18 @@ step views-oqm_bank build views-oqm_bank
 # Sign-off
 # -----------------------------------------------------------------------------
 # The bank's whole run starts once the bank is built, beside the top's
-# layout, and the top's whole run once the top is built. The top's levels
-# check, the last of its checks, reads the bank's run in
-# build/signoff/oqm_bank: the bank's run takes about two hours and the top's
-# nearly three, so the bank's has ended by then; if not, levels fails and
-# the summary shows it. A report left from an earlier run is removed first,
-# so that a run that cannot start leaves no report to be read.
+# layout, and the top's whole run once both have ended: its levels check
+# reads the bank's run in build/signoff/oqm_bank. Run beside each other on
+# 47 GB, the two whole runs of release 1.0 ran out of memory and the kernel
+# ended the bank's. A report left from an earlier run is removed first, so
+# that a run that cannot start leaves no report to be read.
 
 rm -f build/signoff/oqm_bank/report.json build/signoff/vireo_oqm/report.json
 step signoff-oqm_bank signoff run signoff/oqm_bank.toml --record &
 bank_run=$!
 step all build all
-step signoff-vireo_oqm signoff run signoff/vireo_oqm.toml --record
 wait "$bank_run"
+step signoff-vireo_oqm signoff run signoff/vireo_oqm.toml --record
 
 # -----------------------------------------------------------------------------
 # Own scripts
