@@ -17,16 +17,16 @@ oqm_bank,wire_length_um,677462
 vireo_oqm,bench_cycles_per_packet,1.991
 vireo_oqm,bench_release_latency_cycles,9
 vireo_oqm,bench_switches_per_packet,2.103
-vireo_oqm,cell_area_um2,10661.7
+vireo_oqm,cell_area_um2,10587.9
 vireo_oqm,core_area_um2,196150
 vireo_oqm,die_area_um2,198120
 vireo_oqm,excepted_endpoints,1324
 vireo_oqm,exceptions,18
-vireo_oqm,hold_slack_ns,0.0075
+vireo_oqm,hold_slack_ns,0.012706
 vireo_oqm,max_delays_ns,14.8928
 vireo_oqm,period_ns,0.8928
-vireo_oqm,power_mw,268.703
-vireo_oqm,setup_slack_ns,0.010356
+vireo_oqm,power_mw,267.332
+vireo_oqm,setup_slack_ns,0.011979
 vireo_oqm,synth_cells,58774
 vireo_oqm,timed_endpoints,45876
-vireo_oqm,wire_length_um,1.02974e+06
+vireo_oqm,wire_length_um,1.03359e+06
