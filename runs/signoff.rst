@@ -602,3 +602,59 @@ The other three stay unobservable, as the README lists; the overflow
 count's bit 10 is entered as finding RF-01 in the *vireo-oqm design
 review*, section 5. The release run of section 16 is the first whole run
 with both new runs in the bench list.
+
+16 Release 1.0: clean build of commit 486d564
+=============================================
+
+A clean clone of commit 486d564 ran ``.ci/run`` with nothing else on the
+machine (19 of 19 steps passed in 4,102 s; the README lists the steps) and
+then ``make signoff`` in the same clone, which found every stage built by
+CI (same content, same 8 threads). Its layouts are byte for byte those of
+the build of section 14 and *Flat timing*, section 10 (the bank's final DEF
+digest 1d4eef80, the top's 92134bc8).
+
+``make signoff`` of commit 486d564 ran the bank's whole run beside the
+top's whole run. On 47 GB the two ran out of memory, and the kernel ended
+the bank's run after 674 s (exit 137), before it had judged anything but
+size, placement, design, structure, grid, macros, crossings and equiv. A
+second start beside the top's run, made with a raised out-of-memory score so
+that the top's run would be spared, was ended the same way. ``make
+signoff`` now starts the top's whole run only after the bank's has ended.
+
+The top's whole run (``--record``) took 2 hours 34 minutes and gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 3105 s
+   PASS  bench        15 of 15 items passed, 3126 s
+   PASS  slack        36 of 36 items passed, 3378 s
+   PASS  power        4 of 4 items passed, 3761 s
+   OPEN  ir           0 of 2 items passed, 4799 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89) [open: tool: ...]
+           fail drop/VSS: 2.7271 % (at most 1.5), 19.1 mV at u_bank3 (85.77, 298.883) [open: tool: ...]
+   PASS  gatesim      22 of 22 items passed, 4956 s
+   PASS  routing      6 of 6 items passed, 5410 s
+   PASS  drc          3 of 3 items passed, 7140 s
+   PASS  mutants      2 of 2 items passed, 7612 s
+   PASS  clocks       16 of 16 items passed, 9240 s
+   PASS  exceptions   3 of 3 items passed, 9240 s
+   PASS  constrained  19 of 19 items passed, 9240 s
+   PASS  sdc          21 of 21 items passed, 9242 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail oqm_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: synth_cells=58774 die_area_um2=1.9812e+05 cell_area_um2=10588
+            power_mw=267.33 setup_slack_ns=0.011979 hold_slack_ns=0.012706
+   SIGNOFF FAIL vireo_oqm (not signed off): 26 passed; failed: levels; open: ir;
+            not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Size, structure, design, crossings, equiv, grid, placement, rtl,
+parasitics, electrical, corners, coverage and macros passed as well; the
+lock check had nothing to compare in a clone outside the project's
+workspace. The only failed check is levels, for want of the bank's run that
+the kernel ended; the only open check is the drop of the tool rows. Setup
+slack is +12.0 ps and hold +12.7 ps over both modes and three corners
+(+10.4 and +7.5 ps in section 13), and the block's power at the workload
+267.3 mW. The run wrote its 16 figures to runs/signoff.csv. The goal on
+``die_area_um2`` (198,120 um2 at most) passed at both levels' goals checks
+that have run.
