@@ -600,8 +600,10 @@ switched on by hand and run in the simulator the bench uses:
 
 The other three stay unobservable, as the README lists; the overflow
 count's bit 10 is entered as finding RF-01 in the *vireo-oqm design
-review*, section 5. The release run of section 16 is the first whole run
-with both new runs in the bench list.
+review*, section 5. Sign-off's coverage and mutants check of the bank in CI
+on the clean clone of section 16 (``--only coverage,mutants``) caught 28 of
+30 and 19 of 20 with both new runs in the bench list (was 27 of 30 and 18 of
+20); its survivors are those three alone.
 
 16 Release 1.0: clean build of commit 486d564
 =============================================
