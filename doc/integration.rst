@@ -177,17 +177,19 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  268.7 mW                           *Sign-off runs*, section 13
-   Static drop, VDD                                 1.25%, bank 0.249% and top 1.00%   *Sign-off runs*, sections 12 and 8
-   Static drop, VSS                                 1.30%, bank 0.255% and top 1.04%   *Sign-off runs*, sections 12 and 8
+   Whole block, sustained workload                  267.3 mW                           *Sign-off runs*, section 16
+   Static drop, VDD                                 1.21%, bank 0.249% and top 0.96%   *Sign-off runs*, sections 12 and 16
+   Static drop, VSS                                 1.25%, bank 0.255% and top 0.99%   *Sign-off runs*, sections 12 and 16
    ===================================  ==========  =================================  =====================================
 
 Power is taken at the typical corner with the activity of the sustained
 workload, and the whole block's figure holds each bank's 49.6 mW from the
 bank's own whole run. The SRAMs' power comes from their views, which are not
 characterized, so every figure here is an estimate. The bank's drop is
-sign-off's own check. The top's is that of ``make ir-layers``, which spreads
-each bank's power over the bank's supply pins. Sign-off's check of the top
+sign-off's own check, from its last whole run on the same GDS. The top's is
+that of ``make ir-layers``, which spreads each bank's power over the bank's
+supply pins and loads the top's cells with the workload's power of the
+top's whole run. Sign-off's check of the top
 feeds each bank's current at one row of its pins instead, reads 2.97% (VDD)
 and 2.73% (VSS) at ``u_bank3``, and stays open as a fault of the tool
 (*vireo-oqm specification*, section 7.3).

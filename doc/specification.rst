@@ -40,7 +40,7 @@ The main figures of the block are listed below.
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
    Cells per bank                71,654 synthesized, 80,834 after routing (*Sign-off runs*, section 12)
-   Cells in the top              58,774 synthesized, 76,642 after routing (*Sign-off runs*, section 13)
+   Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, section 16)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               nine cycles (bench run ``latency``), limit 12
@@ -1226,8 +1226,9 @@ The drop is computed at the typical corner, so the percentage binds and the
 millivolts are for reference. Section 4 gives the macro power planned for
 the drop. The runs take the SRAMs' power from their own views at the
 workload's activity instead, and feed the top's grid with each bank's
-49.6 mW from the bank's whole run. The drops computed so far are listed
-below. The top's figures rest on the grid of commit 2707316's flow, which
+49.6 mW from the bank's whole run; the stand-in loads the top's cells with
+the per-instance power of the top's whole run. The drops computed so far
+are listed below. The top's figures rest on the grid of commit 2707316's flow, which
 later builds keep.
 
 .. table:: Static drop computed
@@ -1236,9 +1237,9 @@ later builds keep.
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
    Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, section 12
-   Top, stand-in, ``make ir-layers``      1.00%    1.04%    1.5%   *Sign-off runs*, section 8
-   Sum of the bank and the stand-in       1.25%    1.30%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 13
+   Top, stand-in, ``make ir-layers``      0.96%    0.99%    1.5%   *Sign-off runs*, sections 14 and 16
+   Sum of the bank and the stand-in       1.21%    1.25%    2.5%
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 16
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 

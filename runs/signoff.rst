@@ -657,6 +657,17 @@ workspace. The only failed check is levels, for want of the bank's run that
 the kernel ended; the only open check is the drop of the tool rows. Setup
 slack is +12.0 ps and hold +12.7 ps over both modes and three corners
 (+10.4 and +7.5 ps in section 13), and the block's power at the workload
-267.3 mW. The run wrote its 16 figures to runs/signoff.csv. The goal on
-``die_area_um2`` (198,120 um2 at most) passed at both levels' goals checks
-that have run.
+267.3 mW. The run wrote its 16 figures to runs/signoff.csv. Its goals
+check, the locked outline on ``die_area_um2`` (198,120 um2 at most) among
+them, passed.
+
+The project's own scripts then ran in the same ``make signoff``: every
+chain's scan-shift simulation, the reset simulation, flat timing in both
+modes at three corners and its table, the measurements of each level, the
+floorplan checks (bank utilization 62.6%) and the unit benches passed, with
+the figures of *Flat timing*, section 10, to the digit. The drop stand-in
+read 0.96% (VDD) and 0.99% (VSS) at the top with the per-instance power of
+this run (68.9 mW of the top's own), and stopped without the bank's report,
+as ``IR_REQUIRE_BANK=1`` asks. ``make signoff`` printed 38 lines passed, 1
+pending (ir), 2 failed (the top's verdict and levels) and 2 not run (the
+bank's run and the drop stand-in), and exited 2.
