@@ -388,3 +388,17 @@ boundary registers on its branch). Hold buffers are 3.71% of the top's
 cell area (was 3.88%) and SLVT 8.74% of its cells; route-stage slack is
 +15.4 ps setup and +14.5 ps hold. The release build's figures are in
 section 11.
+
+11 Release candidate build
+==========================
+
+``make signoff`` on the clean clone of commit 486d564 (*Sign-off runs*,
+section 16) ran ``make flat-timing`` in both modes at the slow, typical and
+fast corners and ``make flat-table``; every figure equals section 10's to
+the digit, since the layouts are byte for byte the same. The table, with
+the worst path into and out of each bank instance for every mode and
+corner and each bank's clock pin arrival, is runs/flat_table_release.rst,
+written by scripts/flat_table.py and committed as generated. The least
+crossing slacks are +25.3 ps of setup out of ``u_bank2`` at the slow corner
+and +49.0 ps of hold into ``u_bank3`` at the fast corner. ``make handoff``
+then gathered both levels' views and these reports in 72 s.
