@@ -671,3 +671,35 @@ this run (68.9 mW of the top's own), and stopped without the bank's report,
 as ``IR_REQUIRE_BANK=1`` asks. ``make signoff`` printed 38 lines passed, 1
 pending (ir), 2 failed (the top's verdict and levels) and 2 not run (the
 bank's run and the drop stand-in), and exited 2.
+
+17 Release candidate, bank's whole run alone
+============================================
+
+After the top's run of section 16 had ended, ``signoff run
+signoff/oqm_bank.toml --record`` ran alone on the same clean clone of commit
+486d564 and took 101 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 805 s
+   PASS  sdc          20 of 20 items passed, 1899 s
+   PASS  bench        11 of 11 items passed, 3241 s
+   PASS  rtl          6 of 6 items passed, 3424 s
+   PASS  coverage     3 of 3 items passed, 4135 s
+   PASS  drc          3 of 3 items passed, 4182 s
+   PASS  routing      6 of 6 items passed, 5028 s
+   PASS  mutants      2 of 2 items passed, 5703 s
+   PASS  power        3 of 3 items passed, 5777 s
+   PASS  gatesim      16 of 16 items passed, 5981 s
+   PASS  ir           2 of 2 items passed, 6013 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS oqm_bank: 27 passed; not applicable: lock, frozen, antenna,
+            rebuilt, levels, faults, record
+
+Every other check passed as well. Mutants read 28 of 30 and 19 of 20, the
+survivors being the three unobservable ones; the drop 0.249% (VDD) and
+0.255% (VSS); setup +34.7 ps and hold +7.1 ps; power 49.6 mW. Its figures
+equal those in runs/signoff.csv, which did not change. The bank is signed
+off at the candidate. The top's whole run of section 16 came before it, so
+its levels check failed; a whole top run after this one was not made in
+this session.
