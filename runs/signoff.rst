@@ -701,5 +701,7 @@ survivors being the three unobservable ones; the drop 0.249% (VDD) and
 0.255% (VSS); setup +34.7 ps and hold +7.1 ps; power 49.6 mW. Its figures
 equal those in runs/signoff.csv, which did not change. The bank is signed
 off at the candidate. The top's whole run of section 16 came before it, so
-its levels check failed; a whole top run after this one was not made in
+its levels check failed. ``signoff run signoff/vireo_oqm.toml --only
+levels`` on the same clone then found this run (``PASS levels 1 of 1 items
+passed``, SIGNOFF PARTIAL). A whole top run after this one was not made in
 this session.
