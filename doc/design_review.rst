@@ -496,10 +496,12 @@ cycles per packet in sign-off's bench check (specification, section 3.1).
 5 Findings after RTL freeze
 ===========================
 
-The finding below came from the mutants check of the bank after the RTL was
-frozen. It is left for the next change of the RTL, and this release keeps
-the frozen form. It has no row in signoff/pending, because the mutants check
-passes with this survivor among its misses.
+The findings below came after the RTL was frozen: RF-01 from the mutants
+check of the bank, RF-02 from the top bench run at seeds other than sign-off's,
+and RF-03 from the survivors of the top's mutants check in the release run.
+They are left for the next change of the RTL or the bench, and this release
+keeps the frozen form. None has a row in signoff/pending, because no
+sign-off check fails on them.
 
 .. table:: Findings after RTL freeze
 
@@ -513,4 +515,24 @@ passes with this survivor among its misses.
    |        | the bank has slots, so at 832 entries    |          | because the RTL is frozen.               |                          |             |
    |        | its top bit is never set. A mutant that  |          |                                          |                          |             |
    |        | holds that bit at 0 cannot be caught.    |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-02  | The bench's overflow run, after the      | medium   | None in this release. The rate meets 2.0 | Overflow run of the top  | Open        |
+   |        | overflowed sets of all four banks have   |          | on the workload with 0.5% to spare; over | bench at seeds 1 to 11,  |             |
+   |        | drained, measures the block's rate over  |          | seeds 1 to 11 this window read 1.914 to  | release 1.0 build        |             |
+   |        | 2,400 packets against 2.0 cycles per     |          | 2.036. Whether the short window or the   |                          |             |
+   |        | packet. It passes at seed 1, the seed    |          | block is at fault is not yet decided.    |                          |             |
+   |        | that sign-off runs (1.976), and at 9 of  |          |                                          |                          |             |
+   |        | 11 seeds, but reads 2.036 at seed 4 and  |          |                                          |                          |             |
+   |        | 2.026 at seed 7.                         |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-03  | Five survivors of the top's mutants      | medium   | A directed test for each, or the sweep   | Mutants check of the top | Open        |
+   |        | check can be seen at the ports: the free |          | steps in every bank within a short run.  | (sign-off), release 1.0  |             |
+   |        | list's SRAM address bit 6 held at 1, and |          | The sweep run caught slot 489 of bank 2  | run: 26 of 30 and 17 of  |             |
+   |        | faults in banks 1 to 3 (slot 489 of bank |          | (mutant 28) by hand; the others were     | 20 caught                |             |
+   |        | 2, slot 595 of bank 3, lane 30 of bank   |          | reasoned from the RTL and not yet run.   |                          |             |
+   |        | 3's group 23, and bank 1's repeat-slot   |          | Neither RTL nor draw changes.            |                          |             |
+   |        | guard). The top's bench list has none of |          |                                          |                          |             |
+   |        | the bank-level runs (sweep, move_queue,  |          |                                          |                          |             |
+   |        | fullset, reset_flows), and its per-slot  |          |                                          |                          |             |
+   |        | steps run in bank 0 alone.               |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+

@@ -13,8 +13,10 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-release build, release 1.0: a clean build of commit 486d564 at 8 threads,
-with ``make signoff`` run on it, and each table names its runs.
+release build, release 1.0: commit 10f3b02 built at 8 threads by ``make
+signoff`` in a clean clone (*Sign-off runs*, section 18), whose layouts are
+byte for byte those of the candidate build of commit 486d564 that the
+earlier runs named in the tables measured.
 
 1 Placement and routing
 =======================
@@ -177,7 +179,7 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  267.3 mW                           *Sign-off runs*, section 16
+   Whole block, sustained workload                  267.3 mW                           *Sign-off runs*, sections 16 and 18
    Static drop, VDD                                 1.21%, bank 0.249% and top 0.96%   *Sign-off runs*, sections 12 and 16
    Static drop, VSS                                 1.25%, bank 0.255% and top 0.99%   *Sign-off runs*, sections 12 and 16
    ===================================  ==========  =================================  =====================================

@@ -40,7 +40,7 @@ The main figures of the block are listed below.
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
    Cells per bank                71,654 synthesized, 80,834 after routing (*Sign-off runs*, section 12)
-   Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, section 16)
+   Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, sections 16 and 18)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               nine cycles (bench run ``latency``), limit 12
@@ -889,7 +889,8 @@ splits between the two windows the offset of the bank's own range, 222.3 to
 
 Flat skew and insertion are measured on the routed and extracted layouts of
 both levels in the release build, a clean build of commit 486d564
-(*Flat timing*, sections 10 and 11). The figures are listed below. The
+(*Flat timing*, sections 10 and 11), whose layouts release 1.0 (commit
+10f3b02) rebuilt byte for byte (*Sign-off runs*, section 18). The figures are listed below. The
 shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
 section 2.
@@ -1237,9 +1238,9 @@ later builds keep.
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
    Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, section 12
-   Top, stand-in, ``make ir-layers``      0.96%    0.99%    1.5%   *Sign-off runs*, sections 14 and 16
+   Top, stand-in, ``make ir-layers``      0.96%    0.99%    1.5%   *Sign-off runs*, sections 14 and 18
    Sum of the bank and the stand-in       1.21%    1.25%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 16
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 18
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 

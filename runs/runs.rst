@@ -160,4 +160,6 @@ views*, section 6, and *Flat timing*, section 9, and for the last row *Flat timi
 driven by their branch's last buffer, clock gates fed after the hub) took
 flat skew from 119.2 to 98.7 ps. The hold miss of -11.7 ps lay on a scan input
 wired straight to ``u_bank2``'s pin without a port buffer.
+Release 1.0 (commit 10f3b02) rebuilt the last row's layouts of both levels
+byte for byte in a clean clone (*Sign-off runs*, section 18).
 

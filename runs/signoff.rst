@@ -705,3 +705,118 @@ its levels check failed. ``signoff run signoff/vireo_oqm.toml --only
 levels`` on the same clone then found this run (``PASS levels 1 of 1 items
 passed``, SIGNOFF PARTIAL). A whole top run after this one was not made in
 this session.
+
+18 Release 1.0: make signoff from a clean clone of commit 10f3b02
+=================================================================
+
+``make signoff`` ran once in a clean clone of commit 10f3b02 with nothing
+else on the machine, and took 230 minutes at 8 threads. Its layouts are
+byte for byte those of section 16 (the bank's final DEF digest 1d4eef80,
+the top's 92134bc8); the commits after 486d564 change documents, records
+and the order of the two whole runs in ``make signoff`` alone. The steps
+and their times:
+
+.. code-block:: text
+
+   step views-oqm_bank: exit 0 (644 s)
+   step all: exit 0 (1318 s)                  beside the bank's whole run
+   step signoff-oqm_bank: exit 0 (5904 s)
+   step signoff-vireo_oqm: exit 0 (6887 s)    after the bank's run
+   step check-floorplan-oqm_bank: exit 0 (2 s)
+   step check-floorplan-vireo_oqm: exit 0 (5 s)
+   step scan-sim-oqm_bank: exit 0 (17 s)
+   step scan-sim-vireo_oqm: exit 0 (50 s)
+   step reset-sim: exit 0 (1 s)
+   step flat-timing: exit 0 (172 s)
+   step measure-oqm_bank: exit 0 (1 s)
+   step measure-vireo_oqm: exit 0 (6 s)
+   step flat-table: exit 0 (0 s)
+   step ir-layers: exit 0 (82 s)
+   step unit-tests: exit 0 (46 s)
+
+The bank's whole run (``--record``) passed every check:
+
+.. code-block:: text
+
+   PASS  bench        11 of 11 items passed, 2672 s
+   PASS  coverage     3 of 3 items passed, 3314 s
+   PASS  routing      6 of 6 items passed, 3401 s
+   PASS  drc          3 of 3 items passed, 3660 s
+   PASS  mutants      2 of 2 items passed, 4229 s
+   PASS  power        3 of 3 items passed, 5035 s
+   PASS  ir           2 of 2 items passed, 5224 s
+   PASS  gatesim      16 of 16 items passed, 5874 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS oqm_bank: 27 passed; not applicable: lock, frozen, antenna,
+            rebuilt, levels, faults, record
+
+The top's whole run (``--record``) started after it and ended open on the
+two tool rows alone, with its levels check passed on the bank's run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1447 s
+   PASS  bench        15 of 15 items passed, 2984 s
+   PASS  gatesim      22 of 22 items passed, 3604 s
+   PASS  power        4 of 4 items passed, 4146 s
+   OPEN  ir           0 of 2 items passed, 4915 s
+           fail drop/VDD: 2.9671 % (at most 1.5), 20.8 mV at u_bank3 (85.962, 298.89) [open: tool: ...]
+           fail drop/VSS: 2.7271 % (at most 1.5), 19.1 mV at u_bank3 (85.77, 298.883) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 5167 s
+   PASS  routing      6 of 6 items passed, 5362 s
+   PASS  mutants      2 of 2 items passed, 5443 s
+   PASS  clocks       16 of 16 items passed, 6868 s
+   PASS  constrained  19 of 19 items passed, 6868 s
+   PASS  sdc          21 of 21 items passed, 6868 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN vireo_oqm (not signed off): 27 passed; open: ir; not
+            applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check had nothing to compare in a clone outside the project's
+workspace; ``signoff lock`` in the workspace passed. Both runs wrote the
+same figures to runs/signoff.csv as before, so the file did not change. The
+project's own scripts then passed, and ``make signoff`` ended with ``67
+passed, 1 pending, 0 failed, 0 could not run`` (``signoff summary: OPEN``)
+and exit 0.
+
+The README's figures were compared with this run's lines one by one. Every
+figure is the same but one: the top's mutants check caught 26 of 30 in the
+'all' draw (86.7%, limit 85%), where the run of section 16 read 28 of 30.
+The draw is the same. Mutants 25 and 29 ended 'hung' in section 16, which
+sign-off counts as caught, with the bank's run killed beside it for memory;
+they survived here, as they had in every other run of the top's mutants
+check. 86.7% is therefore the figure, and the README gives it with the
+seven survivors of the top's draw. The control draw read 17 of 20 both
+times.
+
+.. table:: README figures against the lines of this run
+
+   ====================================  ===============================  =========================================
+   Figure                                README                           This run
+   ====================================  ===============================  =========================================
+   Rate, switches, release latency       1.991, 2.103, 9                  bench, both levels: 1.991, 2.103, 9
+   Bank setup and hold                   +34.7 and +7.1 ps                setup_slack_ns 0.034714, hold 0.007145
+   Top setup and hold                    +12.0 and +12.7 ps               setup_slack_ns 0.011979, hold 0.012706
+   Flat setup (SS) and hold (FF)         +14.1 and +7.8 ps                flat_setup_wns/func/slow 14.1, hold 7.8
+   Flat insertion, SS TT FF              603.2, 449.9, 369.3 ps           flat_insertion 603.2, 449.9, 369.3
+   Flat skew, SS TT FF                   98.7, 80.5, 81.3 ps              flat_skew 98.7, 80.5, 81.3
+   Skew in each bank, SS TT FF           47.9, 37.5, 34.0 ps              ``flat_skew/MODE/CORNER/u_bankN`` 47.9, 37.5, 34.0
+   Hold buffers, bank and top            1.01% and 3.71%                  hold_buffer_area 1.01, 3.71
+   SLVT share, bank and top              4.31% and 8.74%                  slvt_share 4.31, 8.74
+   Bank utilization, channels            62.6%, 12.0 um                   utilization 62.6%, channel_width 12.00
+   Outline                               198,120 um2                      die_area_um2 198120 (goals passed)
+   Router violations, both levels        0                                router_violations 0, 0
+   Coverage, top                         99.3% and 98.6%                  lines 99.2759, branches 98.5646
+   Mutants, top                          86.7% and 85%                    mutants_percent 86.6667, control 85
+   Mutants, bank                         93.3% and 95%                    mutants_percent 93.3333, control 95
+   Drop stand-in, top                    0.96% and 0.99%                  IR VDD 0.96%, IR VSS 0.99% at 268.0 mW
+   Drop, bank and sum                    0.249%, 0.255%; 1.21%, 1.25%     IR table: 0.249%, 0.255%; 1.21%, 1.25%
+   Sign-off's drop, top (tool rows)      2.97% and 2.73%                  drop/VDD 2.9671 %, drop/VSS 2.7271 %
+   Power at the workload                 267.3 mW, banks 49.6 mW          power_mw 267.332, bank's 49.6451
+   ====================================  ===============================  =========================================
+
+The flat table that the run wrote is the same, line for line, as
+runs/flat_table_release.rst. ``make handoff`` then ran in the same clone
+in 63 s and gathered 65 files in build/handoff (each level's eleven views,
+and the flat reports of both modes at three corners with their table).
