@@ -186,8 +186,9 @@ listed below.
 
 Power is taken at the typical corner with the activity of the sustained
 workload, and the whole block's figure holds each bank's 49.6 mW from the
-bank's own whole run. The SRAMs' power comes from their views, which are not
-characterized, so every figure here is an estimate. The bank's drop is
+bank's own whole run. Each SRAM draws its view's power, which is not
+characterized, plus its full-rate estimate of the *vireo-oqm specification*,
+section 4, so every figure here is an estimate. The bank's drop is
 sign-off's own check, from its whole run on the release build. The top's is
 that of ``make ir-layers``, which spreads each bank's power over the bank's
 supply pins and loads the top's cells with the workload's power of the

@@ -53,8 +53,10 @@ ready are high. The sender holds valid and data stable until the transfer.
    ``scan_out[31:0]``        out               Scan chain outputs
    ========================  =====  =========  ======================================
 
-The scan ports have no function in functional mode. ``scan_en`` must be held
-low in functional mode, and ``scan_in`` may take any value.
+Either clock may run slower than its rated frequency, and ``ctl_clk`` may
+stop while no access is out. The scan ports have no function in functional
+mode. ``scan_en`` must be held low in functional mode, and ``scan_in`` may
+take any value.
 
 2 Words
 =======
@@ -113,8 +115,9 @@ The fields of ``eg_data`` are listed below.
 2.4 Tag hash
 ------------
 
-The tag selects a bank and a set. The hash is given so that a testbench can
-place flows in chosen banks and sets.
+The tag selects a bank and a set, and a work-add of any type goes to its
+tag's bank. The hash is given so that a testbench can place flows in chosen
+banks and sets.
 
 .. code-block:: text
 
@@ -147,7 +150,9 @@ A work-add should name a free core. A core that sent its DONE at an earlier
 edge than the work-add's transfer, and that has received every response it
 was owed, is free for that work-add. The entry then belongs to the core from
 the work-add's transfer, and a request that the core sends at any later edge
-applies to it, even while the word still waits in the input queue.
+applies to it, even while the word still waits in the input queue. A
+response at the work-add's own edge counts as not yet received, so the word
+waits as one that names a busy core.
 
 ``wa_ready`` is registered. The block accepts up to two words into an input
 queue, which it processes in order. The word at the head of the queue waits
@@ -162,7 +167,12 @@ while any of the following holds:
 ``wa_ready`` is low while the queue is full and while the core clock domain
 is in reset. A work-add that names a busy core is not an error. It waits, and
 with it every later work-add, until the core becomes free. Requests from that
-core in the meantime apply to its older entry.
+core in the meantime apply to its older entry. A waiting word at the head of
+the queue takes the core at an edge that no port shows, no later than the
+third edge after the older entry's DONE is applied (section 3.3). A request
+of the core before that edge counts in ``ERR_IDLE``, one at that edge or
+later applies to the new entry, and an ATOMIC word owes its response from
+that edge.
 
 After a work-add is taken from the queue, the descriptor is stored under its
 index and the entry is appended to the tail of its flow. An ATOMIC entry owes
@@ -278,11 +288,14 @@ The overflow list keeps the order of each tag, and a tag never has entries
 both in a way and in the overflow list. The list behaves as one flow. An
 entry in it is head only at the head of the list, so its ATOMIC response, its
 release and the latency limit of section 3.9 wait for the members ahead of it,
-whatever their tags. Order between different tags in the list is free. A moving entry waits in the pool for a free slot in its target
-bank. Moves take a freed slot before work-adds. Slots are given to the oldest
-entry waiting for that bank. When the pool and its target banks are full, a
-bank that sends an entry out receives a waiting entry in exchange, so that a
-cycle of full banks always makes progress.
+whatever their tags. Order between different tags in the list is free.
+
+A moving entry waits in the pool for a free slot in its target bank. Moves
+take a freed slot before work-adds. Slots are given to the entry that
+entered the move pool first for that bank. An entry that stays the head of
+its old flow while the pool is full is not yet waiting. When the pool and
+its target banks are full, a bank that sends an entry out receives a waiting
+entry in exchange, so that a cycle of full banks always makes progress.
 
 3.9 Latency and rate
 --------------------
@@ -294,6 +307,11 @@ transfers in the same cycle. The latency is counted from the rising edge at
 which the DONE transfers on ``ccN`` to the first rising edge at which
 ``eg_valid`` is high with that entry. With flows hashed evenly and
 two switches per packet, the block sustains one packet every two cycles.
+The rate holds for 32 cores that each offer every request at the second
+edge after the response it waits for, or at the third after its work-add
+when it waits for none, and a dispatcher that offers a work-add at every
+edge to a free core chosen at random, with ``eg_ready`` high and tags drawn
+from 1,024 random values.
 
 4 Control port and registers
 ============================
@@ -306,7 +324,10 @@ requester raises ``ctl_req`` with ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
 stable, and holds them until ``ctl_ack`` rises. ``ctl_rdata`` is valid while
 ``ctl_ack`` is high. The requester then lowers ``ctl_req``, and must wait for
 ``ctl_ack`` to fall before the next request. Each request performs exactly
-one access, in the ``clk`` domain.
+one access, in the ``clk`` domain. Outside a core reset, and with ``clk`` at
+its rated frequency, ``ctl_ack`` rises five ``ctl_clk`` cycles after
+``ctl_req`` rises and falls five cycles after ``ctl_req`` falls. A slower
+``clk`` can add up to four of its own cycles to each.
 
 4.2 Register map
 ----------------
@@ -337,14 +358,15 @@ and wrap.
    0x050     POOL            RO    Entries in the move pool, exchange places included (0 to 12)
    ========  ==============  ====  ====================================================
 
-A read returns the register's value at the ``clk`` edge at which the access
-is performed, so an event of that cycle is not yet included. A counter and a
-write of CONTROL that fall in one cycle are ordered write first, so the event
-of that cycle is counted after the clear. ADDED and ERR_TYPE count a work-add
-at its transfer, and RELEASED counts an egress transfer. BANK_FREE counts
-free slots, those granted to the move pool and not yet used included. Status
-registers (IN_FLIGHT, BANK_FREE, BANK_OVF, POOL) may lag events at the ports
-by a few cycles.
+A read or a clear performed at ``clk`` edge P covers the events at the ports
+before edge P - 4, and later events are counted after the clear. ADDED and
+ERR_TYPE count a work-add at its transfer, and RELEASED counts an egress
+transfer. IN_FLIGHT takes each event four edges late, as the counters do.
+BANK_FREE counts free slots, those granted to the move pool and not yet used
+included. BANK_FREE, BANK_OVF and POOL show the state inside the banks and
+the move pool, which may act on an event long after it is seen at a port.
+They are exact once no response is owed and no port has transferred for 64
+cycles.
 
 5 Resets
 ========
@@ -364,8 +386,9 @@ minimum length and its effect are listed below.
    ``ctl_rst_n``   8 cycles of ``ctl_clk``     The control port's ``ctl_clk`` side
    ==============  ==========================  ===================================================
 
-Both resets must be asserted together at power-up. Either may be asserted
-alone at any time after that, and both may overlap in any way. Ports may be
+The minimum lengths hold at the rated frequencies. Both resets must be
+asserted together at power-up. Either may be asserted alone at any time
+after that, and both may overlap in any way. Ports may be
 driven with any value during a reset. Because the pins are synchronized, a
 transfer at any of the first three ``clk`` edges after ``rst_n`` falls may
 still be accepted and is then lost, and ``eg_valid`` and ``ccN_rsp_valid``

@@ -716,11 +716,9 @@ fast paths stay within the limit, as listed below.
    Bank's grant register busy, DONE through its outbox    2       11
    =====================================================  ======  ========
 
-DONE marks go ahead of SWITCH and RETYPE marks at the crossbar, and the fast
-path goes ahead of a running chain in the engine, so neither a queue of
-switches nor a chain of same-bank relinks adds to these. A DONE that the
-core table holds for an owed response, and one for an entry not yet placed,
-are outside the limit, as the interface specification, section 3.9, states.
+A DONE that the core table holds for an owed response, and one for an entry
+not yet placed, are outside the limit, as the interface specification,
+section 3.9, states.
 
 3.3 Retirement loop
 -------------------
@@ -773,8 +771,8 @@ listed below. These slacks include the SRAM views, so they are estimates.
 The 37 macros are listed below. All are single-port, read out 218 ps after
 the clock, take 50 ps of setup and of hold, and have every pin on the west
 edge on M4. Data is valid only in the cycle after a read with ``ce_in``.
-Power is the estimate at full rate planned for IR drop. The drop runs take
-the SRAM views' own power instead (section 7.3).
+Power is the estimate at full rate planned for IR drop. The drop runs add it
+to each macro's own power at the workload's activity (section 7.3).
 
 .. table:: Macros
 
@@ -1099,13 +1097,17 @@ block's LEF.
    ``wa_*``                                            West edge of the short leg, y 250 to 379
    ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``               West edge of the short leg, y 191 to 245
    ``eg_*``                                            West edge of the notch (x 365), beside the egress registers
-   ``scan_*`` of ``u_bank0`` to ``u_bank2``            South edge under their bank, between two clusters' groups
-   Other ``scan_*``, ``scan_en``                       West edge of the long leg, y 15 to 177
+   ``scan_*`` bits 5:0 (``u_bank0``)                   West edge of the long leg, y 140.85 to 175.85
+   ``scan_*`` bits 11:6 (``u_bank1``)                  South edge under the bank, x 187 to 203, between the
+                                                       groups of clusters 2 and 3
+   ``scan_*`` bits 17:12 (``u_bank2``)                 East edge below the notch, y 140.85 to 187
+   Other ``scan_*``, ``scan_en``                       West edge of the long leg, y 15 to 136.85
    ==================================================  ==========================================================
 
-The chains of a lower bank end on the south edge under it, since a chain in
-the west would cost a wire of up to 460 um inside the 40% of the period that
-the scan ports get in the functional mode.
+The chains of a lower bank end on the edge nearest the bank's pins, which lie
+at the middle of its north edge. On the west edge, ``u_bank2``'s chains would
+cost a wire of up to 460 um inside the 40% of the period that the scan ports
+get in the functional mode.
 
 6.5 Routing layers and power grid
 ---------------------------------
@@ -1224,13 +1226,14 @@ because their drops add. The shares are listed below.
    =======  =======  ==============  ====================
 
 The drop is computed at the typical corner, so the percentage binds and the
-millivolts are for reference. Section 4 gives the macro power planned for
-the drop. The runs take the SRAMs' power from their own views at the
-workload's activity instead, and feed the top's grid with each bank's
-49.6 mW from the bank's whole run; the stand-in loads the top's cells with
-the per-instance power of the top's whole run. The drops computed so far
-are listed below. The top's figures rest on the grid of commit 2707316's flow, which
-later builds keep.
+millivolts are for reference. Sign-off's drop check and ``make ir-layers``
+both load each SRAM with its view's power at the workload's activity plus
+its full-rate power of section 4, which the sign-off limits give as
+``macro_mw``. Both feed the top's grid with each bank's 49.6 mW from the
+bank's whole run, and ``make ir-layers`` loads the top's cells with the
+per-instance power of the top's whole run. The drops computed so far are
+listed below. The top's figures rest on the grid of commit 2707316's flow,
+which later builds keep.
 
 .. table:: Static drop computed
 
