@@ -2187,6 +2187,54 @@ module vireo_oqm_tb;
   endtask
 
   // ==========================================================================
+  // entries: slots of every bank against the top's setting
+  // ==========================================================================
+
+  task automatic run_entries();
+    int        e;
+    int        built;
+    int        bank;
+    int        free [4];
+    int        blocker;
+    int        last;
+    int        waiter;
+    bit [31:0] fill_tag;
+
+    e = entries_per_bank;
+    if ($value$plusargs("entries=%d", built) && built != e)
+      fail($sformatf("register (4.2): CONFIG gives %0d entries per bank, the block is built with %0d", e, built));
+    check_bank_status(e, e, e, e, 0, 0, 0, 0, 0);
+
+    // one bank a slot short of full: a held head and done entries behind it
+    bank = urange(0, 3);
+    free = '{e, e, e, e};
+    free[bank] = 1;
+    fill_tag = tag_in(bank);
+    add_held(31, fill_tag, ORDERED, blocker);
+    fill_flow(fill_tag, e - 2, 16, 27);
+    settle();
+    check_bank_status(free[0], free[1], free[2], free[3], 0, 0, 0, 0, 0);
+
+    // the last slot takes an ATOMIC head, and the next ATOMIC work-add waits
+    add(0, tag_in(bank), ATOMIC, last);
+    wait_response(last, 400);
+    free[bank] = 0;
+    check_bank_status(free[0], free[1], free[2], free[3], 0, 0, 0, 0, 0);
+    add(1, tag_in(bank), ATOMIC, waiter);
+    expect_no_response(waiter, 300);
+
+    // the freed slot goes to the waiting work-add
+    done(0);
+    wait_released(last, 300);
+    wait_response(waiter, 400);
+    done(1);
+    done(31);
+    drain(4 * e + 4000);
+    check_bank_status(e, e, e, e, 0, 0, 0, 0, 0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // backpressure: long egress stalls under traffic
   // ==========================================================================
 
@@ -3343,6 +3391,7 @@ module vireo_oqm_tb;
       "registers":    run_registers();
       "overflow":     run_overflow();
       "bankfull":     run_bankfull();
+      "entries":      run_entries();
       "backpressure": run_backpressure();
       "random":       run_random();
       "reset_core":   run_reset_core();
