@@ -94,3 +94,37 @@ reset-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 	  { grep '^RESET X' $$log | head -n 20; grep -E 'RESET (PASS|FAIL)' $$log; } || true; \
 	  echo "reset-sim: exit $$status, $$(tail -n 1 $(BUILD)/reset/reset.time)"; \
 	  test $$status -eq 0 && grep -q '^RESET PASS' $$log
+
+# -----------------------------------------------------------------------------
+# Bank size
+# -----------------------------------------------------------------------------
+# The testbench's entries run on the RTL of every level, once as sign-off
+# builds it and once at each of ENTRIES_SIZES. The bench overrides no
+# parameter, so tests/entries/entries_config.sv sets the top's size.
+
+ENTRIES_SIZES ?= 384 1024
+ENTRIES_SEED  ?= 1
+
+entries_rtl   = $(sort $(foreach L,$(LEVELS),$($L.rtl)))
+entries_files = $(entries_rtl) $(SIM_CELLS)/asap7_rvt.v $(call sim_models,$(sort $(foreach L,$(LEVELS),$($L.macros)))) \
+                tb/oqm_ref_model.sv tb/vireo_oqm_tb.sv
+
+# $(call entries_run,NAME,SIZE,OPTIONS): one run into build/entries/NAME.log
+entries_run = log=$(BUILD)/entries/$1.log; run=0; \
+  /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/entries/$1.time \
+    $(POPPY) sim --threads $(THREADS) $3 $(entries_files) \
+    +test=entries +seed=$(ENTRIES_SEED) +entries=$2 > $$log 2>&1 || run=$$?; \
+  grep '^ERROR' $$log | head -n 10 || true; \
+  if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "entries-sim $1: PASS, $$(tail -n 1 $(BUILD)/entries/$1.time)"; \
+  else \
+    echo "entries-sim $1: FAIL, exit $$run, $$(grep -h 'BENCH FAIL' $$log | head -n 1)"; status=1; \
+  fi
+
+.PHONY: entries-sim
+entries-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
+	@mkdir -p $(BUILD)/entries
+	@status=0; \
+	  $(call entries_run,default,$(reset_entries),--top vireo_oqm_tb); \
+	  $(foreach size,$(ENTRIES_SIZES),$(call entries_run,$(size),$(size),--top entries_config -DENTRIES_PER_BANK=$(size) tests/entries/entries_config.sv);) \
+	  test $$status -eq 0
