@@ -158,6 +158,10 @@ ci-scan-sim-%:
 ci-reset-sim:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) reset-sim
 
+# The testbench's entries run with the top at three sizes
+ci-entries-sim:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) entries-sim
+
 ci-unit-tests:
 	$(MAKE) --no-print-directory unit-tests
 

@@ -64,9 +64,10 @@ group() {
 
 # Steps that need only the sources start at once and run beside the
 # layouts: lock, function, coverage and mutants of both levels, the reset
-# simulation and the unit benches. The mutants of the top are the longest.
+# simulation, the entries runs and the unit benches. The mutants of the top
+# are the longest.
 pids=()
-sources=(lock function-oqm_bank function-vireo_oqm mutants-oqm_bank mutants-vireo_oqm reset-sim unit-tests)
+sources=(lock function-oqm_bank function-vireo_oqm mutants-oqm_bank mutants-vireo_oqm reset-sim entries-sim unit-tests)
 start "${sources[@]}"
 source_pids=("${pids[@]}")
 pids=()
