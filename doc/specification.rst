@@ -51,13 +51,12 @@ The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. It is a parameter of
-``vireo_oqm``, which passes it to every ``oqm_bank`` instance, and ``CONFIG``
-reports it. The flow builds the bank and the top from one value, because the
-hardened bank keeps the size with which it was built. Slot numbers are 10
-bits on every interface at every setting, and the 37 macros keep their
-size. At 832 the banks hold 3,328 entries, and entries in the move pool and
-in the banks' add queues hold no slot, so the descriptor indices are not the
-bound on packets in flight. Section 7.4 derives the setting.
+``vireo_oqm`` and of ``oqm_bank`` with equal defaults, and the top
+instantiates the bank without an override. Slot numbers are 10 bits on every
+interface at every setting, and the 37 macros keep their size. At 832 the
+banks hold 3,328 entries, and entries in the move pool and in the banks' add
+queues hold no slot, so the descriptor indices are not the bound on packets
+in flight. Section 7.4 derives the setting.
 
 2 Architecture
 ==============

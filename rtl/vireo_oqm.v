@@ -601,9 +601,7 @@ module vireo_oqm #(
   // Order-list banks
   // ===========================================================================
 
-  oqm_bank #(
-    .ENTRIES_PER_BANK (ENTRIES_PER_BANK)
-  ) u_bank0 (
+  oqm_bank u_bank0 (
     .clk              (clk),
     .rst_n            (bank_rst_n),
     .scan_en          (scan_en),
@@ -660,9 +658,7 @@ module vireo_oqm #(
     .stat_ovf         (bank_overflow[10:0])
   );
 
-  oqm_bank #(
-    .ENTRIES_PER_BANK (ENTRIES_PER_BANK)
-  ) u_bank1 (
+  oqm_bank u_bank1 (
     .clk              (clk),
     .rst_n            (bank_rst_n),
     .scan_en          (scan_en),
@@ -719,9 +715,7 @@ module vireo_oqm #(
     .stat_ovf         (bank_overflow[21:11])
   );
 
-  oqm_bank #(
-    .ENTRIES_PER_BANK (ENTRIES_PER_BANK)
-  ) u_bank2 (
+  oqm_bank u_bank2 (
     .clk              (clk),
     .rst_n            (bank_rst_n),
     .scan_en          (scan_en),
@@ -778,9 +772,7 @@ module vireo_oqm #(
     .stat_ovf         (bank_overflow[32:22])
   );
 
-  oqm_bank #(
-    .ENTRIES_PER_BANK (ENTRIES_PER_BANK)
-  ) u_bank3 (
+  oqm_bank u_bank3 (
     .clk              (clk),
     .rst_n            (bank_rst_n),
     .scan_en          (scan_en),

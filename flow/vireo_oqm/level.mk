@@ -4,16 +4,14 @@
 
 LEVELS += vireo_oqm
 
-# The banks are hardened: the top reads their abstract and timing model. Their
-# Liberty cell takes the place of rtl/oqm_bank.v, which is read only so that
-# the top's parameter override on each bank finds its parameter.
-vireo_oqm.rtl            = rtl/vireo_oqm.v rtl/oqm_bank.v $(filter-out rtl/vireo_oqm.v rtl/oqm_bank%.v,$(wildcard rtl/*.v))
+# The banks are hardened: the top reads their abstract and timing model, never
+# their RTL.
+vireo_oqm.rtl            = rtl/vireo_oqm.v $(filter-out rtl/vireo_oqm.v rtl/oqm_bank%.v,$(wildcard rtl/*.v))
 vireo_oqm.macros         = fakeram7_256x256 fakeram7_2048x39
 vireo_oqm.blocks         = oqm_bank
 vireo_oqm.sdc            = constraints/vireo_oqm.func.sdc
 vireo_oqm.shift_sdc      = constraints/vireo_oqm.shift.sdc
 vireo_oqm.stages         = floorplan place clock route eco final
-vireo_oqm.parameters     = ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
 
 # Flops map to DFFHQN, whose scan twin is SDFH. Scan flops and clock gates come
 # from the flow and the RTL, never from synthesis.
