@@ -38,6 +38,7 @@ fi
 echo "equiv $LEVEL: reference"
 ref_args=(--top "$TOP" --findings "$work/in/ref.findings" -o "$work/in/ref.v")
 for parameter in $PARAMETERS; do ref_args+=(-G "$parameter"); done
+for define in $DEFINES;       do ref_args+=(-D "$define"); done
 for lib in $libraries;         do ref_args+=(--lib "$lib"); done
 for port in $SCAN_OUTPUTS;    do ref_args+=(--remove-port "$port"); done
 gatesyn ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 \
@@ -112,9 +113,10 @@ for port in $SCAN_HOLD; do constants="$constants${constants:+, }$port: 0"; done
 # -----------------------------------------------------------------------------
 # Parameters
 # -----------------------------------------------------------------------------
-# The flow may set a parameter of the level's top. The proof then holds for
-# the RTL at that value, and the RTL as written differs until its default
-# agrees, which the last step below reports as a failure.
+# The flow may set a parameter of the level's top, or a macro of the RTL's
+# headers. The proof then holds for the RTL at that value, and the RTL as
+# written differs until its default agrees, which the last step below reports
+# as a failure.
 
 top_file=$(grep -l "^ *module *$TOP\b" $RTL_FILES | head -n 1)
 disagreements=""
@@ -122,6 +124,15 @@ for parameter in $PARAMETERS; do
   name=${parameter%%=*}
   value=${parameter#*=}
   default=$(sed -n "s/^ *parameter *$name *= *\([^ ,;)]*\).*/\1/p" "$top_file" | head -n 1)
+  if [ "$default" != "$value" ]; then
+    disagreements="$disagreements $name=$value (RTL default ${default:-none})"
+  fi
+done
+headers=$(for file in $RTL_FILES; do dirname "$file"; done | sort -u | sed 's|$|/*.vh|')
+for define in $DEFINES; do
+  name=${define%%=*}
+  value=${define#*=}
+  default=$(cat $headers 2>/dev/null | sed -n "s/^ *\`define *$name  *\([^ ]*\).*/\1/p" | head -n 1)
   if [ "$default" != "$value" ]; then
     disagreements="$disagreements $name=$value (RTL default ${default:-none})"
   fi

@@ -45,6 +45,7 @@ $(foreach L,$(LEVELS),$(eval $L.top       ?= $L))
 $(foreach L,$(LEVELS),$(eval $L.sdc       ?= constraints/$L.func.sdc))
 $(foreach L,$(LEVELS),$(eval $L.synth_vts ?= RVT))
 $(foreach L,$(LEVELS),$(eval $L.parameters ?=))
+$(foreach L,$(LEVELS),$(eval $L.defines   ?=))
 $(foreach L,$(LEVELS),$(eval $L.vts       ?= RVT LVT SLVT))
 
 # The stage that feeds stage $2 of level $1: synth before the first layout stage
@@ -67,16 +68,19 @@ synth_env = LEVEL=$1 TOP=$($1.top) BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
   RTL_FILES="$($1.rtl)" SDC=$($1.sdc) SDC_DIR=/opt/signoff \
   LIB_FILES="$(call slow_libs,$($1.synth_vts)) $(call macro_libs,$1)" \
   LEF_FILES="$(TECH_LEF) $(call cell_lefs,$($1.synth_vts)) $(call macro_lefs,$1)" \
-  DONT_USE="$($1.synth_dont_use)" PARAMETERS="$($1.parameters)"
+  DONT_USE="$($1.synth_dont_use)" PARAMETERS="$($1.parameters)" DEFINES="$($1.defines)"
+
+# Headers beside a level's RTL, which its files include
+rtl_headers = $(sort $(wildcard $(addsuffix *.vh,$(sort $(dir $($1.rtl))))))
 
 define synth_rules
-$(BUILD)/$1/synth.stamp: $($1.rtl) $($1.sdc) $(call macro_libs,$1)
+$(BUILD)/$1/synth.stamp: $($1.rtl) $(call rtl_headers,$1) $($1.sdc) $(call macro_libs,$1)
 synth-$1: $(BUILD)/$1/synth.v
 endef
 $(foreach L,$(LEVELS),$(eval $(call synth_rules,$L)))
 
 $(BUILD)/%/synth.stamp: tools/synth.tcl FORCE
-	$(call stamp,top=$($*.top) parameters=$($*.parameters) vts=$($*.synth_vts) dont_use=$($*.synth_dont_use) tool=$(shell $(GATESYN) --version 2>&1 | head -n 1))
+	$(call stamp,top=$($*.top) parameters=$($*.parameters) defines=$($*.defines) vts=$($*.synth_vts) dont_use=$($*.synth_dont_use) tool=$(shell $(GATESYN) --version 2>&1 | head -n 1))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -86,7 +90,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # Elaboration alone, to see whether the RTL of a level compiles
 elab-%: FORCE
 	@mkdir -p $(BUILD)/$*/logs
-	$(call run,$(BUILD)/$*/logs/elab,$(GATESYN) elab --top $($*.top) $(addprefix -G ,$($*.parameters)) $(foreach f,$(call slow_libs,$($*.synth_vts)) $(call macro_libs,$*),--lib $f) -o $(BUILD)/$*/elab.v $($*.rtl))
+	$(call run,$(BUILD)/$*/logs/elab,$(GATESYN) elab --top $($*.top) $(addprefix -G ,$($*.parameters)) $(addprefix -D ,$($*.defines)) $(foreach f,$(call slow_libs,$($*.synth_vts)) $(call macro_libs,$*),--lib $f) -o $(BUILD)/$*/elab.v $($*.rtl))
 	@echo "$* elaborates: $(BUILD)/$*/elab.v"
 
 # -----------------------------------------------------------------------------

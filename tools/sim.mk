@@ -75,13 +75,13 @@ scan-sim-%: $(sim_cells) FORCE
 # -----------------------------------------------------------------------------
 # Reset from an unknown start
 # -----------------------------------------------------------------------------
-# The RTL of every level together, with the top's parameter default as the
-# testbench's, and a check bound into every clock gate. RESET_REPLACE=FILES
+# The RTL of every level together, with the banks' size from the RTL's header
+# as the testbench's, and a check bound into every clock gate. RESET_REPLACE=FILES
 # takes these files in place of the RTL files of the same names.
 
 reset_top     = $(firstword $(foreach L,$(LEVELS),$(if $($L.blocks),$L)))
 reset_rtl     = $(filter-out $(addprefix %/,$(notdir $(RESET_REPLACE))),$(sort $(foreach L,$(LEVELS),$($L.rtl)))) $(RESET_REPLACE)
-reset_entries = $(shell sed -n 's/^ *parameter *ENTRIES_PER_BANK *= *\([0-9]*\).*/\1/p' $(firstword $($(reset_top).rtl)))
+reset_entries = $(strip $(shell sed -n 's/^ *`define *OQM_ENTRIES_PER_BANK *\([0-9]*\).*/\1/p' rtl/oqm_config.vh))
 
 .PHONY: reset-sim
 reset-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
@@ -99,8 +99,7 @@ reset-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 # Bank size
 # -----------------------------------------------------------------------------
 # The testbench's entries run on the RTL of every level, once as sign-off
-# builds it and once at each of ENTRIES_SIZES. The bench overrides no
-# parameter, so tests/entries/entries_config.sv sets the top's size.
+# builds it and once at each of ENTRIES_SIZES, set by the RTL header's macro.
 
 ENTRIES_SIZES ?= 384 1024
 ENTRIES_SEED  ?= 1
@@ -126,5 +125,5 @@ entries-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 	@mkdir -p $(BUILD)/entries
 	@status=0; \
 	  $(call entries_run,default,$(reset_entries),--top vireo_oqm_tb); \
-	  $(foreach size,$(ENTRIES_SIZES),$(call entries_run,$(size),$(size),--top entries_config -DENTRIES_PER_BANK=$(size) tests/entries/entries_config.sv);) \
+	  $(foreach size,$(ENTRIES_SIZES),$(call entries_run,$(size),$(size),--top vireo_oqm_tb -D OQM_ENTRIES_PER_BANK=$(size));) \
 	  test $$status -eq 0

@@ -29,12 +29,15 @@ if {$::env(DONT_USE) ne ""} {
 # ones stay, so that sign-off's register-by-register checks pair every flop of
 # the RTL with one of the netlist.
 
-# Top-level parameters that the level's make file sets (NAME=VALUE)
-set parameters {}
+# Top-level parameters and macros that the level's make file sets (NAME=VALUE)
+set settings {}
 foreach parameter $::env(PARAMETERS) {
-    lappend parameters -parameter $parameter
+    lappend settings -parameter $parameter
 }
-read_rtl -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
+foreach define $::env(DEFINES) {
+    lappend settings -define $define
+}
+read_rtl -top $::env(TOP) {*}$settings {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
