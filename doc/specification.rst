@@ -50,9 +50,12 @@ The main figures of the block are listed below.
 The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-``ENTRIES_PER_BANK`` sets the slots of each bank. It is a parameter of
-``vireo_oqm`` and of ``oqm_bank`` with equal defaults, and the top
-instantiates the bank without an override. Slot numbers are 10 bits on every
+``ENTRIES_PER_BANK`` sets the slots of each bank. Both ``oqm_bank`` and
+``vireo_oqm`` take it from the macro ``OQM_ENTRIES_PER_BANK`` of the header
+``rtl/oqm_config.vh`` (832 unless defined at the command line), the top
+instantiates the bank without an override, and ``CONFIG`` reports the value.
+The flow gives its one setting (``OQM_BANK_ENTRIES``) to both levels as that
+macro. Slot numbers are 10 bits on every
 interface at every setting, and the 37 macros keep their size. At 832 the
 banks hold 3,328 entries, and entries in the move pool and in the banks' add
 queues hold no slot, so the descriptor indices are not the bound on packets

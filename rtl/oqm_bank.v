@@ -2,8 +2,10 @@
 // oqm_bank.v  order-list bank partition
 // =============================================================================
 
+`include "oqm_config.vh"
+
 module oqm_bank #(
-  parameter ENTRIES_PER_BANK = 832
+  parameter ENTRIES_PER_BANK = `OQM_ENTRIES_PER_BANK
 ) (
   input  wire        clk,
   input  wire        rst_n,

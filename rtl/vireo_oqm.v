@@ -2,9 +2,9 @@
 // vireo_oqm.v  packet-ordering queue manager, top level
 // =============================================================================
 
-module vireo_oqm #(
-  parameter ENTRIES_PER_BANK = 832
-) (
+`include "oqm_config.vh"
+
+module vireo_oqm (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ctl_clk,
@@ -77,6 +77,9 @@ module vireo_oqm #(
   input  wire [31:0]  scan_in,
   output wire [31:0]  scan_out
 );
+
+  // Slots of each bank, as the banks take them
+  localparam ENTRIES_PER_BANK = `OQM_ENTRIES_PER_BANK;
 
   // Rows of the add tracker, and DONE requesters at each bank's crossbar
   // input: the 32 DONE outboxes and the rows

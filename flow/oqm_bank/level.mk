@@ -11,10 +11,11 @@ oqm_bank.blocks         =
 oqm_bank.sdc            = constraints/oqm_bank.func.sdc
 oqm_bank.shift_sdc      = constraints/oqm_bank.shift.sdc
 oqm_bank.stages         = floorplan place clock route eco final
-oqm_bank.parameters     = ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
+oqm_bank.defines        = OQM_ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
 
-# Slots of each bank. Synthesis overrides the RTL's default with it, so the two
-# must agree before the netlist is proved against the RTL.
+# Slots of each bank, for the bank and the top alike. Synthesis overrides the
+# default of the RTL's header with it, so the two must agree before a netlist
+# is proved against the RTL.
 OQM_BANK_ENTRIES ?= 832
 
 # Flops map to DFFHQN, whose scan twin is SDFH. Scan flops and clock gates come

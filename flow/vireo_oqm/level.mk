@@ -12,6 +12,7 @@ vireo_oqm.blocks         = oqm_bank
 vireo_oqm.sdc            = constraints/vireo_oqm.func.sdc
 vireo_oqm.shift_sdc      = constraints/vireo_oqm.shift.sdc
 vireo_oqm.stages         = floorplan place clock route eco final
+vireo_oqm.defines        = OQM_ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
 
 # Flops map to DFFHQN, whose scan twin is SDFH. Scan flops and clock gates come
 # from the flow and the RTL, never from synthesis.
