@@ -75,13 +75,13 @@ scan-sim-%: $(sim_cells) FORCE
 # -----------------------------------------------------------------------------
 # Reset from an unknown start
 # -----------------------------------------------------------------------------
-# The RTL of every level together, with the top's parameter default as the
-# testbench's, and a check bound into every clock gate. RESET_REPLACE=FILES
+# The RTL of every level together, with the banks' size from the RTL's header
+# as the testbench's, and a check bound into every clock gate. RESET_REPLACE=FILES
 # takes these files in place of the RTL files of the same names.
 
 reset_top     = $(firstword $(foreach L,$(LEVELS),$(if $($L.blocks),$L)))
 reset_rtl     = $(filter-out $(addprefix %/,$(notdir $(RESET_REPLACE))),$(sort $(foreach L,$(LEVELS),$($L.rtl)))) $(RESET_REPLACE)
-reset_entries = $(shell sed -n 's/^ *parameter *ENTRIES_PER_BANK *= *\([0-9]*\).*/\1/p' $(firstword $($(reset_top).rtl)))
+reset_entries = $(strip $(shell sed -n 's/^ *`define *OQM_ENTRIES_PER_BANK *\([0-9]*\).*/\1/p' rtl/oqm_config.vh))
 
 .PHONY: reset-sim
 reset-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
@@ -94,3 +94,36 @@ reset-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 	  { grep '^RESET X' $$log | head -n 20; grep -E 'RESET (PASS|FAIL)' $$log; } || true; \
 	  echo "reset-sim: exit $$status, $$(tail -n 1 $(BUILD)/reset/reset.time)"; \
 	  test $$status -eq 0 && grep -q '^RESET PASS' $$log
+
+# -----------------------------------------------------------------------------
+# Bank size
+# -----------------------------------------------------------------------------
+# The testbench's entries run on the RTL of every level, once as sign-off
+# builds it and once at each of ENTRIES_SIZES, set by the RTL header's macro.
+
+ENTRIES_SIZES ?= 384 1024
+ENTRIES_SEED  ?= 1
+
+entries_rtl   = $(sort $(foreach L,$(LEVELS),$($L.rtl)))
+entries_files = $(entries_rtl) $(SIM_CELLS)/asap7_rvt.v $(call sim_models,$(sort $(foreach L,$(LEVELS),$($L.macros)))) \
+                tb/oqm_ref_model.sv tb/vireo_oqm_tb.sv
+
+# $(call entries_run,NAME,SIZE,OPTIONS): one run into build/entries/NAME.log
+entries_run = log=$(BUILD)/entries/$1.log; run=0; \
+  /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/entries/$1.time \
+    $(POPPY) sim --threads $(THREADS) $3 $(entries_files) \
+    +test=entries +seed=$(ENTRIES_SEED) +entries=$2 > $$log 2>&1 || run=$$?; \
+  grep '^ERROR' $$log | head -n 10 || true; \
+  if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "entries-sim $1: PASS, $$(tail -n 1 $(BUILD)/entries/$1.time)"; \
+  else \
+    echo "entries-sim $1: FAIL, exit $$run, $$(grep -h 'BENCH FAIL' $$log | head -n 1)"; status=1; \
+  fi
+
+.PHONY: entries-sim
+entries-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
+	@mkdir -p $(BUILD)/entries
+	@status=0; \
+	  $(call entries_run,default,$(reset_entries),--top vireo_oqm_tb); \
+	  $(foreach size,$(ENTRIES_SIZES),$(call entries_run,$(size),$(size),--top vireo_oqm_tb -D OQM_ENTRIES_PER_BANK=$(size));) \
+	  test $$status -eq 0
