@@ -1395,7 +1395,8 @@ list after the bank's whole run (*Sign-off runs*, section 12).
    ================  ============================================================
    ``workload``      Saturating load from 32 cores, two or three switches per
                      packet, index reuse, rate figures and power activity
-   ``latency``       DONE at the head to egress, 25 cases, latency figure
+   ``latency``       DONE at the head to egress, 128 cases, 103 of them behind
+                     marks queued for the bank, latency figure
    ``ordering``      Same-tag retypes with later entries waiting, slot reuse,
                      back-to-back adds and moves to one new tag, adds and moves
                      racing a flow's last release, DONE and SWITCH at every

@@ -1214,6 +1214,120 @@ module vireo_oqm_tb;
   // latency: DONE at the head with nothing else waiting
   // --------------------------------------------------------------------------
 
+  // Marks queued ahead of the head's DONE
+  localparam int    AHEAD_DONES    = 0;
+  localparam int    AHEAD_SWITCHES = 1;
+  localparam int    AHEAD_RETYPES  = 2;
+  localparam int    AHEAD_MIXED    = 3;
+  localparam int    AHEAD_ROWS     = 4;
+  localparam int    AHEAD_HEADS    = 5;
+  localparam string AHEAD_NAME [6] = '{"DONEs", "SWITCHes", "RETYPEs", "mixed", "DONEs and tracker rows",
+                                       "head switches"};
+
+  // Request of each member
+  localparam int MEMBER_DONE   = 0;
+  localparam int MEMBER_SWITCH = 1;
+  localparam int MEMBER_RETYPE = 2;
+
+  // Flow F of a bank holds a head of core 31, which stays, and members of
+  // cores 1, 5, .. 25 (ports 0 to 6). Flow A of the same bank holds the lone
+  // entry of core 0. The members send their requests at one edge, and core 0
+  // its DONE an offset later, which no other DONE of the bank shares. With
+  // AHEAD_ROWS, cores 2, 6, .. 22 also add members and send their DONEs before
+  // the slots are known, so their tracker rows send the DONE marks. With
+  // AHEAD_HEADS, each member is the lone head of a flow of its own and switches
+  // or retypes it, which keeps the engine busy.
+  task automatic latency_behind(input int bank, input int mode, input int queued, input int offset,
+                                output int latency);
+    int        holder;
+    int        head;
+    int        first_row;
+    int        member [7];
+    int        kind [7];
+    longint    member_at [7];
+    longint    base;
+    bit [31:0] flow_tag;
+    bit [31:0] head_tag;
+    bit [31:0] other_tag;
+    bit [31:0] member_tag [7];
+
+    // set-up
+    flow_tag = tag_in(bank);
+    do head_tag = tag_in(bank); while (head_tag == flow_tag);
+    do other_tag = tag_in(bank); while (other_tag == flow_tag || other_tag == head_tag);
+    add_held(31, flow_tag, ORDERED, holder);
+    for (int i = 0; i < queued; i++) begin
+      member_tag[i] = flow_tag;
+      if (mode == AHEAD_HEADS)
+        do member_tag[i] = tag_in(bank); while (member_tag[i] == flow_tag || member_tag[i] == head_tag ||
+                                                member_tag[i] == other_tag);
+      add_held(4 * i + 1, member_tag[i], ORDERED, member[i]);
+    end
+    add_held(0, head_tag, ORDERED, head);
+    wait_cycles(80);
+
+    // requests; core 0 shares port 0 with core 1
+    base = soon(24);
+    for (int i = 0; i < queued; i++) begin
+      case (mode)
+        AHEAD_DONES:    kind[i] = MEMBER_DONE;
+        AHEAD_ROWS:     kind[i] = MEMBER_DONE;
+        AHEAD_HEADS:    kind[i] = i % 2 == 0 ? MEMBER_SWITCH : MEMBER_RETYPE;
+        AHEAD_SWITCHES: kind[i] = MEMBER_SWITCH;
+        AHEAD_RETYPES:  kind[i] = MEMBER_RETYPE;
+        default:        kind[i] = i % 3 == 0 ? MEMBER_SWITCH : (i % 3 == 1 ? MEMBER_RETYPE : MEMBER_DONE);
+      endcase
+      member_at[i] = (i == 0 && offset == 0) ? base - 1 : base;
+      case (kind[i])
+        MEMBER_DONE:    request_later(4 * i + 1, done_word(4 * i + 1), member_at[i]);
+        MEMBER_SWITCH:  request_later(4 * i + 1, switch_word(4 * i + 1, other_tag, ORDERED), member_at[i]);
+        default:        request_later(4 * i + 1, switch_word(4 * i + 1, member_tag[i], ATOMIC), member_at[i]);
+      endcase
+    end
+    first_row = model.entry_count;
+    if (mode == AHEAD_ROWS)
+      for (int i = 0; i < 6; i++) begin
+        add_later(4 * i + 2, flow_tag, ORDERED, base - 5 + 2 * i);
+        request_later(4 * i + 2, done_word(4 * i + 2), base - 3 + 2 * i);
+      end
+    request_later(0, done_word(0), base + offset);
+    for (int i = 0; i < queued; i++)
+      wait_request_sent(4 * i + 1, 200);
+    if (mode == AHEAD_ROWS)
+      for (int i = 0; i < 6; i++)
+        wait_request_sent(4 * i + 2, 200);
+    wait_request_sent(0, 200);
+
+    // the case as intended
+    for (int i = 0; i < queued; i++)
+      if (core_req_edge[4 * i + 1] != member_at[i])
+        fail($sformatf("bench: request of core %0d at edge %0d, planned %0d", 4 * i + 1,
+                       core_req_edge[4 * i + 1], member_at[i]));
+    if (core_req_edge[0] != base + offset)
+      fail($sformatf("bench: DONE of core 0 at edge %0d, planned %0d", core_req_edge[0], base + offset));
+    if (mode == AHEAD_ROWS)
+      for (int i = 0; i < 6; i++)
+        if (first_row + i >= model.entry_count || model.e_core[first_row + i] != 4 * i + 2 ||
+            model.e_accepted[first_row + i] >= core_req_edge[4 * i + 2])
+          fail($sformatf("bench: work-add of core %0d not ahead of its DONE", 4 * i + 2));
+
+    // the head's latency
+    wait_released(head, 200);
+    latency = int'(model.e_shown[head] - core_req_edge[0]);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("latency (3.9): bank %0d, DONE %0d edges after %0d requests (%s) reached egress after %0d cycles, limit %0d",
+                     bank, offset, queued, AHEAD_NAME[mode], latency, LATENCY_LIMIT));
+
+    // release flow F
+    done(31);
+    for (int i = 0; i < queued; i++)
+      if (kind[i] != MEMBER_DONE) begin
+        wait_response(member[i], 600);
+        done(4 * i + 1);
+      end
+    drain(2000);
+  endtask
+
   task automatic run_latency();
     int        eid;
     int        filler;
@@ -1243,6 +1357,26 @@ module vireo_oqm_tb;
                        eid, latency, LATENCY_LIMIT));
       wait_cycles(urange(5, 30));
     end
+
+    // a head's DONE behind the marks of other DONEs of its bank
+    for (int queued = 1; queued <= 7; queued++)
+      for (int offset = 1; offset <= 8; offset++) begin
+        latency_behind((queued + offset) % 4, AHEAD_DONES, queued, offset, latency);
+        worst = latency > worst ? latency : worst;
+      end
+    for (int bank = 0; bank < 4; bank++) begin
+      latency_behind(bank, AHEAD_DONES, 7, 2, latency);
+      worst = latency > worst ? latency : worst;
+    end
+
+    // behind SWITCH, RETYPE and tracker-row marks of its bank, and a busy engine
+    for (int mode = AHEAD_SWITCHES; mode <= AHEAD_HEADS; mode++)
+      for (int offset = 0; offset <= 8; offset++) begin
+        if (offset == 0 && (mode == AHEAD_MIXED || mode == AHEAD_ROWS))
+          continue;
+        latency_behind((mode + offset) % 4, mode, 7, offset, latency);
+        worst = latency > worst ? latency : worst;
+      end
 
     // a head released with a long flow behind it
     tag = $urandom;
