@@ -43,8 +43,8 @@ The main figures of the block are listed below.
    Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, sections 16 and 18)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
-   Release latency               nine cycles (bench run ``latency``), limit 12
-   RTL freeze                    at commit ad5c1a0, the last to change rtl/
+   Release latency               ten cycles at worst (bench run ``latency``), limit 12
+   RTL freeze                    at commit ad5c1a0
    ============================  =============================================================================
 
 The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
@@ -358,11 +358,22 @@ robin, taking turns while both wait. SWITCH and RETYPE outboxes are served
 in round robin only in a cycle with no DONE for that bank. The grant is
 registered, and the granted requester's fields are read in the next cycle.
 
-A DONE whose slot is known may skip its outbox. When a bank's grant register
-is empty, the fast DONE of the lowest-numbered port for that bank goes
-straight into the bank's mark register. A fast DONE that loses enters its
-DONE outbox, and reaches the bank two cycles later if no other DONE waits
-for that bank.
+A DONE whose slot is known may skip its outbox. The fast DONE of the
+lowest-numbered port for a bank goes straight into the bank's mark
+register, and one that loses enters its DONE outbox. A granted mark that the
+fast DONE displaces waits in the bank's skid register and goes to the bank
+in the first cycle without a fast DONE. The skid keeps its own copy of the
+mark, because the requester may be written once its grant is seen. No grant
+is made for a bank while a DONE for it stands in the middle band register
+and its grant or skid register is full, so the two are never full
+together. That condition is registered and covers every fast DONE, so the
+fast path does not reach the grants.
+
+The skid waits only while the bank has a fast DONE in every cycle. Each of
+these frees an entry of the bank that a core holds, and the bank appends at
+most one entry every two cycles, so such a run ends within 66 cycles. The
+round robins keep their masks meanwhile, and every requester keeps its
+place.
 
 2.8 Move pool
 -------------
@@ -703,8 +714,11 @@ the DONE transfers on its core port.
    ====  ===========================================================================
 
 ``eg_valid`` is first high at edge 9, so the latency is nine cycles against
-the limit of 12 (bench run ``latency``, 25 cases). The cases that lose the
-fast paths stay within the limit, as listed below.
+the limit of 12. A fast DONE always takes its bank's mark register (section
+2.7), so marks queued for the bank at the crossbar add nothing, whether they
+are DONEs of entries that are not head, DONE marks of tracker rows, or
+SWITCH and RETYPE marks. The fast path also goes ahead of a running chain in
+the engine. The cases that lose a fast path are listed below.
 
 .. table:: Latency without a fast path
 
@@ -712,15 +726,16 @@ fast paths stay within the limit, as listed below.
    Case                                                   Added   Latency
    =====================================================  ======  ========
    Engine busy in D1, DONE waits in its register          1       10
-   Another DONE for the bank in that cycle                2       11
-   Bank's grant register busy, DONE through its outbox    2       11
+   Another DONE for the bank in that cycle, lower port    2       11
    =====================================================  ======  ========
 
-DONE marks go ahead of SWITCH and RETYPE marks at the crossbar, and the fast
-path goes ahead of a running chain in the engine, so neither a queue of
-switches nor a chain of same-bank relinks adds to these. A DONE that the
-core table holds for an owed response, and one for an entry not yet placed,
-are outside the limit, as the interface specification, section 3.9, states.
+The bench run ``latency`` (seed 1) measures ten cycles at worst over 128
+cases. In 103 of them up to seven marks of the kinds above are queued for
+the bank when the DONE arrives, and the ten cycles are those of the busy
+engine behind heads that switch or retype. A DONE that the core table holds
+for an owed response, one for an entry not yet placed and one that shares
+its cycle with another DONE for the bank are outside the limit, as the
+interface specification, section 3.9, states.
 
 3.3 Retirement loop
 -------------------

@@ -12,6 +12,7 @@ module oqm_cc_in (
   input  wire [383:0] cc_data,
 
   output reg  [7:0]   req_valid,
+  output reg  [7:0]   req_done,
   output reg  [15:0]  req_op,
   output reg  [15:0]  req_core,
   output reg  [15:0]  req_type,
@@ -64,6 +65,16 @@ module oqm_cc_in (
       assign port_core[4*n + 1] = port_valid[n] & (port_word[3:2] == 2'd1);
       assign port_core[4*n + 2] = port_valid[n] & (port_word[3:2] == 2'd2);
       assign port_core[4*n + 3] = port_valid[n] & (port_word[3:2] == 2'd3);
+
+      // DONE flag for the crossbar, a copy apart from req_valid so that it
+      // adds no load to the core table's request decode
+      always @(posedge clk) begin
+        if (rst) begin
+          req_done[n] <= 1'b0;
+        end else begin
+          req_done[n] <= port_valid[n] & (port_word[1:0] == 2'd1);
+        end
+      end
 
       always @(posedge clk) begin
         if (port_valid[n]) begin

@@ -23,6 +23,8 @@ module oqm_xbar #(
   input  wire [63:0]   outbox_type,
   output wire [31:0]   outbox_grant,
 
+  input  wire [7:0]    req_done,
+
   input  wire [7:0]    fast_req,
   input  wire [15:0]   fast_bank,
   input  wire [79:0]   fast_slot,
@@ -71,6 +73,23 @@ module oqm_xbar #(
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
       // -----------------------------------------------------------------------
+      // Fast DONEs of this bank, lowest port first
+      // -----------------------------------------------------------------------
+
+      wire [7:0] fast_request;
+      wire [7:0] fast_pick;
+      wire       fast_any;
+
+      for (n = 0; n < 8; n = n + 1) begin : fast_match
+        assign fast_request[n] = fast_req[n] & (fast_bank[2*n +: 2] == b);
+      end
+
+      assign fast_any  = |fast_request;
+      assign fast_pick = fast_request & (~fast_request + 8'd1);
+
+      assign fast_by_bank[8*b +: 8] = fast_pick;
+
+      // -----------------------------------------------------------------------
       // Round robins of this bank, DONE marks first
       // -----------------------------------------------------------------------
 
@@ -79,6 +98,13 @@ module oqm_xbar #(
       // robin keeps the mask of the requesters above its last grant, and
       // finds its pick among the masked and among all requests side by side.
       // DONE outboxes and tracker rows take turns while both wait.
+      //
+      // A fast DONE always takes the mark register, and a granted mark that
+      // it displaces waits in the skid register. No pick is made while a
+      // DONE of this bank stands in the middle band register and a granted
+      // or skid mark waits, so at most one of the two is ever full. The
+      // condition is a registered superset of the fast requests, which keeps
+      // the late fast path out of the grants.
       reg  [31:0]      outbox_mask;
       reg  [ROWS-1:0]  row_mask;
       reg  [31:0]      other_mask;
@@ -109,10 +135,16 @@ module oqm_xbar #(
       wire [DONES-1:0] done_pick;
       wire             outbox_any;
       wire             row_any;
+      wire             rows_turn;
       wire             take_rows;
       wire             take_outbox;
+      wire             take_done;
+      wire             take_other;
       wire             done_any;
       wire             other_any;
+      reg              skid_valid;
+      wire [7:0]       done_heard;
+      wire             hold;
 
       for (c = 0; c < DONES; c = c + 1) begin : done_match
         assign done_request[c] = done_req[c] & (done_bank[2*c +: 2] == b);
@@ -146,12 +178,22 @@ module oqm_xbar #(
       assign other_pick         = (|other_masked) ? (other_masked & ~other_below_masked) : (other_request & ~other_below_all);
       assign other_next_mask    = (|other_masked) ? other_below_masked : other_below_all;
 
+      // Picks held back for the fast path
+      for (n = 0; n < 8; n = n + 1) begin : done_match_port
+        assign done_heard[n] = req_done[n] & (fast_bank[2*n +: 2] == b);
+      end
+
+      assign hold = (|done_heard) & (granted_any | skid_valid);
+
       assign outbox_any  = |outbox_request;
       assign row_any     = |row_request;
-      assign take_rows   = row_any & (~outbox_any | rows_next);
-      assign take_outbox = outbox_any & ~take_rows;
+      assign rows_turn   = row_any & (~outbox_any | rows_next);
+      assign take_rows   = rows_turn & ~hold;
+      assign take_outbox = outbox_any & ~rows_turn & ~hold;
       assign done_any    = outbox_any | row_any;
+      assign take_done   = done_any & ~hold;
       assign other_any   = |other_request;
+      assign take_other  = other_any & ~done_any & ~hold;
       assign done_pick   = {take_rows ? row_pick : {ROWS{1'b0}}, take_outbox ? outbox_pick : 32'd0};
 
       always @(posedge clk) begin
@@ -166,10 +208,10 @@ module oqm_xbar #(
           granted_any   <= 1'b0;
         end else begin
           granted_dones <= done_pick;
-          granted       <= done_any ? 32'd0 : other_pick;
-          granted_done  <= done_any;
-          granted_any   <= done_any | other_any;
-          if (done_any) begin
+          granted       <= take_other ? other_pick : 32'd0;
+          granted_done  <= take_done;
+          granted_any   <= take_done | take_other;
+          if (take_done) begin
             rows_next <= take_outbox;
           end
           if (take_outbox) begin
@@ -178,26 +220,14 @@ module oqm_xbar #(
           if (take_rows) begin
             row_mask <= row_next_mask;
           end
-          if (!done_any && other_any) begin
+          if (take_other) begin
             other_mask <= other_next_mask;
           end
         end
       end
 
       assign done_by_bank[DONES*b +: DONES] = done_pick;
-      assign outbox_by_bank[32*b +: 32]     = done_any ? 32'd0 : other_pick;
-
-      // A DONE that finds this bank's mark register free goes straight through
-      wire [7:0] fast_request;
-      wire [7:0] fast_pick;
-
-      for (n = 0; n < 8; n = n + 1) begin : fast_match
-        assign fast_request[n] = fast_req[n] & (fast_bank[2*n +: 2] == b);
-      end
-
-      assign fast_pick = granted_any ? 8'd0 : (fast_request & (~fast_request + 8'd1));
-
-      assign fast_by_bank[8*b +: 8] = fast_pick;
+      assign outbox_by_bank[32*b +: 32]     = take_other ? other_pick : 32'd0;
 
       // -----------------------------------------------------------------------
       // Field selection
@@ -269,6 +299,46 @@ module oqm_xbar #(
       assign target = (granted_type == T_UNTAGGED) ? b : hash_bank;
 
       // -----------------------------------------------------------------------
+      // Skid register
+      // -----------------------------------------------------------------------
+
+      // The skid's fields follow the granted mark while it is empty, so they
+      // keep a displaced mark without a load enable from the fast path. The
+      // mark is never read again from its requester, which may be written as
+      // soon as its grant is seen.
+      reg [1:0]  skid_op;
+      reg [9:0]  skid_slot;
+      reg [11:0] skid_desc;
+      reg [4:0]  skid_core;
+      reg [31:0] skid_tag;
+      reg [1:0]  skid_type;
+      reg [7:0]  skid_set;
+      reg [1:0]  skid_bank;
+      reg        skid_xbank;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          skid_valid <= 1'b0;
+        end else begin
+          skid_valid <= fast_any & (granted_any | skid_valid);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!skid_valid) begin
+          skid_op    <= granted_done ? OP_DONE : granted_op;
+          skid_slot  <= granted_done ? granted_done_slot : granted_slot;
+          skid_desc  <= granted_desc;
+          skid_core  <= granted_done ? granted_done_core : granted_index;
+          skid_tag   <= granted_tag;
+          skid_type  <= granted_type;
+          skid_set   <= hash_set;
+          skid_bank  <= target;
+          skid_xbank <= (target != b);
+        end
+      end
+
+      // -----------------------------------------------------------------------
       // Register toward the bank
       // -----------------------------------------------------------------------
 
@@ -276,16 +346,21 @@ module oqm_xbar #(
         if (rst) begin
           mark_valid[b] <= 1'b0;
         end else begin
-          mark_valid[b] <= granted_any | (|fast_request);
+          mark_valid[b] <= fast_any | skid_valid | granted_any;
         end
       end
 
       always @(posedge clk) begin
-        if (!granted_any) begin
+        if (fast_any) begin
           mark_op[2*b +: 2]     <= OP_DONE;
           mark_slot[10*b +: 10] <= fast_slot_pick;
           mark_desc[12*b +: 12] <= fast_desc_pick;
           mark_core[5*b +: 5]   <= fast_core_pick;
+        end else if (skid_valid) begin
+          mark_op[2*b +: 2]     <= skid_op;
+          mark_slot[10*b +: 10] <= skid_slot;
+          mark_desc[12*b +: 12] <= skid_desc;
+          mark_core[5*b +: 5]   <= skid_core;
         end else if (granted_done) begin
           mark_op[2*b +: 2]     <= OP_DONE;
           mark_slot[10*b +: 10] <= granted_done_slot;
@@ -297,11 +372,19 @@ module oqm_xbar #(
           mark_desc[12*b +: 12] <= granted_desc;
           mark_core[5*b +: 5]   <= granted_index;
         end
-        mark_tag[32*b +: 32] <= granted_tag;
-        mark_type[2*b +: 2]  <= granted_type;
-        mark_set[8*b +: 8]   <= hash_set;
-        mark_bank[2*b +: 2]  <= target;
-        mark_xbank[b]        <= (target != b);
+        if (skid_valid) begin
+          mark_tag[32*b +: 32] <= skid_tag;
+          mark_type[2*b +: 2]  <= skid_type;
+          mark_set[8*b +: 8]   <= skid_set;
+          mark_bank[2*b +: 2]  <= skid_bank;
+          mark_xbank[b]        <= skid_xbank;
+        end else begin
+          mark_tag[32*b +: 32] <= granted_tag;
+          mark_type[2*b +: 2]  <= granted_type;
+          mark_set[8*b +: 8]   <= hash_set;
+          mark_bank[2*b +: 2]  <= target;
+          mark_xbank[b]        <= (target != b);
+        end
       end
     end
   endgenerate

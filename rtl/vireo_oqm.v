@@ -123,6 +123,7 @@ module vireo_oqm #(
   wire [7:0]   rsp_valid;
   wire [15:0]  rsp_core;
   wire [7:0]   req_valid;
+  wire [7:0]   req_done;
   wire [15:0]  req_op;
   wire [15:0]  req_core;
   wire [15:0]  req_type;
@@ -167,6 +168,7 @@ module vireo_oqm #(
     .cc_ready  (cc_ready),
     .cc_data   (cc_data),
     .req_valid (req_valid),
+    .req_done  (req_done),
     .req_op    (req_op),
     .req_core  (req_core),
     .req_type  (req_type),
@@ -460,6 +462,7 @@ module vireo_oqm #(
     .outbox_tag   (outbox_tag),
     .outbox_type  (outbox_type),
     .outbox_grant (outbox_grant),
+    .req_done     (req_done),
     .fast_req     (fast_req),
     .fast_bank    (fast_bank),
     .fast_slot    (fast_slot),
