@@ -440,8 +440,8 @@ fault gets a row of its own in the tables above.
    |        | pair's reads off for a cycle.  |                          |                                |                      |              |
    +--------+--------------------------------+--------------------------+--------------------------------+----------------------+--------------+
    | AC-12  | The add tracker has twelve     | Ownership from the       | A DONE in the cycle the        | unit tracker, smoke, | Awaiting     |
-   |        | rows, issue stops at ten       | transfer (AR-07).        | delivery register loads. Order | bench random         | review       |
-   |        | issued rows, each bank has one |                          | of a row's DONE mark against   |                      |              |
+   |        | rows, issue stops at ten       | transfer (AR-07).        | delivery register loads. Order | bench random, bench  | review       |
+   |        | issued rows, each bank has one |                          | of a row's DONE mark against   | ordering             |              |
    |        | delivery lane with moves       |                          | the core's later DONE.         |                      |              |
    |        | first, and finished rows send  |                          |                                |                      |              |
    |        | DONE marks as crossbar         |                          |                                |                      |              |

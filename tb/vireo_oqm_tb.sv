@@ -1685,9 +1685,156 @@ module vireo_oqm_tb;
     end
   endtask
 
+  // A core's next entry opened while the slot of its previous entry is still
+  // on its way to the core table. The sequence is replayed from a core reset,
+  // because it works only with the slots and arbiter states it had there: the
+  // first entry's DONE meets the cycle its slot is loaded for delivery, and a
+  // move commit of the same bank holds that delivery back while the next
+  // entry opens. The caller gives core 16's events, in edges from the first
+  // work-add.
+  typedef struct {
+    int        at;
+    int        core;
+    int        op;
+    bit [31:0] tag;
+    int        kind;
+  } script_event_t;
+
+  task automatic ordering_next_entry(input script_event_t own [$]);
+    script_event_t script [$];
+    script_event_t ev;
+    script_event_t last_request;
+    int            eid [$];
+    int            cores [$];
+    int            next_entry;
+    int            first;
+    int            k;
+    longint        base;
+    bit            busy;
+
+    script = '{
+      '{ 0,  2, 0, 32'h59cebfd8, ORDERED},
+      '{ 7,  6, 0, 32'h988a46ce, UNTAGGED},
+      '{ 9,  2, 2, 32'h37f313d6, ATOMIC},
+      '{16,  6, 2, 32'h988a46ce, ORDERED},
+      '{23,  6, 1, 32'h0,        0},
+      '{31,  6, 0, 32'hb281d24f, ATOMIC},
+      '{57, 27, 0, 32'hb2736154, ORDERED},
+      '{63, 17, 0, 32'ha312fa58, ORDERED},
+      '{64,  2, 2, 32'hf273141a, UNTAGGED},
+      '{64, 27, 2, 32'h0c571a0f, ORDERED},
+      '{65, 12, 0, 32'h0717629c, ORDERED},
+      '{66,  6, 1, 32'h0,        0},
+      '{69, 17, 1, 32'h0,        0},
+      '{72, 28, 0, 32'h0717629c, ORDERED}
+    };
+    script = {script, own};
+    script.sort() with (item.at);
+    last_request = own[own.size() - 1];
+
+    // from reset, so that slots, indices and arbiters start as in the sequence
+    #(clk_period * 0.37);
+    rst_n = 0;
+    wait_cycles(RESET_ACT + 2);
+    #(clk_period * 0.37);
+    rst_n = 1;
+    wait_cycles(READY_RISE + 4);
+
+    base = soon(4);
+    first = model.next_eid();
+    foreach (script[i])
+      if (script[i].op == 0) begin
+        add_later(script[i].core, script[i].tag, script[i].kind, base + script[i].at);
+        if (script[i].core == 16)
+          next_entry = first + eid.size();
+        eid.push_back(first + eid.size());
+        cores.push_back(script[i].core);
+      end
+    foreach (script[i]) begin
+      ev = script[i];
+      if (ev.op == 0)
+        continue;
+      while (cyc < base + ev.at - 2)
+        @(posedge clk);
+      if (core_req_valid[ev.core])
+        fail($sformatf("bench: request of core %0d for edge %0d still waiting", ev.core, ev.at));
+      request_later(ev.core, ev.op == 1 ? done_word(ev.core) : switch_word(ev.core, ev.tag, ev.kind), base + ev.at);
+    end
+    wait_request_sent(16, 100);
+    wait_script_empty(100);
+
+    // every event at its own edge, or the step proves nothing
+    k = 0;
+    foreach (script[i])
+      if (script[i].op == 0) begin
+        if (model.e_accepted[eid[k]] != base + script[i].at)
+          fail($sformatf("bench: work-add of core %0d at edge %0d, meant for %0d", script[i].core,
+                         model.e_accepted[eid[k]] - base, script[i].at));
+        k++;
+      end
+    if (core_req_edge[16] != base + last_request.at)
+      fail($sformatf("bench: last request of core 16 at edge %0d, meant for %0d", core_req_edge[16] - base,
+                     last_request.at));
+
+    // the next entry is answered if it owes a response, and released
+    if (model.owes(next_entry))
+      wait_response(next_entry, 300);
+    if (last_request.op == 2)
+      done(16);
+    wait_released(next_entry, 300);
+
+    // every other entry finished and released
+    busy = 1;
+    for (int pass = 0; pass < 8 && busy; pass++) begin
+      busy = 0;
+      foreach (cores[i])
+        if (model.core_entry[cores[i]] >= 0) begin
+          busy = 1;
+          if (model.owes(model.core_entry[cores[i]]))
+            wait_response(model.core_entry[cores[i]], 300);
+          if (model.core_entry[cores[i]] >= 0 && !model.e_done_held[model.core_entry[cores[i]]])
+            done(cores[i]);
+          else
+            wait_cycles(1);
+        end
+    end
+    if (busy)
+      fail("bench: entries of the next-entry script still held by their cores");
+    foreach (eid[i])
+      wait_released(eid[i], 300);
+  endtask
+
+  task automatic ordering_next_entries();
+    script_event_t own [$];
+
+    // the DONE of the first entry applied at once, then the next entry's
+    // DONE, and the same with a SWITCH to UNTAGGED in place of that DONE
+    own = '{
+      '{74, 16, 0, 32'h521cef1a, ORDERED},
+      '{79, 16, 1, 32'h0,        0},
+      '{81, 16, 0, 32'hfac944a2, 3},
+      '{84, 16, 1, 32'h0,        0}
+    };
+    ordering_next_entry(own);
+    own[3] = '{84, 16, 2, 32'hfac944a2, UNTAGGED};
+    ordering_next_entry(own);
+
+    // the first entry's DONE held for the response to a same-tag SWITCH,
+    // and applied at that response
+    own = '{
+      '{73, 16, 0, 32'h521cef1a, ORDERED},
+      '{76, 16, 2, 32'h521cef1a, ORDERED},
+      '{78, 16, 1, 32'h0,        0},
+      '{80, 16, 0, 32'hfac944a2, 3},
+      '{83, 16, 1, 32'h0,        0}
+    };
+    ordering_next_entry(own);
+  endtask
+
   task automatic run_ordering();
     traffic_defaults();
     manual_cores();
+    ordering_next_entries();
     ordering_same_tag();
     ordering_slot_reuse();
     ordering_races();

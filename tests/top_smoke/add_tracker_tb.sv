@@ -273,6 +273,33 @@ module add_tracker_tb;
     expect_event(0, 6, 60, 500, 1'b0, "delivery after the move");
     expect_empty("move and delivery");
 
+    // A DONE in the cycle an on-time delivery is loaded, with a move commit
+    // holding the lane in the next cycle: the slot never reaches the core
+    // table, and the row sends its DONE mark
+    open_entry(6, 1, a);
+    issue_entry(a, 700);
+    commit(1, 6, 70, 1'b0);
+    done_set[a] = 1'b1;
+    commit(1, 9, 71, 1'b1);
+    settle(4);
+    expect_event(1, 9, 71, 0, 1'b1, "move beside an on-time delivery");
+    expect_mark(a, 1, 6, 70, 700, "DONE as an on-time delivery is loaded");
+    expect_empty("DONE as an on-time delivery is loaded");
+
+    // The same for a waiting row, loaded as its core's DONE outbox empties
+    outbox_busy[7] = 1'b1;
+    open_entry(7, 2, a);
+    issue_entry(a, 800);
+    commit(2, 7, 80, 1'b0);
+    settle(3);
+    outbox_busy[7] = 1'b0;
+    done_set[a] = 1'b1;
+    commit(2, 10, 81, 1'b1);
+    settle(4);
+    expect_event(2, 10, 81, 0, 1'b1, "move beside a waiting delivery");
+    expect_mark(a, 2, 7, 80, 800, "DONE as a waiting delivery is loaded");
+    expect_empty("DONE as a waiting delivery is loaded");
+
     // Every row taken: issue goes on back to back while there is room and
     // stops with ROWS-2 rows issued. Room is decided from the count of the
     // cycle before, so it comes back once two rows are freed.
