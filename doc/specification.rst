@@ -229,9 +229,12 @@ A DONE applied while the core table does not know the slot sets the row's
 its bank's crossbar input, and is freed when its mark is granted. A
 delivery whose row finishes while it waits is dropped, and the row sends the
 DONE mark instead. A DONE in the cycle the delivery register is loaded is
-not seen by it, to keep that path short. The slot then reaches a core that
-holds no entry, where it is never used, and the finished row still sends the
-mark.
+seen by it a cycle later, from the row's ``finished`` bit, to keep that path
+short. The slot can still reach the core table in the cycle after the load,
+when the core holds no entry or opens its next one, and the opening takes
+precedence. A delivery that a move commit holds back longer is dropped, so
+the slot never reaches the core's next entry. The finished row sends the
+mark in either case.
 
 Rows not yet issued belong to words in the input queue, so at most two
 exist. Issue is allowed only while fewer than nine rows were issued in the

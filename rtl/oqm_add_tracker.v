@@ -223,9 +223,12 @@ module oqm_add_tracker #(
 
       // A move commit of the bank takes the lane first. A delivery whose row
       // gets its DONE while it waits is dropped, and the row sends a DONE
-      // mark instead. A DONE in the cycle the delivery is loaded is not seen
-      // by it, to keep that path short: the slot then reaches a core that
-      // holds no entry, where it is never used, and the finished row stays.
+      // mark instead. A DONE of the load cycle is seen a cycle later, from
+      // the row's finished flag, to keep done_set off the load path. The
+      // slot can then still be shown in the cycle after the load, where the
+      // core is at most opening its next entry and the opening takes
+      // precedence in the core table. Any later show would reach that entry,
+      // so a delivery held back by a move commit is dropped.
       assign show             = deliver_valid & ~seen_moved[b] & ~deliver_finished;
       assign cancel           = deliver_valid & deliver_finished;
       assign load_free        = ~deliver_valid | show | cancel;
@@ -286,7 +289,7 @@ module oqm_add_tracker #(
         if (load_free) begin
           deliver_finished <= 1'b0;
         end else begin
-          deliver_finished <= deliver_finished | (|(deliver_row & done_set));
+          deliver_finished <= deliver_finished | (|(deliver_row & row_finished)) | (|(deliver_row & done_set));
         end
       end
 
