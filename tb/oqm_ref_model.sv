@@ -49,6 +49,10 @@ package oqm_ref_pkg;
   localparam int COUNT_LAG  = 16;
   localparam int STATUS_LAG = 32;
 
+  // release latency limit, and the wait after which a lone work-add counts as placed
+  localparam int LATENCY_LIMIT = 12;
+  localparam int PLACE_WAIT    = 16;
+
   // ------------------------------------------------------------------------
   // Tag hash
   // ------------------------------------------------------------------------
@@ -119,6 +123,9 @@ package oqm_ref_pkg;
     longint      e_egress[$];
     int          e_index[$];
     int          e_switches[$];
+    longint      e_placed[$];
+    bit          e_wa_clear[$];
+    bit          e_latency_watch[$];
 
     // flow memberships
     int          m_eid[$];
@@ -146,6 +153,7 @@ package oqm_ref_pkg;
     // input queue as seen from the ports
     int          pending_wa[$];
     int          first_after_reset;
+    int          unowned;
 
     // occupancy upper bound per bank, and indices in use
     int          bank_upper[BANKS];
@@ -162,6 +170,29 @@ package oqm_ref_pkg;
     longint      clear_high[8];
     bit          reset_seen;
 
+    // release latency of DONEs at the head
+    longint      eg_low_edge;
+    longint      done_bank_edge;
+    int          done_bank_count[BANKS];
+    int          latency_candidates[$];
+    int          e_unordered[int][$];
+    int          blocker_entry[int][$];
+    int          blocker_member[int][$];
+    int          latency_later[$];
+    int          done_open[$];
+    int          set_live[BANKS * 256];
+    bit          tag_risk[bit [31:0]];
+    int          group_risk[BANKS * 32];
+    int          done_at_once;
+    int          skip_placed;
+    int          skip_head;
+    int          skip_bank;
+    int          skip_waiting;
+    int          skip_ready;
+    int          latency_count;
+    int          latency_worst;
+    int          latency_worst_eid;
+
     // ------------------------------------------------------------------------
 
     function new(int epb);
@@ -173,6 +204,15 @@ package oqm_ref_pkg;
       entry_count = 0;
       visit_stamp = 0;
       reset_seen = 0;
+      done_at_once = 0;
+      skip_placed = 0;
+      skip_head = 0;
+      skip_bank = 0;
+      skip_waiting = 0;
+      skip_ready = 0;
+      latency_count = 0;
+      latency_worst = -1;
+      latency_worst_eid = -1;
       clear_all(0);
     endfunction
 
@@ -203,6 +243,21 @@ package oqm_ref_pkg;
         core_entry[c] = -1;
         core_waiting[c].delete();
       end
+      unowned = 0;
+      latency_candidates.delete();
+      e_unordered.delete();
+      done_open.delete();
+      tag_risk.delete();
+      for (int s = 0; s < BANKS * 256; s++)
+        set_live[s] = 0;
+      for (int g = 0; g < BANKS * 32; g++)
+        group_risk[g] = 0;
+      for (int b = 0; b < BANKS; b++)
+        done_bank_count[b] = 0;
+      eg_low_edge = -1;
+      done_bank_edge = -1;
+      for (int i = 0; i < entry_count; i++)
+        e_latency_watch[i] = 0;
       for (int b = 0; b < BANKS; b++)
         bank_upper[b] = 0;
       indices_used = 0;
@@ -328,6 +383,8 @@ package oqm_ref_pkg;
 
       if (!m_move[mid])
         last_wa_member[tag] = mid;
+      if (!flow_live.exists(tag))
+        flow_opened(tag);
       flow_live[tag].push_back(mid);
     endfunction
 
@@ -345,8 +402,10 @@ package oqm_ref_pkg;
             flow_live[tag].delete(i);
             break;
           end
-        if (flow_live[tag].size() == 0)
+        if (flow_live[tag].size() == 0) begin
           flow_live.delete(tag);
+          flow_closed(tag);
+        end
       end
     endfunction
 
@@ -387,6 +446,273 @@ package oqm_ref_pkg;
                          m_eid[mid], m_tag[mid], ep));
           return;
         end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Overflow lists that may hold a flow
+    // ------------------------------------------------------------------------
+    //
+    // The model's live flows cover the bank's at every edge, so no flow of a
+    // group joins the overflow list before one of its sets holds five live
+    // tags in the model. From then on every live tag of the group is taken as
+    // possibly in the list, where its entries may wait behind other tags,
+    // until its flow closes.
+
+    function int set_of(bit [31:0] tag);
+      return tag_bank(tag) * 256 + tag_set(tag);
+    endfunction
+
+    function void mark_risk(bit [31:0] tag);
+      if (!tag_risk.exists(tag)) begin
+        tag_risk[tag] = 1;
+        group_risk[set_of(tag) / 8]++;
+      end
+    endfunction
+
+    function void flow_opened(bit [31:0] tag);
+      int s;
+      s = set_of(tag);
+      set_live[s]++;
+      if (set_live[s] >= 5) begin
+        foreach (flow_live[t])
+          if (set_of(t) / 8 == s / 8)
+            mark_risk(t);
+        mark_risk(tag);
+      end
+      else if (group_risk[s / 8] > 0)
+        mark_risk(tag);
+    endfunction
+
+    function void flow_closed(bit [31:0] tag);
+      int s;
+      s = set_of(tag);
+      set_live[s]--;
+      if (tag_risk.exists(tag)) begin
+        tag_risk.delete(tag);
+        group_risk[s / 8]--;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Release latency
+    // ------------------------------------------------------------------------
+
+    // Placed in its flow, as proven by a response or by a lone work-add's wait
+    function bit proven_placed(int eid, longint edge_at);
+      if (e_placed[eid] >= 0 && e_placed[eid] < edge_at)
+        return 1;
+      return e_wa_clear[eid] && edge_at - e_accepted[eid] >= PLACE_WAIT;
+    endfunction
+
+    // Head: its group has no overflow risk, and every other live member of
+    // its flow is noted unless proven to be behind it. A noted member counts
+    // as behind it if it cannot have left the flow before the entry was
+    // released (order rule 1).
+    function bit proven_head(int eid);
+      int        mid;
+      bit [31:0] tag;
+      int        live[$];
+      mid = e_mid[eid];
+      if (mid < 0)
+        return 1;
+      tag = m_tag[mid];
+      if (group_risk[set_of(tag) / 8] > 0)
+        return 0;
+      if (flow_live.exists(tag))
+        live = flow_live[tag];
+      e_unordered.delete(eid);
+      foreach (live[i])
+        if (live[i] != mid && !is_ancestor(mid, live[i]))
+          e_unordered[eid].push_back(live[i]);
+      return 1;
+    endfunction
+
+    function bit head_confirmed(int eid, longint shown_edge);
+      int y;
+      if (!e_unordered.exists(eid))
+        return 1;
+      foreach (e_unordered[eid][i]) begin
+        y = e_unordered[eid][i];
+        if (m_leave_enable[y] >= 0 && m_leave_enable[y] < shown_edge)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // A done entry that may be waiting for release, or on egress, at edge_at.
+    // Where the order graph leaves it open, the members that may be ahead of
+    // it are noted, and it is proven blocked at the end of the run if one of
+    // them was released before it (order rule 1).
+    function bit may_wait(int judged, int eid, longint edge_at);
+      int        found[$];
+      int        live[$];
+      int        p;
+      int        mid;
+      int        noted;
+      if (e_egress[eid] >= 0 || e_state[eid] == LOST)
+        return 0;
+      if (e_shown[eid] >= 0 || e_mid[eid] < 0)
+        return 1;
+      mid = e_mid[eid];
+      ancestors(mid, found);
+      foreach (found[i]) begin
+        p = found[i];
+        if (m_left[p] < 0 && (m_leave_enable[p] < 0 || m_leave_enable[p] >= edge_at))
+          return 0;
+      end
+      if (flow_live.exists(m_tag[mid]))
+        live = flow_live[m_tag[mid]];
+      noted = 0;
+      foreach (live[i]) begin
+        p = live[i];
+        if (p == mid || is_ancestor(mid, p))
+          continue;
+        if (m_leave_enable[p] >= 0 && m_leave_enable[p] < edge_at)
+          continue;
+        blocker_entry[judged].push_back(eid);
+        blocker_member[judged].push_back(p);
+        noted++;
+      end
+      return noted == 0;
+    endfunction
+
+    function bit blocked_later(int judged);
+      int  x;
+      int  y;
+      bit  blocked[int];
+      if (!blocker_entry.exists(judged))
+        return 1;
+      foreach (blocker_entry[judged][i]) begin
+        x = blocker_entry[judged][i];
+        y = blocker_member[judged][i];
+        if (!blocked.exists(x))
+          blocked[x] = 0;
+        if (m_left[y] >= 0 && m_left[y] == e_shown[m_eid[y]] && e_shown[x] >= 0 && m_left[y] < e_shown[x])
+          blocked[x] = 1;
+      end
+      foreach (blocked[x])
+        if (!blocked[x])
+          return 0;
+      return 1;
+    endfunction
+
+    function void note_done_bank(int eid, longint edge_at);
+      if (done_bank_edge != edge_at) begin
+        done_bank_edge = edge_at;
+        for (int b = 0; b < BANKS; b++)
+          done_bank_count[b] = 0;
+      end
+      done_bank_count[e_bank[eid]]++;
+      if (e_bank_next[eid] >= 0 && e_bank_next[eid] != e_bank[eid])
+        done_bank_count[e_bank_next[eid]]++;
+    endfunction
+
+    function void note_egress_ready(bit ready, longint edge_at);
+      if (!ready)
+        eg_low_edge = edge_at;
+    endfunction
+
+    // End of an edge: the candidates of this edge meet the other conditions
+    function void judge_candidates(longint edge_at);
+      int  eid;
+      int  x;
+      bit  shared;
+      bit  waiting;
+      int  keep[$];
+      foreach (done_open[i])
+        if (e_egress[done_open[i]] < 0 && e_state[done_open[i]] != LOST)
+          keep.push_back(done_open[i]);
+      done_open = keep;
+      foreach (latency_candidates[i]) begin
+        eid = latency_candidates[i];
+        shared = done_bank_edge == edge_at && done_bank_count[e_bank[eid]] > 1;
+
+        // entries on egress and UNTAGGED ones first, as they need no search
+        waiting = 0;
+        foreach (done_open[k]) begin
+          x = done_open[k];
+          if (x != eid && e_done_applied[x] < edge_at && (e_shown[x] >= 0 || e_mid[x] < 0))
+            waiting = 1;
+        end
+        if (shared)
+          skip_bank++;
+        else if (waiting)
+          skip_waiting++;
+        else if (eg_low_edge >= edge_at)
+          skip_ready++;
+        else if (!proven_head(eid))
+          skip_head++;
+        else begin
+          foreach (done_open[k]) begin
+            x = done_open[k];
+            if (!waiting && x != eid && e_done_applied[x] < edge_at && may_wait(eid, x, edge_at))
+              waiting = 1;
+          end
+          if (waiting)
+            skip_waiting++;
+          else
+            e_latency_watch[eid] = 1;
+        end
+        if (!e_latency_watch[eid])
+          forget_candidate(eid);
+      end
+      latency_candidates.delete();
+    endfunction
+
+    function void forget_candidate(int eid);
+      e_unordered.delete(eid);
+      blocker_entry.delete(eid);
+      blocker_member.delete(eid);
+    endfunction
+
+    function void judge_latency(int eid, int latency);
+      latency_count++;
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+        latency_worst_eid = eid;
+      end
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency (3.9): entry %0d of bank %0d reached egress %0d cycles after its DONE at edge %0d, limit %0d",
+                       eid, e_bank[eid], latency, e_done_request[eid], LATENCY_LIMIT));
+    endfunction
+
+    // Judged at once, or at the end of the run when another done entry was
+    // only later proven blocked
+    function void latency_shown(int eid, longint edge_at);
+      if (!e_latency_watch[eid])
+        return;
+      e_latency_watch[eid] = 0;
+      if (!head_confirmed(eid, edge_at))
+        skip_head++;
+      else if (eg_low_edge >= e_done_request[eid])
+        skip_ready++;
+      else if (blocker_entry.exists(eid))
+        latency_later.push_back(eid);
+      else
+        judge_latency(eid, int'(edge_at - e_done_request[eid]));
+      e_unordered.delete(eid);
+    endfunction
+
+    function void latency_report();
+      int eid;
+      foreach (latency_later[i]) begin
+        eid = latency_later[i];
+        if (blocked_later(eid))
+          judge_latency(eid, int'(e_shown[eid] - e_done_request[eid]));
+        else
+          skip_waiting++;
+      end
+      latency_later.delete();
+      $display("latency: %0d DONEs applied at once, %0d met every condition of section 3.9", done_at_once, latency_count);
+      $display("latency: left out as not proven placed %0d, not proven head %0d, another DONE for the bank %0d, another release waiting %0d, eg_ready low %0d",
+               skip_placed, skip_head, skip_bank, skip_waiting, skip_ready);
+      if (latency_count == 0)
+        $display("latency: no DONE met the conditions of section 3.9, so this run gives no latency figure");
+      else begin
+        $display("latency: worst %0d cycles (entry %0d, DONE at edge %0d), limit %0d",
+                 latency_worst, latency_worst_eid, e_done_request[latency_worst_eid], LATENCY_LIMIT);
+        $display("FIGURE release_latency_cycles %0d", latency_worst);
       end
     endfunction
 
@@ -490,6 +816,7 @@ package oqm_ref_pkg;
       eid = core_waiting[c].pop_front();
       core_entry[c] = eid;
       e_owned[eid] = edge_at;
+      unowned--;
       if (e_state[eid] == QUEUED)
         e_state[eid] = HELD;
     endfunction
@@ -541,6 +868,9 @@ package oqm_ref_pkg;
       e_index.push_back(-1);
       e_switches.push_back(0);
       e_owned.push_back(-1);
+      e_placed.push_back(-1);
+      e_wa_clear.push_back(unowned == 0 && bank_upper[tag_bank(tag)] < entries_per_bank && indices_used < INDICES);
+      e_latency_watch.push_back(0);
       count(C_ADDED, 1);
       count(C_FLIGHT, 1);
       bank_upper[tag_bank(tag)]++;
@@ -556,7 +886,10 @@ package oqm_ref_pkg;
 
       // the entry belongs to a free core from the transfer, else once it is free
       core_waiting[e_core[eid]].push_back(eid);
+      unowned++;
       attach_waiting(e_core[eid], edge_at);
+      if (e_owned[eid] != edge_at)
+        e_wa_clear[eid] = 0;
 
       // the queue holds two words, so the third newest has been taken
       if (pending_wa.size() > 2)
@@ -570,6 +903,7 @@ package oqm_ref_pkg;
       e_done_applied[eid] = edge_at;
       e_done_held[eid] = 0;
       e_state[eid] = FINISHED;
+      done_open.push_back(eid);
       enable_leave(e_mid[eid], edge_at, 1);
       if (core_entry[c] == eid) begin
         core_entry[c] = -1;
@@ -605,12 +939,19 @@ package oqm_ref_pkg;
       // DONE
       if (op == 1) begin
         e_done_request[x] = edge_at;
+        note_done_bank(x, edge_at);
         if (e_owe[x] != OWE_NONE) begin
           e_done_held[x] = 1;
           e_held_certain[x] = 1;
         end
-        else
+        else begin
+          done_at_once++;
+          if (!proven_placed(x, edge_at))
+            skip_placed++;
+          else
+            latency_candidates.push_back(x);
           apply_done(x, edge_at);
+        end
         return;
       end
 
@@ -675,6 +1016,8 @@ package oqm_ref_pkg;
       e_response[x] = edge_at;
       case (kind)
         OWE_HEAD: begin
+          if (e_placed[x] < 0)
+            e_placed[x] = edge_at;
           if (e_mid[x] >= 0) begin
             check_ahead(e_mid[x], edge_at, AT_HEAD);
             joined_by(e_mid[x], edge_at);
@@ -685,6 +1028,7 @@ package oqm_ref_pkg;
             joined_by(e_mid[x], edge_at);
         end
         OWE_MOVE: begin
+          e_placed[x] = edge_at;
           if (e_switch_old[x] >= 0) begin
             check_ahead(e_switch_old[x], edge_at, AT_LEAVE);
             member_left(e_switch_old[x], edge_at);
@@ -760,6 +1104,7 @@ package oqm_ref_pkg;
       end
       e_state[eid] = RELEASED;
       bank_upper[e_bank[eid]]--;
+      latency_shown(eid, edge_at);
     endfunction
 
     function void on_egress_transfer(bit [95:0] word, longint edge_at);
@@ -779,6 +1124,8 @@ package oqm_ref_pkg;
     function void tick(longint edge_at);
       now = edge_at;
       record_history(edge_at);
+      if (latency_candidates.size() > 0)
+        judge_candidates(edge_at);
     endfunction
 
     // ------------------------------------------------------------------------

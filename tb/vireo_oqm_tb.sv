@@ -18,7 +18,6 @@ module vireo_oqm_tb;
   localparam int     CTL_RESET_ACT = 8;        // control reset minimum, ctl cycles
   localparam int     RESET_WINDOW  = 3;        // edges after a reset falls that may still transfer
   localparam int     READY_RISE    = 8;
-  localparam int     LATENCY_LIMIT = 12;
   localparam int     CTL_TIMEOUT   = 400;
 
   // core model states
@@ -205,6 +204,9 @@ module vireo_oqm_tb;
   int           think_max;
   int           early_done_pct;
   int           eg_ready_pct;
+  bit           eg_ready_spells;
+  bit           eg_spell_high;
+  int           eg_spell_left;
   bit           eg_hold_low;
   bit           aim_enable;
   int           aim_bank;
@@ -475,6 +477,7 @@ module vireo_oqm_tb;
         model.on_egress_transfer(eg_shown_word, edge_now);
         eg_shown = 0;
       end
+      model.note_egress_ready(eg_ready, edge_now);
     end
     else if (in_reset && reset_acted && (wa_fire || cc_fire != 0 || eg_fire))
       fail("reset (5.2): a transfer took place while the core clock domain was in reset");
@@ -574,9 +577,19 @@ module vireo_oqm_tb;
       cc_data[k] = cluster_busy[k] ? core_req_word[cluster_core[k]] : {$urandom, $urandom};
     end
 
-    // egress ready
+    // egress ready, throttled alone or in spells between spells of full rate
+    if (eg_ready_spells) begin
+      if (eg_spell_left > 0)
+        eg_spell_left--;
+      else begin
+        eg_spell_high = !eg_spell_high;
+        eg_spell_left = urange(20, 120);
+      end
+    end
     if (eg_hold_low)
       eg_ready = 0;
+    else if (eg_ready_spells && eg_spell_high)
+      eg_ready = 1;
     else
       eg_ready = chance(eg_ready_pct);
   endfunction
@@ -1127,6 +1140,7 @@ module vireo_oqm_tb;
     think_max = 0;
     early_done_pct = 0;
     eg_ready_pct = 100;
+    eg_ready_spells = 0;
     eg_hold_low = 0;
     aim_enable = 0;
     aim_set = -1;
@@ -1214,17 +1228,24 @@ module vireo_oqm_tb;
   // latency: DONE at the head with nothing else waiting
   // --------------------------------------------------------------------------
 
+  // The model judges the latency; every case here must be one that it judges.
+  task automatic latency_case(input int core, input int eid);
+    int     judged;
+    longint sent;
+    judged = model.latency_count;
+    request(core, done_word(core), 0, sent);
+    wait_released(eid, 200);
+    if (model.latency_count != judged + 1)
+      fail($sformatf("latency (3.9): DONE of entry %0d at edge %0d was not judged against the limit", eid, sent));
+  endtask
+
   task automatic run_latency();
     int        eid;
     int        filler;
     int        core;
-    int        worst;
-    int        latency;
-    longint    sent;
     bit [31:0] tag;
     traffic_defaults();
     manual_cores();
-    worst = 0;
     for (int i = 0; i < 24; i++) begin
       core = i % CORES;
       tag = tag_aimed(i % 4, urange(0, 255), $urandom);
@@ -1233,14 +1254,7 @@ module vireo_oqm_tb;
       if (model.owes(eid))
         wait_response(eid, 200);
       wait_cycles(urange(20, 40));
-      request(core, done_word(core), 0, sent);
-      wait_released(eid, 200);
-      latency = int'(model.e_shown[eid] - sent);
-      if (latency > worst)
-        worst = latency;
-      if (latency > LATENCY_LIMIT)
-        fail($sformatf("latency (3.9): entry %0d reached egress %0d cycles after its DONE, limit %0d",
-                       eid, latency, LATENCY_LIMIT));
+      latency_case(core, eid);
       wait_cycles(urange(5, 30));
     end
 
@@ -1251,17 +1265,10 @@ module vireo_oqm_tb;
       add(c, tag, ORDERED, filler);
     wait_held(filler, 2000);
     wait_cycles(30);
-    request(0, done_word(0), 0, sent);
-    wait_released(eid, 200);
-    latency = int'(model.e_shown[eid] - sent);
-    if (latency > worst)
-      worst = latency;
-    if (latency > LATENCY_LIMIT)
-      fail($sformatf("latency (3.9): head of a longer flow reached egress after %0d cycles", latency));
+    latency_case(0, eid);
     for (int c = 1; c < 6; c++)
       done(c);
     drain(2000);
-    $display("FIGURE release_latency_cycles %0d", worst);
     check_counters();
   endtask
 
@@ -2232,6 +2239,7 @@ module vireo_oqm_tb;
     think_max = 6;
     early_done_pct = 25;
     eg_ready_pct = 70;
+    eg_ready_spells = 1;
     start_traffic(2000);
     for (int i = 0; i < 4; i++) begin
       wait_cycles(900);
@@ -3356,6 +3364,7 @@ module vireo_oqm_tb;
     endcase
 
     model.final_check();
+    model.latency_report();
     finished = 1;
     $display("run %s: %0d cycles, %0d work-adds, %0d released, %0d responses", test_name, cyc,
              model.entry_count, releases, responses);
