@@ -724,24 +724,47 @@ the limit of 12. A fast DONE always takes its bank's mark register (section
 2.7), so marks queued for the bank at the crossbar add nothing, whether they
 are DONEs of entries that are not head, DONE marks of tracker rows, or
 SWITCH and RETYPE marks. The fast path also goes ahead of a running chain in
-the engine. The cases that lose a fast path are listed below.
+the engine. The cases that add cycles are listed below.
 
-.. table:: Latency without a fast path
+.. table:: Added latency
 
-   =====================================================  ======  ========
-   Case                                                   Added   Latency
-   =====================================================  ======  ========
-   Engine busy in D1, DONE waits in its register          1       10
-   Another DONE for the bank in that cycle, lower port    2       11
-   =====================================================  ======  ========
+   ==========================================================================  ======  ========
+   Case                                                                        Added   Latency
+   ==========================================================================  ======  ========
+   Engine busy in D1 with a relink, a move out or a head event                 1       10
+   Release of another bank granted first at egress, one to three banks         1 to 3  10 to 12
+   Engine busy, and releases of two other banks granted first                  3       12
+   Engine busy, and releases of three other banks granted first                4       13
+   Thirty cores relinking or retyping bank entries as fast as responses allow  0 or 1  9 or 10
+   Another DONE for the bank in that cycle, lower port                         2       11
+   ==========================================================================  ======  ========
 
-The bench run ``latency`` (seed 1) measures ten cycles at worst over 128
-cases. In 103 of them up to seven marks of the kinds above are queued for
-the bank when the DONE arrives, and the ten cycles are those of the busy
-engine behind heads that switch or retype. A DONE that the core table holds
-for an owed response, one for an entry not yet placed and one that shares
-its cycle with another DONE for the bank are outside the limit, as the
-interface specification, section 3.9, states.
+A DONE that finds the engine busy waits one cycle in its register and then
+goes before any other slot, because the engine starts a slot at most every
+other cycle. Egress takes the banks in round robin (section 2.12), so a
+release that waits in its queue loses to at most one release of each other
+bank. These come from DONEs of the same edge, or of the next two edges when
+the engine held the DONE, and each passes when its bank comes first in the
+round robin after the last grant. The engine's cycle and three such
+releases give 13 cycles, one over the limit of the *vireo-oqm interface
+specification*, section 3.9, although all of its conditions hold. This
+happens with a SWITCH to UNTAGGED for a head of the bank three edges before
+the DONE, DONEs for heads of the three other banks one edge after it, and
+the bank granted last at egress. No other stage can add a cycle under those
+conditions. The crossbar and the bank input make no choice, no release of
+the same bank can be ahead in its queue, and a pair of the descriptor store
+held for a write (section 2.5) comes too late to hold the read.
+
+Under the load of the fifth row, 27 of 60 DONEs met a busy engine. In the
+simulator the bench runs reach 12 cycles at worst (ordering and fullset at
+seed 1, workload at seed 2), in the first three rows. The run ``latency``
+(seed 1) measures ten cycles at worst over 128 cases. In 103 of them up to
+seven marks of the kinds above are queued for the bank when the DONE
+arrives, and the ten cycles are those of the busy engine behind heads that
+switch or retype. A DONE that the core table holds for an owed response, one
+for an entry not yet placed and one that shares its cycle with another DONE
+for the bank are outside the limit, as the interface specification, section
+3.9, states.
 
 3.3 Retirement loop
 -------------------
