@@ -496,11 +496,11 @@ cycles per packet in sign-off's bench check (specification, section 3.1).
 5 Findings after RTL freeze
 ===========================
 
-The findings below came after the RTL was frozen: RF-01 from the mutants
-check of the bank, RF-02 from the top bench run at seeds other than sign-off's,
-and RF-03 from the survivors of the top's mutants check in the release run.
-They are left for the next change of the RTL or the bench, and this release
-keeps the frozen form. None has a row in signoff/pending, because no
+The findings below came after the RTL was frozen at commit ad5c1a0: RF-01
+from the mutants check of the bank, RF-02 from the top bench run at seeds
+other than sign-off's, RF-03 from the survivors of the top's mutants check
+in the release run, and RF-04 and RF-05 from the latency study of the
+repaired RTL (commit 04805ba). None has a row in signoff/pending, because no
 sign-off check fails on them.
 
 .. table:: Findings after RTL freeze
@@ -508,13 +508,13 @@ sign-off check fails on them.
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
    +========+==========================================+==========+==========================================+==========================+=============+
-   | RF-01  | ``group_count`` in the append unit is 11 | low      | The next RTL change takes the counter's  | Mutants check of the     | Open, not   |
-   |        | bits wide for every value of             |          | width from ``ENTRIES_PER_BANK``, so that | bank (sign-off), its     | changed in  |
-   |        | ``ENTRIES_PER_BANK``. A group of eight   |          | it just holds the bank's slot count (10  | survivor at bit 10       | this        |
-   |        | sets never holds more list members than  |          | bits at 832). No change in this release, |                          | release     |
-   |        | the bank has slots, so at 832 entries    |          | because the RTL is frozen.               |                          |             |
-   |        | its top bit is never set. A mutant that  |          |                                          |                          |             |
-   |        | holds that bit at 0 cannot be caught.    |          |                                          |                          |             |
+   | RF-01  | ``group_count`` in the append unit is 11 | low      | The next change of the bank takes the    | Mutants check of the     | Open, not   |
+   |        | bits wide for every value of             |          | counter's width from                     | bank (sign-off), its     | changed     |
+   |        | ``ENTRIES_PER_BANK``. A group of eight   |          | ``ENTRIES_PER_BANK``, so that it just    | survivor at bit 10       |             |
+   |        | sets never holds more list members than  |          | holds the bank's slot count (10 bits at  |                          |             |
+   |        | the bank has slots, so at 832 entries    |          | 832). Not changed yet: the repairs of    |                          |             |
+   |        | its top bit is never set. A mutant that  |          | commit 04805ba left the bank's logic as  |                          |             |
+   |        | holds that bit at 0 cannot be caught.    |          | it was.                                  |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-02  | The bench's overflow run, after the      | medium   | None in this release. The rate meets 2.0 | Overflow run of the top  | Open        |
    |        | overflowed sets of all four banks have   |          | on the workload with 0.5% to spare; over | bench at seeds 1 to 11,  |             |
@@ -535,4 +535,18 @@ sign-off check fails on them.
    |        | the bank-level runs (sweep, move_queue,  |          |                                          |                          |             |
    |        | fullset, reset_flows), and its per-slot  |          |                                          |                          |             |
    |        | steps run in bank 0 alone.               |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-04  | A DONE that meets every condition of the | high     | None yet. The engine's cycle is its own  | Run ``latency_corner``   | Open, a     |
+   |        | interface specification, section 3.9,    |          | and the egress round robin is fair, so   | of the top bench (fails, | listed      |
+   |        | reaches egress after 13 cycles against   |          | a mend needs egress to serve releases    | outside sign-off's       | miss        |
+   |        | 12 when the bank's engine is busy with a |          | by the age of their DONE, or the engine  | runs); the model's       |             |
+   |        | relink one cycle and the three other     |          | to hold no head DONE, and a layout run   | latency check in every   |             |
+   |        | banks' releases, from DONEs one edge     |          | of both levels. The bench's runs reach   | run                      |             |
+   |        | later, are granted first at egress.      |          | 12 at worst.                             |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-05  | Thirty cores relinking or retyping       | medium   | None yet. The cause is taken to be the   | A scratch stimulus only  | Open        |
+   |        | entries of one bank, each at the edge    |          | engine's work search, which takes the    | (not in the bench)       |             |
+   |        | after its response, left 16 of them      |          | lowest slot with work in a group of 32;  |                          |             |
+   |        | without a SWITCH response for 2,000      |          | not confirmed. The interface sets no     |                          |             |
+   |        | cycles while others got about 100 each.  |          | bound on a response's delay.             |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+

@@ -43,11 +43,11 @@ The main figures of the block are listed below.
    Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, sections 16 and 18)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
-   Release latency               ten cycles at worst (bench run ``latency``), limit 12
-   RTL freeze                    at commit ad5c1a0
+   Release latency               12 cycles at worst in the bench's runs, 13 in one case (section 3.2), limit 12
+   RTL                           last changed at commit 04805ba
    ============================  =============================================================================
 
-The RTL is frozen at commit ad5c1a0. After it, an RTL change needs a reason
+The RTL was last changed at commit 04805ba. An RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. Both ``oqm_bank`` and
