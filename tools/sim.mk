@@ -127,3 +127,25 @@ entries-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 	  $(call entries_run,default,$(reset_entries),--top vireo_oqm_tb); \
 	  $(foreach size,$(ENTRIES_SIZES),$(call entries_run,$(size),$(size),--top vireo_oqm_tb -D OQM_ENTRIES_PER_BANK=$(size));) \
 	  test $$status -eq 0
+
+# -----------------------------------------------------------------------------
+# Latency corner
+# -----------------------------------------------------------------------------
+# The testbench's latency_corner run on the RTL of every level, as sign-off
+# builds it. It stays out of sign-off's runs and CI.
+
+LATENCY_SEED ?= 1
+
+.PHONY: latency-corner
+latency-corner: $(SIM_CELLS)/asap7_rvt.v FORCE
+	@mkdir -p $(BUILD)/latency
+	@log=$(BUILD)/latency/corner.log; run=0; \
+	  /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/latency/corner.time \
+	    $(POPPY) sim --top vireo_oqm_tb --threads $(THREADS) $(entries_files) \
+	    +test=latency_corner +seed=$(LATENCY_SEED) > $$log 2>&1 || run=$$?; \
+	  grep -E '^ERROR|^latency_corner' $$log | head -n 12 || true; \
+	  if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "latency-corner: PASS, $$(tail -n 1 $(BUILD)/latency/corner.time)"; \
+	  else \
+	    echo "latency-corner: FAIL, exit $$run, $$(grep -h 'BENCH FAIL' $$log | head -n 1)"; exit 1; \
+	  fi
