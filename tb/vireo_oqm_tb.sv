@@ -1404,6 +1404,103 @@ module vireo_oqm_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // latency_corner: busy engine and three egress losses
+  // --------------------------------------------------------------------------
+
+  // Edges of the case, from the victim's DONE
+  localparam longint CORNER_SWITCH = -3;
+  localparam longint CORNER_OTHERS = 1;
+  localparam longint CORNER_PRIME  = -60;
+
+  // The victim is the head of its own flow in bank B (core 0). Core 20 first
+  // releases an entry of bank B, so egress last granted bank B. Core 4 then
+  // switches another head of bank B to UNTAGGED, whose relink takes the
+  // engine's D1 when the victim's DONE would enter it. Cores 8, 12 and 16 send
+  // DONEs for heads of the three other banks one edge after the victim's, so
+  // their releases join the top release queues in the same cycle as the
+  // victim's, which the engine held, and come first in the round robin. The
+  // model judges the victim's latency.
+  task automatic latency_corner_in_bank(input int bank);
+    int        victim;
+    int        relinked;
+    int        primer;
+    int        other [3];
+    int        judged;
+    longint    base;
+    bit [31:0] victim_tag;
+    bit [31:0] relink_tag;
+    bit [31:0] prime_tag;
+
+    // set-up
+    victim_tag = tag_in(bank);
+    do relink_tag = tag_in(bank); while (relink_tag == victim_tag);
+    do prime_tag = tag_in(bank); while (prime_tag == victim_tag || prime_tag == relink_tag);
+    add_held(0, victim_tag, ORDERED, victim);
+    add_held(4, relink_tag, ORDERED, relinked);
+    for (int i = 0; i < 3; i++)
+      add_held(8 + 4 * i, tag_in((bank + 1 + i) % 4), ORDERED, other[i]);
+    add_held(20, prime_tag, ORDERED, primer);
+    wait_cycles(80);
+
+    // requests
+    base = soon(24 - CORNER_PRIME);
+    request_later(20, done_word(20), base + CORNER_PRIME);
+    request_later(4, switch_word(4, 32'd0, UNTAGGED), base + CORNER_SWITCH);
+    request_later(0, done_word(0), base);
+    for (int i = 0; i < 3; i++)
+      request_later(8 + 4 * i, done_word(8 + 4 * i), base + CORNER_OTHERS);
+    wait_request_sent(20, 200);
+    wait_released(primer, 200);
+    judged = model.latency_count;
+    for (int c = 0; c <= 16; c += 4)
+      wait_request_sent(c, 200);
+    @(posedge clk);
+
+    // the case as intended
+    if (core_req_edge[20] != base + CORNER_PRIME)
+      fail($sformatf("bench: DONE of core 20 at edge %0d, planned %0d", core_req_edge[20], base + CORNER_PRIME));
+    if (model.e_shown[primer] >= base + CORNER_SWITCH)
+      fail($sformatf("bench: entry %0d of bank %0d reached egress at edge %0d, after the SWITCH at %0d",
+                     primer, bank, model.e_shown[primer], base + CORNER_SWITCH));
+    if (core_req_edge[4] != base + CORNER_SWITCH)
+      fail($sformatf("bench: SWITCH of core 4 at edge %0d, planned %0d", core_req_edge[4], base + CORNER_SWITCH));
+    if (core_req_edge[0] != base)
+      fail($sformatf("bench: DONE of core 0 at edge %0d, planned %0d", core_req_edge[0], base));
+    for (int i = 0; i < 3; i++)
+      if (core_req_edge[8 + 4 * i] != base + CORNER_OTHERS)
+        fail($sformatf("bench: DONE of core %0d at edge %0d, planned %0d", 8 + 4 * i, core_req_edge[8 + 4 * i],
+                       base + CORNER_OTHERS));
+    if (!model.e_latency_watch[victim])
+      fail($sformatf("bench: DONE of entry %0d at edge %0d does not meet the conditions of section 3.9", victim, base));
+
+    // no other release between the primer and the victim
+    wait_released(victim, 200);
+    for (int i = 0; i < 3; i++)
+      wait_released(other[i], 200);
+    for (int eid = 0; eid < model.entry_count; eid++)
+      if (model.e_shown[eid] > model.e_shown[primer] && model.e_shown[eid] < model.e_shown[victim] &&
+          eid != other[0] && eid != other[1] && eid != other[2])
+        fail($sformatf("bench: entry %0d reached egress between entries %0d and %0d", eid, primer, victim));
+    if (model.latency_count != judged + 1)
+      fail($sformatf("bench: %0d DONEs judged against the latency limit, planned 1", model.latency_count - judged));
+    $display("latency_corner: bank %0d, DONE of entry %0d at edge %0d reached egress at edge %0d",
+             bank, victim, base, model.e_shown[victim]);
+
+    // release the relinked entry
+    wait_response(relinked, 600);
+    done(4);
+    drain(2000);
+  endtask
+
+  task automatic run_latency_corner();
+    traffic_defaults();
+    manual_cores();
+    for (int bank = 0; bank < 4; bank++)
+      latency_corner_in_bank(bank);
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Directed helpers
   // ==========================================================================
@@ -3672,23 +3769,24 @@ module vireo_oqm_tb;
     $display("run %s, seed %0d, clk %0.4f ns, %0d entries per bank", test_name, seed, clk_period, entries_per_bank);
 
     case (test_name)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "ordering":     run_ordering();
-      "registers":    run_registers();
-      "overflow":     run_overflow();
-      "bankfull":     run_bankfull();
-      "entries":      run_entries();
-      "backpressure": run_backpressure();
-      "random":       run_random();
-      "reset_core":   run_reset_core();
-      "reset_ctl":    run_reset_ctl();
-      "reset_min":    run_reset_min();
-      "sweep":        run_sweep();
-      "move_queue":   run_move_queue();
-      "fullset":      run_fullset();
-      "reset_flows":  run_reset_flows();
-      default:    fail($sformatf("bench: unknown test %s", test_name));
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "latency_corner": run_latency_corner();
+      "ordering":       run_ordering();
+      "registers":      run_registers();
+      "overflow":       run_overflow();
+      "bankfull":       run_bankfull();
+      "entries":        run_entries();
+      "backpressure":   run_backpressure();
+      "random":         run_random();
+      "reset_core":     run_reset_core();
+      "reset_ctl":      run_reset_ctl();
+      "reset_min":      run_reset_min();
+      "sweep":          run_sweep();
+      "move_queue":     run_move_queue();
+      "fullset":        run_fullset();
+      "reset_flows":    run_reset_flows();
+      default:          fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
     model.final_check();
