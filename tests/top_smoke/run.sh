@@ -60,6 +60,6 @@ if [ "$scope" = units ]; then
 fi
 
 # The whole block
-build obj top_smoke_tb "$rtl"/*.v "$root"/tb/models/*.v "$cells" "$here/top_smoke_tb.sv"
+build obj top_smoke_tb -I"$rtl" "$rtl"/*.v "$root"/tb/models/*.v "$cells" "$here/top_smoke_tb.sv"
 "$out/obj/Vtop_smoke_tb" ${PLUSARGS:-} | tee "$out/run.log"
 grep -q "^SMOKE PASS" "$out/run.log"
