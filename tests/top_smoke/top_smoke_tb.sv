@@ -1348,8 +1348,11 @@ module top_smoke_tb;
   endtask
 
   // The DONE outbox of a core holds one DONE. All 32 cores send a DONE for
-  // one bank within seven edges, and the crossbar serves them in two sweeps
-  // over the cores, so the DONEs of cores 3, 7, 10 and 11 wait more than 20
+  // bank 1 in four bursts of eight, one core of each port per burst. Port 0
+  // takes the fast path and the seven others wait in their outboxes. The
+  // crossbar serves them one a cycle in rising core order, because the step
+  // begins with a lone grant to core 31, which leaves the round robin at the
+  // top. The DONEs of cores 19, 23, 27 and 31 come last and wait 13 to 25
   // cycles. Meanwhile each of these cores gets a new entry in another bank,
   // sends its DONE just after the bank places it, and at once takes a third
   // entry and sends its DONE too.
@@ -1370,18 +1373,42 @@ module top_smoke_tb;
     bit [77:0] first [32];
     bit [77:0] second [4];
     bit [77:0] third [4];
+    bit [77:0] lead [2];
     bit [31:0] second_tag [4];
     bit [31:0] third_tag [4];
     bit [4:0]  victim [4];
     bit [47:0] words [8];
     counts_t   start;
+`ifndef NO_PROBES
+    int        held_before;
+    held_before = deliveries_held;
+`endif
     read_counts(start);
+
+    // Lone grant to core 31, whose DONE loses the fast path to core 27's
+    lead[0] = new_desc();
+    lead[1] = new_desc();
+    work_add(lead[0], fresh_tag(1), 2'd0, 5'd27);
+    work_add(lead[1], fresh_tag(1), 2'd0, 5'd31);
+    wait_cycles(30);
+    for (int n = 0; n < 8; n++) words[n] = 48'd0;
+    for (int k = 0; k < 2; k++) begin
+      entry_t e;
+      e = entries[lead[k]];
+      e.done_sent = 1'b1;
+      entries[lead[k]] = e;
+    end
+    words[6] = request_word(5'd27, 2'd1, 2'd0, 32'd0);
+    words[7] = request_word(5'd31, 2'd1, 2'd0, 32'd0);
+    request_together(8'hC0, words);
+    wait_drained(100);
+
     for (int c = 0; c < 32; c++) begin
       first[c] = new_desc();
       work_add(first[c], fresh_tag(1), 2'd0, 5'(c));
     end
     wait_cycles(60);
-    victim = '{5'd3, 5'd7, 5'd10, 5'd11};
+    victim = '{5'd19, 5'd23, 5'd27, 5'd31};
     for (int i = 0; i < 4; i++) begin
       second[i]           = new_desc();
       third[i]            = new_desc();
@@ -1418,8 +1445,9 @@ module top_smoke_tb;
     wait_drained(500);
     expect_deltas(start, 0, 0, 0, 0, 0, "DONEs behind a long crossbar wait");
 `ifndef NO_PROBES
-    $display("SMOKE outbox wait: longest DONE outbox occupancy %0d cycles, add commits that met a busy DONE outbox %0d", outbox_wait_worst, deliveries_held);
-    if (deliveries_held == 0) fail("no add commit met a busy DONE outbox");
+    $display("SMOKE outbox wait: longest DONE outbox occupancy %0d cycles, add commits that met a busy DONE outbox %0d",
+             outbox_wait_worst, deliveries_held - held_before);
+    if (deliveries_held == held_before) fail("no add commit met a busy DONE outbox");
 `endif
   endtask
 
