@@ -71,7 +71,8 @@
       "+test=random",
       "+test=reset_core",
       "+test=reset_ctl",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",
