@@ -1433,47 +1433,53 @@ self-checking testbench of the block is written by someone other than the
 RTL's author. It checks per-flow release order, descriptor integrity, that
 every entry is released exactly once, the error counters and the latency
 limit. Its runs are listed below. Sign-off of the top runs the first
-eleven. Sign-off of the bank runs ``workload``, ``latency``, ``bankfull``,
-``overflow``, ``sweep`` and ``fullset``, and ``move_queue`` was added to its
-list after the bank's whole run (*Sign-off runs*, section 12).
+twelve. Sign-off of the bank runs ``workload``, ``latency``, ``bankfull``,
+``overflow``, ``sweep``, ``fullset``, ``move_queue`` and ``reset_flows``.
+The runs ``entries`` and ``latency_corner`` are run by ``make entries-sim``
+and ``make latency-corner``, the second a known miss (section 3.2).
 
 .. table:: Testbench runs
 
-   ================  ============================================================
-   Run               Covers
-   ================  ============================================================
-   ``workload``      Saturating load from 32 cores, two or three switches per
-                     packet, index reuse, rate figures and power activity
-   ``latency``       DONE at the head to egress, 128 cases, 103 of them behind
-                     marks queued for the bank, latency figure
-   ``ordering``      Same-tag retypes with later entries waiting, slot reuse,
-                     back-to-back adds and moves to one new tag, adds and moves
-                     racing a flow's last release, DONE and SWITCH at every
-                     offset around the predecessor's release, switches to and
-                     from UNTAGGED, four responses of one cluster together
-   ``registers``     Every register, every protocol error with exact counters,
-                     held DONEs, CONTROL clears at rest and under traffic
-   ``overflow``      Full sets, group counts, order in the list, rate after the
-                     set drains
-   ``bankfull``      One bank full, pool full, waiting work-adds, freed slots to
-                     the oldest move, then all banks full with cross-bank switches
-   ``backpressure``  Egress held low and throttled under traffic
-   ``random``        Flow sharing, held DONEs, type 3 words, counters cleared
-                     under traffic
-   ``reset_core``    ``rst_n`` alone in mid-traffic, transfers in the first cycle
-                     after, a reset at each cycle around a DONE, a release and a
-                     work-add
-   ``reset_ctl``     ``ctl_rst_n`` alone at each cycle of a control transfer
-   ``reset_min``     Both resets at minimum length, alone and overlapping,
-                     ``rst_n`` at each offset into a control transfer
-   ``sweep``         Every slot of every bank as a lone head and as a done member
-                     of one long flow, every set's four ways, an overflow pair in
-                     a set of every group, every core moving out of every bank
-   ``fullset``       Rate with one set held full and a member in its overflow
-                     list, against the same cores' rate without it (within 3%)
-   ``move_queue``    Two moves waiting in a bank while a work-add's claim hides
-                     its last free slots from the search, swept over the arrival
-   ================  ============================================================
+   ==================  ============================================================
+   Run                 Covers
+   ==================  ============================================================
+   ``workload``        Saturating load from 32 cores, two or three switches per
+                       packet, index reuse, rate figures and power activity
+   ``latency``         DONE at the head to egress, 128 cases, 103 of them behind
+                       marks queued for the bank
+   ``ordering``        Same-tag retypes with later entries waiting, slot reuse,
+                       back-to-back adds and moves to one new tag, adds and moves
+                       racing a flow's last release, DONE and SWITCH at every
+                       offset around the predecessor's release, switches to and
+                       from UNTAGGED, four responses of one cluster together
+   ``registers``       Every register, every protocol error with exact counters,
+                       held DONEs, CONTROL clears at rest and under traffic
+   ``overflow``        Full sets, group counts, order in the list, rate after the
+                       set drains
+   ``bankfull``        One bank full, pool full, waiting work-adds, freed slots to
+                       the oldest move, then all banks full with cross-bank switches
+   ``backpressure``    Egress held low and throttled under traffic
+   ``random``          Flow sharing, held DONEs, type 3 words, counters cleared
+                       under traffic
+   ``reset_core``      ``rst_n`` alone in mid-traffic, transfers in the first cycle
+                       after, a reset at each cycle around a DONE, a release and a
+                       work-add
+   ``reset_ctl``       ``ctl_rst_n`` alone at each cycle of a control transfer
+   ``reset_min``       Both resets at minimum length, alone and overlapping,
+                       ``rst_n`` at each offset into a control transfer
+   ``sweep``           Every slot of every bank as a lone head and as a done member
+                       of one long flow, every set's four ways, an overflow pair in
+                       a set of every group, every core moving out of every bank
+   ``fullset``         Rate with one set held full and a member in its overflow
+                       list, against the same cores' rate without it (within 3%)
+   ``move_queue``      Two moves waiting in a bank while a work-add's claim hides
+                       its last free slots from the search, swept over the arrival
+   ``reset_flows``     ``rst_n`` at rest just after a flow opened and after an
+                       overflow join, then the same tag added again
+   ``entries``         ``BANK_FREE`` at ``CONFIG``'s size, one bank filled to its
+                       last slot and a work-add waiting, at 384, 832 and 1,024
+   ``latency_corner``  The 13-cycle release of section 3.2 in each bank (fails)
+   ==================  ============================================================
 
 The workload run with ``+unique_tags`` gives every packet a flow of its
 own, the case of one entry per flow, but it is not among the runs that
