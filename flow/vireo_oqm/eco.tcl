@@ -20,7 +20,7 @@
 #     ahead of it, takes a slower flavour while the register is early.
 # A change is kept only if the sinks below the cell come nearer the window
 # and none leaves it, and the worst setup and hold slack of every scene stay
-# at or above the lesser of their value before the stage and a floor of 5 ps.
+# at or above the lesser of their value before the stage and a floor of 12 ps.
 # The report lists every change and any sink still outside the window; flat
 # timing judges the result.
 
@@ -38,8 +38,10 @@ set block [ord::get_db_block]
 # Window of the top's clock sinks at the slow corner, ps
 set early_floor  488.0
 set late_ceiling 604.0
-# Least slack that a change may leave where a scene had more, ps
-set slack_floor  5.0
+# Least slack that a change may leave where a scene had more, ps. Sign-off's
+# timing of the routed top reads up to 7 ps less than the flow's on the
+# input paths into the work-add queue, so the floor keeps that much beyond 5.
+set slack_floor  12.0
 
 # -----------------------------------------------------------------------------
 # Sinks and the tree above them
