@@ -164,6 +164,10 @@ puts "ctl_clk chain: [stitch_chains $ctl_flops [lrange $free_in end end]]"
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# Setup repair may otherwise move logic onto a port's net, ahead of its
+# buffer, so those nets are left as they are.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # -----------------------------------------------------------------------------
 # Repair and legal placement
 # -----------------------------------------------------------------------------
