@@ -136,30 +136,33 @@ in both modes at the slow, typical and fast corners.
 
 .. table:: Runs of ``vireo_oqm`` in the 520 x 381 um outline
 
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
-   Run                                          Stage      WNS      TNS         Hold WNS  Overflow  DRC   Area (um2)  Util
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
-   New outline, 65,501 cells placed             place      -121.9   -2,265.9    +17.5     n/r       n/r   9,813       66.7%
-   Same                                         clock      -65.9    -5,197.3    +3.7      n/r       n/r   n/r         n/r
-   Same, first route (8.93% hold buffers)       route      +20.1    0.0         +5.3      0         0     11,484      67.7%
-   Chains stitched by clock leaf                clock      -41.0    -908.6      +2.4      n/r       n/r   10,807      n/r
-   Same (4.53% hold buffers)                    route      +7.2     0.0         +7.2      0         0     10,942      67.4%
-   Estimates from extraction rules              final      +5.6     0.0         +5.5      0         0     n/r         n/r
-   Same, deep boundary trees tap the trunk      final      +9.9     0.0         -11.7     0         0     10,565      67.2%
-   Port buffers, clock nets named apart         final      +7.4     0.0         +8.5      0         0     10,615      67.3%
-   Places asked at the SWITCH, 75,921 cells     final      +7.9     0.0         +7.0      0         0     10,734      67.3%
-   Revised grid, hub buffers spread             final      +23.7    0.0         +13.9     0         0     10,837      67.4%
-   Same, one clock cell in LVT (eco)            final      +23.7    0.0         +13.9     0         0     10,837      67.4%
-   Clock mended at its causes (release 1.0)     final      +15.4    0.0         +14.5     0         0     10,763      67.3%
-   ===========================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   Run                                            Stage      WNS      TNS         Hold WNS  Overflow  DRC   Area (um2)  Util
+   =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
+   New outline, 65,501 cells placed               place      -121.9   -2,265.9    +17.5     n/r       n/r   9,813       66.7%
+   Same                                           clock      -65.9    -5,197.3    +3.7      n/r       n/r   n/r         n/r
+   Same, first route (8.93% hold buffers)         route      +20.1    0.0         +5.3      0         0     11,484      67.7%
+   Chains stitched by clock leaf                  clock      -41.0    -908.6      +2.4      n/r       n/r   10,807      n/r
+   Same (4.53% hold buffers)                      route      +7.2     0.0         +7.2      0         0     10,942      67.4%
+   Estimates from extraction rules                final      +5.6     0.0         +5.5      0         0     n/r         n/r
+   Same, deep boundary trees tap the trunk        final      +9.9     0.0         -11.7     0         0     10,565      67.2%
+   Port buffers, clock nets named apart           final      +7.4     0.0         +8.5      0         0     10,615      67.3%
+   Places asked at the SWITCH, 75,921 cells       final      +7.9     0.0         +7.0      0         0     10,734      67.3%
+   Revised grid, hub buffers spread               final      +23.7    0.0         +13.9     0         0     10,837      67.4%
+   Same, one clock cell in LVT (eco)              final      +23.7    0.0         +13.9     0         0     10,837      67.4%
+   Clock mended at its causes (release 1.0)       final      +15.4    0.0         +14.5     0         0     10,763      67.3%
+   Repairs of 04805ba, port nets kept (bf0fbb7)    final      +9.9     0.0         +12.0     0         0     11,187      67.6%
+   =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
 routing*, sections 4 to 6, and for the two eco rows *Bank routing and
-views*, section 6, and *Flat timing*, section 9, and for the last row *Flat timing*, section
-10, whose clock stage (far boundary registers on the top's tree, bank pins
-driven by their branch's last buffer, clock gates fed after the hub) took
-flat skew from 119.2 to 98.7 ps. The hold miss of -11.7 ps lay on a scan input
-wired straight to ``u_bank2``'s pin without a port buffer.
-Release 1.0 (commit 10f3b02) rebuilt the last row's layouts of both levels
-byte for byte in a clean clone (*Sign-off runs*, section 18).
-
+views*, section 6, and *Flat timing*, section 9, and for the release 1.0
+row *Flat timing*, section 10, whose clock stage (far boundary registers on
+the top's tree, bank pins driven by their branch's last buffer, clock gates
+fed after the hub) took flat skew from 119.2 to 98.7 ps. The hold miss of
+-11.7 ps lay on a scan input wired straight to ``u_bank2``'s pin without a
+port buffer. Release 1.0 (commit 10f3b02) rebuilt that row's layouts of
+both levels byte for byte in a clean clone (*Sign-off runs*, section 18).
+The last row is the top built by the flow of commit bf0fbb7 on the RTL of
+commit 04805ba, around the bank of release 1.0, and its record is
+*Sign-off runs*, section 19.

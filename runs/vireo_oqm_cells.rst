@@ -111,3 +111,72 @@ The script exits 1 on each of the inputs below, each tried once.
    Netlist cut after a whole instance                ``has no endmodule, so it is cut short``
    Every unit prefix taken out of the names          ``no cell carries a unit name``
    ================================================  ==================================================================
+
+5 Build of commit bf0fbb7
+=========================
+
+The top was synthesized again from the RTL of commit 04805ba and laid out
+by the flow of commit bf0fbb7. Its synthesized netlist,
+``build/vireo_oqm/synth.v`` of that build, was counted in the same way,
+with the same Liberty files, in 4 s. The command and its output (the
+netlist's path shortened) were::
+
+   python3 scripts/unit_cells.py build/vireo_oqm/synth.v \
+       $KIT/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+       $KIT/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+       $KIT/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+       $KIT/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+       $KIT/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+       $KIT/fakeram7_2048x39.lib $KIT/fakeram7_256x256.lib \
+       build/oqm_bank/views/oqm_bank.lib
+
+.. code-block:: text
+
+   # build/vireo_oqm/synth.v: 59141 cells, 5 macros, 4 hardened blocks
+   unit                     cells   flops  gates   other      area   share
+   u_core_table             19709    4320      0   15389    2738.9   33.3%
+   u_xbar                   12361    1220      0   11141    1641.6   20.9%
+   u_move_pool               9662    1438      0    8224    1331.1   16.3%
+   u_add_tracker             6204     785      0    5419     822.6   10.5%
+   u_egress                  2452     631      0    1821     345.3    4.1%
+   u_ctl                     2141     523      8    1610     307.2    3.6%
+   u_wa_in                   2008     587      0    1421     296.9    3.4%
+   u_cc_in                   1669     640      0    1029     279.5    2.8%
+   u_desc_store              1497     456      3    1038     257.1    2.5%
+   u_free_fifo               1429     450      2     977     226.3    2.4%
+   reset synchronizers          9       6      0       3       1.9    0.0%
+   total                    59141   11056     13   48072    8248.4  100.0%
+
+Synthesis reported 59,150 cells and 11,056 registers for the same netlist.
+Its count includes the five SRAMs and four banks, and sign-off's, as in
+section 2, does not. The two netlists are compared by unit below.
+
+.. table:: Cells by unit, commits d265286 and bf0fbb7
+
+   ===================  ==========  ==========  ========  ========  ========
+   Unit                 d265286     bf0fbb7     Change    Flops     Flops
+                        cells       cells                 before    after
+   ===================  ==========  ==========  ========  ========  ========
+   ``oqm_core_table``   19,991      19,709      -282      4,320     4,320
+   ``oqm_xbar``         11,437      12,361      +924      920       1,220
+   ``oqm_move_pool``    9,534       9,662       +128      1,438     1,438
+   ``oqm_add_tracker``  6,292       6,204       -88       785       785
+   ``oqm_egress``       2,369       2,452       +83       631       631
+   ``oqm_ctl``          2,172       2,141       -31       523       523
+   ``oqm_wa_in``        2,004       2,008       +4        587       587
+   ``oqm_desc_store``   1,895       1,497       -398      456       456
+   ``oqm_cc_in``        1,656       1,669       +13       632       640
+   ``oqm_free_fifo``    1,415       1,429       +14       450       450
+   Total                58,774      59,141      +367      10,748    11,056
+   ===================  ==========  ==========  ========  ========  ========
+
+The 308 new flops are the crossbar's skid registers, 75 for each of the
+four banks (300, named ``u_xbar.bank[N].skid_*``), and the DONE flag of
+each of the eight core-port registers (``u_cc_in.req_done``). The
+crossbar's other cells grew by 624, with the skid's multiplexers and the
+hold condition on its picks. The other units lost 565 gates between them
+with little or no change of their RTL, as synthesis shared the logic
+between units differently, the descriptor store most of all (398). Counted by the
+driving unit, as in section 3, the crossbar has 4,652 cells, the core
+table 21,717, the move pool 9,527, the add tracker 8,683 and the core-port
+registers 4,240.
