@@ -13,10 +13,10 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-release build, release 1.0: commit 10f3b02 built at 8 threads by ``make
-signoff`` in a clean clone (*Sign-off runs*, section 18), whose layouts are
-byte for byte those of the candidate build of commit 486d564 that the
-earlier runs named in the tables measured.
+present build, the top built by the flow of commit bf0fbb7 on the RTL of
+commit 04805ba around the bank of release 1.0 (commit 10f3b02), whose
+layout is byte for byte that of the release. A table that names its runs
+gives the build that they measured.
 
 1 Placement and routing
 =======================
@@ -48,15 +48,16 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean top register arrival ``M``     550 ps              535.4   390.1   305.4
-   Earliest top register or SRAM       530 ps              522.1   380.9   296.3
-   Latest top register or SRAM         570 ps              559.6   416.8   344.3
-   Latest sink, flat, late derate      at most 650 ps      603.2   449.9   369.3
-   Flat skew, derated                  at most 120 ps      98.7    80.5    81.3
+   Mean top register arrival ``M``     550 ps              542.3   396.0   310.7
+   Earliest top register or SRAM       530 ps              525.4   386.4   299.8
+   Latest top register or SRAM         570 ps              560.2   417.8   333.5
+   Latest sink, flat, late derate      at most 650 ps      603.8   455.0   372.9
+   Flat skew, derated                  at most 120 ps      96.9    81.0    81.5
    ==================================  ==================  ======  ======  ======
 
 The first three rows are midpoints of early and late arrival from the top's
-final stage on extracted parasitics, and the last two come from the flat
+final stage on extracted parasitics, the mean taken over the top's 10,978
+register and SRAM clock pins, and the last two come from the flat
 run of both levels (``make flat-timing``) at each corner; the shift mode
 gives the same figures. Every figure rests on typical-only SRAM views.
 
@@ -70,19 +71,21 @@ in ps. Inside the bank the tree reaches its registers and SRAMs in 238.2 to
    ===========  ==================  ======  ======  ======
    Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps      292.3   219.6   176.6
-   ``u_bank1``  300 ps ± 10 ps      298.5   218.3   170.8
-   ``u_bank2``  300 ps ± 10 ps      294.8   219.9   175.8
-   ``u_bank3``  300 ps ± 10 ps      291.1   218.4   175.5
+   ``u_bank0``  300 ps ± 10 ps      294.5   220.8   177.4
+   ``u_bank1``  300 ps ± 10 ps      300.4   218.9   170.7
+   ``u_bank2``  300 ps ± 10 ps      302.6   225.3   179.8
+   ``u_bank3``  300 ps ± 10 ps      293.3   219.8   176.6
    ===========  ==================  ======  ======  ======
 
 These figures are midpoints of early and late arrival at the top's final
-stage. The top's registers arrive 14.6 ps earlier than planned on the
-mean, and span 522.1 to 559.6 ps at SS, 7.9 ps below the planned earliest
-of 530 ps at that end. The flat run reads the
-same pins at 292.8, 299.0, 295.3 and 291.6 ps at SS, with the wire to the
-bank's first clock cell. Flat skew, the figure that the specification
-limits, has 21.3 ps of margin at SS.
+stage. The top's registers arrive 7.7 ps earlier than planned on the mean,
+and span 525.4 to 560.2 ps at SS. The earliest are the 32 registers behind
+the clock gate of the control port's counter 1, at 525.4 to 527.0 ps, up to
+4.6 ps below the planned earliest of 530 ps, and those behind counter 4's
+gate reach down to 529.6 ps. The flat run reads the same pins at 295.0,
+300.9, 303.1 and 293.9 ps at SS, with the wire to the bank's first clock
+cell. Flat skew, the figure that the specification limits, has 23.1 ps of
+margin at SS.
 
 3 Port timing
 =============
@@ -106,8 +109,8 @@ than ``M``.
    ==============  ==========================================  ==========================================
 
 ``B`` is the port's budget, and ``M`` the measured mean register arrival
-of section 2: 535.4 ps at SS, 390.1 ps at TT and 305.4 ps at FF in the
-release build, against 550 ps planned. The block's timing views hold the
+of section 2: 542.3 ps at SS, 396.0 ps at TT and 310.7 ps at FF in the
+present build, against 550 ps planned. The block's timing views hold the
 port arcs as built, so the chip's own timing of them needs no ``M``. A chip register clocked earlier than the block's
 registers gains time into the block and loses it out of the block, and must
 cover the hold of its inputs into the block itself. At the planned
@@ -153,12 +156,12 @@ lengths are listed below.
    Chains          Estimate    Measured
    ==============  ==========  ========
    0 to 23         3,250       2,620 or 2,621
-   24 to 30        1,500       1,523 to 1,525
+   24 to 30        1,500       1,567 to 1,569
    31              100         83
    ==============  ==========  ========
 
 The measured lengths are those that the placement stage stitched in the
-present build, on the frozen RTL.
+present build, on the RTL of commit 04805ba.
 
 6 Power
 =======
@@ -258,8 +261,8 @@ names the section of these notes that says more.
    ``ctl_clk`` entry           M4 pin on the west edge of the short leg at y 195.4 um, with    2
                                the same drive, 26.9 ps of slew at SS
    Neighbours' clocks          Registers that face the block's ports clocked at about the      3
-                               mean register arrival ``M``, 543.7 ps at SS, 400.7 ps at TT
-                               and 317.3 ps at FF after the block's clock pin
+                               mean register arrival ``M``, 542.3 ps at SS, 396.0 ps at TT
+                               and 310.7 ps at FF after the block's clock pin
    Other inputs and outputs    Inputs driven no weaker than ``BUFx4_ASAP7_75t_R``, outputs     3
                                loaded with at most 4 fF
    ``rst_n``                   Low for at least 16 ``clk`` cycles with ``clk`` running         4

@@ -40,7 +40,7 @@ The main figures of the block are listed below.
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
    Cells per bank                71,654 synthesized, 80,834 after routing (*Sign-off runs*, section 12)
-   Cells in the top              58,774 synthesized, 76,156 after routing (*Sign-off runs*, sections 16 and 18)
+   Cells in the top              59,141 synthesized, 77,473 after routing (*Top cells by unit*, section 5, and *Flow runs*)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               12 cycles at worst in the bench's runs, 13 in one case (section 3.2), limit 12
@@ -962,8 +962,8 @@ last buffer, with the pads ahead of it.
 Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
-below, with the lengths that the placement stage stitched in the release
-build, on the frozen RTL.
+below, with the lengths that the placement stage stitched in the present
+build, on the RTL of commit 04805ba.
 The scan shift simulation traces every chain (*Equivalence, scan and reset
 checks*).
 
@@ -976,7 +976,7 @@ checks*).
    ``[11:6]``           ``u_bank1``        6       ``clk``      2,620 and 2,621
    ``[17:12]``          ``u_bank2``        6       ``clk``      2,620 and 2,621
    ``[23:18]``          ``u_bank3``        6       ``clk``      2,620 and 2,621
-   ``[30:24]``          top                7       ``clk``      1,523 to 1,525
+   ``[30:24]``          top                7       ``clk``      1,567 to 1,569
    ``[31]``             top                1       ``ctl_clk``  83
    ===================  =================  ======  ===========  ================
 
@@ -1028,7 +1028,7 @@ RVT is the primary threshold, for flops, the top's clock tree, taps and
 fill. LVT serves timing repair, pads of the top's tree and the trees behind
 late clock gates. The bank's clock tree is LVT with SLVT levels, a
 deviation described in section 5.2. SLVT is held under 25% of the cells at
-each level. The routed bank has 4.31% SLVT cells and the routed top 8.74%
+each level. The routed bank has 4.31% SLVT cells and the routed top 18.55%
 (section 7.5).
 
 6 Floorplan
@@ -1337,61 +1337,63 @@ placement, 2.4% at the clock tree and 1.5% at repair on global routes
 Of the block's 168,205 um2, the banks take 104,976 um2 and the top's macros
 16,341 um2, which leaves the top 46,888 um2.
 
-The measured synthesis of both levels, on the frozen RTL, is listed below
-against the first estimates, with the routed layouts of the present build.
-Cells and registers are sign-off's counts of the synthesized netlist. Area
-is the standard-cell area with taps after routing, and utilization counts
-it with the macros, and for the top with the banks, over the core. The
-top's core is the L of 166,246 um2. Sign-off counts the 196,150 um2
-rectangle around the notch and reads 67.4% for the top.
+The measured synthesis of both levels, on the RTL of commit 04805ba, is
+listed below against the first estimates, with the routed layouts of the
+present build (commit bf0fbb7). Cells and registers are those of the
+synthesized netlist without its SRAMs and banks, as sign-off counts them.
+Area is the standard-cell area with taps after routing, and utilization
+counts it with the macros, and for the top with the banks, over the core.
+The top's core is the L of 166,246 um2. The flow's report and sign-off
+count the 196,150 um2 rectangle around the notch instead, which gives 67.6%
+for the top.
 
 .. table:: Size of both levels
 
-   ==========================  ==============  ==============  =====================================
+   ==========================  ==============  ==============  ======================================================
    Figure                      ``oqm_bank``    ``vireo_oqm``   Run
-   ==========================  ==============  ==============  =====================================
+   ==========================  ==============  ==============  ======================================================
    First estimate, cells       70,000          34,000          Estimate before synthesis
-   Synthesized cells           71,654          58,774          *Sign-off runs*, sections 12 and 13
-   Synthesized registers       15,723          10,748          *Sign-off runs*, sections 12 and 13
-   Cells after routing         80,834          76,642          *Sign-off runs*, sections 12 and 13
-   Cells and taps (um2)        12,020          10,837          *Flow runs*, the eco rows
-   Utilization                 63.5%           79.5%           *Flow runs*, the eco rows
-   ==========================  ==============  ==============  =====================================
+   Synthesized cells           71,654          59,141          *Sign-off runs*, section 12, and *Top cells by unit*
+   Synthesized registers       15,723          11,056          *Sign-off runs*, section 12, and *Top cells by unit*
+   Cells after routing         80,834          77,473          *Sign-off runs*, section 12, and *Flow runs*
+   Cells and taps (um2)        12,020          11,187          *Flow runs*, the bank's eco row and the top's last row
+   Utilization                 63.5%           79.7%           *Flow runs*, the bank's eco row and the top's last row
+   ==========================  ==============  ==============  ======================================================
 
 The top's own logic came out at 1.7 times its first estimate. The cells of
-its synthesized netlist are listed below by unit (*Top cells by unit*).
-Synthesis keeps the unit's name only on flops, clock gates and macros, so
-every other gate is counted in the unit whose flops its output reaches
-first. Clock gates are counted with the other cells.
+its synthesized netlist are listed below by unit (*Top cells by unit*,
+section 5). Synthesis keeps the unit's name only on flops, clock gates and
+macros, so every other gate is counted in the unit whose flops its output
+reaches first. Clock gates are counted with the other cells.
 
 .. table:: Top cells by unit, synthesized netlist
 
    ======================  =======  =======  =======  ======
    Unit                    Cells    Flops    Other    Share
    ======================  =======  =======  =======  ======
-   ``oqm_core_table``      19,991   4,320    15,671   34.0%
-   ``oqm_xbar``            11,437   920      10,517   19.5%
-   ``oqm_move_pool``       9,534    1,438    8,096    16.2%
-   ``oqm_add_tracker``     6,292    785      5,507    10.7%
-   ``oqm_egress``          2,369    631      1,738    4.0%
-   ``oqm_ctl``             2,172    523      1,649    3.7%
-   ``oqm_wa_in``           2,004    587      1,417    3.4%
-   ``oqm_desc_store``      1,895    456      1,439    3.2%
-   ``oqm_cc_in``           1,656    632      1,024    2.8%
-   ``oqm_free_fifo``       1,415    450      965      2.4%
+   ``oqm_core_table``      19,709   4,320    15,389   33.3%
+   ``oqm_xbar``            12,361   1,220    11,141   20.9%
+   ``oqm_move_pool``       9,662    1,438    8,224    16.3%
+   ``oqm_add_tracker``     6,204    785      5,419    10.5%
+   ``oqm_egress``          2,452    631      1,821    4.1%
+   ``oqm_ctl``             2,141    523      1,618    3.6%
+   ``oqm_wa_in``           2,008    587      1,421    3.4%
+   ``oqm_cc_in``           1,669    640      1,029    2.8%
+   ``oqm_desc_store``      1,497    456      1,041    2.5%
+   ``oqm_free_fifo``       1,429    450      979      2.4%
    Reset synchronizers     9        6        3        0.0%
-   Total                   58,774   10,748   48,026   100%
+   Total                   59,141   11,056   48,085   100%
    ======================  =======  =======  =======  ======
 
-The core table, crossbar, move pool and add tracker take 80% of the top.
+The core table, crossbar, move pool and add tracker take 81% of the top.
 The core table holds 135 flops for each of the 32 cores, with the request
 rules, both outboxes and the response logic of each. The crossbar selects,
 for each of the four banks, among 32 DONE outboxes, twelve tracker rows and
-32 SWITCH outboxes. The add tracker was not in the first plan. How the
-gates between two units are shared out is a choice of the count: given to
-the unit that drives them, the crossbar falls to 4,012 cells, the core
-table rises to 21,660 and the core-port registers to 4,274, and the four
-units take 75%.
+32 SWITCH outboxes, and holds a skid register of 75 flops for each bank. The
+add tracker was not in the first plan. How the gates between two units are
+shared out is a choice of the count: given to the unit that drives them,
+the crossbar falls to 4,652 cells, the core table rises to 21,717 and the
+core-port registers to 4,240, and the four units take 75%.
 
 7.5 Hold and threshold budgets
 ------------------------------
@@ -1401,8 +1403,10 @@ a bank. The SRAM inputs need about 55 ps of hold (50 ps and 10%), about
 five buffers each. A bank's 464 SRAM inputs then take about
 464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. SLVT is held
 under 25% of cells (section 5.6). The measured figures of the routed
-layouts are listed below, as ``make measure-NAME`` read them on the release
-build. *Flat timing*, section 10, records the same figures. Areas are those of the cells without taps.
+layouts are listed below, the bank's as ``make measure-NAME`` read them on
+the release build (*Flat timing*, section 10) and the top's from the final
+stage's report and netlist of the present build. Areas are those of the
+cells without taps.
 
 .. table:: Hold buffers and SLVT share, routed layouts
 
@@ -1410,7 +1414,7 @@ build. *Flat timing*, section 10, records the same figures. Areas are those of t
    Level           Hold buffers  Area (um2)            Share     SLVT cells   Share
    ==============  ============  ====================  ========  ===========  ========
    ``oqm_bank``    1,609         120.4 of 11,955.6     1.01%     3,484        4.31%
-   ``vireo_oqm``   4,763         392.9 of 10,587.9     3.71%     6,658        8.74%
+   ``vireo_oqm``   5,143         423.7 of 11,012.0     3.85%     14,373       18.55%
    Limit                                               under 7%               25%
    ==============  ============  ====================  ========  ===========  ========
 
