@@ -932,9 +932,9 @@ splits between the two windows the offset of the bank's own range, 222.3 to
 259.4 ps in its slow timing view, from 250 ps.
 
 Flat skew and insertion are measured on the routed and extracted layouts of
-both levels in the release build, a clean build of commit 486d564
-(*Flat timing*, sections 10 and 11), whose layouts release 1.0 (commit
-10f3b02) rebuilt byte for byte (*Sign-off runs*, section 18). The figures are listed below. The
+both levels in the present build, the RTL of commit 04805ba with the top's
+flow of commit bf0fbb7 (*Sign-off runs*, section 19). The figures are listed
+below. The
 shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
 section 2.
@@ -944,14 +944,14 @@ section 2.
    ===============================  ==========  ==========  ==========  =======
    Figure                           SS          TT          FF          Limit
    ===============================  ==========  ==========  ==========  =======
-   Flat insertion, late derate      603.2 ps    449.9 ps    369.3 ps    650 ps
-   Flat skew, derated               98.7 ps     80.5 ps     81.3 ps     120 ps
+   Flat insertion, late derate      603.8 ps    455.0 ps    372.9 ps    650 ps
+   Flat skew, derated               96.9 ps     81.0 ps     81.5 ps     120 ps
    Skew in each bank                47.9 ps     37.5 ps     34.0 ps     60 ps
    ===============================  ==========  ==========  ==========  =======
 
-The flat skew's ends at the slow corner are ``u_bank3``'s own registers
-(482.9 ps early) and the top's egress registers by the notch (603.2 ps
-late); every sink of ``clk`` shares the trunk up to the hub, whose derates
+The flat skew's ends at the slow corner are the 32 registers behind the
+clock gate of control counter 1 (485.6 ps early) and the descriptor store's
+write buffer of pair 1 (603.8 ps late); every sink of ``clk`` shares the trunk up to the hub, whose derates
 cancel. A top register farther than 150 um from the end of its bank's
 branch stays on the top's tree, and each bank pin is driven by its branch's
 last buffer, with the pads ahead of it.
