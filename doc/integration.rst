@@ -182,9 +182,9 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  267.3 mW                           *Sign-off runs*, sections 16 and 18
-   Static drop, VDD                                 1.21%, bank 0.249% and top 0.96%   *Sign-off runs*, sections 12 and 16
-   Static drop, VSS                                 1.25%, bank 0.255% and top 0.99%   *Sign-off runs*, sections 12 and 16
+   Whole block, sustained workload                  269.5 mW                           *Sign-off runs*, section 19
+   Static drop, VDD                                 1.70%, bank 0.249% and top 1.45%   *Sign-off runs*, section 19
+   Static drop, VSS                                 1.52%, bank 0.255% and top 1.27%   *Sign-off runs*, section 19
    ===================================  ==========  =================================  =====================================
 
 Power is taken at the typical corner with the activity of the sustained
@@ -192,7 +192,7 @@ workload, and the whole block's figure holds each bank's 49.6 mW from the
 bank's own whole run. Each SRAM draws its view's power, which is not
 characterized, plus its full-rate estimate of the *vireo-oqm specification*,
 section 4, so every figure here is an estimate. The bank's drop is
-sign-off's own check, from its whole run on the release build. The top's is
+sign-off's own check, from its whole run on the present build. The top's is
 that of ``make ir-layers``, which spreads each bank's power over the bank's
 supply pins and loads the top's cells with the workload's power of the
 top's whole run. Sign-off's check of the top

@@ -757,7 +757,9 @@ held for a write (section 2.5) comes too late to hold the read.
 
 Under the load of the fifth row, 27 of 60 DONEs met a busy engine. In the
 simulator the bench runs reach 12 cycles at worst (ordering and fullset at
-seed 1, workload at seed 2), in the first three rows. The run ``latency``
+seed 1, workload at seed 2), in the first three rows. In the sign-off runs
+of *Sign-off runs*, section 19, the worst over every run is 12 cycles
+(workload, ordering, reset_ctl and fullset). The run ``latency``
 (seed 1) measures ten cycles at worst over 128 cases. In 103 of them up to
 seven marks of the kinds above are queued for the bank when the DONE
 arrives, and the ten cycles are those of the busy engine behind heads that
@@ -1286,10 +1288,10 @@ which later builds keep.
    =====================================  =======  =======  =====  ===============================
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
-   Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, section 12
-   Top, stand-in, ``make ir-layers``      0.96%    0.99%    1.5%   *Sign-off runs*, sections 14 and 18
-   Sum of the bank and the stand-in       1.21%    1.25%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, section 18
+   Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, sections 12 and 19
+   Top, stand-in, ``make ir-layers``      1.45%    1.27%    1.5%   *Sign-off runs*, section 19
+   Sum of the bank and the stand-in       1.70%    1.52%    2.5%
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 and 19
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 
