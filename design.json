@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_corner",
       "+test=ordering",
       "+test=registers",
       "+test=overflow",

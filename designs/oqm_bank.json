@@ -52,6 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_corner",
       "+test=bankfull",
       "+test=overflow",
       "+test=sweep",

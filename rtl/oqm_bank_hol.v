@@ -119,6 +119,7 @@ module oqm_bank_hol #(
   reg        first_switch;
   reg        first_xbank;
   reg        first_mark;
+  reg        first_early;
   reg [11:0] first_mark_desc;
 
   reg        second_valid;
@@ -137,6 +138,12 @@ module oqm_bank_hol #(
   reg [2:0]  credits;
   reg [1:0]  grants;
   wire       grant_ok;
+
+  // DONE mark that waits for the engine
+  reg        late_valid;
+  reg [9:0]  late_slot;
+  reg [11:0] late_desc;
+  wire       late_go;
 
   // Grants not yet given to a move. One that arrives in this cycle already
   // counts, and a move takes its grant in the cycle its address goes out.
@@ -451,19 +458,30 @@ module oqm_bank_hol #(
   assign engine_notify   = first_valid & act_notify;
   assign commit_notified = commit_valid & commit_head & commit_atomic & ~engine_notify;
 
+  // A DONE that waited for the engine is released as it leaves the wait
+  // register, a cycle ahead of its D1, so that the busy engine adds no cycle
+  // to its latency. The slot flops are read at first_slot, which holds the
+  // waiting slot whenever the engine is idle, and the D1 of that slot then
+  // sends no second release.
+  wire release_early;
+  wire release_now;
+
+  assign release_early = late_go;
+  assign release_now   = (first_valid & act_release & ~first_early) | release_early;
+
   always @(posedge clk) begin
     if (rst) begin
       rel_valid      <= 1'b0;
       evt_head_valid <= 1'b0;
     end else begin
-      rel_valid      <= first_valid & act_release;
+      rel_valid      <= release_now;
       evt_head_valid <= engine_notify | commit_notified;
     end
   end
 
   always @(posedge clk) begin
-    if (first_valid && act_release) begin
-      rel_desc    <= first_mark ? first_mark_desc : word_desc;
+    if (release_now) begin
+      rel_desc    <= release_early ? late_desc : (first_mark ? first_mark_desc : word_desc);
       rel_slot    <= first_slot;
       rel_core    <= read_core;
       rel_ordered <= ~read_untagged;
@@ -483,7 +501,7 @@ module oqm_bank_hol #(
       credits <= REL_CREDITS;
       grants  <= 2'd0;
     end else begin
-      credits <= credits - {2'd0, first_valid & act_release} + {2'd0, rel_credit};
+      credits <= credits - {2'd0, release_now} + {2'd0, rel_credit};
       grants  <= grants + {1'b0, mo_gnt} - {1'b0, grant_use};
     end
   end
@@ -585,9 +603,6 @@ module oqm_bank_hol #(
   // Address stage: fast path, chain or a new start
   // ---------------------------------------------------------------------------
 
-  reg        late_valid;
-  reg [9:0]  late_slot;
-  reg [11:0] late_desc;
   reg        held_valid;
   reg [9:0]  held_slot;
   reg        held_xbank;
@@ -598,7 +613,6 @@ module oqm_bank_hol #(
   wire        switch_go;
   wire        held_ok;
   wire        held_go;
-  wire        late_go;
   wire [9:0]  fast_slot;
   wire [11:0] fast_desc;
   wire        fast_go;
@@ -647,6 +661,16 @@ module oqm_bank_hol #(
     end
   end
 
+  // With no start, first_slot takes the waiting DONE's slot (or the slot of
+  // a DONE that is about to wait), for the early release's read.
+  wire [9:0] wait_slot;
+
+  assign wait_slot = late_valid ? late_slot : mark_slot;
+
+  always @(posedge clk) begin
+    first_early <= late_go;
+  end
+
   always @(posedge clk) begin
     if (fast_go) begin
       first_slot   <= fast_slot;
@@ -659,6 +683,12 @@ module oqm_bank_hol #(
       first_done   <= next_done;
       first_switch <= select_switch;
       first_xbank  <= select_xbank;
+      first_mark   <= 1'b0;
+    end else if (!engine_free) begin
+      first_slot   <= wait_slot;
+      first_done   <= 1'b0;
+      first_switch <= 1'b0;
+      first_xbank  <= 1'b0;
       first_mark   <= 1'b0;
     end else if (held_ok) begin
       first_slot   <= held_slot;
@@ -679,7 +709,7 @@ module oqm_bank_hol #(
       first_xbank  <= 1'b1;
       first_mark   <= 1'b0;
     end else begin
-      first_slot   <= found_slot;
+      first_slot   <= found_ready ? found_slot : wait_slot;
       first_done   <= found_done;
       first_switch <= found_switch;
       first_xbank  <= 1'b0;

@@ -1405,7 +1405,7 @@ module vireo_oqm_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // latency_corner: busy engine and three egress losses
+  // latency_corner: busy engines and egress losses
   // --------------------------------------------------------------------------
 
   // Edges of the case, from the victim's DONE
@@ -1417,9 +1417,9 @@ module vireo_oqm_tb;
   // releases an entry of bank B, so egress last granted bank B. Core 4 then
   // switches another head of bank B to UNTAGGED, whose relink takes the
   // engine's D1 when the victim's DONE would enter it. Cores 8, 12 and 16 send
-  // DONEs for heads of the three other banks one edge after the victim's, so
-  // their releases join the top release queues in the same cycle as the
-  // victim's, which the engine held, and come first in the round robin. The
+  // DONEs for heads of the three other banks one edge after the victim's. Had
+  // the busy engine held the victim's release a cycle, the three would join
+  // the top release queues with it and come first in the round robin. The
   // model judges the victim's latency.
   task automatic latency_corner_in_bank(input int bank);
     int        victim;
@@ -1493,11 +1493,82 @@ module vireo_oqm_tb;
     drain(2000);
   endtask
 
+  // Every bank at once: cores 16, 20, 24 and 28 switch a head of banks 0 to 3
+  // to UNTAGGED, so that each engine is busy with the relink when the DONEs of
+  // cores 0, 4, 8 and 12 for heads of banks 0 to 3 reach it at the same edge.
+  // The four releases leave egress one a cycle, and the last of them sets the
+  // worst latency of any DONE that meets the conditions of section 3.9.
+  task automatic latency_corner_all_banks();
+    int        victim [4];
+    int        relinked [4];
+    int        judged;
+    int        worst;
+    int        last;
+    longint    base;
+    bit [31:0] victim_tag [4];
+    bit [31:0] relink_tag;
+
+    // set-up
+    for (int bank = 0; bank < 4; bank++) begin
+      victim_tag[bank] = tag_in(bank);
+      do relink_tag = tag_in(bank); while (relink_tag == victim_tag[bank]);
+      add_held(4 * bank, victim_tag[bank], ORDERED, victim[bank]);
+      add_held(16 + 4 * bank, relink_tag, ORDERED, relinked[bank]);
+    end
+    wait_cycles(80);
+
+    // requests
+    base = soon(24);
+    for (int bank = 0; bank < 4; bank++) begin
+      request_later(16 + 4 * bank, switch_word(16 + 4 * bank, 32'd0, UNTAGGED), base + CORNER_SWITCH);
+      request_later(4 * bank, done_word(4 * bank), base);
+    end
+    judged = model.latency_count;
+    for (int c = 0; c < 32; c += 4)
+      wait_request_sent(c, 200);
+    @(posedge clk);
+
+    // the case as intended
+    for (int bank = 0; bank < 4; bank++) begin
+      if (core_req_edge[16 + 4 * bank] != base + CORNER_SWITCH)
+        fail($sformatf("bench: SWITCH of core %0d at edge %0d, planned %0d", 16 + 4 * bank,
+                       core_req_edge[16 + 4 * bank], base + CORNER_SWITCH));
+      if (core_req_edge[4 * bank] != base)
+        fail($sformatf("bench: DONE of core %0d at edge %0d, planned %0d", 4 * bank, core_req_edge[4 * bank], base));
+      if (!model.e_latency_watch[victim[bank]])
+        fail($sformatf("bench: DONE of entry %0d at edge %0d does not meet the conditions of section 3.9",
+                       victim[bank], base));
+    end
+
+    // four releases, judged by the model
+    worst = 0;
+    last  = -1;
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_released(victim[bank], 200);
+      if (model.e_shown[victim[bank]] - base > worst) begin
+        worst = int'(model.e_shown[victim[bank]] - base);
+        last  = bank;
+      end
+    end
+    if (model.latency_count != judged + 4)
+      fail($sformatf("bench: %0d DONEs judged against the latency limit, planned 4", model.latency_count - judged));
+    $display("latency_corner: four banks, DONEs at edge %0d, last at egress from bank %0d after %0d cycles",
+             base, last, worst);
+
+    // release the relinked entries
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_response(relinked[bank], 600);
+      done(16 + 4 * bank);
+    end
+    drain(2000);
+  endtask
+
   task automatic run_latency_corner();
     traffic_defaults();
     manual_cores();
     for (int bank = 0; bank < 4; bank++)
       latency_corner_in_bank(bank);
+    latency_corner_all_banks();
     check_counters();
   endtask
 
