@@ -513,17 +513,22 @@ sign-off check fails on them.
    |        | ``ENTRIES_PER_BANK``. A group of eight   |          | ``ENTRIES_PER_BANK``, so that it just    | survivor at bit 10       |             |
    |        | sets never holds more list members than  |          | holds the bank's slot count (10 bits at  |                          |             |
    |        | the bank has slots, so at 832 entries    |          | 832). Not changed yet: the repairs of    |                          |             |
-   |        | its top bit is never set. A mutant that  |          | commit 04805ba left the bank's logic as  |                          |             |
-   |        | holds that bit at 0 cannot be caught.    |          | it was.                                  |                          |             |
+   |        | its top bit is never set. A mutant that  |          | commits 04805ba and 8e1f02e were kept to |                          |             |
+   |        | holds that bit at 0 cannot be caught.    |          | their own findings.                      |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-02  | The bench's overflow run, after the      | medium   | None in this release. The rate meets 2.0 | Overflow run of the top  | Open        |
-   |        | overflowed sets of all four banks have   |          | on the workload with 0.5% to spare; over | bench at seeds 1 to 11,  |             |
-   |        | drained, measures the block's rate over  |          | seeds 1 to 11 this window read 1.914 to  | release 1.0 build        |             |
-   |        | 2,400 packets against 2.0 cycles per     |          | 2.036. Whether the short window or the   |                          |             |
-   |        | packet. It passes at seed 1, the seed    |          | block is at fault is not yet decided.    |                          |             |
-   |        | that sign-off runs (1.976), and at 9 of  |          |                                          |                          |             |
-   |        | 11 seeds, but reads 2.036 at seed 4 and  |          |                                          |                          |             |
-   |        | 2.026 at seed 7.                         |          |                                          |                          |             |
+   | RF-02  | The bench's overflow run, after the      | medium   | None in this release. Sign-off runs seed | Overflow and workload    | Open        |
+   |        | overflowed sets of all four banks have   |          | 1, which passes both runs. The change of | runs of the top bench at |             |
+   |        | drained, measures the block's rate over  |          | 8e1f02e moves the figures within the     | the seeds named, in the  |             |
+   |        | 2,400 packets against 2.0 cycles per     |          | same spread, with means over the seeds   | simulator                |             |
+   |        | packet. In the simulator on the RTL of   |          | run within 0.002 of each other. Whether  |                          |             |
+   |        | 8e1f02e it reads 1.952 to 2.027 over     |          | the short windows or the block is at     |                          |             |
+   |        | seeds 1 to 11 and fails at seeds 2, 3, 6 |          | fault is not yet decided.                |                          |             |
+   |        | and 11; the RTL before that commit reads |          |                                          |                          |             |
+   |        | 1.970 to 2.025 and fails at seeds 3, 7,  |          |                                          |                          |             |
+   |        | 8 and 11. The workload run fails at seed |          |                                          |                          |             |
+   |        | 4 on both (2.005 and 2.013) and passes   |          |                                          |                          |             |
+   |        | at seeds 1 to 3, 5 and 6 (1.982 to 1.995 |          |                                          |                          |             |
+   |        | on 8e1f02e).                             |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-03  | Five survivors of the top's mutants      | medium   | A directed test for each, or the sweep   | Mutants check of the top | Open        |
    |        | check can be seen at the ports: the free |          | steps in every bank within a short run.  | (sign-off), release 1.0  |             |
@@ -536,13 +541,13 @@ sign-off check fails on them.
    |        | fullset, reset_flows), and its per-slot  |          |                                          |                          |             |
    |        | steps run in bank 0 alone.               |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-04  | A DONE that meets every condition of the | high     | None yet. The engine's cycle is its own  | Run ``latency_corner``   | Open, a     |
-   |        | interface specification, section 3.9,    |          | and the egress round robin is fair, so   | of the top bench (fails, | listed      |
-   |        | reaches egress after 13 cycles against   |          | a mend needs egress to serve releases    | outside sign-off's       | miss        |
-   |        | 12 when the bank's engine is busy with a |          | by the age of their DONE, or the engine  | runs); the model's       |             |
-   |        | relink one cycle and the three other     |          | to hold no head DONE, and a layout run   | latency check in every   |             |
-   |        | banks' releases, from DONEs one edge     |          | of both levels. The bench's runs reach   | run                      |             |
-   |        | later, are granted first at egress.      |          | 12 at worst.                             |                          |             |
+   | RF-04  | A DONE that met every condition of the   | high     | Commit 8e1f02e: a DONE that waits for    | Run ``latency_corner``   | Fixed       |
+   |        | interface specification, section 3.9,    |          | the busy engine is released from its     | in both levels' bench    |             |
+   |        | reached egress after 13 cycles against   |          | wait register, so the engine adds no     | lists (fails at 13       |             |
+   |        | 12 when the bank's engine was busy with  |          | cycle (specification, section 2.11). 12  | cycles in all five cases |             |
+   |        | a relink one cycle and the three other   |          | cycles at worst, for the last of four    | before the change); the  |             |
+   |        | banks' releases, from DONEs one edge     |          | DONEs of four busy banks at one edge.    | model's latency check in |             |
+   |        | later, were granted first at egress.     |          |                                          | every run                |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-05  | Thirty cores relinking or retyping       | medium   | None yet. The cause is taken to be the   | A scratch stimulus only  | Open        |
    |        | entries of one bank, each at the edge    |          | engine's work search, which takes the    | (not in the bench)       |             |

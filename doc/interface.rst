@@ -305,14 +305,9 @@ is head reaches egress within 12 cycles, provided ``eg_ready`` is high, no
 other release is waiting in the block, and no other DONE for the same bank
 transfers in the same cycle. The latency is counted from the rising edge at
 which the DONE transfers on ``ccN`` to the first rising edge at which
-``eg_valid`` is high with that entry. The present design misses this by
-one cycle in one case: the bank is busy with a SWITCH that keeps another of
-its heads in the bank (to UNTAGGED, or to a tag of the same bank) when the
-DONE reaches it, and DONEs for heads of the three other banks transfer one
-edge later and are taken at egress first. The release
-then takes 13 cycles. With flows hashed evenly and two switches per packet,
-the block sustains one packet every two cycles.
-The rate holds for 32 cores that each offer every request at the second
+``eg_valid`` is high with that entry. With flows hashed evenly and two
+switches per packet, the block sustains one packet every two cycles. The
+rate holds for 32 cores that each offer every request at the second
 edge after the response it waits for, or at the third after its work-add
 when it waits for none, and a dispatcher that offers a work-add at every
 edge to a free core chosen at random, with ``eg_ready`` high and tags drawn

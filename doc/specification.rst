@@ -580,6 +580,14 @@ The searches run two cycles behind the slot flops, so the slot the engine
 handled last is kept off their results until they see it. The actions in D1
 and D2 are listed below.
 
+A DONE that waited for the engine is released as it leaves the wait
+register, one cycle ahead of its D1, so that it reaches the release register
+at the same edge as one that found the engine free. Its index comes from
+the mark, and its core and ``untagged`` flops are read at the D1 slot
+register, which takes the waiting slot in every cycle without a start. Its
+D1 then frees the slot and passes on to the successor as usual, without a
+second release or credit.
+
 .. table:: Engine actions
 
    ===================  ======================================================
@@ -724,49 +732,40 @@ the limit of 12. A fast DONE always takes its bank's mark register (section
 2.7), so marks queued for the bank at the crossbar add nothing, whether they
 are DONEs of entries that are not head, DONE marks of tracker rows, or
 SWITCH and RETYPE marks. The fast path also goes ahead of a running chain in
-the engine. The cases that add cycles are listed below.
+the engine, and a DONE that finds the engine busy in D1 (with a relink, a
+move out or a head event) is released from its wait register at the same
+edge as one that found it free (section 2.11). The one case that adds
+cycles is listed below.
 
 .. table:: Added latency
 
    ==========================================================================  ======  ========
    Case                                                                        Added   Latency
    ==========================================================================  ======  ========
-   Engine busy in D1 with a relink, a move out or a head event                 1       10
    Release of another bank granted first at egress, one to three banks         1 to 3  10 to 12
-   Engine busy, and releases of two other banks granted first                  3       12
-   Engine busy, and releases of three other banks granted first                4       13
-   Thirty cores relinking or retyping bank entries as fast as responses allow  0 or 1  9 or 10
-   Another DONE for the bank in that cycle, lower port                         2       11
    ==========================================================================  ======  ========
 
-A DONE that finds the engine busy waits one cycle in its register and then
-goes before any other slot, because the engine starts a slot at most every
-other cycle. Egress takes the banks in round robin (section 2.12), so a
-release that waits in its queue loses to at most one release of each other
-bank. These come from DONEs of the same edge, or of the next two edges when
-the engine held the DONE, and each passes when its bank comes first in the
-round robin after the last grant. The engine's cycle and three such
-releases give 13 cycles, one over the limit of the *vireo-oqm interface
-specification*, section 3.9, although all of its conditions hold. This
-happens with a SWITCH to UNTAGGED for a head of the bank three edges before
-the DONE, DONEs for heads of the three other banks one edge after it, and
-the bank granted last at egress. No other stage can add a cycle under those
-conditions. The crossbar and the bank input make no choice, no release of
-the same bank can be ahead in its queue, and a pair of the descriptor store
-held for a write (section 2.5) comes too late to hold the read.
+Egress takes the banks in round robin (section 2.12), so a release that
+waits in its queue loses to at most one release of each other bank. Three
+such releases give 12 cycles, the limit of the *vireo-oqm interface
+specification*, section 3.9, and they come with DONEs for heads of the
+three other banks at the same edge, whether or not the engines are busy. No
+other stage can add a cycle under the conditions of that section. The
+crossbar and the bank input make no choice, no release of the same bank can
+be ahead in its queue, and a pair of the descriptor store held for a write
+(section 2.5) comes too late to hold the read.
 
-Under the load of the fifth row, 27 of 60 DONEs met a busy engine. In the
-simulator the bench runs reach 12 cycles at worst (ordering and fullset at
-seed 1, workload at seed 2), in the first three rows. In the sign-off runs
-of *Sign-off runs*, section 19, the worst over every run is 12 cycles
-(workload, ordering, reset_ctl and fullset). The run ``latency``
-(seed 1) measures ten cycles at worst over 128 cases. In 103 of them up to
-seven marks of the kinds above are queued for the bank when the DONE
-arrives, and the ten cycles are those of the busy engine behind heads that
-switch or retype. A DONE that the core table holds for an owed response, one
-for an entry not yet placed and one that shares its cycle with another DONE
-for the bank are outside the limit, as the interface specification, section
-3.9, states.
+The run ``latency_corner`` (seed 1, in the simulator) holds each bank's
+DONE behind a relink in the engine while DONEs of the three other banks
+follow one edge later, and the DONE reaches egress after nine cycles in
+every bank. Its last case sends DONEs for heads of the four banks at one
+edge with every engine busy, and the last of them reaches egress after 12
+cycles. The run ``latency`` (seed 1) measures nine cycles at worst over 128
+cases. In 103 of them up to seven marks of the kinds above are queued for
+the bank when the DONE arrives. A DONE that the core table holds for an
+owed response, one for an entry not yet placed and one that shares its
+cycle with another DONE for the bank are outside the limit, as the
+interface specification, section 3.9, states.
 
 3.3 Retirement loop
 -------------------
@@ -1439,10 +1438,10 @@ self-checking testbench of the block is written by someone other than the
 RTL's author. It checks per-flow release order, descriptor integrity, that
 every entry is released exactly once, the error counters and the latency
 limit. Its runs are listed below. Sign-off of the top runs the first
-twelve. Sign-off of the bank runs ``workload``, ``latency``, ``bankfull``,
-``overflow``, ``sweep``, ``fullset``, ``move_queue`` and ``reset_flows``.
-The runs ``entries`` and ``latency_corner`` are run by ``make entries-sim``
-and ``make latency-corner``, the second a known miss (section 3.2).
+twelve and ``latency_corner``. Sign-off of the bank runs ``workload``,
+``latency``, ``latency_corner``, ``bankfull``, ``overflow``, ``sweep``,
+``fullset``, ``move_queue`` and ``reset_flows``. The run ``entries`` is run
+by ``make entries-sim``.
 
 .. table:: Testbench runs
 
@@ -1484,14 +1483,16 @@ and ``make latency-corner``, the second a known miss (section 3.2).
                        overflow join, then the same tag added again
    ``entries``         ``BANK_FREE`` at ``CONFIG``'s size, one bank filled to its
                        last slot and a work-add waiting, at 384, 832 and 1,024
-   ``latency_corner``  The 13-cycle release of section 3.2 in each bank (fails)
+   ``latency_corner``  In each bank, a head's DONE that meets a busy engine with
+                       DONEs of the three other banks one edge later, then DONEs
+                       of four busy banks at one edge (section 3.2)
    ==================  ============================================================
 
 The workload run with ``+unique_tags`` gives every packet a flow of its
 own, the case of one entry per flow, but it is not among the runs that
 sign-off takes. Units are also tested alone. The bank's testbench
 (tests/bank) runs ``directed``, ``random``, ``overflow``, ``throttle``,
-``full``, ``relink_race``, ``credits``, ``requests``, ``busy_writes``,
+``full``, ``relink_race``, ``credits``, ``grants``, ``busy_writes``,
 ``preempt``, ``moves`` and ``reset`` on one bank against its own model. The
 smoke tests of the top (tests/top_smoke) cover the descriptor store, the add
 tracker and the move pool alone, and the whole block in directed cases.
