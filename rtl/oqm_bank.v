@@ -242,8 +242,8 @@ module oqm_bank #(
   wire [9:0]  slot;
   wire        add_room;
   wire        early_room;
-  wire [2:0]  add_held;
-  wire [1:0]  add_prepaid;
+  wire [3:0]  add_held;
+  wire [2:0]  add_prepaid;
   wire        head_paid;
   wire        claim_valid;
   wire [9:0]  claim_slot;

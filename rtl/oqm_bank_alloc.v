@@ -23,8 +23,8 @@ module oqm_bank_alloc #(
 
   output reg                slot_valid,
   output reg  [9:0]         slot,
-  input  wire [2:0]         add_held,
-  input  wire [1:0]         add_prepaid,
+  input  wire [3:0]         add_held,
+  input  wire [2:0]         add_prepaid,
   input  wire               head_paid,
   output wire               add_room,
   output wire               early_room,
@@ -56,12 +56,12 @@ module oqm_bank_alloc #(
   // adds keep a slot each as well. An add needs a slot beyond the others'
   // reservations, counting one made in the same cycle, so moves that wait in
   // the pool take freed slots first.
-  assign kept       = {9'd0, reserved} + {9'd0, add_prepaid};
+  assign kept       = {9'd0, reserved} + {8'd0, add_prepaid};
   assign standing   = (free_count > kept + SPARE);
   assign grant      = (reserved != 2'd2) & (free_count > kept) & (demand | standing);
   assign recall     = ~demand & (reserved != 2'd0) & (free_count <= kept);
   assign add_room   = (free_count + {10'd0, head_paid} > kept + {10'd0, grant});
-  assign early_room = (free_count > kept + {8'd0, add_held} + SPARE);
+  assign early_room = (free_count > kept + {7'd0, add_held} + SPARE);
 
   always @(posedge clk) begin
     if (rst) begin

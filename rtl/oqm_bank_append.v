@@ -34,8 +34,8 @@ module oqm_bank_append (
   input  wire [9:0]   slot,
   input  wire         add_room,
   input  wire         early_room,
-  output wire [2:0]   add_held,
-  output wire [1:0]   add_prepaid,
+  output wire [3:0]   add_held,
+  output wire [2:0]   add_prepaid,
   output wire         head_paid,
   output wire         claim_valid,
   output wire [9:0]   claim_slot,
@@ -97,51 +97,53 @@ module oqm_bank_append (
   // credits. An add returns its credit when it starts, or when it is queued
   // while the bank has slots to spare, and the slot is then reserved for it
   // (paid), so that a full bank never holds more than two adds waiting for a
-  // slot. The queue holds the two adds of the top's credits and two paid ones.
+  // slot. The queue holds the two adds of the top's credits and six paid ones.
   // One credit pulse a cycle: an add queued while an unpaid one starts is not
-  // paid.
-  reg  [ENTRY-1:0] add_queue [0:3];
-  reg  [3:0]       add_paid;
-  reg  [2:0]       add_count;
-  reg  [1:0]       paid_count;
+  // paid. Adds start after moves and relinks, so with two paid places the
+  // work-add port waited for this bank's credit in a quarter of the workload's
+  // cycles, and every other bank's work-adds waited behind it.
+  reg  [ENTRY-1:0] add_queue [0:7];
+  reg  [7:0]       add_paid;
+  reg  [3:0]       add_count;
+  reg  [2:0]       paid_count;
   wire [ENTRY-1:0] add_input;
   wire [ENTRY-1:0] add_first;
   wire             add_pop;
   wire             add_direct;
   wire             add_push;
   wire             pay_now;
-  wire [2:0]       add_left;
+  wire [3:0]       add_left;
 
   assign add_input   = {add_tag, add_set, add_type, add_core, add_desc};
   assign add_first   = add_queue[0];
   assign add_push    = add_valid & ~add_direct;
-  assign pay_now     = add_push & early_room & (paid_count != 2'd2) & ~(add_pop & ~add_paid[0]);
-  assign add_left    = add_count - {2'd0, add_pop};
-  assign head_paid   = (add_count != 3'd0) & add_paid[0];
+  assign pay_now     = add_push & early_room & (paid_count != 3'd6) & ~(add_pop & ~add_paid[0]);
+  assign add_left    = add_count - {3'd0, add_pop};
+  assign head_paid   = (add_count != 4'd0) & add_paid[0];
   assign add_held    = add_count;
   assign add_prepaid = paid_count;
 
   always @(posedge clk) begin
     if (rst) begin
-      add_count  <= 3'd0;
-      paid_count <= 2'd0;
+      add_count  <= 4'd0;
+      paid_count <= 3'd0;
     end else begin
-      add_count  <= add_left + {2'd0, add_push};
-      paid_count <= paid_count + {1'b0, pay_now} - {1'b0, add_pop & add_paid[0]};
+      add_count  <= add_left + {3'd0, add_push};
+      paid_count <= paid_count + {2'b0, pay_now} - {2'b0, add_pop & add_paid[0]};
     end
   end
 
   always @(posedge clk) begin : add_shift
     integer k;
     if (add_pop) begin
-      for (k = 0; k < 3; k = k + 1) begin
+      for (k = 0; k < 7; k = k + 1) begin
         add_queue[k] <= add_queue[k + 1];
         add_paid[k]  <= add_paid[k + 1];
       end
     end
     if (add_push) begin
-      add_queue[add_left[1:0]] <= add_input;
-      add_paid[add_left[1:0]]  <= pay_now;
+      add_queue[add_left[2:0]] <= add_input;
+      add_paid[add_left[2:0]]  <= pay_now;
     end
   end
 
@@ -241,14 +243,14 @@ module oqm_bank_append (
   wire             start_untagged;
 
   assign move_ready  = (move_count != 2'd0) | mi_valid;
-  assign add_ready   = (add_count != 3'd0) | add_valid;
+  assign add_ready   = (add_count != 4'd0) | add_valid;
   assign take_move   = move_ready & slot_valid;
   assign take_relink = ~take_move & (relink_count != 2'd0);
   assign take_add    = ~take_move & ~take_relink & add_ready & slot_valid & add_room;
   assign start       = ~first_valid & ~write_pending & ~stall & (take_move | take_relink | take_add);
 
-  assign add_pop     = start & take_add & (add_count != 3'd0);
-  assign add_direct  = start & take_add & (add_count == 3'd0);
+  assign add_pop     = start & take_add & (add_count != 4'd0);
+  assign add_direct  = start & take_add & (add_count == 4'd0);
   assign move_pop    = start & take_move & (move_count != 2'd0);
   assign move_direct = start & take_move & (move_count == 2'd0);
   assign relink_pop  = start & take_relink;
@@ -257,7 +259,7 @@ module oqm_bank_append (
   wire [ENTRY-1:0] add_entry;
 
   assign move_entry  = (move_count != 2'd0) ? move_first : move_input;
-  assign add_entry   = (add_count != 3'd0) ? add_first : add_input;
+  assign add_entry   = (add_count != 4'd0) ? add_first : add_input;
   assign start_entry = take_move ? move_entry : (take_relink ? relink_first[ENTRY-1:0] : add_entry);
   assign start_slot  = take_relink ? relink_first[RELINK-1:ENTRY] : slot;
   assign {start_tag, start_set, start_type, start_core, start_desc} = start_entry;
