@@ -579,6 +579,32 @@ foreach bank $bank_names {
     puts [format "%s: pin %.1f ps from its target" $bank [expr {-[pin_gap $bank]}]]
 }
 
+# Relays on long gate feeds. A gate's feed buffer stands at the hub, and a
+# gate placed at the west end of the band left one 226 um wire on it, with
+# 465 ps of slew at its end. Strong buffers split such a wire into pieces of
+# at most 90 um, ahead of the gate's pads.
+set relay_reach 90.0
+foreach gate $gates {
+    set feed [[[$gate findITerm CLK] getNet] getFirstOutput]
+    lassign [[$feed getInst] getLocation] feed_x feed_y
+    lassign [$gate getLocation] gate_x gate_y
+    set length [um [expr {abs($gate_x - $feed_x) + abs($gate_y - $feed_y)}]]
+    set relays [expr {int(ceil($length / $relay_reach)) - 1}]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ label
+    for {set k 1} {$k <= $relays} {incr k} {
+        set x [um [expr {$feed_x + ($gate_x - $feed_x) * $k / ($relays + 1.0)}]]
+        set y [um [expr {$feed_y + ($gate_y - $feed_y) * $k / ($relays + 1.0)}]]
+        set relay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list [get_pins [$gate getName]/CLK]] \
+            -location [list $x $y] -buffer_name clock_relay_${k}_$label -net_name clock_relay_${k}_${label}_out]
+        lappend manual [$block findInst [get_full_name $relay]]
+    }
+    if {$relays > 0} {
+        puts [format "%s: feed of %.1f um, %d relays" [$gate getName] $length $relays]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Roots of the trees and the gates
 foreach bank $bank_names {
     set x [dict get $boundary_tap $bank]

@@ -180,8 +180,12 @@ set changes {}
 
 # Steps a cell's flavour towards $direction (faster or slower) while that
 # brings its sinks nearer the window, keeps them all out of the far side and
-# holds the slacks. Returns 1 if the cell changed.
+# holds the slacks. The clock stage's own cells (trunk, branches, roots and
+# pads) are kept as built. Returns 1 if the cell changed.
 proc step_cell {cell direction} {
+    if {[[[ord::get_db_block] findInst $cell] isDoNotTouch]} {
+        return 0
+    }
     set steps [dict create {*}[set ::${direction}_flavour]]
     set below [sinks_below $cell]
     if {![llength $below]} {
