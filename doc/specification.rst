@@ -184,8 +184,13 @@ most cycles with ``wa_ready`` still registered. With issue only from OPEN,
 a word stayed three edges and the port took at most two words in four
 cycles, which bounded the rate at 2.0 cycles per packet.
 
-Each bank starts with two add credits and returns one each time an add
-leaves its add queue. Type 3 is issued as UNTAGGED. ADDED and
+Each bank starts with two add credits. The bank returns a credit when the
+add starts, or at once when the add is queued while the bank has slots to
+spare, and then keeps a slot for it (a paid add). The bank's add queue has
+eight places, for the two adds of the credits and up to six paid ones, so
+the work-add port seldom waits for the credit of a busy bank, and a full
+bank still holds at most two adds that wait for a slot. Type 3 is issued as
+UNTAGGED. ADDED and
 the work-add's ``ERR_TYPE`` count at the transfer.
 
 ``oqm_free_fifo`` issues indices 0 to 4095 from a 13-bit counter after reset
@@ -500,7 +505,8 @@ field serves the group count and the way field is unused.
 --------------------
 
 ``oqm_bank_append`` starts one operation every two cycles from three
-queues of two entries. Moves in come first, then relinks (same-bank switches
+queues: moves in and relinks of two entries each, and the add queue of
+eight (section 2.3). Moves in come first, then relinks (same-bank switches
 from the engine), then adds. A move in and an add need a free slot from the
 allocator, and an add also needs room beyond the slots reserved for moves
 in (section 2.8). A relink keeps its own slot. The slot is claimed when the
@@ -1232,7 +1238,7 @@ The bank's ports are listed below.
    Scan            out   6     ``scan_out[5:0]``
    Work-add        in    60    ``add_valid``, ``add_tag[31:0]``, ``add_set[7:0]``, ``add_type[1:0]``,
                                ``add_core[4:0]``, ``add_desc[11:0]``
-   Add credit      out   1     ``add_credit``, one add left the two-entry add queue
+   Add credit      out   1     ``add_credit``, an add started or was paid (section 2.3)
    Marks           in    75    ``mark_valid``, ``mark_op[1:0]``, ``mark_slot[9:0]``, ``mark_desc[11:0]``,
                                ``mark_core[4:0]``, ``mark_tag[31:0]``, ``mark_set[7:0]``,
                                ``mark_type[1:0]``, ``mark_bank[1:0]``, ``mark_xbank``
