@@ -63,7 +63,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_corner",
       "+test=ordering",
       "+test=registers",
       "+test=overflow",

@@ -52,7 +52,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_corner",
       "+test=bankfull",
       "+test=overflow",
       "+test=sweep",

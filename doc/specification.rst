@@ -761,17 +761,17 @@ crossbar and the bank input make no choice, no release of the same bank can
 be ahead in its queue, and a pair of the descriptor store held for a write
 (section 2.5) comes too late to hold the read.
 
-The run ``latency_corner`` (seed 1, in the simulator) holds each bank's
-DONE behind a relink in the engine while DONEs of the three other banks
-follow one edge later, and the DONE reaches egress after nine cycles in
-every bank. Its last case sends DONEs for heads of the four banks at one
-edge with every engine busy, and the last of them reaches egress after 12
-cycles. The run ``latency`` (seed 1) measures nine cycles at worst over 128
-cases. In 103 of them up to seven marks of the kinds above are queued for
-the bank when the DONE arrives. A DONE that the core table holds for an
-owed response, one for an entry not yet placed and one that shares its
-cycle with another DONE for the bank are outside the limit, as the
-interface specification, section 3.9, states.
+The last cases of the run ``latency`` (seed 1, in the simulator), which
+``latency_corner`` repeats alone, hold each bank's DONE behind a relink in
+the engine while DONEs of the three other banks follow one edge later, and
+the DONE reaches egress after nine cycles in every bank. The final case
+sends DONEs for heads of the four banks at one edge with every engine busy,
+and the last of them reaches egress after 12 cycles. The 128 cases before
+them measure nine cycles at worst. In 103 of them up to seven marks of the
+kinds above are queued for the bank when the DONE arrives. A DONE that the
+core table holds for an owed response, one for an entry not yet placed and
+one that shares its cycle with another DONE for the bank are outside the
+limit, as the interface specification, section 3.9, states.
 
 3.3 Retirement loop
 -------------------
@@ -1444,10 +1444,11 @@ self-checking testbench of the block is written by someone other than the
 RTL's author. It checks per-flow release order, descriptor integrity, that
 every entry is released exactly once, the error counters and the latency
 limit. Its runs are listed below. Sign-off of the top runs the first
-twelve and ``latency_corner``. Sign-off of the bank runs ``workload``,
-``latency``, ``latency_corner``, ``bankfull``, ``overflow``, ``sweep``,
+twelve, the most that sign-off takes. Sign-off of the bank runs
+``workload``, ``latency``, ``bankfull``, ``overflow``, ``sweep``,
 ``fullset``, ``move_queue`` and ``reset_flows``. The run ``entries`` is run
-by ``make entries-sim``.
+by ``make entries-sim``, and ``latency_corner`` repeats the last cases of
+``latency`` alone (``make latency-corner``).
 
 .. table:: Testbench runs
 
@@ -1457,7 +1458,8 @@ by ``make entries-sim``.
    ``workload``        Saturating load from 32 cores, two or three switches per
                        packet, index reuse, rate figures and power activity
    ``latency``         DONE at the head to egress, 128 cases, 103 of them behind
-                       marks queued for the bank
+                       marks queued for the bank, then the cases of
+                       ``latency_corner``
    ``ordering``        Same-tag retypes with later entries waiting, slot reuse,
                        back-to-back adds and moves to one new tag, adds and moves
                        racing a flow's last release, DONE and SWITCH at every

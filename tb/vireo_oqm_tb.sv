@@ -1401,6 +1401,11 @@ module vireo_oqm_tb;
     for (int c = 1; c < 6; c++)
       done(c);
     drain(2000);
+
+    // busy engines and egress losses, as in latency_corner
+    for (int bank = 0; bank < 4; bank++)
+      latency_corner_in_bank(bank);
+    latency_corner_all_banks();
     check_counters();
   endtask
 
