@@ -132,7 +132,7 @@ entries-sim: $(SIM_CELLS)/asap7_rvt.v FORCE
 # Latency corner
 # -----------------------------------------------------------------------------
 # The testbench's latency_corner run on the RTL of every level, as sign-off
-# builds it, alone
+# builds it; the latency run ends with the same cases
 
 LATENCY_SEED ?= 1
 
