@@ -500,35 +500,32 @@ The findings below came after the RTL was frozen at commit ad5c1a0: RF-01
 from the mutants check of the bank, RF-02 from the top bench run at seeds
 other than sign-off's, RF-03 from the survivors of the top's mutants check
 in the release run, and RF-04 and RF-05 from the latency study of the
-repaired RTL (commit 04805ba). None has a row in signoff/pending, because no
-sign-off check fails on them.
+repaired RTL (commit 04805ba). None has a row in signoff/pending.
 
 .. table:: Findings after RTL freeze
 
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | ID     | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status      |
    +========+==========================================+==========+==========================================+==========================+=============+
-   | RF-01  | ``group_count`` in the append unit is 11 | low      | The next change of the bank takes the    | Mutants check of the     | Open, not   |
+   | RF-01  | ``group_count`` in the append unit is 11 | low      | A later bank change is to take the       | Mutants check of the     | Open, not   |
    |        | bits wide for every value of             |          | counter's width from                     | bank (sign-off), its     | changed     |
    |        | ``ENTRIES_PER_BANK``. A group of eight   |          | ``ENTRIES_PER_BANK``, so that it just    | survivor at bit 10       |             |
    |        | sets never holds more list members than  |          | holds the bank's slot count (10 bits at  |                          |             |
-   |        | the bank has slots, so at 832 entries    |          | 832). Not changed yet: the repairs of    |                          |             |
-   |        | its top bit is never set. A mutant that  |          | commits 04805ba and 8e1f02e were kept to |                          |             |
-   |        | holds that bit at 0 cannot be caught.    |          | their own findings.                      |                          |             |
+   |        | the bank has slots, so at 832 entries    |          | 832). Not changed yet: the bank's        |                          |             |
+   |        | its top bit is never set. A mutant that  |          | changes at 04805ba, 8e1f02e and 1edb85f  |                          |             |
+   |        | holds that bit at 0 cannot be caught.    |          | were kept to their own findings.         |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-02  | The bench's overflow run, after the      | medium   | None in this release. Sign-off runs seed | Overflow and workload    | Open        |
-   |        | overflowed sets of all four banks have   |          | 1, which passes both runs. The change of | runs of the top bench at |             |
-   |        | drained, measures the block's rate over  |          | 8e1f02e moves the figures within the     | the seeds named, in the  |             |
-   |        | 2,400 packets against 2.0 cycles per     |          | same spread, with means over the seeds   | simulator                |             |
-   |        | packet. In the simulator on the RTL of   |          | run within 0.002 of each other. Whether  |                          |             |
-   |        | 8e1f02e it reads 1.952 to 2.027 over     |          | the short windows or the block is at     |                          |             |
-   |        | seeds 1 to 11 and fails at seeds 2, 3, 6 |          | fault is not yet decided.                |                          |             |
-   |        | and 11; the RTL before that commit reads |          |                                          |                          |             |
-   |        | 1.970 to 2.025 and fails at seeds 3, 7,  |          |                                          |                          |             |
-   |        | 8 and 11. The workload run fails at seed |          |                                          |                          |             |
-   |        | 4 on both (2.005 and 2.013) and passes   |          |                                          |                          |             |
-   |        | at seeds 1 to 3, 5 and 6 (1.982 to 1.995 |          |                                          |                          |             |
-   |        | on 8e1f02e).                             |          |                                          |                          |             |
+   | RF-02  | The bench's overflow run, after the      | medium   | Commit 1edb85f: the bank's add queue     | Workload and overflow    | Fixed       |
+   |        | overflowed sets of all four banks have   |          | takes six paid adds (was two), so the    | runs of the top bench at |             |
+   |        | drained, measures the block's rate over  |          | work-add port no longer waits behind one | seeds 1 to 11, in the    |             |
+   |        | 2,400 packets against 2.0 cycles per     |          | bank's credit for most of its stalls     | simulator; sign-off's    |             |
+   |        | packet. On the RTL of b3f25b9 it read    |          | (2,931 of 11,955 cycles at seed 1, now   | bench at both levels     |             |
+   |        | 1.970 to 2.025 over seeds 1 to 11 in the |          | 935). Simulator, seeds 1 to 11: workload |                          |             |
+   |        | simulator and failed at seeds 3, 7, 8    |          | 1.916 to 1.965, overflow window 1.887 to |                          |             |
+   |        | and 11, and the workload run failed at   |          | 1.950.                                   |                          |             |
+   |        | seed 4 (2.013). With the engine change   |          |                                          |                          |             |
+   |        | of 8e1f02e the workload run read 2.007   |          |                                          |                          |             |
+   |        | in sign-off's bench.                     |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-03  | Five survivors of the top's mutants      | medium   | A directed test for each, or the sweep   | Mutants check of the top | Open        |
    |        | check can be seen at the ports: the free |          | steps in every bank within a short run.  | (sign-off), release 1.0  |             |
@@ -541,13 +538,15 @@ sign-off check fails on them.
    |        | fullset, reset_flows), and its per-slot  |          |                                          |                          |             |
    |        | steps run in bank 0 alone.               |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-04  | A DONE that met every condition of the   | high     | Commit 8e1f02e: a DONE that waits for    | Run ``latency_corner``   | Fixed       |
-   |        | interface specification, section 3.9,    |          | the busy engine is released from its     | in both levels' bench    |             |
-   |        | reached egress after 13 cycles against   |          | wait register, so the engine adds no     | lists (fails at 13       |             |
-   |        | 12 when the bank's engine was busy with  |          | cycle (specification, section 2.11). 12  | cycles in all five cases |             |
-   |        | a relink one cycle and the three other   |          | cycles at worst, for the last of four    | before the change); the  |             |
-   |        | banks' releases, from DONEs one edge     |          | DONEs of four busy banks at one edge.    | model's latency check in |             |
-   |        | later, were granted first at egress.     |          |                                          | every run                |             |
+   | RF-04  | A DONE that met every condition of the   | high     | Commit 8e1f02e: a DONE that waits for    | The last five cases of   | Fixed       |
+   |        | interface specification, section 3.9,    |          | the busy engine is released from its     | the latency run, in both |             |
+   |        | reached egress after 13 cycles against   |          | wait register, so the engine adds no     | levels' sign-off lists,  |             |
+   |        | 12 when the bank's engine was busy with  |          | cycle (specification, section 2.11). 12  | also run alone as        |             |
+   |        | a relink one cycle and the three other   |          | cycles at worst, for the last of four    | latency_corner (all five |             |
+   |        | banks' releases, from DONEs one edge     |          | DONEs of four busy banks at one edge.    | fail at 13 cycles before |             |
+   |        | later, were granted first at egress.     |          |                                          | the change); the model's |             |
+   |        |                                          |          |                                          | latency check in every   |             |
+   |        |                                          |          |                                          | run                      |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-05  | Thirty cores relinking or retyping       | medium   | None yet. The cause is taken to be the   | A scratch stimulus only  | Open        |
    |        | entries of one bank, each at the edge    |          | engine's work search, which takes the    | (not in the bench)       |             |
