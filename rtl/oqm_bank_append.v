@@ -564,9 +564,16 @@ module oqm_bank_append (
   // Overflow list
   // ---------------------------------------------------------------------------
 
-  wire join_overflow;
+  wire        join_overflow;
+  wire [10:0] overflow_more;
+  wire [10:0] overflow_less;
 
   assign join_overflow = commit & second_overflow;
+
+  // The engine's leave settles late in the cycle, so it selects between
+  // counts made ahead from the register and is kept off the carry chain.
+  assign overflow_more = overflow_count + 11'd1;
+  assign overflow_less = overflow_count - 11'd1;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -575,7 +582,11 @@ module oqm_bank_append (
       stat_ovf       <= 11'd0;
     end else begin
       overflow_valid <= (overflow_valid & ~overflow_empty) | join_overflow;
-      overflow_count <= overflow_count + {10'd0, join_overflow} - {10'd0, overflow_leave};
+      if (join_overflow && !overflow_leave) begin
+        overflow_count <= overflow_more;
+      end else if (overflow_leave && !join_overflow) begin
+        overflow_count <= overflow_less;
+      end
       stat_ovf       <= overflow_count;
     end
   end
