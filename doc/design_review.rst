@@ -499,8 +499,9 @@ cycles per packet in sign-off's bench check (specification, section 3.1).
 The findings below came after the RTL was frozen at commit ad5c1a0: RF-01
 from the mutants check of the bank, RF-02 from the top bench run at seeds
 other than sign-off's, RF-03 from the survivors of the top's mutants check
-in the release run, and RF-04 and RF-05 from the latency study of the
-repaired RTL (commit 04805ba). None has a row in signoff/pending.
+in the release run, RF-04 and RF-05 from the latency study of the
+repaired RTL (commit 04805ba), and RF-06 from flat timing of the build of
+commit d42e9b7. None has a row in signoff/pending.
 
 .. table:: Findings after RTL freeze
 
@@ -553,4 +554,18 @@ repaired RTL (commit 04805ba). None has a row in signoff/pending.
    |        | after its response, left 16 of them      |          | lowest slot with work in a group of 32;  |                          |             |
    |        | without a SWITCH response for 2,000      |          | not confirmed. The interface sets no     |                          |             |
    |        | cycles while others got about 100 each.  |          | bound on a response's delay.             |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-06  | Flat timing (func, slow) of the build of | medium   | None in this build. The group counts are | Own check, make          | Open        |
+   |        | d42e9b7 reads -9.8 ps at u_bank0 and     |          | to select between counts made ahead from | flat-timing (flat setup, |             |
+   |        | u_bank3 u_append.group_count[21][10]     |          | the registers, as the overflow count     | func, slow)              |             |
+   |        | from u_append.second_set[6]. The join    |          | does since d42e9b7 (which moved the flat |                          |             |
+   |        | and leave, decided late, feed an 11-bit  |          | miss from -18.1 ps there to this path),  |                          |             |
+   |        | add-and-subtract chain of FA and MAJ     |          | together with RF-01's width. The build   |                          |             |
+   |        | cells, and the flat run adds the delay   |          | went to sign-off before the flat run had |                          |             |
+   |        | of inputs that switch together on the    |          | read this path.                          |                          |             |
+   |        | chain's MAJ cells, whose input windows   |          |                                          |                          |             |
+   |        | overlap under the flat clock's wider     |          |                                          |                          |             |
+   |        | early and late spread. The bank's own    |          |                                          |                          |             |
+   |        | timing and sign-off read positive slack  |          |                                          |                          |             |
+   |        | there.                                   |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
