@@ -126,6 +126,9 @@ and again on the RTL whose move pool asks for places at the SWITCH.
    Estimates from extraction rules              final      +36.6    0.0     +6.4      0         0     n/r         63.7%
    Places asked at the SWITCH, 71,662 cells     final      +14.4    0.0     +7.8      0         0     12,020      63.5%
    Same, 5 supply vias off M4 wire ends (eco)   final      +14.4    0.0     +7.8      0         0     12,020      63.5%
+   Waiting DONE released early, 83,717 cells    final      +44.4    0.0     +8.2      0         0     12,215      64.3%
+   Add queue of eight places, 84,048 cells      final      +24.1    0.0     +7.9      0         0     12,375      64.9%
+   Overflow count by select, 84,145 cells       final      +21.2    0.0     +6.9      0         0     12,378      64.9%
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
 
 The top was then laid out in the 520 x 381 um outline of *Top floorplan,
@@ -152,6 +155,9 @@ in both modes at the slow, typical and fast corners.
    Same, one clock cell in LVT (eco)              final      +23.7    0.0         +13.9     0         0     10,837      67.4%
    Clock mended at its causes (release 1.0)       final      +15.4    0.0         +14.5     0         0     10,763      67.3%
    Repairs of 04805ba, port nets kept (bf0fbb7)    final      +9.9     0.0         +12.0     0         0     11,187      67.6%
+   Bank of 8e1f02e, eco stage stopped (ODB-0368)  route      -3.9     -5.1        +12.2     0         0     11,509      67.7%
+   Bank of 1edb85f, relays on long gate feeds     final      +6.9     0.0         +4.6      0         0     11,411      67.7%
+   Bank of d42e9b7, 78,088 cells                  final      +16.1    0.0         +12.6     0         0     11,053      67.5%
    =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
@@ -163,6 +169,13 @@ fed after the hub) took flat skew from 119.2 to 98.7 ps. The hold miss of
 -11.7 ps lay on a scan input wired straight to ``u_bank2``'s pin without a
 port buffer. Release 1.0 (commit 10f3b02) rebuilt that row's layouts of
 both levels byte for byte in a clean clone (*Sign-off runs*, section 18).
-The last row is the top built by the flow of commit bf0fbb7 on the RTL of
+The row of bf0fbb7 is the top built by the flow of that commit on the RTL of
 commit 04805ba, around the bank of release 1.0, and its record is
-*Sign-off runs*, section 19.
+*Sign-off runs*, section 19. The last three rows of each table are the
+builds of the bank changes of commits 8e1f02e, 1edb85f and d42e9b7 and the
+tops around them. The first of these tops stopped in its eco stage on a
+clock cell that the clock stage keeps, with a control counter gate's feed
+ending at 465 ps of slew, and the second met its limits with 23.6% SLVT.
+The last of each is the build of *Sign-off runs*, section 20. The bank's
+utilization here is the flow's figure after routing; the floorplan check
+reads 63.8% after placement against 64%.

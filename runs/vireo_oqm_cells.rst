@@ -180,3 +180,31 @@ between units differently, the descriptor store most of all (398). Counted by th
 driving unit, as in section 3, the crossbar has 4,652 cells, the core
 table 21,717, the move pool 9,527, the add tracker 8,683 and the core-port
 registers 4,240.
+
+6 Build of commit d42e9b7
+=========================
+
+The top's RTL did not change after commit 04805ba. Its synthesis was run
+again on the bank views of commit d42e9b7, whose timing differs, and its
+synthesized netlist was counted by the command of section 5 in 4 s:
+
+.. code-block:: text
+
+   # build/vireo_oqm/synth.v: 59116 cells, 5 macros, 4 hardened blocks
+   unit                     cells   flops  gates   other      area   share
+   u_core_table             19757    4320      0   15437    2722.0   33.4%
+   u_xbar                   12078    1220      0   10858    1618.3   20.4%
+   u_move_pool              10112    1438      0    8674    1359.9   17.1%
+   u_add_tracker             6105     785      0    5320     808.3   10.3%
+   u_egress                  2399     631      0    1768     339.0    4.1%
+   u_ctl                     2132     523      8    1601     306.7    3.6%
+   u_wa_in                   1969     587      0    1382     294.5    3.3%
+   u_cc_in                   1666     640      0    1026     279.7    2.8%
+   u_desc_store              1476     456      3    1017     257.5    2.5%
+   u_free_fifo               1413     450      2     961     224.4    2.4%
+   reset synchronizers          9       6      0       3       1.9    0.0%
+   total                    59116   11056     13   48047    8212.2  100.0%
+
+Synthesis reported 59,125 cells and 11,056 registers. The flops are those
+of section 5, and the units differ from it by at most 450 gates (the move
+pool, +450; the crossbar, -283), from the bank views alone.
