@@ -265,6 +265,67 @@ foreach pin $early {
 }
 
 # -----------------------------------------------------------------------------
+# Input port paths
+# -----------------------------------------------------------------------------
+# Sign-off counts the port budgets from a register at the mean clock arrival
+# under its own via resistances, and its wires are slower. On one build it
+# read cc1_data[29] into u_cc_in at -9.5 ps where this stage read +20.5 ps,
+# 30 ps less. The cells of an input path below the port floor (hold buffers
+# aside) take SLVT, slowest flavour first, while the path gains and the
+# slacks hold.
+set port_floor   35.0
+set port_changes {}
+
+proc slow_setup_slack {pin} {
+    set found [find_timing_paths -to [get_pins $pin] -path_delay max -scene slow]
+    if {![llength $found]} {
+        return inf
+    }
+    get_property [lindex $found 0] slack
+}
+
+set port_paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $port_floor -sort_by_slack -scene slow]
+set port_count [llength $port_paths]
+foreach path_end $port_paths {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [slow_setup_slack $endpoint]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_full_name [$pin instance]]
+        if {$cell in $cells || [string match hold* $cell]} {
+            continue
+        }
+        set inst [$block findInst $cell]
+        if {[$inst isDoNotTouch] || [get_property [get_cells $cell] is_sequential]} {
+            continue
+        }
+        lappend cells $cell
+    }
+    foreach flavour {R L} {
+        foreach cell $cells {
+            if {$slack >= $port_floor} {
+                break
+            }
+            if {[flavour_of $cell] ne $flavour} {
+                continue
+            }
+            set_cell_flavour $cell SL
+            set after [slow_setup_slack $endpoint]
+            if {$after > $slack + 0.5 && [slacks_held]} {
+                lappend port_changes [list $cell $flavour SL $endpoint $slack $after]
+                set slack $after
+            } else {
+                set_cell_flavour $cell $flavour
+            }
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Report and database
 # -----------------------------------------------------------------------------
 
@@ -285,6 +346,11 @@ puts $report "changes (cell, flavour from, to, sinks below, ps outside the windo
 foreach change $changes {
     puts $report [format "  %s %s %s %d %.1f %.1f" {*}$change]
 }
+puts $report [format "input paths under %.1f ps at the slow corner: %d; changes (cell, flavour from, to, endpoint, ps before and after):" \
+    $port_floor $port_count]
+foreach change $port_changes {
+    puts $report [format "  %s %s %s %s %.1f %.1f" {*}$change]
+}
 puts $report [format "after the stage: range %.1f to %.1f ps, %d sinks outside the window" \
     {*}[window_of $sinks] [llength $left]]
 foreach line [lrange $left 0 49] {
@@ -298,4 +364,4 @@ dict for {scene slacks} $slacks_before {
 close $report
 
 save_stage eco
-puts "eco: [llength $changes] flavour changes, [llength $left] top sinks outside the window"
+puts "eco: [llength $changes] clock flavour changes, [llength $port_changes] on input paths, [llength $left] top sinks outside the window"
