@@ -39,15 +39,15 @@ The main figures of the block are listed below.
    Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
-   Cells per bank                71,654 synthesized, 80,834 after routing (*Sign-off runs*, section 12)
+   Cells per bank                74,558 synthesized, 84,145 after routing (*Sign-off runs*, section 20)
    Cells in the top              59,141 synthesized, 77,473 after routing (*Top cells by unit*, section 5, and *Flow runs*)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
-   Release latency               12 cycles at worst in the bench's runs, 13 in one case (section 3.2), limit 12
-   RTL                           last changed at commit 04805ba
+   Release latency               12 cycles at worst (section 3.2), limit 12
+   RTL                           last changed at commit d42e9b7
    ============================  =============================================================================
 
-The RTL was last changed at commit 04805ba. An RTL change needs a reason
+The RTL was last changed at commit d42e9b7. An RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. Both ``oqm_bank`` and
@@ -698,16 +698,21 @@ ATOMIC entry takes the engine for one more cycle.
 The 32 cores each hold one entry, so the rate is also bound by the loop of
 one core: work-add, two or three switches with their responses, DONE and the
 next work-add, which at 2.0 cycles per packet must close in 64 cycles. In
-the workload run the append pipelines start 0.35 to 0.38 operations a cycle
-and are busy about 80% of cycles, and the engines about 78%, so queueing at
-these two takes much of the loop. Two changes shortened the loop: the input
-queue issues a word in the cycle it opens, and opens a word that arrives in
-an empty queue one cycle early (section 2.3), so that the two places are no
-longer a limit of two words in four cycles; and a response competes for its
-port in the cycle it is raised (section 2.6). The workload run measures
-1.991 cycles and 2.103 switches per packet in sign-off's bench check of
-both levels (*Sign-off runs*, sections 12 and 13), which meets 2.0 with a
-margin of about 0.5%. Other seeds of the same run gave 1.965 to 1.992.
+the workload run (seed 1, in the simulator) the append pipelines start 0.35
+to 0.41 operations a cycle and the engines 0.36 to 0.43 slots, so that each
+is busy 70% to 85% of cycles, and queueing at these two takes much of the
+loop. Three changes shortened the loop. The input queue issues a word in
+the cycle it opens, and opens a word that arrives in an empty queue one
+cycle early (section 2.3), so that the two places are no longer a limit of
+two words in four cycles. A response competes for its port in the cycle it
+is raised (section 2.6). The bank's add queue takes six paid adds (section
+2.3), so that the work-add port seldom waits for the credit of one bank
+whose adds queue behind its moves and relinks, which holds every other
+bank's work-adds too. With two paid places the port's head word waited for
+a credit in 2,931 of 11,955 cycles of that run, and with six in 935. The
+workload run measures 1.943 cycles and 2.097 switches per packet in
+sign-off's bench check (*Sign-off runs*, section 20), which meets 2.0 with
+a margin of about 3%. In the simulator, seeds 1 to 11 gave 1.916 to 1.965.
 
 3.2 Release latency
 -------------------
@@ -1344,14 +1349,14 @@ placement, 2.4% at the clock tree and 1.5% at repair on global routes
 Of the block's 168,205 um2, the banks take 104,976 um2 and the top's macros
 16,341 um2, which leaves the top 46,888 um2.
 
-The measured synthesis of both levels, on the RTL of commit 04805ba, is
+The measured synthesis of both levels, on the RTL of commit d42e9b7, is
 listed below against the first estimates, with the routed layouts of the
-present build (commit bf0fbb7). Cells and registers are those of the
+present build. Cells and registers are those of the
 synthesized netlist without its SRAMs and banks, as sign-off counts them.
 Area is the standard-cell area with taps after routing, and utilization
 counts it with the macros, and for the top with the banks, over the core.
 The top's core is the L of 166,246 um2. The flow's report and sign-off
-count the 196,150 um2 rectangle around the notch instead, which gives 67.6%
+count the 196,150 um2 rectangle around the notch instead, which gives 67.5%
 for the top.
 
 .. table:: Size of both levels
@@ -1360,16 +1365,16 @@ for the top.
    Figure                      ``oqm_bank``    ``vireo_oqm``   Run
    ==========================  ==============  ==============  ======================================================
    First estimate, cells       70,000          34,000          Estimate before synthesis
-   Synthesized cells           71,654          59,141          *Sign-off runs*, section 12, and *Top cells by unit*
-   Synthesized registers       15,723          11,056          *Sign-off runs*, section 12, and *Top cells by unit*
-   Cells after routing         80,834          77,473          *Sign-off runs*, section 12, and *Flow runs*
-   Cells and taps (um2)        12,020          11,187          *Flow runs*, the bank's eco row and the top's last row
-   Utilization                 63.5%           79.7%           *Flow runs*, the bank's eco row and the top's last row
+   Synthesized cells           74,558          59,116          *Sign-off runs*, section 20, and *Top cells by unit*
+   Synthesized registers       15,966          11,056          Synthesis reports, and *Top cells by unit*
+   Cells after routing         84,145          78,088          *Flow runs*, the last row of each level
+   Cells and taps (um2)        12,378          11,053          *Flow runs*, the last row of each level
+   Utilization                 64.9%           79.6%           *Flow runs*, the last row of each level
    ==========================  ==============  ==============  ======================================================
 
 The top's own logic came out at 1.7 times its first estimate. The cells of
 its synthesized netlist are listed below by unit (*Top cells by unit*,
-section 5). Synthesis keeps the unit's name only on flops, clock gates and
+section 6). Synthesis keeps the unit's name only on flops, clock gates and
 macros, so every other gate is counted in the unit whose flops its output
 reaches first. Clock gates are counted with the other cells.
 
@@ -1378,18 +1383,18 @@ reaches first. Clock gates are counted with the other cells.
    ======================  =======  =======  =======  ======
    Unit                    Cells    Flops    Other    Share
    ======================  =======  =======  =======  ======
-   ``oqm_core_table``      19,709   4,320    15,389   33.3%
-   ``oqm_xbar``            12,361   1,220    11,141   20.9%
-   ``oqm_move_pool``       9,662    1,438    8,224    16.3%
-   ``oqm_add_tracker``     6,204    785      5,419    10.5%
-   ``oqm_egress``          2,452    631      1,821    4.1%
-   ``oqm_ctl``             2,141    523      1,618    3.6%
-   ``oqm_wa_in``           2,008    587      1,421    3.4%
-   ``oqm_cc_in``           1,669    640      1,029    2.8%
-   ``oqm_desc_store``      1,497    456      1,041    2.5%
-   ``oqm_free_fifo``       1,429    450      979      2.4%
+   ``oqm_core_table``      19,757   4,320    15,437   33.4%
+   ``oqm_xbar``            12,078   1,220    10,858   20.4%
+   ``oqm_move_pool``       10,112   1,438    8,674    17.1%
+   ``oqm_add_tracker``     6,105    785      5,320    10.3%
+   ``oqm_egress``          2,399    631      1,768    4.1%
+   ``oqm_ctl``             2,132    523      1,609    3.6%
+   ``oqm_wa_in``           1,969    587      1,382    3.3%
+   ``oqm_cc_in``           1,666    640      1,026    2.8%
+   ``oqm_desc_store``      1,476    456      1,020    2.5%
+   ``oqm_free_fifo``       1,413    450      963      2.4%
    Reset synchronizers     9        6        3        0.0%
-   Total                   59,141   11,056   48,085   100%
+   Total                   59,116   11,056   48,060   100%
    ======================  =======  =======  =======  ======
 
 The core table, crossbar, move pool and add tracker take 81% of the top.
