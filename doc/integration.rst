@@ -13,10 +13,9 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-present build, the top built by the flow of commit bf0fbb7 on the RTL of
-commit 04805ba around the bank of release 1.0 (commit 10f3b02), whose
-layout is byte for byte that of the release. A table that names its runs
-gives the build that they measured.
+present build, both levels built on the RTL of commit d42e9b7 and the top
+with the flow of commit 423128e. A table that names its runs gives the
+build that they measured.
 
 1 Placement and routing
 =======================
@@ -48,11 +47,11 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean top register arrival ``M``     550 ps              542.3   396.0   310.7
-   Earliest top register or SRAM       530 ps              525.4   386.4   299.8
-   Latest top register or SRAM         570 ps              560.2   417.8   333.5
-   Latest sink, flat, late derate      at most 650 ps      603.8   455.0   372.9
-   Flat skew, derated                  at most 120 ps      96.9    81.0    81.5
+   Mean top register arrival ``M``     550 ps              552.4   407.5   322.7
+   Earliest top register or SRAM       530 ps              542.5   392.1   303.6
+   Latest top register or SRAM         570 ps              563.5   417.8   336.5
+   Latest sink, flat, late derate      at most 650 ps      616.4   464.3   378.4
+   Flat skew, derated                  at most 120 ps      99.9    86.3    84.7
    ==================================  ==================  ======  ======  ======
 
 The first three rows are midpoints of early and late arrival from the top's
@@ -63,29 +62,30 @@ gives the same figures. Every figure rests on typical-only SRAM views.
 
 The clock arrival at each bank's clock pin, the budget that each partition
 was built for, is listed below with its measured value in each placement,
-in ps. Inside the bank the tree reaches its registers and SRAMs in 238.2 to
-258.7 ps at SS, 183.3 to 199.2 ps at TT and 151.6 to 167.9 ps at FF.
+in ps. Inside the bank the tree reaches its registers and SRAMs in 236.1 to
+263.2 ps at SS, 177.9 to 199.1 ps at TT and 146.2 to 164.3 ps at FF.
 
 .. table:: Bank clock pin arrival
 
    ===========  ==================  ======  ======  ======
    Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps      294.5   220.8   177.4
-   ``u_bank1``  300 ps ± 10 ps      300.4   218.9   170.7
-   ``u_bank2``  300 ps ± 10 ps      302.6   225.3   179.8
-   ``u_bank3``  300 ps ± 10 ps      293.3   219.8   176.6
+   ``u_bank0``  300 ps ± 10 ps      306.9   231.1   186.0
+   ``u_bank1``  300 ps ± 10 ps      306.4   223.2   174.0
+   ``u_bank2``  300 ps ± 10 ps      313.0   233.7   186.9
+   ``u_bank3``  300 ps ± 10 ps      319.3   239.2   191.8
    ===========  ==================  ======  ======  ======
 
 These figures are midpoints of early and late arrival at the top's final
-stage. The top's registers arrive 7.7 ps earlier than planned on the mean,
-and span 525.4 to 560.2 ps at SS. The earliest are the 32 registers behind
-the clock gate of the control port's counter 1, at 525.4 to 527.0 ps, up to
-4.6 ps below the planned earliest of 530 ps, and those behind counter 4's
-gate reach down to 529.6 ps. The flat run reads the same pins at 295.0,
-300.9, 303.1 and 293.9 ps at SS, with the wire to the bank's first clock
-cell. Flat skew, the figure that the specification limits, has 23.1 ps of
-margin at SS.
+stage. ``u_bank2`` and ``u_bank3`` arrive 3.0 and 9.3 ps after the end of
+their window at SS, and ``u_bank0`` and ``u_bank1`` lie inside it. The
+top's registers arrive 2.4 ps later than planned on the mean, and span
+542.5 to 563.5 ps at SS, inside the planned 530 to 570 ps. The earliest are
+the 32 registers behind the clock gate of the control port's counter 3, at
+542.5 to 543.6 ps, and the latest are boundary registers of ``u_bank0``.
+The flat run reads the bank pins at 307.4, 306.9, 313.4 and 319.8 ps at SS,
+with the wire to the bank's first clock cell. Flat skew, the figure that
+the specification limits, has 20.1 ps of margin at SS.
 
 3 Port timing
 =============
@@ -109,7 +109,7 @@ than ``M``.
    ==============  ==========================================  ==========================================
 
 ``B`` is the port's budget, and ``M`` the measured mean register arrival
-of section 2: 542.3 ps at SS, 396.0 ps at TT and 310.7 ps at FF in the
+of section 2: 552.4 ps at SS, 407.5 ps at TT and 322.7 ps at FF in the
 present build, against 550 ps planned. The block's timing views hold the
 port arcs as built, so the chip's own timing of them needs no ``M``. A chip register clocked earlier than the block's
 registers gains time into the block and loses it out of the block, and must
@@ -155,13 +155,13 @@ lengths are listed below.
    ==============  ==========  ========
    Chains          Estimate    Measured
    ==============  ==========  ========
-   0 to 23         3,250       2,620 or 2,621
+   0 to 23         3,250       2,661
    24 to 30        1,500       1,567 to 1,569
    31              100         83
    ==============  ==========  ========
 
 The measured lengths are those that the placement stage stitched in the
-present build, on the RTL of commit 04805ba.
+present build, on the RTL of commit d42e9b7.
 
 6 Power
 =======
@@ -261,8 +261,8 @@ names the section of these notes that says more.
    ``ctl_clk`` entry           M4 pin on the west edge of the short leg at y 195.4 um, with    2
                                the same drive, 26.9 ps of slew at SS
    Neighbours' clocks          Registers that face the block's ports clocked at about the      3
-                               mean register arrival ``M``, 542.3 ps at SS, 396.0 ps at TT
-                               and 310.7 ps at FF after the block's clock pin
+                               mean register arrival ``M``, 552.4 ps at SS, 407.5 ps at TT
+                               and 322.7 ps at FF after the block's clock pin
    Other inputs and outputs    Inputs driven no weaker than ``BUFx4_ASAP7_75t_R``, outputs     3
                                loaded with at most 4 fF
    ``rst_n``                   Low for at least 16 ``clk`` cycles with ``clk`` running         4

@@ -939,8 +939,8 @@ splits between the two windows the offset of the bank's own range, 222.3 to
 259.4 ps in its slow timing view, from 250 ps.
 
 Flat skew and insertion are measured on the routed and extracted layouts of
-both levels in the present build, the RTL of commit 04805ba with the top's
-flow of commit bf0fbb7 (*Sign-off runs*, section 19). The figures are listed
+both levels in the present build, the RTL of commit d42e9b7 with the top's
+flow of commit 423128e (*Sign-off runs*, section 20). The figures are listed
 below. The
 shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
@@ -951,17 +951,17 @@ section 2.
    ===============================  ==========  ==========  ==========  =======
    Figure                           SS          TT          FF          Limit
    ===============================  ==========  ==========  ==========  =======
-   Flat insertion, late derate      603.8 ps    455.0 ps    372.9 ps    650 ps
-   Flat skew, derated               96.9 ps     81.0 ps     81.5 ps     120 ps
-   Skew in each bank                47.9 ps     37.5 ps     34.0 ps     60 ps
+   Flat insertion, late derate      616.4 ps    464.3 ps    378.4 ps    650 ps
+   Flat skew, derated               99.9 ps     86.3 ps     84.7 ps     120 ps
+   Skew in each bank                56.6 ps     42.6 ps     36.2 ps     60 ps
    ===============================  ==========  ==========  ==========  =======
 
-The flat skew's ends at the slow corner are the 32 registers behind the
-clock gate of control counter 1 (485.6 ps early) and the descriptor store's
-write buffer of pair 1 (603.8 ps late); every sink of ``clk`` shares the trunk up to the hub, whose derates
-cancel. A top register farther than 150 um from the end of its bank's
-branch stays on the top's tree, and each bank pin is driven by its branch's
-last buffer, with the pads ahead of it.
+The flat skew's ends at the slow corner are slot state flops of
+``u_bank1`` (494.5 ps early) and the clock pin of ``u_bank3``'s fourth link
+table macro (616.4 ps late); every sink of ``clk`` shares the trunk up to
+the hub, whose derates cancel. A top register farther than 150 um from the
+end of its bank's branch stays on the top's tree, and each bank pin is
+driven by its branch's last buffer, with the pads ahead of it.
 
 5.3 Scan
 --------
@@ -970,7 +970,7 @@ Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
 below, with the lengths that the placement stage stitched in the present
-build, on the RTL of commit 04805ba.
+build, on the RTL of commit d42e9b7.
 The scan shift simulation traces every chain (*Equivalence, scan and reset
 checks*).
 
@@ -979,17 +979,17 @@ checks*).
    ===================  =================  ======  ===========  ================
    Scan ports           Level              Chains  Clock        Length (flops)
    ===================  =================  ======  ===========  ================
-   ``[5:0]``            ``u_bank0``        6       ``clk``      2,620 and 2,621
-   ``[11:6]``           ``u_bank1``        6       ``clk``      2,620 and 2,621
-   ``[17:12]``          ``u_bank2``        6       ``clk``      2,620 and 2,621
-   ``[23:18]``          ``u_bank3``        6       ``clk``      2,620 and 2,621
+   ``[5:0]``            ``u_bank0``        6       ``clk``      2,661
+   ``[11:6]``           ``u_bank1``        6       ``clk``      2,661
+   ``[17:12]``          ``u_bank2``        6       ``clk``      2,661
+   ``[23:18]``          ``u_bank3``        6       ``clk``      2,661
    ``[30:24]``          top                7       ``clk``      1,567 to 1,569
    ``[31]``             top                1       ``ctl_clk``  83
    ===================  =================  ======  ===========  ================
 
 Bank ``k`` takes ``scan_in`` and ``scan_out`` bits ``6k`` to ``6k + 5``. In
 the RTL the scan outputs are tied low, and the flow stitches the chains. The
-longest chain takes 2,621 shifts, 26.2 us at 100 MHz.
+longest chain takes 2,661 shifts, 26.6 us at 100 MHz.
 
 5.4 Clock gating
 ----------------
@@ -1035,7 +1035,7 @@ RVT is the primary threshold, for flops, the top's clock tree, taps and
 fill. LVT serves timing repair, pads of the top's tree and the trees behind
 late clock gates. The bank's clock tree is LVT with SLVT levels, a
 deviation described in section 5.2. SLVT is held under 25% of the cells at
-each level. The routed bank has 4.31% SLVT cells and the routed top 18.55%
+each level. The routed bank has 4.17% SLVT cells and the routed top 9.82%
 (section 7.5).
 
 6 Floorplan
@@ -1410,18 +1410,16 @@ a bank. The SRAM inputs need about 55 ps of hold (50 ps and 10%), about
 five buffers each. A bank's 464 SRAM inputs then take about
 464 x 5 x 0.058 = 135 um2, and the top's 474 about 138 um2. SLVT is held
 under 25% of cells (section 5.6). The measured figures of the routed
-layouts are listed below, the bank's as ``make measure-NAME`` read them on
-the release build (*Flat timing*, section 10) and the top's from the final
-stage's report and netlist of the present build. Areas are those of the
-cells without taps.
+layouts are listed below, as ``make measure-NAME`` read them on the present
+build. Areas are those of the cells without taps.
 
 .. table:: Hold buffers and SLVT share, routed layouts
 
    ==============  ============  ====================  ========  ===========  ========
    Level           Hold buffers  Area (um2)            Share     SLVT cells   Share
    ==============  ============  ====================  ========  ===========  ========
-   ``oqm_bank``    1,609         120.4 of 11,955.6     1.01%     3,484        4.31%
-   ``vireo_oqm``   5,143         423.7 of 11,012.0     3.85%     14,373       18.55%
+   ``oqm_bank``    1,971         157.3 of 12,313.3     1.28%     3,510        4.17%
+   ``vireo_oqm``   5,221         429.3 of 10,877.3     3.95%     7,666        9.82%
    Limit                                               under 7%               25%
    ==============  ============  ====================  ========  ===========  ========
 
