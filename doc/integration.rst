@@ -182,13 +182,13 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  269.5 mW                           *Sign-off runs*, section 19
-   Static drop, VDD                                 1.70%, bank 0.249% and top 1.45%   *Sign-off runs*, section 19
-   Static drop, VSS                                 1.52%, bank 0.255% and top 1.27%   *Sign-off runs*, section 19
+   Whole block, sustained workload                  269.1 mW                           *Sign-off runs*, section 20
+   Static drop, VDD                                 1.37%, bank 0.314% and top 1.06%   *Sign-off runs*, section 20
+   Static drop, VSS                                 1.40%, bank 0.340% and top 1.06%   *Sign-off runs*, section 20
    ===================================  ==========  =================================  =====================================
 
 Power is taken at the typical corner with the activity of the sustained
-workload, and the whole block's figure holds each bank's 49.6 mW from the
+workload, and the whole block's figure holds each bank's 50.6 mW from the
 bank's own whole run. Each SRAM draws its view's power, which is not
 characterized, plus its full-rate estimate of the *vireo-oqm specification*,
 section 4, so every figure here is an estimate. The bank's drop is

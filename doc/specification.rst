@@ -1287,7 +1287,7 @@ The drop is computed at the typical corner, so the percentage binds and the
 millivolts are for reference. Sign-off's drop check and ``make ir-layers``
 both load each SRAM with its view's power at the workload's activity plus
 its full-rate power of section 4, which the sign-off limits give as
-``macro_mw``. Both feed the top's grid with each bank's 49.6 mW from the
+``macro_mw``. Both feed the top's grid with each bank's 50.6 mW from the
 bank's whole run, and ``make ir-layers`` loads the top's cells with the
 per-instance power of the top's whole run. The drops computed so far are
 listed below. The top's figures rest on the grid of commit 2707316's flow,
@@ -1298,15 +1298,15 @@ which later builds keep.
    =====================================  =======  =======  =====  ===============================
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
-   Bank, sign-off's drop check            0.249%   0.255%   1.0%   *Sign-off runs*, sections 12 and 19
-   Top, stand-in, ``make ir-layers``      1.45%    1.27%    1.5%   *Sign-off runs*, section 19
-   Sum of the bank and the stand-in       1.70%    1.52%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 and 19
+   Bank, sign-off's drop check            0.314%   0.340%   1.0%   *Sign-off runs*, section 20
+   Top, stand-in, ``make ir-layers``      1.06%    1.06%    1.5%   *Sign-off runs*, section 20
+   Sum of the bank and the stand-in       1.37%    1.40%    2.5%
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 to 20
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 
-The bank's figures are 1.74 mV and 1.78 mV, both at the root buffer of its
-clock tree. Sign-off's check of the top feeds each bank's current into the
+The bank's figures are 2.20 mV and 2.38 mV, both at a leaf buffer of its
+clock tree (``clkbuf_leaf_107_clk``). Sign-off's check of the top feeds each bank's current into the
 top's grid at one row, the midpoints of the bank's M5 supply pins, and
 reads its worst drop at ``u_bank3``'s row (20.8 mV and 19.1 mV). That miss
 stays open as a fault of the tool. ``make ir-layers``, which lets the
