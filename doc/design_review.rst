@@ -500,8 +500,9 @@ The findings below came after the RTL was frozen at commit ad5c1a0: RF-01
 from the mutants check of the bank, RF-02 from the top bench run at seeds
 other than sign-off's, RF-03 from the survivors of the top's mutants check
 in the release run, RF-04 and RF-05 from the latency study of the
-repaired RTL (commit 04805ba), and RF-06 from flat timing of the build of
-commit d42e9b7. None has a row in signoff/pending.
+repaired RTL (commit 04805ba), and RF-06 and RF-07 from flat timing and the
+clock report of the build of commit d42e9b7. None has a row in
+signoff/pending.
 
 .. table:: Findings after RTL freeze
 
@@ -568,4 +569,14 @@ commit d42e9b7. None has a row in signoff/pending.
    |        | early and late spread. The bank's own    |          |                                          |                          |             |
    |        | timing and sign-off read positive slack  |          |                                          |                          |             |
    |        | there.                                   |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-07  | The routed top of the build of d42e9b7   | low      | None in this build. Flat insertion       | Clock report of the      | Open        |
+   |        | brings the clock to u_bank2's pin at     |          | (616.4 ps against 650) and flat skew     | top's final stage; flat  |             |
+   |        | 313.0 ps and to u_bank3's at 319.3 ps at |          | (99.9 ps against 120) meet their limits, | timing                   |             |
+   |        | the slow corner, past the planned window |          | and the banks' timing models carry the   |                          |             |
+   |        | of 300 ps +/- 10 ps (specification,      |          | real arrival into the top's sign-off. A  |                          |             |
+   |        | section 5.2); u_bank0 and u_bank1 arrive |          | mend would pad the pins on routed        |                          |             |
+   |        | at 306.9 and 306.4 ps. The clock stage   |          | parasitics in the eco stage.             |                          |             |
+   |        | aims the pins within the window on       |          |                                          |                          |             |
+   |        | placement estimates.                     |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
