@@ -40,7 +40,7 @@ The main figures of the block are listed below.
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
    Cells per bank                74,558 synthesized, 84,145 after routing (*Sign-off runs*, section 20)
-   Cells in the top              59,141 synthesized, 77,473 after routing (*Top cells by unit*, section 5, and *Flow runs*)
+   Cells in the top              59,116 synthesized, 78,088 after routing (*Top cells by unit*, section 6, and *Flow runs*)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               12 cycles at worst (section 3.2), limit 12
