@@ -155,7 +155,7 @@ in both modes at the slow, typical and fast corners.
    Same, one clock cell in LVT (eco)              final      +23.7    0.0         +13.9     0         0     10,837      67.4%
    Clock mended at its causes (release 1.0)       final      +15.4    0.0         +14.5     0         0     10,763      67.3%
    Repairs of 04805ba, port nets kept (bf0fbb7)    final      +9.9     0.0         +12.0     0         0     11,187      67.6%
-   Bank of 8e1f02e, eco stage stopped (ODB-0368)  route      -3.9     -5.1        +12.2     0         0     11,509      67.7%
+   Bank of 8e1f02e, eco stage stopped             route      -3.9     -5.1        +12.2     0         0     11,509      67.7%
    Bank of 1edb85f, relays on long gate feeds     final      +6.9     0.0         +4.6      0         0     11,411      67.7%
    Bank of d42e9b7, 78,088 cells                  final      +16.1    0.0         +12.6     0         0     11,053      67.5%
    =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
