@@ -151,6 +151,16 @@ module oqm_bank_hol #(
   assign relink_ok = ({1'b0, relink_count} + {1'b0, second_valid & second_local}) < 3'd2;
   assign grant_ok  = (grants != 2'd0) | mo_gnt;
 
+  // Search results and the starts taken from them. The searches' start
+  // points follow a start a cycle later, from first_slot, to keep the late
+  // start decision off their enables.
+  reg  [9:0] found_slot;
+  reg  [9:0] remote_slot;
+  wire       found_go;
+  wire       remote_go;
+  reg        found_taken;
+  reg        remote_taken;
+
   // ---------------------------------------------------------------------------
   // Work search over the slots
   // ---------------------------------------------------------------------------
@@ -177,42 +187,64 @@ module oqm_bank_hol #(
     end
   endgenerate
 
-  // Each group gives its lowest working slot together with what that slot
-  // asks for, so that a start needs no second read of the slot flops.
+  // Each group gives a working slot together with what that slot asks for,
+  // so that a start needs no second read of the slot flops. The search in a
+  // group starts after the slot it last gave: a relink keeps its slot, and
+  // with the lowest slot first a few relinking heads starved the rest.
   genvar g;
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : group
       wire [31:0] bits;
-      reg  [31:0] lowest;
+      wire [31:0] ahead;
+      reg  [4:0]  start;
+      reg  [31:0] chosen;
       reg  [4:0]  index;
 
-      assign bits = work_padded[32*g +: 32];
+      assign bits  = work_padded[32*g +: 32];
+      assign ahead = bits & ~((32'd1 << start) - 32'd1);
 
       always @* begin : search
         integer k;
-        reg seen;
-        seen   = 1'b0;
-        index  = 5'd0;
-        lowest = 32'd0;
+        reg        seen;
+        reg        seen_ahead;
+        reg [31:0] lowest;
+        reg [31:0] lowest_ahead;
+        reg [4:0]  index_any;
+        reg [4:0]  index_ahead;
+        seen         = 1'b0;
+        seen_ahead   = 1'b0;
+        lowest       = 32'd0;
+        lowest_ahead = 32'd0;
+        index_any    = 5'd0;
+        index_ahead  = 5'd0;
         for (k = 0; k < 32; k = k + 1) begin
-          lowest[k] = bits[k] & ~seen;
-          seen      = seen | bits[k];
-          index     = index | ({5{lowest[k]}} & k[4:0]);
+          lowest[k]       = bits[k] & ~seen;
+          lowest_ahead[k] = ahead[k] & ~seen_ahead;
+          seen            = seen | bits[k];
+          seen_ahead      = seen_ahead | ahead[k];
+          index_any       = index_any | ({5{lowest[k]}} & k[4:0]);
+          index_ahead     = index_ahead | ({5{lowest_ahead[k]}} & k[4:0]);
         end
+        chosen = seen_ahead ? lowest_ahead : lowest;
+        index  = seen_ahead ? index_ahead : index_any;
       end
 
       always @(posedge clk) begin
         if (rst) begin
           work_any[g] <= 1'b0;
+          start       <= 5'd0;
         end else begin
           work_any[g] <= |bits;
+          if (found_taken && first_slot[9:5] == g) begin
+            start <= first_slot[4:0] + 5'd1;
+          end
         end
       end
 
       always @(posedge clk) begin
         work_first[5*g +: 5] <= index;
-        work_kind[2*g]       <= |(lowest & done_padded[32*g +: 32]);
-        work_kind[2*g+1]     <= |(lowest & switch_padded[32*g +: 32]);
+        work_kind[2*g]       <= |(chosen & done_padded[32*g +: 32]);
+        work_kind[2*g+1]     <= |(chosen & switch_padded[32*g +: 32]);
       end
     end
   endgenerate
@@ -243,7 +275,6 @@ module oqm_bank_hol #(
   assign pick = upper_found ? pick_upper : pick_any;
 
   reg        found_valid;
-  reg  [9:0] found_slot;
   reg        found_done;
   reg        found_switch;
   wire [9:0] found_next;
@@ -271,6 +302,7 @@ module oqm_bank_hol #(
   // These heads are searched apart, whether or not a grant is held, so that a
   // grant starts one at once. Slots are taken in 32 classes of equal low five
   // bits, in turn, so that neighbouring slots fall in different classes.
+  // Within a class the search starts after the group it last gave.
   wire [31:0]  remote_class;
   reg  [31:0]  class_any;
   reg  [159:0] class_group;
@@ -279,6 +311,7 @@ module oqm_bank_hol #(
   generate
     for (k = 0; k < 32; k = k + 1) begin : remote_slots
       wire [GROUPS-1:0] column;
+      reg  [4:0]        start;
       reg  [4:0]        first;
 
       for (g = 0; g < GROUPS; g = g + 1) begin : row
@@ -289,19 +322,33 @@ module oqm_bank_hol #(
 
       always @* begin : search
         integer n;
-        first = 5'd0;
+        reg [4:0] first_any;
+        reg [4:0] first_ahead;
+        reg       ahead_found;
+        first_any   = 5'd0;
+        first_ahead = 5'd0;
+        ahead_found = 1'b0;
         for (n = GROUPS - 1; n >= 0; n = n - 1) begin
           if (column[n]) begin
-            first = n[4:0];
+            first_any = n[4:0];
+          end
+          if (column[n] && n >= start) begin
+            first_ahead = n[4:0];
+            ahead_found = 1'b1;
           end
         end
+        first = ahead_found ? first_ahead : first_any;
       end
 
       always @(posedge clk) begin
         if (rst) begin
           class_any[k] <= 1'b0;
+          start        <= 5'd0;
         end else begin
           class_any[k] <= remote_class[k];
+          if (remote_taken && first_slot[4:0] == k) begin
+            start <= first_slot[9:5] + 5'd1;
+          end
         end
       end
 
@@ -336,7 +383,6 @@ module oqm_bank_hol #(
   assign class_pick = class_upper_found ? class_upper : class_lowest;
 
   reg        remote_valid;
-  reg  [9:0] remote_slot;
   wire [9:0] remote_next;
 
   assign remote_next = {class_group[5*class_pick +: 5], class_pick};
@@ -617,8 +663,6 @@ module oqm_bank_hol #(
   wire [11:0] fast_desc;
   wire        fast_go;
   wire        chain_go;
-  wire        remote_go;
-  wire        found_go;
   wire        grant_use;
 
   // A DONE mark whose slot is head goes at once, ahead of a chained
@@ -757,6 +801,16 @@ module oqm_bank_hol #(
     if (held_load) begin
       held_slot  <= mark_slot;
       held_xbank <= mark_xbank;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      found_taken  <= 1'b0;
+      remote_taken <= 1'b0;
+    end else begin
+      found_taken  <= found_go;
+      remote_taken <= remote_go;
     end
   end
 
