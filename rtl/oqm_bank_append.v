@@ -610,17 +610,25 @@ module oqm_bank_append (
   genvar n;
   generate
     for (n = 0; n < 32; n = n + 1) begin : group
-      wire up;
-      wire down;
+      wire        up;
+      wire        down;
+      wire [10:0] more;
+      wire [10:0] less;
 
       assign up   = join_overflow & (second_set[7:3] == n);
       assign down = overflow_leave & (overflow_group == n);
 
+      // Counts made ahead, as for the overflow count
+      assign more = group_count[n] + 11'd1;
+      assign less = group_count[n] - 11'd1;
+
       always @(posedge clk) begin
         if (rst) begin
           group_count[n] <= 11'd0;
-        end else begin
-          group_count[n] <= group_count[n] + {10'd0, up} - {10'd0, down};
+        end else if (up && !down) begin
+          group_count[n] <= more;
+        end else if (down && !up) begin
+          group_count[n] <= less;
         end
       end
     end
