@@ -296,13 +296,15 @@ estimate_parasitics -placement
 # latest register by the slew at the pin. The bank pins aim at 300 ps and all
 # registers at 550 ps. Where the middle of the bank's own range differs from
 # 250 ps, the difference is split between the two, so that the banks'
-# registers and the top's arrive together.
+# registers and the top's arrive together. A pin aims no later than 300 ps,
+# because routing brought the pins 3 to 13 ps later than this stage's
+# estimate; the eco stage centres them on the routed wires.
 
 set bank_liberty [lsearch -inline -glob $::env(LIB_FILES) */oqm_bank.lib]
 set pin_slew     [get_property [get_pins [lindex $bank_names 0]/clk] slew_max_rise]
 lassign [clock_tree_path $bank_liberty clk $pin_slew] bank_min bank_max
 set bank_inside  [expr {($bank_min + $bank_max) / 2}]
-set pin_target   [expr {min(max(300.0 + (550.0 - 300.0 - $bank_inside) / 2, 292.0), 308.0)}]
+set pin_target   [expr {min(max(300.0 + (550.0 - 300.0 - $bank_inside) / 2, 292.0), 300.0)}]
 set flop_target  [expr {min(max($pin_target + $bank_inside, 535.0), 565.0)}]
 puts [format "bank inside %.1f to %.1f ps at a slew of %.1f ps: pins at %.1f ps, registers at %.1f ps" \
     $bank_min $bank_max $pin_slew $pin_target $flop_target]

@@ -17,7 +17,9 @@
 #   - the clock cells above a late group, nearest the group first, take
 #     faster flavours while the group is late;
 #   - the leaf buffer of an early register, or failing that the buffer
-#     ahead of it, takes a slower flavour while the register is early.
+#     ahead of it, takes a slower flavour while the register is early;
+#   - the buffers that drive a bank's clock pin alone step towards 300 ps;
+#   - cells of input port paths under 35 ps take SLVT.
 # A change is kept only if the sinks below the cell come nearer the window
 # and none leaves it, and the worst setup and hold slack of every scene stay
 # at or above the lesser of their value before the stage and a floor of 12 ps.
@@ -265,6 +267,98 @@ foreach pin $early {
 }
 
 # -----------------------------------------------------------------------------
+# Bank clock pins
+# -----------------------------------------------------------------------------
+# The clock stage aims each bank's clock pin on placement estimates, and
+# routing brings it 3 to 13 ps later, past the window of 300 +/- 10 ps at
+# worst. On the routed wires the buffers that drive one pin alone (the
+# branch's end and its pads) step flavour, one step at a time and the best
+# step that holds the slacks first, while the pin comes nearer 300 ps. These
+# are clock stage cells, so each is freed for the swap and kept again.
+set pin_centre 300.0
+set pin_window 10.0
+set pin_changes {}
+set pin_before [dict create]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "oqm_bank"} {
+        lappend banks [$inst getName]
+    }
+}
+set banks [lsort $banks]
+
+proc pin_arrival_middle {bank} {
+    lassign [slow_arrival $bank/clk] early late
+    expr {($early + $late) / 2}
+}
+
+# Cells from the pin back to the first net that feeds anything else
+proc pin_chain {bank} {
+    set chain {}
+    set cell [driver_of $bank/clk]
+    while {$cell ne "" && [get_property [get_cells $cell] is_buffer]} {
+        lappend chain $cell
+        set input [clock_input $cell]
+        set loads [get_pins -quiet -of_objects [[get_pins $input] net] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set cell [driver_of $input]
+    }
+    return $chain
+}
+
+proc set_clock_cell_flavour {cell flavour} {
+    set inst [[ord::get_db_block] findInst $cell]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set_flavour [list $inst] $flavour
+    $inst setDoNotTouch $kept
+}
+
+foreach bank $banks {
+    set arrival [pin_arrival_middle $bank]
+    dict set pin_before $bank $arrival
+    set chain [pin_chain $bank]
+    if {![llength $chain]} {
+        error "eco: no buffer drives $bank/clk"
+    }
+    set direction [expr {$arrival > $pin_centre ? "faster" : "slower"}]
+    set steps [dict create {*}[set ${direction}_flavour]]
+    while {abs($arrival - $pin_centre) > 1.0} {
+        set steps_found {}
+        foreach cell $chain {
+            set from [flavour_of $cell]
+            if {![dict exists $steps $from]} {
+                continue
+            }
+            set to [dict get $steps $from]
+            set_clock_cell_flavour $cell $to
+            set found [pin_arrival_middle $bank]
+            set_clock_cell_flavour $cell $from
+            if {abs($found - $pin_centre) < abs($arrival - $pin_centre) - 0.05} {
+                lappend steps_found [list [expr {abs($found - $pin_centre)}] $cell $from $to $found]
+            }
+        }
+        set taken 0
+        foreach step [lsort -real -index 0 $steps_found] {
+            lassign $step distance cell from to found
+            set_clock_cell_flavour $cell $to
+            if {[slacks_held]} {
+                lappend pin_changes [list $bank $cell $from $to $arrival $found]
+                set arrival $found
+                set taken 1
+                break
+            }
+            set_clock_cell_flavour $cell $from
+        }
+        if {!$taken} {
+            break
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Input port paths
 # -----------------------------------------------------------------------------
 # Sign-off counts the port budgets from a register at the mean clock arrival
@@ -356,6 +450,19 @@ puts $report [format "after the stage: range %.1f to %.1f ps, %d sinks outside t
 foreach line [lrange $left 0 49] {
     puts $report "  $line"
 }
+puts $report [format "bank clock pins at the slow corner, window %.1f +/- %.1f ps; changes (bank, cell, flavour from, to, ps before and after):" \
+    $pin_centre $pin_window]
+foreach change $pin_changes {
+    puts $report [format "  %s %s %s %s %.1f %.1f" {*}$change]
+}
+set pins_outside 0
+foreach bank $banks {
+    set arrival [pin_arrival_middle $bank]
+    if {abs($arrival - $pin_centre) > $pin_window} {
+        incr pins_outside
+    }
+    puts $report [format "  %s pin %.1f ps, was %.1f ps" $bank $arrival [dict get $pin_before $bank]]
+}
 puts $report "worst slack by scene, setup and hold, before and after:"
 set slacks_after [scene_slacks]
 dict for {scene slacks} $slacks_before {
@@ -364,4 +471,4 @@ dict for {scene slacks} $slacks_before {
 close $report
 
 save_stage eco
-puts "eco: [llength $changes] clock flavour changes, [llength $port_changes] on input paths, [llength $left] top sinks outside the window"
+puts "eco: [llength $changes] clock flavour changes, [llength $port_changes] on input paths, [llength $pin_changes] at bank pins, [llength $left] top sinks outside the window, $pins_outside bank pins outside theirs"
