@@ -188,9 +188,11 @@ module oqm_bank_hol #(
   endgenerate
 
   // Each group gives a working slot together with what that slot asks for,
-  // so that a start needs no second read of the slot flops. The search in a
-  // group starts after the slot it last gave: a relink keeps its slot, and
-  // with the lowest slot first a few relinking heads starved the rest.
+  // so that a start needs no second read of the slot flops. A relink keeps
+  // its slot, so a search from the lowest slot let a few relinking heads
+  // starve the rest of their group. The search in a group therefore starts
+  // after the slot the group last gave. A group with no work from there
+  // shows none for a cycle and starts again from its lowest slot.
   genvar g;
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : group
@@ -205,28 +207,15 @@ module oqm_bank_hol #(
 
       always @* begin : search
         integer k;
-        reg        seen;
-        reg        seen_ahead;
-        reg [31:0] lowest;
-        reg [31:0] lowest_ahead;
-        reg [4:0]  index_any;
-        reg [4:0]  index_ahead;
-        seen         = 1'b0;
-        seen_ahead   = 1'b0;
-        lowest       = 32'd0;
-        lowest_ahead = 32'd0;
-        index_any    = 5'd0;
-        index_ahead  = 5'd0;
+        reg seen;
+        seen   = 1'b0;
+        index  = 5'd0;
+        chosen = 32'd0;
         for (k = 0; k < 32; k = k + 1) begin
-          lowest[k]       = bits[k] & ~seen;
-          lowest_ahead[k] = ahead[k] & ~seen_ahead;
-          seen            = seen | bits[k];
-          seen_ahead      = seen_ahead | ahead[k];
-          index_any       = index_any | ({5{lowest[k]}} & k[4:0]);
-          index_ahead     = index_ahead | ({5{lowest_ahead[k]}} & k[4:0]);
+          chosen[k] = ahead[k] & ~seen;
+          seen      = seen | ahead[k];
+          index     = index | ({5{chosen[k]}} & k[4:0]);
         end
-        chosen = seen_ahead ? lowest_ahead : lowest;
-        index  = seen_ahead ? index_ahead : index_any;
       end
 
       always @(posedge clk) begin
@@ -234,9 +223,11 @@ module oqm_bank_hol #(
           work_any[g] <= 1'b0;
           start       <= 5'd0;
         end else begin
-          work_any[g] <= |bits;
+          work_any[g] <= |ahead;
           if (found_taken && first_slot[9:5] == g) begin
             start <= first_slot[4:0] + 5'd1;
+          end else if (!(|ahead)) begin
+            start <= 5'd0;
           end
         end
       end
@@ -302,53 +293,46 @@ module oqm_bank_hol #(
   // These heads are searched apart, whether or not a grant is held, so that a
   // grant starts one at once. Slots are taken in 32 classes of equal low five
   // bits, in turn, so that neighbouring slots fall in different classes.
-  // Within a class the search starts after the group it last gave.
-  wire [31:0]  remote_class;
-  reg  [31:0]  class_any;
-  reg  [159:0] class_group;
+  // Within a class the lowest group wins, among the groups from the one after
+  // the last start's group up. With no such head in any class the search
+  // shows none for a cycle and takes every group again.
+  reg  [4:0]        remote_start;
+  wire [GROUPS-1:0] group_open;
+  wire [31:0]       remote_class;
+  reg  [31:0]       class_any;
+  reg  [159:0]      class_group;
 
   genvar k;
   generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : open
+      assign group_open[g] = (g >= remote_start);
+    end
+
     for (k = 0; k < 32; k = k + 1) begin : remote_slots
       wire [GROUPS-1:0] column;
-      reg  [4:0]        start;
       reg  [4:0]        first;
 
       for (g = 0; g < GROUPS; g = g + 1) begin : row
-        assign column[g] = remote_padded[32*g + k];
+        assign column[g] = remote_padded[32*g + k] & group_open[g];
       end
 
       assign remote_class[k] = |column;
 
       always @* begin : search
         integer n;
-        reg [4:0] first_any;
-        reg [4:0] first_ahead;
-        reg       ahead_found;
-        first_any   = 5'd0;
-        first_ahead = 5'd0;
-        ahead_found = 1'b0;
+        first = 5'd0;
         for (n = GROUPS - 1; n >= 0; n = n - 1) begin
           if (column[n]) begin
-            first_any = n[4:0];
-          end
-          if (column[n] && n >= start) begin
-            first_ahead = n[4:0];
-            ahead_found = 1'b1;
+            first = n[4:0];
           end
         end
-        first = ahead_found ? first_ahead : first_any;
       end
 
       always @(posedge clk) begin
         if (rst) begin
           class_any[k] <= 1'b0;
-          start        <= 5'd0;
         end else begin
           class_any[k] <= remote_class[k];
-          if (remote_taken && first_slot[4:0] == k) begin
-            start <= first_slot[9:5] + 5'd1;
-          end
         end
       end
 
@@ -357,6 +341,16 @@ module oqm_bank_hol #(
       end
     end
   endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      remote_start <= 5'd0;
+    end else if (remote_taken) begin
+      remote_start <= first_slot[9:5] + 5'd1;
+    end else if (!(|remote_class)) begin
+      remote_start <= 5'd0;
+    end
+  end
 
   reg  [4:0] remote_rotate;
   reg  [4:0] class_upper;
