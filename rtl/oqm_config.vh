@@ -6,5 +6,5 @@
 // the hardened bank is instantiated without a parameter override. Define it on
 // the command line to build another size, from 384 to 1,024.
 `ifndef OQM_ENTRIES_PER_BANK
-`define OQM_ENTRIES_PER_BANK 832
+`define OQM_ENTRIES_PER_BANK 800
 `endif

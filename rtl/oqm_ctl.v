@@ -3,7 +3,7 @@
 // =============================================================================
 
 module oqm_ctl #(
-  parameter ENTRIES_PER_BANK = 832
+  parameter ENTRIES_PER_BANK = 800
 ) (
   input  wire        clk,
   input  wire        rst,

@@ -10,8 +10,8 @@ read_netlist $::env(STAGE_INPUT)
 # -----------------------------------------------------------------------------
 # Die and rows
 # -----------------------------------------------------------------------------
-# The outline is sized for 64% utilization after routing at 832 entries, as
-# the run record Bank outline derives. Its width is a multiple of the site
+# The outline is sized for 64% utilization, as the run record Bank outline
+# derives, and holds 800 entries. Its width is a multiple of the site
 # (0.054 um) and of the M5 pitch (0.048 um), its height of the row (0.27 um).
 # The core keeps four rows clear inside the die, so the M5 straps end short
 # of the pins on the north edge.

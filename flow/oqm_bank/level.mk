@@ -16,7 +16,7 @@ oqm_bank.defines        = OQM_ENTRIES_PER_BANK=$(OQM_BANK_ENTRIES)
 # Slots of each bank, for the bank and the top alike. Synthesis overrides the
 # default of the RTL's header with it, so the two must agree before a netlist
 # is proved against the RTL.
-OQM_BANK_ENTRIES ?= 832
+OQM_BANK_ENTRIES ?= 800
 
 # Flops map to DFFHQN, whose scan twin is SDFH. Scan flops and clock gates come
 # from the flow and the RTL, never from synthesis.
