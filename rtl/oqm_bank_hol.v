@@ -291,101 +291,88 @@ module oqm_bank_hol #(
   // ---------------------------------------------------------------------------
 
   // These heads are searched apart, whether or not a grant is held, so that a
-  // grant starts one at once. Slots are taken in 32 classes of equal low five
-  // bits, in turn, so that neighbouring slots fall in different classes.
-  // Within a class the lowest group wins, among the groups from the one after
-  // the last start's group up. With no such head in any class the search
-  // shows none for a cycle and takes every group again.
-  reg  [4:0]        remote_start;
-  wire [GROUPS-1:0] group_open;
-  wire [31:0]       remote_class;
-  reg  [31:0]       class_any;
-  reg  [159:0]      class_group;
+  // grant starts one at once. The search is built as the work search: each
+  // group gives one head from the slot after the one it last gave, and a
+  // round robin turns over the groups. A group with no head from there shows
+  // none for a cycle and starts again from its lowest slot.
+  reg  [GROUPS-1:0]   remote_any;
+  reg  [GROUPS*5-1:0] remote_first;
 
-  genvar k;
   generate
-    for (g = 0; g < GROUPS; g = g + 1) begin : open
-      assign group_open[g] = (g >= remote_start);
-    end
+    for (g = 0; g < GROUPS; g = g + 1) begin : remote_group
+      wire [31:0] bits;
+      wire [31:0] ahead;
+      reg  [4:0]  start;
+      reg  [4:0]  index;
 
-    for (k = 0; k < 32; k = k + 1) begin : remote_slots
-      wire [GROUPS-1:0] column;
-      reg  [4:0]        first;
-
-      for (g = 0; g < GROUPS; g = g + 1) begin : row
-        assign column[g] = remote_padded[32*g + k] & group_open[g];
-      end
-
-      assign remote_class[k] = |column;
+      assign bits  = remote_padded[32*g +: 32];
+      assign ahead = bits & ~((32'd1 << start) - 32'd1);
 
       always @* begin : search
-        integer n;
-        first = 5'd0;
-        for (n = GROUPS - 1; n >= 0; n = n - 1) begin
-          if (column[n]) begin
-            first = n[4:0];
-          end
+        integer k;
+        reg seen;
+        seen  = 1'b0;
+        index = 5'd0;
+        for (k = 0; k < 32; k = k + 1) begin
+          index = index | ({5{ahead[k] & ~seen}} & k[4:0]);
+          seen  = seen | ahead[k];
         end
       end
 
       always @(posedge clk) begin
         if (rst) begin
-          class_any[k] <= 1'b0;
+          remote_any[g] <= 1'b0;
+          start         <= 5'd0;
         end else begin
-          class_any[k] <= remote_class[k];
+          remote_any[g] <= |ahead;
+          if (remote_taken && first_slot[9:5] == g) begin
+            start <= first_slot[4:0] + 5'd1;
+          end else if (!(|ahead)) begin
+            start <= 5'd0;
+          end
         end
       end
 
       always @(posedge clk) begin
-        class_group[5*k +: 5] <= first;
+        remote_first[5*g +: 5] <= index;
       end
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (rst) begin
-      remote_start <= 5'd0;
-    end else if (remote_taken) begin
-      remote_start <= first_slot[9:5] + 5'd1;
-    end else if (!(|remote_class)) begin
-      remote_start <= 5'd0;
-    end
-  end
-
   reg  [4:0] remote_rotate;
-  reg  [4:0] class_upper;
-  reg  [4:0] class_lowest;
-  reg        class_upper_found;
-  wire [4:0] class_pick;
+  reg  [4:0] remote_upper;
+  reg  [4:0] remote_lowest;
+  reg        remote_upper_found;
+  wire [4:0] remote_pick;
 
-  always @* begin : choose_class
+  always @* begin : choose_remote
     integer n;
-    class_upper       = 5'd0;
-    class_lowest      = 5'd0;
-    class_upper_found = 1'b0;
-    for (n = 31; n >= 0; n = n - 1) begin
-      if (class_any[n]) begin
-        class_lowest = n[4:0];
+    remote_upper       = 5'd0;
+    remote_lowest      = 5'd0;
+    remote_upper_found = 1'b0;
+    for (n = GROUPS - 1; n >= 0; n = n - 1) begin
+      if (remote_any[n]) begin
+        remote_lowest = n[4:0];
       end
-      if (class_any[n] && n >= remote_rotate) begin
-        class_upper       = n[4:0];
-        class_upper_found = 1'b1;
+      if (remote_any[n] && n >= remote_rotate) begin
+        remote_upper       = n[4:0];
+        remote_upper_found = 1'b1;
       end
     end
   end
 
-  assign class_pick = class_upper_found ? class_upper : class_lowest;
+  assign remote_pick = remote_upper_found ? remote_upper : remote_lowest;
 
   reg        remote_valid;
   wire [9:0] remote_next;
 
-  assign remote_next = {class_group[5*class_pick +: 5], class_pick};
+  assign remote_next = {remote_pick, remote_first[5*remote_pick +: 5]};
 
   always @(posedge clk) begin
     if (rst) begin
       remote_valid <= 1'b0;
     end else begin
-      remote_valid <= |class_any;
+      remote_valid <= |remote_any;
     end
   end
 
@@ -666,13 +653,16 @@ module oqm_bank_hol #(
   // left to the chain and the search. A SWITCH mark whose slot is head goes
   // at once too when its grant or relink place is there, after a chain. One
   // that cannot is held here and goes ahead of later marks, and a further
-  // one that cannot go is left to the searches. Searches see the same
-  // grants and relink places, so they never take a held slot first. A move
-  // out with a grant goes ahead of other work found by the search.
+  // one that cannot go is left to the searches. The search sees the same
+  // relink places, so it never takes a held relink first. A grant goes to a
+  // head that the search of leaving heads found ahead of a mark, since marks
+  // that came at each response took every grant under a storm of moves out
+  // and left the heads in the search waiting. A held mark whose slot that
+  // search starts is dropped.
   assign engine_free = ~first_valid;
   assign mark_ok     = mark_done & mark_head & credit_ok;
-  assign held_ok     = held_valid & (held_xbank ? grant_ok : relink_ok);
-  assign switch_ok   = mark_switch & mark_head & (mark_xbank ? grant_ok : relink_ok);
+  assign held_ok     = held_valid & (held_xbank ? grant_ok & ~remote_ready : relink_ok);
+  assign switch_ok   = mark_switch & mark_head & (mark_xbank ? grant_ok & ~remote_ready : relink_ok);
   assign late_go     = engine_free & late_valid & credit_ok;
   assign fast_slot   = late_valid ? late_slot : mark_slot;
   assign fast_desc   = late_valid ? late_desc : mark_desc;
@@ -787,7 +777,7 @@ module oqm_bank_hol #(
     if (rst) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= (held_valid & ~held_go) | held_load;
+      held_valid <= (held_valid & ~held_go & ~(remote_go & (remote_slot == held_slot))) | held_load;
     end
   end
 
@@ -820,7 +810,7 @@ module oqm_bank_hol #(
     if (rst) begin
       remote_rotate <= 5'd0;
     end else if (remote_go) begin
-      remote_rotate <= remote_slot[4:0] + 5'd1;
+      remote_rotate <= remote_slot[9:5] + 5'd1;
     end
   end
 
