@@ -234,6 +234,20 @@ module vireo_oqm_tb;
   real          figure_cpp;
   real          figure_spp;
 
+  // switch storm
+  bit           storm_watch;
+  int           storm_bank;
+  int           storm_cores;
+  int           storm_gap;
+  longint       storm_end;
+  int           storm_state[CORES];
+  longint       storm_ready_at[CORES];
+  longint       storm_asked[CORES];
+  int           storm_answers[CORES];
+  longint       storm_longest[CORES];
+  bit [21:0]    storm_serial;
+  bit [31:0]    storm_random;
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -423,6 +437,10 @@ module vireo_oqm_tb;
     end
     if (judge && ready_checked && cc_ready !== 8'hff)
       fail($sformatf("core port (3.3): ccN_ready %02h outside reset", cc_ready));
+
+    // switch storm cores, before the ports are driven
+    if (judge && storm_watch)
+      storm_step(edge_now);
 
     // drive the inputs for the coming edge
     drive_inputs(edge_now);
@@ -2154,6 +2172,186 @@ module vireo_oqm_tb;
     ordering_untagged_same_tag();
     ordering_responses();
     drain(3000);
+
+    // SWITCH storms, as in switch_storm
+    switch_storm_cases();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // switch_storm: every core of one bank switching its lone head
+  // ==========================================================================
+
+  localparam int STORM_IDLE    = 0;
+  localparam int STORM_QUEUED  = 1;
+  localparam int STORM_ASKED   = 2;
+  localparam int STORM_BOUND   = 1000;     // longest wait for a response, cycles
+  localparam int STORM_ANSWERS = 3;        // fewest responses of a core in a storm
+
+  // The choices of the storm are made in the clk process, whose random
+  // numbers do not follow +seed, so they come from a state seeded by the run.
+  function automatic int storm_draw(int range);
+    storm_random ^= storm_random << 13;
+    storm_random ^= storm_random >> 17;
+    storm_random ^= storm_random << 5;
+    return int'(storm_random % range);
+  endfunction
+
+  // A new tag each time, so that no two entries share a flow
+  function automatic bit [31:0] storm_tag(int bank);
+    storm_serial++;
+    return tag_aimed(bank, 8 + storm_draw(240), {storm_serial, 10'd0});
+  endfunction
+
+  function automatic void storm_note(int c, longint wait_edges, bit answered);
+    if (wait_edges > storm_longest[c])
+      storm_longest[c] = wait_edges;
+    if (wait_edges > STORM_BOUND)
+      fail($sformatf("switch storm: core %0d of bank %0d %0s after %0d cycles for its SWITCH response, bound %0d",
+                     c, storm_bank, answered ? "answered" : "still waiting", wait_edges, STORM_BOUND));
+  endfunction
+
+  // Each storm core sends its next SWITCH at the edge of its response, or a
+  // gap later. The response is read before the ports are driven, because a
+  // request at the edge of the response is taken as arriving after it.
+  function automatic void storm_step(longint edge_now);
+    int        k;
+    int        eid;
+    int        kind;
+    bit [31:0] tag;
+
+    // messages name the coming edge
+    model.now = edge_now;
+
+    for (int c = 0; c < storm_cores; c++) begin
+      k = c / 4;
+
+      // taken by the port
+      if (storm_state[c] == STORM_QUEUED && !core_req_valid[c]) begin
+        storm_state[c] = STORM_ASKED;
+        storm_asked[c] = core_req_edge[c];
+      end
+
+      // response at the coming edge
+      if (storm_state[c] == STORM_ASKED && cc_rsp_valid[k] === 1'b1 && int'(cc_rsp_core[k]) == c % 4) begin
+        storm_note(c, edge_now - storm_asked[c], 1);
+        if (edge_now < storm_end)
+          storm_answers[c]++;
+        storm_state[c] = STORM_IDLE;
+        storm_ready_at[c] = edge_now + storm_gap;
+      end
+
+      // next SWITCH: a move to another tag of the bank, or a retype in place
+      if (storm_state[c] == STORM_IDLE && edge_now < storm_end) begin
+        eid = model.core_entry[c];
+        if (storm_draw(2) == 0) begin
+          tag = storm_tag(storm_bank);
+          kind = storm_draw(2) == 0 ? ATOMIC : ORDERED;
+        end
+        else begin
+          tag = model.e_tag[eid];
+          kind = model.e_type[eid] == ORDERED ? ATOMIC : ORDERED;
+        end
+        core_req_word[c] = switch_word(c, tag, kind);
+        core_req_at[c] = storm_ready_at[c];
+        core_req_valid[c] = 1;
+        storm_state[c] = STORM_QUEUED;
+      end
+    end
+  endfunction
+
+  // Every entry stays the lone head of its flow, so each SWITCH waits only
+  // for the bank's engine to pick its slot. The block is reset first so that
+  // the entries take the same slots in every case.
+  task automatic storm_case(input int bank, input int cores, input int gap, input int length);
+    int        eid;
+    int        busy;
+    int        total;
+    int        late;
+    int        worst_core;
+    longint    limit;
+
+    // from reset
+    #(clk_period * 0.37);
+    rst_n = 0;
+    wait_cycles(RESET_ACT + 2);
+    #(clk_period * 0.37);
+    rst_n = 1;
+    wait_cycles(READY_RISE + 4);
+
+    // one lone ORDERED head for each core
+    storm_serial = 22'($urandom);
+    storm_random = $urandom | 32'd1;
+    for (int c = 0; c < cores; c++)
+      add_held(c, storm_tag(bank), ORDERED, eid);
+    wait_cycles(80);
+
+    // storm
+    for (int c = 0; c < CORES; c++) begin
+      storm_state[c] = STORM_IDLE;
+      storm_ready_at[c] = 0;
+      storm_asked[c] = -1;
+      storm_answers[c] = 0;
+      storm_longest[c] = 0;
+    end
+    storm_bank = bank;
+    storm_cores = cores;
+    storm_gap = gap;
+    storm_end = cyc + 1 + length;
+    storm_watch = 1;
+    wait_cycles(length);
+
+    // the last SWITCHes answered
+    limit = cyc + STORM_BOUND;
+    do begin
+      @(posedge clk);
+      busy = 0;
+      for (int c = 0; c < cores; c++)
+        if (storm_state[c] != STORM_IDLE)
+          busy++;
+    end while (busy > 0 && cyc < limit);
+    storm_watch = 0;
+    for (int c = 0; c < cores; c++) begin
+      if (storm_state[c] == STORM_ASKED)
+        storm_note(c, cyc - storm_asked[c], 0);
+      else if (storm_state[c] == STORM_QUEUED)
+        fail($sformatf("core port (3.3): SWITCH of core %0d not accepted", c));
+    end
+
+    // responses and waits of the storm
+    total = 0;
+    late = 0;
+    worst_core = 0;
+    for (int c = 0; c < cores; c++) begin
+      total += storm_answers[c];
+      if (storm_longest[c] > STORM_BOUND)
+        late++;
+      if (storm_longest[c] > storm_longest[worst_core])
+        worst_core = c;
+      if (storm_answers[c] < STORM_ANSWERS)
+        fail($sformatf("switch storm: core %0d of bank %0d got %0d responses in %0d cycles, expected at least %0d",
+                       c, bank, storm_answers[c], length, STORM_ANSWERS));
+    end
+    $display("switch_storm: bank %0d, %0d cores, %0d edges to the next SWITCH, %0d cycles: %0d responses, longest wait %0d cycles (core %0d), %0d cores over %0d",
+             bank, cores, gap, length, total, storm_longest[worst_core], worst_core, late, STORM_BOUND);
+
+    // every entry done, and the bank idle again
+    for (int c = 0; c < cores; c++)
+      done(c);
+    drain(4000);
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic switch_storm_cases();
+    storm_case(0, 30, 0, 2000);
+    storm_case(2, 30, 10, 2000);
+    storm_case(3, 20, 0, 1500);
+  endtask
+
+  task automatic run_switch_storm();
+    traffic_defaults();
+    manual_cores();
+    switch_storm_cases();
     check_counters();
   endtask
 
@@ -3794,6 +3992,8 @@ module vireo_oqm_tb;
     ctl_req_sampled_prev = 0;
     figure_cpp = 0.0;
     figure_spp = 0.0;
+    storm_watch = 0;
+    storm_cores = 0;
     for (int c = 0; c < CORES; c++) begin
       core_auto[c] = 0;
       core_state[c] = CS_IDLE;
@@ -3862,6 +4062,7 @@ module vireo_oqm_tb;
       "move_queue":     run_move_queue();
       "fullset":        run_fullset();
       "reset_flows":    run_reset_flows();
+      "switch_storm":   run_switch_storm();
       default:          fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
