@@ -57,7 +57,8 @@
       "+test=sweep",
       "+test=move_queue",
       "+test=fullset",
-      "+test=reset_flows"
+      "+test=reset_flows",
+      "+test=switch_storm"
     ]
   },
   "spec": "doc/specification.rst",
