@@ -247,6 +247,7 @@ module vireo_oqm_tb;
   longint       storm_longest[CORES];
   bit [21:0]    storm_serial;
   bit [31:0]    storm_random;
+  bit           storm_cross;
 
   // ==========================================================================
   // Helpers
@@ -2244,7 +2245,14 @@ module vireo_oqm_tb;
       // next SWITCH: a move to another tag of the bank, or a retype in place
       if (storm_state[c] == STORM_IDLE && edge_now < storm_end) begin
         eid = model.core_entry[c];
-        if (storm_draw(2) == 0) begin
+        if (storm_cross) begin
+          if (tag_bank(model.e_tag[eid]) == storm_bank)
+            tag = storm_tag((storm_bank + 1 + storm_draw(3)) % 4);
+          else
+            tag = storm_tag(storm_bank);
+          kind = storm_draw(2) == 0 ? ATOMIC : ORDERED;
+        end
+        else if (storm_draw(2) == 0) begin
           tag = storm_tag(storm_bank);
           kind = storm_draw(2) == 0 ? ATOMIC : ORDERED;
         end
@@ -2342,10 +2350,117 @@ module vireo_oqm_tb;
     check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
   endtask
 
+  // Moves out of and back into one bank. A held flow fills the bank's first
+  // groups with done entries except the slots of the classes in holes, which
+  // take storm entries; the rest of the storm entries follow above. Each
+  // SWITCH then takes the entry to another bank and the next one back, so
+  // the bank keeps seeing heads that leave it while entries arriving from
+  // the other banks take its lowest free slots.
+  task automatic storm_cross_case(input int bank, input bit [31:0] holes, input int depth,
+                                  input int cores, input int gap, input int length);
+    int        eid;
+    int        holder;
+    int        busy;
+    int        total;
+    int        late;
+    int        worst_core;
+    int        next;
+    int        pending;
+    bit [31:0] flow_tag;
+    longint    limit;
+
+    #(clk_period * 0.37);
+    rst_n = 0;
+    wait_cycles(RESET_ACT + 2);
+    #(clk_period * 0.37);
+    rst_n = 1;
+    wait_cycles(READY_RISE + 4);
+
+    storm_serial = 22'($urandom);
+    storm_random = $urandom | 32'd1;
+    flow_tag = storm_tag(bank);
+    add_placed(31, flow_tag, ORDERED, holder);
+    next = 0;
+    pending = 0;
+    for (int s = 1; s < 32 * depth; s++) begin
+      if (holes[s % 32] && next < cores) begin
+        if (pending > 0)
+          fill_flow(flow_tag, pending, 30, 30);
+        pending = 0;
+        add_placed(next, storm_tag(bank), ORDERED, eid);
+        next++;
+      end
+      else
+        pending++;
+    end
+    if (pending > 0)
+      fill_flow(flow_tag, pending, 30, 30);
+    for (int s = 32 * depth; next < cores; s++) begin
+      add_placed(next, storm_tag(bank), ORDERED, eid);
+      next++;
+    end
+    wait_cycles(80);
+
+    for (int c = 0; c < CORES; c++) begin
+      storm_state[c] = STORM_IDLE;
+      storm_ready_at[c] = 0;
+      storm_asked[c] = -1;
+      storm_answers[c] = 0;
+      storm_longest[c] = 0;
+    end
+    storm_bank = bank;
+    storm_cores = cores;
+    storm_gap = gap;
+    storm_end = cyc + 1 + length;
+    storm_cross = 1;
+    storm_watch = 1;
+    wait_cycles(length);
+
+    limit = cyc + STORM_BOUND;
+    do begin
+      @(posedge clk);
+      busy = 0;
+      for (int c = 0; c < cores; c++)
+        if (storm_state[c] != STORM_IDLE)
+          busy++;
+    end while (busy > 0 && cyc < limit);
+    storm_watch = 0;
+    storm_cross = 0;
+    for (int c = 0; c < cores; c++) begin
+      if (storm_state[c] == STORM_ASKED)
+        storm_note(c, cyc - storm_asked[c], 0);
+      else if (storm_state[c] == STORM_QUEUED)
+        fail($sformatf("core port (3.3): SWITCH of core %0d not accepted", c));
+    end
+
+    total = 0;
+    late = 0;
+    worst_core = 0;
+    for (int c = 0; c < cores; c++) begin
+      total += storm_answers[c];
+      if (storm_longest[c] > STORM_BOUND)
+        late++;
+      if (storm_longest[c] > storm_longest[worst_core])
+        worst_core = c;
+      if (storm_answers[c] < STORM_ANSWERS)
+        fail($sformatf("switch storm: core %0d of bank %0d got %0d responses in %0d cycles, expected at least %0d",
+                       c, bank, storm_answers[c], length, STORM_ANSWERS));
+    end
+    $display("switch_storm: bank %0d across banks, %0d cores, %0d edges to the next SWITCH, %0d cycles: %0d responses, longest wait %0d cycles (core %0d), %0d cores over %0d",
+             bank, cores, gap, length, total, storm_longest[worst_core], worst_core, late, STORM_BOUND);
+
+    for (int c = 0; c < cores; c++)
+      done(c);
+    done(31);
+    drain(6000);
+    check_bank_status(entries_per_bank, entries_per_bank, entries_per_bank, entries_per_bank, 0, 0, 0, 0, 0);
+  endtask
+
   task automatic switch_storm_cases();
     storm_case(0, 30, 0, 2000);
     storm_case(2, 30, 10, 2000);
     storm_case(3, 20, 0, 1500);
+    storm_cross_case(1, 32'h20, 2, 30, 0, 2000);
   endtask
 
   task automatic run_switch_storm();
