@@ -575,12 +575,24 @@ decided. A slot enters A from the first of these sources that has one:
    displaces stays head for the search.
 2. the successor chained from D2,
 3. a head with a switch to another bank while a pool grant is held, found by
-   a search of its own over 32 classes of slots with equal low five bits,
-   taken in turn,
-4. a registered find-first over the work vector, in round robin over the
-   groups of 32 slots. A head is work when it is done and a release credit
-   is free, when it has a switch within the bank and the relink queue has
-   room, or when it owes a head event.
+   a search of its own,
+4. a registered search over the work vector. A head is work when it is
+   done and a release credit is free, when it has a switch within the bank
+   and the relink queue has room, or when it owes a head event.
+
+The two searches are built alike. Each group of 32 slots gives one slot,
+the first with work from the slot after the one that the group last gave,
+and a round robin turns over the groups. A group with no work from there
+shows none for one cycle and then starts again from its lowest slot. A
+relink within the bank keeps its slot, so a search that always began at the
+lowest slot let a few heads that kept switching take every start of their
+group. With the rotating starts a head with work waits for each other
+working slot of its group at most once before its group gives it.
+
+A SWITCH mark for another bank takes a pool grant only when the search of
+leaving heads has no head ready, so that marks arriving at every response
+cannot keep a found head waiting. A held mark whose slot that search starts
+is dropped from the hold register.
 
 The searches run two cycles behind the slot flops, so the slot the engine
 handled last is kept off their results until they see it. The actions in D1
@@ -620,9 +632,8 @@ lowers its group count and moves the list's head. A RETYPE that arrives as
 its slot becomes head still gives a head event, because the event is raised
 from every slot that is head with ``wait_head`` set.
 
-The bank requests pool places by the rule of section 2.8, counting grants
-held, requests outstanding and a move in D1, and counting candidates up to
-two over the classes of the remote search.
+Pool places for moves out are asked for by the core table (section 2.8),
+and the bank counts the grants it holds.
 
 2.12 Egress
 -----------

@@ -520,24 +520,22 @@ proc trunk_room {} {
 set gap [expr {[pad_ahead clock_hub/A $hub_x $band_y trunk_room] + 6.0}]
 puts [format "trunk: %.1f ps left at the most urgent group" $gap]
 
-# Branches. The pads leave a bank pin within half a pad of its target. The
-# buffers between the boundary tap and the pin then take the size and
-# flavour that come nearest: the last one first, and the rest in LVT or SLVT
-# where the branch is still late.
-set end_cells {}
+# Branches. Each bank pin gets a driver of its own: where the boundary tree
+# taps the pin's net, a buffer beside the branch's last one takes the pin,
+# fed from the same net. The pads stand ahead of that driver, so the strong
+# driver keeps the pin's wire (a pad of BUFx2 on u_bank2's pin net, which
+# runs 70 um over the bank, gave the pin 97 ps of slew). The driver then
+# takes the LVT size that comes nearest, so that the eco stage can step its
+# flavour either way once routing has moved the pin, and the branch's
+# buffers after the tap take SLVT where the pin is still late.
+set pin_cells {}
 foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
-    foreach flavour {R L SL} {
-        lappend end_cells ${size}_ASAP7_75t_$flavour
-    }
+    lappend pin_cells ${size}_ASAP7_75t_L
 }
-# The pads stand ahead of the branch's last buffer, which keeps driving the
-# pin: a pad of BUFx2 on u_bank2's pin net, which runs 70 um over the bank,
-# gave the pin 97 ps of slew and made its SRAMs the latest sinks.
 foreach bank $bank_names {
     lassign [dict get $branch_end $bank] x y
-    set last [[[$block findInst $bank] findITerm clk] getNet]
-    set last [[$last getFirstOutput] getInst]
-    set gap [pad_ahead [$last getName]/A $x $y [list pin_gap $bank]]
+    set pin_iterm [[$block findInst $bank] findITerm clk]
+    set last [[[$pin_iterm getNet] getFirstOutput] getInst]
 
     set chain {}
     set tapped [[[$block findInst clock_${bank}_boundary] findITerm A] getNet]
@@ -547,38 +545,52 @@ foreach bank $bank_names {
         }
         lappend chain [[$net getFirstOutput] getInst]
     }
-    if {[llength $chain] && abs($gap) > 2.0} {
-        set end  [lindex $chain 0]
-        set best [list $gap [[$end getMaster] getName]]
-        foreach cell $end_cells {
-            $end swapMaster [$db findMaster $cell]
+
+    if {[llength [[$pin_iterm getNet] getITerms]] > 2} {
+        lassign [$last getLocation] last_x last_y
+        set net [clock_buffer clock_${bank}_pin BUFx16f_ASAP7_75t_L [[$last findITerm A] getNet] [um $last_x] [um $last_y]]
+        $pin_iterm disconnect
+        $pin_iterm connect $net
+        set driver [$block findInst clock_${bank}_pin]
+    } else {
+        set driver $last
+        set chain [lrange $chain 1 end]
+        set_flavour [list $driver] L
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [pad_ahead [$driver getName]/A $x $y [list pin_gap $bank]]
+
+    if {abs($gap) > 2.0} {
+        set best [list $gap [[$driver getMaster] getName]]
+        foreach cell $pin_cells {
+            $driver swapMaster [$db findMaster $cell]
             set found [pin_gap $bank]
             if {abs($found) < abs([lindex $best 0])} {
                 set best [list $found $cell]
             }
         }
         lassign $best gap cell
-        $end swapMaster [$db findMaster $cell]
+        $driver swapMaster [$db findMaster $cell]
     }
     if {$gap < -3.0} {
-        set rest [lrange $chain 1 end]
         set best [list $gap 0 R]
         foreach flavour {L SL} {
-            for {set count 1} {$count <= [llength $rest]} {incr count} {
-                set_flavour [lrange $rest 0 $count-1] $flavour
+            for {set count 1} {$count <= [llength $chain]} {incr count} {
+                set_flavour [lrange $chain 0 $count-1] $flavour
                 set found [pin_gap $bank]
                 if {abs($found) < abs([lindex $best 0])} {
                     set best [list $found $count $flavour]
                 }
-                set_flavour $rest R
+                set_flavour $chain R
             }
         }
         lassign $best gap count flavour
-        set_flavour [lrange $rest 0 $count-1] $flavour
+        set_flavour [lrange $chain 0 $count-1] $flavour
     }
     detailed_placement
     estimate_parasitics -placement
-    puts [format "%s: pin %.1f ps from its target" $bank [expr {-[pin_gap $bank]}]]
+    puts [format "%s: pin %.1f ps from its target, driven by %s" $bank [expr {-[pin_gap $bank]}] [[$driver getMaster] getName]]
 }
 
 # Relays on long gate feeds. A gate's feed buffer stands at the hub, and a

@@ -292,9 +292,14 @@ proc pin_arrival_middle {bank} {
     expr {($early + $late) / 2}
 }
 
-# Cells from the pin back to the first net that feeds anything else
+# Cells from the pin back to the first net that feeds anything else, none
+# where the pin's own net feeds other sinks
 proc pin_chain {bank} {
     set chain {}
+    set loads [get_pins -quiet -of_objects [[get_pins $bank/clk] net] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        return {}
+    }
     set cell [driver_of $bank/clk]
     while {$cell ne "" && [get_property [get_cells $cell] is_buffer]} {
         lappend chain $cell
@@ -321,7 +326,7 @@ foreach bank $banks {
     dict set pin_before $bank $arrival
     set chain [pin_chain $bank]
     if {![llength $chain]} {
-        error "eco: no buffer drives $bank/clk"
+        error "eco: $bank/clk has no driver of its own"
     }
     set direction [expr {$arrival > $pin_centre ? "faster" : "slower"}]
     set steps [dict create {*}[set ${direction}_flavour]]
