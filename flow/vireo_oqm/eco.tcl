@@ -19,7 +19,8 @@
 #   - the leaf buffer of an early register, or failing that the buffer
 #     ahead of it, takes a slower flavour while the register is early;
 #   - the buffers that drive a bank's clock pin alone step towards 300 ps;
-#   - cells of input port paths under 35 ps take SLVT.
+#   - cells of input port paths under 35 ps take SLVT;
+#   - cells of the paths that sign-off read under 10 ps take SLVT.
 # A change is kept only if the sinks below the cell come nearer the window
 # and none leaves it, and the worst setup and hold slack of every scene stay
 # at or above the lesser of their value before the stage and a floor of 12 ps.
@@ -425,6 +426,76 @@ foreach path_end $port_paths {
 }
 
 # -----------------------------------------------------------------------------
+# Sign-off's setup misses
+# -----------------------------------------------------------------------------
+# Sign-off reads long wires slower than this stage: on the build of 650e094
+# it read u_core_table.core[22].tag[0] at -4.8 ps where this stage read
+# +23.1 ps. The endpoints that sign-off read under 10 ps are listed, with
+# the picoseconds they lack, in eco_endpoints.txt (scripts/eco_endpoints.py
+# writes it from sign-off's timing run). The cells of each one's worst path
+# take SLVT, slowest flavour first, until the path has gained that much,
+# while each swap gains and the slacks hold.
+set miss_changes {}
+set miss_short {}
+set list [open $::env(LEVEL_DIR)/eco_endpoints.txt]
+foreach line [split [read $list] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line endpoint gain
+    if {![string is double -strict $gain] || ![llength [get_pins -quiet $endpoint]]} {
+        error "eco: unread line in eco_endpoints.txt: $line"
+    }
+    set start [slow_setup_slack $endpoint]
+    set slack $start
+    set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scene slow] 0]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_full_name [$pin instance]]
+        if {$cell in $cells || [string match hold* $cell]} {
+            continue
+        }
+        # the clock network stays as built
+        set inst [$block findInst $cell]
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {$clock_cell || [$inst isDoNotTouch]} {
+            continue
+        }
+        lappend cells $cell
+    }
+    foreach flavour {R L} {
+        foreach cell $cells {
+            if {$slack >= $start + $gain} {
+                break
+            }
+            if {[flavour_of $cell] ne $flavour} {
+                continue
+            }
+            set_cell_flavour $cell SL
+            set after [slow_setup_slack $endpoint]
+            if {$after > $slack + 0.5 && [slacks_held]} {
+                lappend miss_changes [list $cell $flavour SL $endpoint $slack $after]
+                set slack $after
+            } else {
+                set_cell_flavour $cell $flavour
+            }
+        }
+    }
+    if {$slack < $start + $gain} {
+        lappend miss_short [format "%s gained %.1f of %.1f ps" $endpoint [expr {$slack - $start}] $gain]
+    }
+}
+close $list
+
+# -----------------------------------------------------------------------------
 # Report and database
 # -----------------------------------------------------------------------------
 
@@ -449,6 +520,13 @@ puts $report [format "input paths under %.1f ps at the slow corner: %d; changes 
     $port_floor $port_count]
 foreach change $port_changes {
     puts $report [format "  %s %s %s %s %.1f %.1f" {*}$change]
+}
+puts $report "sign-off's setup misses; changes (cell, flavour from, to, endpoint, ps before and after):"
+foreach change $miss_changes {
+    puts $report [format "  %s %s %s %s %.1f %.1f" {*}$change]
+}
+foreach line $miss_short {
+    puts $report "  short: $line"
 }
 puts $report [format "after the stage: range %.1f to %.1f ps, %d sinks outside the window" \
     {*}[window_of $sinks] [llength $left]]
@@ -476,4 +554,4 @@ dict for {scene slacks} $slacks_before {
 close $report
 
 save_stage eco
-puts "eco: [llength $changes] clock flavour changes, [llength $port_changes] on input paths, [llength $pin_changes] at bank pins, [llength $left] top sinks outside the window, $pins_outside bank pins outside theirs"
+puts "eco: [llength $changes] clock flavour changes, [llength $port_changes] on input paths, [llength $pin_changes] at bank pins, [llength $miss_changes] for sign-off's misses, [llength $left] top sinks outside the window, $pins_outside bank pins outside theirs"

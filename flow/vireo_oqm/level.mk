@@ -22,5 +22,6 @@ vireo_oqm.vts            = RVT LVT SLVT
 
 vireo_oqm.floorplan.inputs = flow/vireo_oqm/pdn.tcl
 vireo_oqm.clock.inputs     = flow/vireo_oqm/clock_groups.tcl
+vireo_oqm.eco.inputs       = flow/vireo_oqm/eco_endpoints.txt
 vireo_oqm.route.inputs     = flow/vireo_oqm/clock_groups.tcl
 vireo_oqm.final.inputs     = flow/vireo_oqm/clock_groups.tcl
