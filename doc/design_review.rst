@@ -500,9 +500,10 @@ The findings below came after the RTL was frozen at commit ad5c1a0: RF-01
 from the mutants check of the bank, RF-02 from the top bench run at seeds
 other than sign-off's, RF-03 from the survivors of the top's mutants check
 in the release run, RF-04 and RF-05 from the latency study of the
-repaired RTL (commit 04805ba), and RF-06 and RF-07 from flat timing and the
-clock report of the build of commit d42e9b7. None has a row in
-signoff/pending.
+repaired RTL (commit 04805ba), RF-06 and RF-07 from flat timing and the
+clock report of the build of commit d42e9b7, RF-08 from flat timing of the
+build of commit 63c0ab2, and RF-09 from writing the switch_storm run.
+RF-08 has a row in signoff/pending (flat-timing).
 
 .. table:: Findings after RTL freeze
 
@@ -513,9 +514,10 @@ signoff/pending.
    |        | bits wide for every value of             |          | counter's width from                     | bank (sign-off), its     | changed     |
    |        | ``ENTRIES_PER_BANK``. A group of eight   |          | ``ENTRIES_PER_BANK``, so that it just    | survivor at bit 10       |             |
    |        | sets never holds more list members than  |          | holds the bank's slot count (10 bits at  |                          |             |
-   |        | the bank has slots, so at 832 entries    |          | 832). Not changed yet: the bank's        |                          |             |
-   |        | its top bit is never set. A mutant that  |          | changes at 04805ba, 8e1f02e and 1edb85f  |                          |             |
-   |        | holds that bit at 0 cannot be caught.    |          | were kept to their own findings.         |                          |             |
+   |        | the bank has slots, so at 800 entries    |          | 800). Not changed yet: the bank's        |                          |             |
+   |        | its top bit is never set. A mutant that  |          | changes at 04805ba, 8e1f02e, 1edb85f,    |                          |             |
+   |        | holds that bit at 0 cannot be caught.    |          | 3d4e0ae and 07945bd were kept to their   |                          |             |
+   |        |                                          |          | own findings.                            |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-02  | The bench's overflow run, after the      | medium   | Commit 1edb85f: the bank's add queue     | Workload and overflow    | Fixed       |
    |        | overflowed sets of all four banks have   |          | takes six paid adds (was two), so the    | runs of the top bench at |             |
@@ -550,33 +552,56 @@ signoff/pending.
    |        |                                          |          |                                          | latency check in every   |             |
    |        |                                          |          |                                          | run                      |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-05  | Thirty cores relinking or retyping       | medium   | None yet. The cause is taken to be the   | A scratch stimulus only  | Open        |
-   |        | entries of one bank, each at the edge    |          | engine's work search, which takes the    | (not in the bench)       |             |
-   |        | after its response, left 16 of them      |          | lowest slot with work in a group of 32;  |                          |             |
-   |        | without a SWITCH response for 2,000      |          | not confirmed. The interface sets no     |                          |             |
-   |        | cycles while others got about 100 each.  |          | bound on a response's delay.             |                          |             |
+   | RF-05  | Thirty cores switching the lone heads of | medium   | Commits 058f2d9, 4142adb and 07945bd:    | The switch_storm run, in | Fixed       |
+   |        | one bank, each at the edge of its        |          | each group of the work search and of the | the bank's sign-off list |             |
+   |        | response, left 15 to 17 of them without  |          | search of leaving heads starts after the | and at the end of the    |             |
+   |        | a SWITCH response for as long as the     |          | slot it last gave, and a pool grant goes | top's ordering run: its  |             |
+   |        | storm lasted (2,000 cycles and more),    |          | to a head that search found ahead of a   | four storms fail on the  |             |
+   |        | while the bank answered the others.      |          | SWITCH mark (specification, section      | RTL of 794e121 and pass  |             |
+   |        | Moves out of one bank and back at each   |          | 2.11). The searches' cells took          | now                      |             |
+   |        | response left six cores over 1,000       |          | ENTRIES_PER_BANK from 832 to 800 (commit |                          |             |
+   |        | cycles.                                  |          | c2394b9), so that the bank keeps 64%     |                          |             |
+   |        |                                          |          | utilization.                             |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-06  | Flat timing (func, slow) of the build of | medium   | None in this build. The group counts are | Own check, make          | Open        |
-   |        | d42e9b7 reads -9.8 ps at u_bank0 and     |          | to select between counts made ahead from | flat-timing (flat setup, |             |
-   |        | u_bank3 u_append.group_count[21][10]     |          | the registers, as the overflow count     | func, slow)              |             |
-   |        | from u_append.second_set[6]. The join    |          | does since d42e9b7 (which moved the flat |                          |             |
-   |        | and leave, decided late, feed an 11-bit  |          | miss from -18.1 ps there to this path),  |                          |             |
-   |        | add-and-subtract chain of FA and MAJ     |          | together with RF-01's width. The build   |                          |             |
-   |        | cells, and the flat run adds the delay   |          | went to sign-off before the flat run had |                          |             |
-   |        | of inputs that switch together on the    |          | read this path.                          |                          |             |
-   |        | chain's MAJ cells, whose input windows   |          |                                          |                          |             |
-   |        | overlap under the flat clock's wider     |          |                                          |                          |             |
-   |        | early and late spread. The bank's own    |          |                                          |                          |             |
-   |        | timing and sign-off read positive slack  |          |                                          |                          |             |
-   |        | there.                                   |          |                                          |                          |             |
+   | RF-06  | Flat timing (func, slow) of the build of | medium   | Commit 3d4e0ae: each group count selects | Own check, make flat-    | Fixed       |
+   |        | d42e9b7 read -9.8 ps at u_bank0 and      |          | between counts made ahead from its       | timing (flat setup,      |             |
+   |        | u_bank3 u_append.group_count[21][10]     |          | register, as the overflow count does.    | func, slow)              |             |
+   |        | from u_append.second_set[6]. The join    |          | Flat timing of the build of 63c0ab2      |                          |             |
+   |        | and leave, decided late, fed an 11-bit   |          | reads no path inside a bank or across    |                          |             |
+   |        | add-and-subtract chain of FA and MAJ     |          | its boundary under +16.7 ps at the slow  |                          |             |
+   |        | cells, and the flat run adds the delay   |          | corner (RF-08 is on the top's ports).    |                          |             |
+   |        | of inputs that switch together on the    |          |                                          |                          |             |
+   |        | chain's MAJ cells.                       |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-07  | The routed top of the build of d42e9b7   | low      | None in this build. Flat insertion       | Clock report of the      | Open        |
-   |        | brings the clock to u_bank2's pin at     |          | (616.4 ps against 650) and flat skew     | top's final stage; flat  |             |
-   |        | 313.0 ps and to u_bank3's at 319.3 ps at |          | (99.9 ps against 120) meet their limits, | timing                   |             |
-   |        | the slow corner, past the planned window |          | and the banks' timing models carry the   |                          |             |
-   |        | of 300 ps +/- 10 ps (specification,      |          | real arrival into the top's sign-off. A  |                          |             |
-   |        | section 5.2); u_bank0 and u_bank1 arrive |          | mend would pad the pins on routed        |                          |             |
-   |        | at 306.9 and 306.4 ps. The clock stage   |          | parasitics in the eco stage.             |                          |             |
-   |        | aims the pins within the window on       |          |                                          |                          |             |
-   |        | placement estimates.                     |          |                                          |                          |             |
+   | RF-07  | The routed top of the build of d42e9b7   | low      | Commits 8cfd0a1 and 650e094: each pin    | Clock report of the      | Fixed       |
+   |        | brought the clock to u_bank2's pin at    |          | has a driver of its own in LVT, aimed no | top's final stage; eco   |             |
+   |        | 313.0 ps and to u_bank3's at 319.3 ps at |          | later than 300 ps, and the eco stage     | report                   |             |
+   |        | the slow corner, past the planned window |          | steps its flavour on the routed          |                          |             |
+   |        | of 300 ps +/- 10 ps (specification,      |          | parasitics towards 300 ps. Pins at 300.6 |                          |             |
+   |        | section 5.2). The clock stage aimed the  |          | to 302.4 ps (SS) in the top's final      |                          |             |
+   |        | pins on placement estimates.             |          | clock report of the build of 63c0ab2.    |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-08  | Flat timing (func, slow) of the build of | medium   | None in this build. The response paths   | Own check, make flat-    | Open        |
+   |        | 63c0ab2 reads -26.9 ps on the output     |          | are SLVT throughout. A mend would clock  | timing; row flat-timing  |             |
+   |        | port cc1_rsp_core[1] from                |          | u_core_table's response registers        | of signoff/pending       |             |
+   |        | u_core_table.rsp_core[3], and eight more |          | earlier (their leaf arrives at 597 ps,   |                          |             |
+   |        | cc*_rsp paths under 0, where the top's   |          | late in the top's tree) or place them    |                          |             |
+   |        | sign-off timing reads +23.0 ps. Port     |          | nearer their ports, and needs the router |                          |             |
+   |        | budgets count from the register at the   |          | again.                                   |                          |             |
+   |        | mean clock arrival. Flat, that register  |          |                                          |                          |             |
+   |        | is a bank's (u_bank3 slot 792), which    |          |                                          |                          |             |
+   |        | shares only the trunk with the top's     |          |                                          |                          |             |
+   |        | registers, so the path keeps 20.4 ps of  |          |                                          |                          |             |
+   |        | reconvergence credit, where the flow's   |          |                                          |                          |             |
+   |        | timing of the top gives it 69.7 ps       |          |                                          |                          |             |
+   |        | against the top's own reference.         |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-09  | Random choices that the bench makes in   | low      | None yet. A mend would seed a generator  | Not covered              | Open        |
+   |        | its clk process (core think times,       |          | of the clk process from +seed, as        |                          |             |
+   |        | switch types) do not follow +seed in the |          | switch_storm does.                       |                          |             |
+   |        | simulator, so runs at other seeds vary   |          |                                          |                          |             |
+   |        | less than their seed suggests. Seen      |          |                                          |                          |             |
+   |        | while writing switch_storm, whose storms |          |                                          |                          |             |
+   |        | draw from a generator of their own       |          |                                          |                          |             |
+   |        | seeded by the run.                       |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
