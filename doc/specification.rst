@@ -34,8 +34,8 @@ The main figures of the block are listed below.
    Control clock ``ctl_clk``     250 MHz, asynchronous to ``clk``
    Scan shift                    100 MHz on both clocks
    Partitions                    four instances of ``oqm_bank``, 162 x 162 um each
-   ``ENTRIES_PER_BANK``          832 (accepted range 384 to 1024)
-   Slots                         3,328 in the four banks
+   ``ENTRIES_PER_BANK``          800 (accepted range 384 to 1024)
+   Slots                         3,200 in the four banks
    Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
@@ -52,12 +52,12 @@ from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. Both ``oqm_bank`` and
 ``vireo_oqm`` take it from the macro ``OQM_ENTRIES_PER_BANK`` of the header
-``rtl/oqm_config.vh`` (832 unless defined at the command line), the top
+``rtl/oqm_config.vh`` (800 unless defined at the command line), the top
 instantiates the bank without an override, and ``CONFIG`` reports the value.
 The flow gives its one setting (``OQM_BANK_ENTRIES``) to both levels as that
 macro. Slot numbers are 10 bits on every
-interface at every setting, and the 37 macros keep their size. At 832 the
-banks hold 3,328 entries, and entries in the move pool and in the banks' add
+interface at every setting, and the 37 macros keep their size. At 800 the
+banks hold 3,200 entries, and entries in the move pool and in the banks' add
 queues hold no slot, so the descriptor indices are not the bound on packets
 in flight. Section 7.4 derives the setting.
 
@@ -474,7 +474,7 @@ Each bank also holds a switch table of 32 records (tag 32, set 8, type 2 and
 bank 2 bits) written by SWITCH marks, each behind its own clock gate, 1,024
 tag valid flops (256 sets of four ways), the overflow list's head, tail,
 tail index, tail set and length, and 32 overflow group counts. The slot
-flops are clock gated in groups of 32 slots (26 groups at 832), each enabled
+flops are clock gated in groups of 32 slots (25 groups at 800), each enabled
 by a write to the group.
 
 Way ``w`` of a set lies in tag macro ``w`` at the set's address. Slot ``s``
@@ -1353,7 +1353,11 @@ below.
 
 At 1024 entries the cells grow by about 17%, which would fill about
 (12,145 x 84,823 / 72,630 + 4,213) / 25,549 = 72% of the same core, so 1024
-would need a larger bank and outline. The cell area grows 12.6% at the floorplan (scan flops and taps), 3.5% at
+would need a larger bank and outline. The engine's rotating searches
+(section 2.11) added 511 um2 (5%) to the bank's synthesized logic and took
+the placed bank to 65.5% of its core at 832 entries, so ``ENTRIES_PER_BANK`` was lowered to
+800, a whole number of groups of 32 slots, at which the placed bank fills
+63.5%. The cell area grows 12.6% at the floorplan (scan flops and taps), 3.5% at
 placement, 2.4% at the clock tree and 1.5% at repair on global routes
 (*Bank outline*).
 
@@ -1504,7 +1508,7 @@ by ``make entries-sim``, and ``latency_corner`` repeats the last cases of
    ``reset_flows``     ``rst_n`` at rest just after a flow opened and after an
                        overflow join, then the same tag added again
    ``entries``         ``BANK_FREE`` at ``CONFIG``'s size, one bank filled to its
-                       last slot and a work-add waiting, at 384, 832 and 1,024
+                       last slot and a work-add waiting, at 384, 800 and 1,024
    ``latency_corner``  In each bank, a head's DONE that meets a busy engine with
                        DONEs of the three other banks one edge later, then DONEs
                        of four busy banks at one edge (section 3.2)
@@ -1585,7 +1589,7 @@ shared places, three cores and four ORDERED entries, in which two entries
 of one flow wait in the pool for a full bank. The exchange scope leaves out
 DONEs held through a pending switch and DONEs of entries not yet placed. The bank keeps one slot of two
 for moves, because with two of two it never takes a work-add, which at
-832 slots costs two slots and no more. The credit rule is a constant, with
+800 slots costs two slots and no more. The credit rule is a constant, with
 standing credits (section 2.8, rule 1) and credits sent only while the
 bank sees ``mi_req``, with unneeded credits returned.
 

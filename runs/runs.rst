@@ -118,7 +118,7 @@ The bank was laid out again on the same outline after the flow began to
 estimate wires from the kit's extraction rules (*Top routing*, section 5),
 and again on the RTL whose move pool asks for places at the SWITCH.
 
-.. table:: Later runs of ``oqm_bank`` at ``ENTRIES_PER_BANK`` 832
+.. table:: Later runs of ``oqm_bank`` at ``ENTRIES_PER_BANK`` 832, and 800 from the row so marked
 
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
    Run                                          Stage      WNS      TNS     Hold WNS  Overflow  DRC   Area (um2)  Util
@@ -129,6 +129,9 @@ and again on the RTL whose move pool asks for places at the SWITCH.
    Waiting DONE released early, 83,717 cells    final      +44.4    0.0     +8.2      0         0     12,215      64.3%
    Add queue of eight places, 84,048 cells      final      +24.1    0.0     +7.9      0         0     12,375      64.9%
    Overflow count by select, 84,145 cells       final      +21.2    0.0     +6.9      0         0     12,378      64.9%
+   Rotating searches at 832, 94,804 cells       final      +19.1    0.0     +7.6      0         0     13,374      68.8%
+   One find-first a group, 800, 83,996 cells    final      +7.2     0.0     +9.1      0         0     12,208      64.3%
+   Leaving heads as the work search, 84,785     final      +24.1    0.0     +7.8      0         0     12,365      64.9%
    ===========================================  =========  =======  ======  ========  ========  ====  ==========  =====
 
 The top was then laid out in the 520 x 381 um outline of *Top floorplan,
@@ -158,6 +161,9 @@ in both modes at the slow, typical and fast corners.
    Bank of 8e1f02e, eco stage stopped             route      -3.9     -5.1        +12.2     0         0     11,509      67.7%
    Bank of 1edb85f, relays on long gate feeds     final      +6.9     0.0         +4.6      0         0     11,411      67.7%
    Bank of d42e9b7, 78,088 cells                  final      +16.1    0.0         +12.6     0         0     11,053      67.5%
+   Bank of 058f2d9, pins aimed at 300 ps          final      +12.1    0.0         +12.1     0         0     10,929      67.4%
+   Bank of 07945bd, pins with own drivers         final      +10.9    0.0         +12.0     0         0     11,204      67.6%
+   Same, sign-off's misses in the eco stage       final      +10.9    0.0         +12.0     0         0     11,204      67.6%
    =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
@@ -176,6 +182,22 @@ builds of the bank changes of commits 8e1f02e, 1edb85f and d42e9b7 and the
 tops around them. The first of these tops stopped in its eco stage on a
 clock cell that the clock stage keeps, with a control counter gate's feed
 ending at 465 ps of slew, and the second met its limits with 23.6% SLVT.
-The last of each is the build of *Sign-off runs*, section 20. The bank's
-utilization here is the flow's figure after routing; the floorplan check
-reads 63.8% after placement against 64%.
+The build of *Sign-off runs*, section 20, is the last row but three of the
+bank's table and the last but three of the top's. The bank's utilization
+here is the flow's figure after routing; the floorplan check reads it after
+placement against 64%: 63.8% on the build of section 20.
+
+The last three rows of each table follow findings RF-05 to RF-07 (*Sign-off
+runs*, section 21). The engine's first rotating searches (commit 058f2d9)
+placed the bank at 67.6% of its core, so their second find-first and
+per-class starts were dropped (4142adb) and ``ENTRIES_PER_BANK`` set to 800
+(c2394b9); scratch placements of that RTL read 65.2% at 832, 63.7% at 816
+and 63.3% at 800. The search of leaving heads was then built as the work
+search (07945bd), at 63.5% after placement. The top around the first bank
+aimed its pins at 300 ps, and routing left them at 288.1 to 297.7 ps with
+every branch buffer in RVT, so the eco stage could not step them later;
+with a driver of its own for each pin (650e094) the eco stage brought the
+routed pins from 294.9-309.0 ps to 300.6-302.4 ps. The last row adds the
+eco stage's swaps on the paths that sign-off's timing of the row before
+read under 10 ps (63c0ab2); it changes flavours alone, so its figures match
+the row before to the tenth.
