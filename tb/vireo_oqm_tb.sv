@@ -2467,6 +2467,10 @@ module vireo_oqm_tb;
     traffic_defaults();
     manual_cores();
     switch_storm_cases();
+
+    // bank 0's own search of leaving heads, from low groups and up to group 9
+    storm_cross_case(0, 32'h20, 2, 30, 0, 2000);
+    storm_cross_case(0, 32'h20, 9, 30, 0, 2000);
     check_counters();
   endtask
 
