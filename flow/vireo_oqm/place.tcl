@@ -47,21 +47,11 @@ if {$free_in ne $free_out || [llength $free_in] != 8} {
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-# The response ports' budgets count from the mean clock arrival. Flat timing
-# across both levels takes that arrival at a bank's register, which shares
-# only the clock trunk with the top's registers, so a response path keeps
-# about 50 ps less reconvergence credit there than in the top's own timing.
-# Global placement and its repair see the response ports 60 ps tighter than
-# the constraints, which draws their registers and logic towards the ports;
-# the constraints are read again before the stage's figures. The budget is
-# read from the constraints.
-set constraints [open $::env(SDC)]
-set text [read $constraints]
-close $constraints
-if {![regexp {set_output_delay \{\*\}\$clk_reference -max ([0-9.]+) +\$cc_outputs} $text -> response_budget]} {
-    error "no -max output delay of cc_outputs in $::env(SDC)"
-}
-set_output_delay -clock clk -max [expr {$response_budget + 60}] [get_ports {cc?_rsp_valid cc?_rsp_core[*]}]
+# Global placement and its repair see the response ports tighter by the
+# margin of setup.tcl; the constraints are read again before the stage's
+# figures.
+set_output_delay -clock clk -max [expr {[response_budget] + $response_repair_margin}] \
+    [get_ports {cc?_rsp_valid cc?_rsp_core[*]}]
 
 # The top's cells take about a third of the free rows, so a low target density
 # keeps each unit close to its pins, macros and bank ports.

@@ -41,11 +41,15 @@ report_clock_groups global_route $corners
 # hold are repaired in one call. Repaired apart, setup first, the setup
 # repair (-160 ps to +17.6 ps on the move pool's registers) was taken back
 # whole because it cost hold slack at the cc_in port registers, and the top
-# routed with -120 ps; in one call it routed with +11.8 ps.
+# routed with -120 ps; in one call it routed with +11.8 ps. The repair sees
+# the port paths with the margins of setup.tcl.
 run_hook repair_design
+puts "repair margins: [reread_modes_with_margins $input_repair_margin $response_repair_margin] input delays $input_repair_margin ps later, response ports $response_repair_margin ps"
+estimate_parasitics -global_routing
 repair_timing -setup_margin 5 -hold_margin 0
 detailed_placement
 check_placement -verbose
+reread_modes
 global_route -start_incremental
 global_route -end_incremental
 
