@@ -2744,6 +2744,51 @@ module vireo_oqm_tb;
       check_counters();
   endtask
 
+  // Group counts past three members. The ways of one set fill, and a fifth
+  // tag of the set and four tags of the next sets of its group of eight join
+  // the overflow list, so that the group counts five members. Once the first
+  // has left, four remain, and a new entry of a listed tag joins the list
+  // behind its flow's entry rather than a way of its set, which has ways free.
+  task automatic overflow_group_count(input int bank, input int set);
+    int        way [4];
+    int        list [5];
+    int        late;
+    bit [31:0] list_tag [5];
+
+    for (int i = 0; i < 4; i++)
+      add_held(i, tag_aimed(bank, set, $urandom), ORDERED, way[i]);
+    for (int i = 0; i < 5; i++) begin
+      list_tag[i] = tag_aimed(bank, set + i, $urandom);
+      add_held(4 + i, list_tag[i], ORDERED, list[i]);
+    end
+    settle();
+    check_one_bank(bank, 9, 5, 0);
+
+    // the first member leaves the list
+    done(4);
+    wait_released(list[0], 300);
+    settle();
+    check_one_bank(bank, 8, 4, 0);
+
+    // a new entry of the second member's tag joins the list behind it
+    add_held(9, list_tag[1], ORDERED, late);
+    settle();
+    check_one_bank(bank, 9, 5, 0);
+    done(9);
+    expect_not_released(late, 40);
+    done(5);
+    wait_released(list[1], 300);
+
+    // the list keeps its order across tags, so the new entry leaves last
+    for (int c = 0; c < 4; c++)
+      done(c);
+    for (int c = 6; c < 9; c++)
+      done(c);
+    wait_released(late, 600);
+    drain(3000);
+    check_one_bank(bank, 0, 0, 0);
+  endtask
+
   task automatic run_overflow();
     real cpp;
 
@@ -2755,6 +2800,9 @@ module vireo_oqm_tb;
     overflow_in_bank(0, 200, 0);
     overflow_in_bank(2, 96, 0);
     overflow_in_bank(3, 160, 0);
+
+    // a group count past three members, in the last groups of bank 0
+    overflow_group_count(0, 232);
 
     // the whole block runs at full rate again
     measure_rate(2400, cpp);
