@@ -2,12 +2,15 @@
 # =============================================================================
 # eco_endpoints.py  sign-off setup misses listed for the top's eco stage
 # =============================================================================
-# Usage: python3 scripts/eco_endpoints.py TIMING_DIR MARGIN_PS RUN > LIST
+# Usage: python3 scripts/eco_endpoints.py TIMING_DIR[,TIMING_DIR...] MARGIN_PS RUN > LIST
 #
 # TIMING_DIR is the timing folder of a sign-off run (MODE/CORNER/sta.tsv).
 # Every setup endpoint under MARGIN_PS in any mode and corner is listed with
-# the picoseconds it lacks to the margin, the worst scene kept. RUN names the
-# sign-off run in the list's header.
+# the picoseconds it lacks to the margin, the worst scene kept. With several
+# runs, given in the order they were made (each on the eco stage of the list
+# from the runs before it), an endpoint keeps the most it lacked in any of
+# them, so that the list keeps what the earlier runs asked for. RUN names the
+# sign-off runs in the list's header.
 
 import pathlib
 import sys
@@ -18,16 +21,21 @@ def fail(message):
 
 
 if len(sys.argv) != 4:
-    fail("usage: eco_endpoints.py TIMING_DIR MARGIN_PS RUN")
-root = pathlib.Path(sys.argv[1])
+    fail("usage: eco_endpoints.py TIMING_DIR[,TIMING_DIR...] MARGIN_PS RUN")
+roots = [pathlib.Path(name) for name in sys.argv[1].split(",") if name]
+if not roots:
+    fail("no timing folder given")
 try:
     margin = float(sys.argv[2])
 except ValueError:
     fail(f"margin {sys.argv[2]!r} is not a number")
 
-tables = sorted(root.glob("*/*/sta.tsv"))
-if not tables:
-    fail(f"no MODE/CORNER/sta.tsv under {root}")
+tables = []
+for root in roots:
+    found = sorted(root.glob("*/*/sta.tsv"))
+    if not found:
+        fail(f"no MODE/CORNER/sta.tsv under {root}")
+    tables += found
 
 lacking = {}
 for table in tables:
