@@ -502,8 +502,9 @@ other than sign-off's, RF-03 from the survivors of the top's mutants check
 in the release run, RF-04 and RF-05 from the latency study of the
 repaired RTL (commit 04805ba), RF-06 and RF-07 from flat timing and the
 clock report of the build of commit d42e9b7, RF-08 from flat timing of the
-build of commit 63c0ab2, and RF-09 from writing the switch_storm run.
-RF-08 has a row in signoff/pending (flat-timing).
+build of commit 63c0ab2, RF-09 from writing the switch_storm run, and
+RF-10 from the survivors of the bank's mutants check on the RTL of
+07945bd.
 
 .. table:: Findings after RTL freeze
 
@@ -581,20 +582,19 @@ RF-08 has a row in signoff/pending (flat-timing).
    |        | section 5.2). The clock stage aimed the  |          | to 302.4 ps (SS) in the top's final      |                          |             |
    |        | pins on placement estimates.             |          | clock report of the build of 63c0ab2.    |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
-   | RF-08  | Flat timing (func, slow) of the build of | medium   | None in this build. The response paths   | Own check, make flat-    | Open        |
-   |        | 63c0ab2 reads -26.9 ps on the output     |          | are SLVT throughout. A mend would clock  | timing; row flat-timing  |             |
-   |        | port cc1_rsp_core[1] from                |          | u_core_table's response registers        | of signoff/pending       |             |
-   |        | u_core_table.rsp_core[3], and eight more |          | earlier (their leaf arrives at 597 ps,   |                          |             |
-   |        | cc*_rsp paths under 0, where the top's   |          | late in the top's tree) or place them    |                          |             |
-   |        | sign-off timing reads +23.0 ps. Port     |          | nearer their ports, and needs the router |                          |             |
-   |        | budgets count from the register at the   |          | again.                                   |                          |             |
-   |        | mean clock arrival. Flat, that register  |          |                                          |                          |             |
-   |        | is a bank's (u_bank3 slot 792), which    |          |                                          |                          |             |
-   |        | shares only the trunk with the top's     |          |                                          |                          |             |
-   |        | registers, so the path keeps 20.4 ps of  |          |                                          |                          |             |
-   |        | reconvergence credit, where the flow's   |          |                                          |                          |             |
-   |        | timing of the top gives it 69.7 ps       |          |                                          |                          |             |
-   |        | against the top's own reference.         |          |                                          |                          |             |
+   | RF-08  | Flat timing (func, slow) of the build of | medium   | Commits 4b3e679 and 0737438: global      | Own check, make flat-    | Fixed       |
+   |        | 63c0ab2 read -26.9 ps on the output      |          | placement and its repair, and the repair | timing (flat setup,      |             |
+   |        | port cc1_rsp_core[1] from                |          | on global routes, see the response ports | func, slow); sign-off's  |             |
+   |        | u_core_table.rsp_core[3], and eight more |          | 60 ps tighter than the constraints, and  | timing of the top        |             |
+   |        | cc*_rsp paths under 0, where the top's   |          | the repair on global routes sees input   |                          |             |
+   |        | sign-off timing read +23.0 ps. Port      |          | delays 35 ps later, as sign-off reads    |                          |             |
+   |        | budgets count from the register at the   |          | input port paths that much slower (the   |                          |             |
+   |        | mean clock arrival. Flat, that register  |          | response margin alone left 24 paths from |                          |             |
+   |        | is a bank's (u_bank3 slot 792), which    |          | cc5_valid at -25.3 ps in sign-off). Flat |                          |             |
+   |        | shares only the trunk with the top's     |          | setup +22.8 ps and hold +7.8 ps on the   |                          |             |
+   |        | registers, so the path kept 20.4 ps of   |          | build of 0737438; the response registers |                          |             |
+   |        | reconvergence credit against 69.7 ps in  |          | sat up to 230 um from their ports.       |                          |             |
+   |        | the flow's timing of the top.            |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
    | RF-09  | Random choices that the bench makes in   | low      | None yet. A mend would seed a generator  | Not covered              | Open        |
    |        | its clk process (core think times,       |          | of the clk process from +seed, as        |                          |             |
@@ -604,4 +604,16 @@ RF-08 has a row in signoff/pending (flat-timing).
    |        | while writing switch_storm, whose storms |          |                                          |                          |             |
    |        | draw from a generator of their own       |          |                                          |                          |             |
    |        | seeded by the run.                       |          |                                          |                          |             |
+   +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+
+   | RF-10  | Two survivors of the bank's mutants      | medium   | None yet. A directed case would have the | Mutants check of the     | Open        |
+   |        | check on the RTL of 07945bd change the   |          | pool refuse grants while heads of groups | bank (sign-off),         |             |
+   |        | search of heads that leave the bank: its |          | 1 and then 0 of bank 0 leave, and while  | survivors 11 and 27      |             |
+   |        | lowest group with bit 2 held at 1 (11),  |          | the head at slot 290 leaves, so that the |                          |             |
+   |        | and bit 1 of group 9's slot held at 0    |          | search alone must find them; each mutant |                          |             |
+   |        | (27). Both pass every run of the bench   |          | would then hang a SWITCH. Reasoned from  |                          |             |
+   |        | in sign-off's simulator: SWITCHes to     |          | the RTL, not yet written or run.         |                          |             |
+   |        | other banks leave by the mark and chain  |          |                                          |                          |             |
+   |        | paths, and the storms of moves out of    |          |                                          |                          |             |
+   |        | bank 0 and back never hand the search a  |          |                                          |                          |             |
+   |        | head that the mutants would miss.        |          |                                          |                          |             |
    +--------+------------------------------------------+----------+------------------------------------------+--------------------------+-------------+

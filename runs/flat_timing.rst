@@ -402,3 +402,50 @@ written by scripts/flat_table.py and committed as generated. The least
 crossing slacks are +25.3 ps of setup out of ``u_bank2`` at the slow corner
 and +49.0 ps of hold into ``u_bank3`` at the fast corner. ``make handoff``
 then gathered both levels' views and these reports in 72 s.
+
+12 Build of commit 4b99171
+==========================
+
+Findings RF-06 and RF-08 of the *vireo-oqm design review* were read by
+``make flat-timing``. On the build of d42e9b7 it read -9.8 ps of setup at
+the slow corner at bit 10 of group count 21 inside ``u_bank0`` and
+``u_bank3`` (RF-06); the bank's group counts now select between counts made
+ahead (commit 3d4e0ae). On the next build (bank of 07945bd, top flow of
+63c0ab2) no path into, out of or inside a bank read under +16.7 ps, but
+nine response ports of the top read under 0, the worst -26.9 ps at
+``cc1_rsp_core[1]`` from ``u_core_table.rsp_core[3]`` (RF-08). Flat timing
+counts the port budgets from the register at the mean clock arrival, which
+in the flat design is a bank's (``u_bank3`` slot 792) and shares only the
+clock trunk with the top's registers, so the path kept 20.4 ps of
+reconvergence credit where the top's own timing gives it 69.7 ps. The
+response registers sat in the middle band up to 230 um from their ports on
+the south edge.
+
+The top's flow now places and repairs the response ports 60 ps tighter than
+their budget and, in the repair on global routes, the input ports 35 ps
+tighter (commits 4b3e679 and 0737438; the trials between them are in *Flow
+runs*). On the build of 4b99171, at 8 threads, every mode and corner
+passes:
+
+.. table:: Flat timing of the build of 4b99171 (ps)
+
+   ========================  =========  =========  =========  ==========
+   Figure                    SS         TT         FF         Limit
+   ========================  =========  =========  =========  ==========
+   Setup WNS, func           +22.8      +97.9      +134.7     0
+   Hold WNS, both modes      +18.9      +15.1      +7.8       0
+   Insertion                 603.9      456.7      373.5      650
+   Flat skew                 93.7       88.9       87.0       120
+   Skew in each bank         50.5       40.4       36.0       60
+   ========================  =========  =========  =========  ==========
+
+The worst setup path at the slow corner is inside the top, from
+``u_add_tracker.seen_move[0]`` to ``u_xbar.mark_desc[15]``. The least
+crossing slacks are +26.8 ps of setup out of ``u_bank2`` (to the egress
+release queue) and +27.4 ps into it (from the move pool) at the slow
+corner, and +50.1 ps of hold into ``u_bank0`` at the fast corner. The bank
+pins arrive at 299.5 to 301.7 ps at the slow corner by the top's final
+clock report (midpoint of early and late). The table of every mode and
+corner, with each bank's crossings and pin arrivals, is
+runs/flat_table_4b99171.rst, written by scripts/flat_table.py and committed
+as generated.

@@ -164,6 +164,11 @@ in both modes at the slow, typical and fast corners.
    Bank of 058f2d9, pins aimed at 300 ps          final      +12.1    0.0         +12.1     0         0     10,929      67.4%
    Bank of 07945bd, pins with own drivers         final      +10.9    0.0         +12.0     0         0     11,204      67.6%
    Same, sign-off's misses in the eco stage       final      +10.9    0.0         +12.0     0         0     11,204      67.6%
+   Response ports 60 ps tighter in placement      final      +8.7     0.0         +12.1     0         0     11,183      67.6%
+   Same, response registers held over channels    final      +13.5    0.0         -1.5      0         0     11,785      67.9%
+   Row before last, input margin at clock stage   final      +1.9     0.0         +12.2     0         0     11,185      67.6%
+   Port margins on global routes (0737438)        final      +22.8    0.0         +12.0     0         0     11,069      67.5%
+   Same, eco list of two sign-off runs (4b99171)  final      +22.8    0.0         +12.0     0         0     11,069      67.5%
    =============================================  =========  =======  ==========  ========  ========  ====  ==========  =====
 
 The records of these runs are *Top floorplan, 162 um bank* and *Top
@@ -201,3 +206,20 @@ routed pins from 294.9-309.0 ps to 300.6-302.4 ps. The last row adds the
 eco stage's swaps on the paths that sign-off's timing of the row before
 read under 10 ps (63c0ab2); it changes flavours alone, so its figures match
 the row before to the tenth.
+
+The last five rows of the top's table follow finding RF-08 (*Sign-off
+runs*, section 21). Flat timing of the row of 63c0ab2 read -26.9 ps at the
+response port ``cc1_rsp_core[1]``, since it counts the port budgets from a
+bank's register at the mean clock arrival and so gives the response paths
+about 50 ps less reconvergence credit than the top's own timing. With the
+response ports 60 ps tighter in global placement and its repair (4b3e679),
+flat timing read +5.6 ps, but sign-off's timing read -25.3 ps on 24 paths
+from ``cc5_valid``, which climbed the channel between ``u_bank1`` and
+``u_bank2`` to an inverter in the middle band and came back down. Two
+trials did worse: the response registers held over the channels during
+global placement (-6.9 ps flat, -1.5 ps of fast hold) and the input margin
+in the clock stage's repair as well (that repair stopped at -49 ps under
+its margin; flat -17.2 ps). The repair on global routes with both margins
+(0737438) met flat timing at +22.8 ps; sign-off then read one miss
+(-2.4 ps), and the eco stage's list of two sign-off runs (4b99171) left
++4.6 ps. Its swaps change flavours alone, so the last two rows match.

@@ -208,3 +208,34 @@ synthesized netlist was counted by the command of section 5 in 4 s:
 Synthesis reported 59,125 cells and 11,056 registers. The flops are those
 of section 5, and the units differ from it by at most 450 gates (the move
 pool, +450; the crossbar, -283), from the bank views alone.
+
+7 Build of commit 63c0ab2
+=========================
+
+The top's RTL changed at commit c2394b9 alone, where ``ENTRIES_PER_BANK``
+went from 832 to 800 in ``rtl/oqm_config.vh`` and in the control unit's
+default. The top was synthesized on the bank views of the RTL of commit
+07945bd and laid out by the flow of commit 63c0ab2. Its synthesized
+netlist was counted by the command of section 5 in 4 s:
+
+.. code-block:: text
+
+   # build/vireo_oqm/synth.v: 59326 cells, 5 macros, 4 hardened blocks
+   unit                     cells   flops  gates   other      area   share
+   u_core_table             19731    4320      0   15411    2710.9   33.3%
+   u_xbar                   12241    1220      0   11021    1630.3   20.6%
+   u_move_pool               9627    1438      0    8189    1325.5   16.2%
+   u_add_tracker             6206     785      0    5421     834.2   10.5%
+   u_egress                  2458     631      0    1827     343.9    4.1%
+   u_ctl                     2131     523      8    1600     307.4    3.6%
+   u_wa_in                   1978     587      0    1391     296.8    3.3%
+   u_desc_store              1871     456      3    1412     254.8    3.2%
+   u_cc_in                   1661     640      0    1021     278.4    2.8%
+   u_free_fifo               1413     450      2     961     224.8    2.4%
+   reset synchronizers          9       6      0       3       1.9    0.0%
+   total                    59326   11056     13   48257    8208.9  100.0%
+
+Synthesis reported 59,335 cells and 11,056 registers. The flops are those
+of section 6. The units differ from it by at most 485 gates (the move
+pool, -485; the descriptor store, +395), which follow the bank views'
+timing, since the top's logic is the same but for the one constant.
