@@ -13,8 +13,8 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-present build, both levels built on the RTL of commit d42e9b7 and the top
-with the flow of commit 423128e. A table that names its runs gives the
+present build, both levels built on the RTL of commit 07945bd and the top
+with the flow of commit 4b99171. A table that names its runs gives the
 build that they measured.
 
 1 Placement and routing
@@ -47,11 +47,11 @@ the mean register arrival ``M`` (section 3).
    ==================================  ==================  ======  ======  ======
    Figure                              Planned             SS      TT      FF
    ==================================  ==================  ======  ======  ======
-   Mean top register arrival ``M``     550 ps              552.4   407.5   322.7
-   Earliest top register or SRAM       530 ps              542.5   392.1   303.6
-   Latest top register or SRAM         570 ps              563.5   417.8   336.5
-   Latest sink, flat, late derate      at most 650 ps      616.4   464.3   378.4
-   Flat skew, derated                  at most 120 ps      99.9    86.3    84.7
+   Mean top register arrival ``M``     550 ps              544.6   399.1   315.4
+   Earliest top register or SRAM       530 ps              532.8   383.0   297.6
+   Latest top register or SRAM         570 ps              558.5   414.9   331.1
+   Latest sink, flat, late derate      at most 650 ps      603.9   456.7   373.5
+   Flat skew, derated                  at most 120 ps      93.7    88.9    87.0
    ==================================  ==================  ======  ======  ======
 
 The first three rows are midpoints of early and late arrival from the top's
@@ -62,30 +62,31 @@ gives the same figures. Every figure rests on typical-only SRAM views.
 
 The clock arrival at each bank's clock pin, the budget that each partition
 was built for, is listed below with its measured value in each placement,
-in ps. Inside the bank the tree reaches its registers and SRAMs in 236.1 to
-263.2 ps at SS, 177.9 to 199.1 ps at TT and 146.2 to 164.3 ps at FF.
+in ps. Inside the bank the tree reaches its registers and SRAMs in 239.9 to
+260.4 ps at SS, 178.1 to 196.2 ps at TT and 142.8 to 161.4 ps at FF
+(midpoints, the bank's final stage).
 
 .. table:: Bank clock pin arrival
 
    ===========  ==================  ======  ======  ======
    Instance     Budget (SS)         SS      TT      FF
    ===========  ==================  ======  ======  ======
-   ``u_bank0``  300 ps ± 10 ps      306.9   231.1   186.0
-   ``u_bank1``  300 ps ± 10 ps      306.4   223.2   174.0
-   ``u_bank2``  300 ps ± 10 ps      313.0   233.7   186.9
-   ``u_bank3``  300 ps ± 10 ps      319.3   239.2   191.8
+   ``u_bank0``  300 ps ± 10 ps      301.7   225.6   182.2
+   ``u_bank1``  300 ps ± 10 ps      300.9   219.2   172.2
+   ``u_bank2``  300 ps ± 10 ps      299.7   225.3   182.7
+   ``u_bank3``  300 ps ± 10 ps      299.5   225.6   183.3
    ===========  ==================  ======  ======  ======
 
 These figures are midpoints of early and late arrival at the top's final
-stage. ``u_bank2`` and ``u_bank3`` arrive 3.0 and 9.3 ps after the end of
-their window at SS, and ``u_bank0`` and ``u_bank1`` lie inside it. The
-top's registers arrive 2.4 ps later than planned on the mean, and span
-542.5 to 563.5 ps at SS, inside the planned 530 to 570 ps. The earliest are
-the 32 registers behind the clock gate of the control port's counter 3, at
-542.5 to 543.6 ps, and the latest are boundary registers of ``u_bank0``.
-The flat run reads the bank pins at 307.4, 306.9, 313.4 and 319.8 ps at SS,
-with the wire to the bank's first clock cell. Flat skew, the figure that
-the specification limits, has 20.1 ps of margin at SS.
+stage; all four pins lie within 1.7 ps of 300 ps at SS. The top's
+registers arrive 5.4 ps earlier than planned on the mean, and span 532.8
+to 558.5 ps at SS, inside the planned 530 to 570 ps. The earliest are the
+192 registers behind the free-index FIFO's push gate, and the latest are
+registers on the top's own tree. The flat run reads the bank pins at 299.7,
+298.8, 289.8 and 297.7 ps at SS (midpoints of its early and late arrival,
+runs/flat_table_4b99171.rst), and their first clock cells at 299.9 to
+302.0 ps, with the wire between. Flat skew, the figure that the
+specification limits, has 26.3 ps of margin at SS.
 
 3 Port timing
 =============
@@ -155,13 +156,13 @@ lengths are listed below.
    ==============  ==========  ========
    Chains          Estimate    Measured
    ==============  ==========  ========
-   0 to 23         3,250       2,661
+   0 to 23         3,250       2,624
    24 to 30        1,500       1,567 to 1,569
    31              100         83
    ==============  ==========  ========
 
 The measured lengths are those that the placement stage stitched in the
-present build, on the RTL of commit d42e9b7.
+present build, on the RTL of commit 07945bd.
 
 6 Power
 =======
@@ -182,13 +183,13 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  269.1 mW                           *Sign-off runs*, section 20
-   Static drop, VDD                                 1.37%, bank 0.314% and top 1.06%   *Sign-off runs*, section 20
-   Static drop, VSS                                 1.40%, bank 0.340% and top 1.06%   *Sign-off runs*, section 20
+   Whole block, sustained workload                  269.4 mW                           *Sign-off runs*, section 21
+   Static drop, VDD                                 1.26%, bank 0.267% and top 0.99%   *Sign-off runs*, section 21
+   Static drop, VSS                                 1.45%, bank 0.296% and top 1.15%   *Sign-off runs*, section 21
    ===================================  ==========  =================================  =====================================
 
 Power is taken at the typical corner with the activity of the sustained
-workload, and the whole block's figure holds each bank's 50.6 mW from the
+workload, and the whole block's figure holds each bank's 51.0 mW from the
 bank's own whole run. Each SRAM draws its view's power, which is not
 characterized, plus its full-rate estimate of the *vireo-oqm specification*,
 section 4, so every figure here is an estimate. The bank's drop is

@@ -39,15 +39,15 @@ The main figures of the block are listed below.
    Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
-   Cells per bank                74,558 synthesized, 84,145 after routing (*Sign-off runs*, section 20)
-   Cells in the top              59,116 synthesized, 78,088 after routing (*Top cells by unit*, section 6, and *Flow runs*)
+   Cells per bank                75,670 synthesized, 84,785 after routing (*Sign-off runs*, section 21)
+   Cells in the top              59,326 synthesized, 79,588 after routing (*Top cells by unit*, section 7, and *Flow runs*)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
    Release latency               12 cycles at worst (section 3.2), limit 12
-   RTL                           last changed at commit d42e9b7
+   RTL                           last changed at commit 07945bd
    ============================  =============================================================================
 
-The RTL was last changed at commit d42e9b7. An RTL change needs a reason
+The RTL was last changed at commit 07945bd. An RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 ``ENTRIES_PER_BANK`` sets the slots of each bank. Both ``oqm_bank`` and
@@ -721,9 +721,9 @@ is raised (section 2.6). The bank's add queue takes six paid adds (section
 whose adds queue behind its moves and relinks, which holds every other
 bank's work-adds too. With two paid places the port's head word waited for
 a credit in 2,931 of 11,955 cycles of that run, and with six in 935. The
-workload run measures 1.943 cycles and 2.097 switches per packet in
-sign-off's bench check (*Sign-off runs*, section 20), which meets 2.0 with
-a margin of about 3%. In the simulator, seeds 1 to 11 gave 1.916 to 1.965.
+workload run measures 1.934 cycles and 2.1 switches per packet in
+sign-off's bench check at both levels (*Sign-off runs*, section 21), which
+meets 2.0 with a margin of about 3%. In the simulator, seeds 1 to 11 gave 1.916 to 1.965.
 
 3.2 Release latency
 -------------------
@@ -950,13 +950,17 @@ placement estimates. Both rest on the SRAMs' typical-only views.
    Top registers, block pin, early to late        495.3 to 607.6 ps   *Top clock tree*
    =============================================  ==================  ==========================
 
-The top aims the bank pins at 304.6 ps and its own sinks at 545.4 ps, which
-splits between the two windows the offset of the bank's own range, 222.3 to
-259.4 ps in its slow timing view, from 250 ps.
+The top splits between the two windows the offset of the bank's own range
+from 250 ps, but aims the bank pins no later than 300 ps, since routing
+brought them later than the clock stage's estimate. In the present build
+the bank's slow timing view gives 226.6 to 261.0 ps, so the pins aim at
+300.0 ps and the top's own sinks at 543.8 ps. The eco stage steps each
+pin's own driver on the routed wires towards 300 ps; the routed pins
+arrive at 299.5 to 301.7 ps (*vireo-oqm integration notes*, section 2).
 
 Flat skew and insertion are measured on the routed and extracted layouts of
-both levels in the present build, the RTL of commit d42e9b7 with the top's
-flow of commit 423128e (*Sign-off runs*, section 20). The figures are listed
+both levels in the present build, the RTL of commit 07945bd with the top's
+flow of commit 4b99171 (*Flat timing*, section 12). The figures are listed
 below. The
 shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
@@ -967,14 +971,13 @@ section 2.
    ===============================  ==========  ==========  ==========  =======
    Figure                           SS          TT          FF          Limit
    ===============================  ==========  ==========  ==========  =======
-   Flat insertion, late derate      616.4 ps    464.3 ps    378.4 ps    650 ps
-   Flat skew, derated               99.9 ps     86.3 ps     84.7 ps     120 ps
-   Skew in each bank                56.6 ps     42.6 ps     36.2 ps     60 ps
+   Flat insertion, late derate      603.9 ps    456.7 ps    373.5 ps    650 ps
+   Flat skew, derated               93.7 ps     88.9 ps     87.0 ps     120 ps
+   Skew in each bank                50.5 ps     40.4 ps     36.0 ps     60 ps
    ===============================  ==========  ==========  ==========  =======
 
-The flat skew's ends at the slow corner are slot state flops of
-``u_bank1`` (494.5 ps early) and the clock pin of ``u_bank3``'s fourth link
-table macro (616.4 ps late); every sink of ``clk`` shares the trunk up to
+The flat skew's ends at the slow corner are a register of the top
+(490.5 ps early) and a register of ``u_bank2`` (603.9 ps late); every sink of ``clk`` shares the trunk up to
 the hub, whose derates cancel. A top register farther than 150 um from the
 end of its bank's branch stays on the top's tree, and each bank pin is
 driven by its branch's last buffer, with the pads ahead of it.
@@ -986,7 +989,7 @@ Full scan uses the kit's scan flops, which have no asynchronous reset. Each
 chain lies in one clock domain and ends on no synchronizer's first stage,
 and the chains run straight to the block's scan ports. The chains are listed
 below, with the lengths that the placement stage stitched in the present
-build, on the RTL of commit d42e9b7.
+build, on the RTL of commit 07945bd.
 The scan shift simulation traces every chain (*Equivalence, scan and reset
 checks*).
 
@@ -995,17 +998,17 @@ checks*).
    ===================  =================  ======  ===========  ================
    Scan ports           Level              Chains  Clock        Length (flops)
    ===================  =================  ======  ===========  ================
-   ``[5:0]``            ``u_bank0``        6       ``clk``      2,661
-   ``[11:6]``           ``u_bank1``        6       ``clk``      2,661
-   ``[17:12]``          ``u_bank2``        6       ``clk``      2,661
-   ``[23:18]``          ``u_bank3``        6       ``clk``      2,661
+   ``[5:0]``            ``u_bank0``        6       ``clk``      2,624
+   ``[11:6]``           ``u_bank1``        6       ``clk``      2,624
+   ``[17:12]``          ``u_bank2``        6       ``clk``      2,624
+   ``[23:18]``          ``u_bank3``        6       ``clk``      2,624
    ``[30:24]``          top                7       ``clk``      1,567 to 1,569
    ``[31]``             top                1       ``ctl_clk``  83
    ===================  =================  ======  ===========  ================
 
 Bank ``k`` takes ``scan_in`` and ``scan_out`` bits ``6k`` to ``6k + 5``. In
 the RTL the scan outputs are tied low, and the flow stitches the chains. The
-longest chain takes 2,661 shifts, 26.6 us at 100 MHz.
+longest chain takes 2,624 shifts, 26.2 us at 100 MHz.
 
 5.4 Clock gating
 ----------------
@@ -1298,7 +1301,7 @@ The drop is computed at the typical corner, so the percentage binds and the
 millivolts are for reference. Sign-off's drop check and ``make ir-layers``
 both load each SRAM with its view's power at the workload's activity plus
 its full-rate power of section 4, which the sign-off limits give as
-``macro_mw``. Both feed the top's grid with each bank's 50.6 mW from the
+``macro_mw``. Both feed the top's grid with each bank's 51.0 mW from the
 bank's whole run, and ``make ir-layers`` loads the top's cells with the
 per-instance power of the top's whole run. The drops computed so far are
 listed below. The top's figures rest on the grid of commit 2707316's flow,
@@ -1309,10 +1312,10 @@ which later builds keep.
    =====================================  =======  =======  =====  ===============================
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
-   Bank, sign-off's drop check            0.314%   0.340%   1.0%   *Sign-off runs*, section 20
-   Top, stand-in, ``make ir-layers``      1.06%    1.06%    1.5%   *Sign-off runs*, section 20
-   Sum of the bank and the stand-in       1.37%    1.40%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 to 20
+   Bank, sign-off's drop check            0.267%   0.296%   1.0%   *Sign-off runs*, section 21
+   Top, stand-in, ``make ir-layers``      0.99%    1.15%    1.5%   *Sign-off runs*, section 21
+   Sum of the bank and the stand-in       1.26%    1.45%    2.5%
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 to 21
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 
@@ -1364,7 +1367,7 @@ placement, 2.4% at the clock tree and 1.5% at repair on global routes
 Of the block's 168,205 um2, the banks take 104,976 um2 and the top's macros
 16,341 um2, which leaves the top 46,888 um2.
 
-The measured synthesis of both levels, on the RTL of commit d42e9b7, is
+The measured synthesis of both levels, on the RTL of commit 07945bd, is
 listed below against the first estimates, with the routed layouts of the
 present build. Cells and registers are those of the
 synthesized netlist without its SRAMs and banks, as sign-off counts them.
@@ -1380,16 +1383,16 @@ for the top.
    Figure                      ``oqm_bank``    ``vireo_oqm``   Run
    ==========================  ==============  ==============  ======================================================
    First estimate, cells       70,000          34,000          Estimate before synthesis
-   Synthesized cells           74,558          59,116          *Sign-off runs*, section 20, and *Top cells by unit*
-   Synthesized registers       15,966          11,056          Synthesis reports, and *Top cells by unit*
-   Cells after routing         84,145          78,088          *Flow runs*, the last row of each level
-   Cells and taps (um2)        12,378          11,053          *Flow runs*, the last row of each level
+   Synthesized cells           75,670          59,326          *Sign-off runs*, section 21, and *Top cells by unit*
+   Synthesized registers       15,744          11,056          Synthesis reports, and *Top cells by unit*
+   Cells after routing         84,785          79,588          *Flow runs*, the last row of each level
+   Cells and taps (um2)        12,365          11,069          *Flow runs*, the last row of each level
    Utilization                 64.9%           79.6%           *Flow runs*, the last row of each level
    ==========================  ==============  ==============  ======================================================
 
 The top's own logic came out at 1.7 times its first estimate. The cells of
 its synthesized netlist are listed below by unit (*Top cells by unit*,
-section 6). Synthesis keeps the unit's name only on flops, clock gates and
+section 7). Synthesis keeps the unit's name only on flops, clock gates and
 macros, so every other gate is counted in the unit whose flops its output
 reaches first. Clock gates are counted with the other cells.
 
@@ -1398,18 +1401,18 @@ reaches first. Clock gates are counted with the other cells.
    ======================  =======  =======  =======  ======
    Unit                    Cells    Flops    Other    Share
    ======================  =======  =======  =======  ======
-   ``oqm_core_table``      19,757   4,320    15,437   33.4%
-   ``oqm_xbar``            12,078   1,220    10,858   20.4%
-   ``oqm_move_pool``       10,112   1,438    8,674    17.1%
-   ``oqm_add_tracker``     6,105    785      5,320    10.3%
-   ``oqm_egress``          2,399    631      1,768    4.1%
-   ``oqm_ctl``             2,132    523      1,609    3.6%
-   ``oqm_wa_in``           1,969    587      1,382    3.3%
-   ``oqm_cc_in``           1,666    640      1,026    2.8%
-   ``oqm_desc_store``      1,476    456      1,020    2.5%
+   ``oqm_core_table``      19,731   4,320    15,411   33.3%
+   ``oqm_xbar``            12,241   1,220    11,021   20.6%
+   ``oqm_move_pool``       9,627    1,438    8,189    16.2%
+   ``oqm_add_tracker``     6,206    785      5,421    10.5%
+   ``oqm_egress``          2,458    631      1,827    4.1%
+   ``oqm_ctl``             2,131    523      1,608    3.6%
+   ``oqm_wa_in``           1,978    587      1,391    3.3%
+   ``oqm_desc_store``      1,871    456      1,415    3.2%
+   ``oqm_cc_in``           1,661    640      1,021    2.8%
    ``oqm_free_fifo``       1,413    450      963      2.4%
    Reset synchronizers     9        6        3        0.0%
-   Total                   59,116   11,056   48,060   100%
+   Total                   59,326   11,056   48,270   100%
    ======================  =======  =======  =======  ======
 
 The core table, crossbar, move pool and add tracker take 81% of the top.
