@@ -71,5 +71,10 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# The file carries no date, so the same layout always streams to the same
+# bytes: a level above judges its blocks' GDS by content, and a new checkout
+# that streams again must not make a new file of an unchanged layout.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"wrote {out_file}")
