@@ -13,8 +13,10 @@ Its ports and their behaviour are given in the *vireo-oqm interface
 specification*, and its floorplan, clocking and budgets in the *vireo-oqm
 specification*. These notes give what the chip must provide and plan for.
 Planned figures come from the specification. Measured figures come from the
-present build, both levels built on the RTL of commit 07945bd and the top
-with the flow of commit 4b99171. A table that names its runs gives the
+present build, both levels built on the RTL of commit 07945bd with the flow
+of commit c465da8, and its sign-off runs (*Sign-off runs*, section 22): the
+bank is signed off (SIGNOFF PASS), and the top ends SIGNOFF OPEN on its two
+static-drop rows alone (section 6). A table that names its runs gives the
 build that they measured.
 
 1 Placement and routing
@@ -183,9 +185,9 @@ listed below.
    Figure                               Estimate    Measured                           Run
    ===================================  ==========  =================================  =====================================
    SRAM macros at full rate             73.2 mW     release build
-   Whole block, sustained workload                  269.4 mW                           *Sign-off runs*, section 21
-   Static drop, VDD                                 1.26%, bank 0.267% and top 0.99%   *Sign-off runs*, section 21
-   Static drop, VSS                                 1.45%, bank 0.296% and top 1.15%   *Sign-off runs*, section 21
+   Whole block, sustained workload                  269.4 mW                           *Sign-off runs*, section 22
+   Static drop, VDD                                 1.26%, bank 0.267% and top 0.99%   *Sign-off runs*, section 22
+   Static drop, VSS                                 1.45%, bank 0.296% and top 1.15%   *Sign-off runs*, section 22
    ===================================  ==========  =================================  =====================================
 
 Power is taken at the typical corner with the activity of the sustained

@@ -39,7 +39,7 @@ The main figures of the block are listed below.
    Descriptor indices            4,096
    Flows per bank                1,024 in 256 sets of four ways
    SRAM macros                   37, five at the top and eight in each bank
-   Cells per bank                75,670 synthesized, 84,785 after routing (*Sign-off runs*, section 21)
+   Cells per bank                75,670 synthesized, 84,785 after routing (*Sign-off runs*, section 22)
    Cells in the top              59,326 synthesized, 79,588 after routing (*Top cells by unit*, section 7, and *Flow runs*)
    Outline                       L of 520 x 381 um, notch of 155 x 193 um at the northeast
    Rate                          one packet every two cycles with two switches per packet
@@ -712,17 +712,17 @@ next work-add, which at 2.0 cycles per packet must close in 64 cycles. In
 the workload run (seed 1, in the simulator) the append pipelines start 0.35
 to 0.41 operations a cycle and the engines 0.36 to 0.43 slots, so that each
 is busy 70% to 85% of cycles, and queueing at these two takes much of the
-loop. Three changes shortened the loop. The input queue issues a word in
+loop. Three features shorten the loop. The input queue issues a word in
 the cycle it opens, and opens a word that arrives in an empty queue one
-cycle early (section 2.3), so that the two places are no longer a limit of
-two words in four cycles. A response competes for its port in the cycle it
-is raised (section 2.6). The bank's add queue takes six paid adds (section
+cycle early (section 2.3), so that its two places do not limit it to two
+words in four cycles. A response competes for its port in the cycle it is
+raised (section 2.6). The bank's add queue takes six paid adds (section
 2.3), so that the work-add port seldom waits for the credit of one bank
-whose adds queue behind its moves and relinks, which holds every other
-bank's work-adds too. With two paid places the port's head word waited for
-a credit in 2,931 of 11,955 cycles of that run, and with six in 935. The
+whose adds queue behind its moves and relinks, which would hold every other
+bank's work-adds too: in that run the port's head word waits for a credit
+in 935 of 11,955 cycles. The
 workload run measures 1.934 cycles and 2.1 switches per packet in
-sign-off's bench check at both levels (*Sign-off runs*, section 21), which
+sign-off's bench check at both levels (*Sign-off runs*, section 22), which
 meets 2.0 with a margin of about 3%. In the simulator, seeds 1 to 11 gave 1.916 to 1.965.
 
 3.2 Release latency
@@ -960,7 +960,7 @@ arrive at 299.5 to 301.7 ps (*vireo-oqm integration notes*, section 2).
 
 Flat skew and insertion are measured on the routed and extracted layouts of
 both levels in the present build, the RTL of commit 07945bd with the top's
-flow of commit 4b99171 (*Flat timing*, section 12). The figures are listed
+flow of commit 4b99171, which c465da8 keeps (*Flat timing*, section 12, and *Sign-off runs*, section 22). The figures are listed
 below. The
 shift mode gives the same clock figures. The routed arrivals at each bank's clock pin
 and at the top's registers are given in the *vireo-oqm integration notes*,
@@ -1312,10 +1312,10 @@ which later builds keep.
    =====================================  =======  =======  =====  ===============================
    Level and computation                  VDD      VSS      Share  Run
    =====================================  =======  =======  =====  ===============================
-   Bank, sign-off's drop check            0.267%   0.296%   1.0%   *Sign-off runs*, section 21
-   Top, stand-in, ``make ir-layers``      0.99%    1.15%    1.5%   *Sign-off runs*, section 21
+   Bank, sign-off's drop check            0.267%   0.296%   1.0%   *Sign-off runs*, section 22
+   Top, stand-in, ``make ir-layers``      0.99%    1.15%    1.5%   *Sign-off runs*, section 22
    Sum of the bank and the stand-in       1.26%    1.45%    2.5%
-   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 to 21
+   Top, sign-off's drop check             2.97%    2.73%    1.5%   *Sign-off runs*, sections 18 to 22
    Top's own cells, sign-off's check      0.83%             1.5%   *Sign-off runs*, section 8
    =====================================  =======  =======  =====  ===============================
 
@@ -1332,16 +1332,17 @@ runs in CI, failing above 1.5%.
 
 Utilization is the area of cells, taps and macros over the core. The bank's
 size follows from the sizing rule, which sets ``ENTRIES_PER_BANK`` within
-its range nearest 70,000 cells a bank. Trial syntheses of one RTL revision
-gave 72,630 cells at 832 entries and 84,823 at 1024, and the parameter was
-set to 832. The netlist of the decisive layout run has 72,585 cells and
-15,585 registers (*Bank outline*). Of these registers, 10,816 are slot
-flops (13 for each of 832 slots), 1,024 tag valid flops, 1,408 the switch
-table and 352 the group counts, and the rest sit in the ports, queues and
-pipelines. The outline is sized from the area after routing, as listed
-below.
+its range nearest 70,000 cells a bank, and from the bank's limit of 64%
+utilization after placement. ``ENTRIES_PER_BANK`` is 800, a whole number of
+groups of 32 slots: the bank's netlist has 75,670 cells and 15,744
+registers, of which 10,400 are slot flops (13 for each of 800 slots), 1,024
+tag valid flops, 1,408 the switch table and 352 the group counts, and the
+rest sit in the ports, queues and pipelines. The placed bank fills 63.5% of
+its core; at 832 entries it would fill 65.5%, and at 1024 about 72%, which
+would need a larger bank and outline. The outline's area after routing is
+listed below (*Sign-off runs*, section 22, and *Flow runs*).
 
-.. table:: Bank area at 832 entries
+.. table:: Bank area at 800 entries
 
    ====================================================  ==========
    Item                                                  Area (um2)
@@ -1349,18 +1350,12 @@ below.
    Outline, 162 x 162                                    26,244
    Core, 159.84 x 159.84                                 25,549
    Macros, 4 x 702.2 + 4 x 351.1                         4,213
-   Cells and taps after routing                          12,145
-   Total                                                 16,358
-   Utilization after routing                             64.0%
+   Cells and taps after routing                          12,365
+   Total                                                 16,578
+   Utilization after routing                             64.9%
    ====================================================  ==========
 
-At 1024 entries the cells grow by about 17%, which would fill about
-(12,145 x 84,823 / 72,630 + 4,213) / 25,549 = 72% of the same core, so 1024
-would need a larger bank and outline. The engine's rotating searches
-(section 2.11) added 511 um2 (5%) to the bank's synthesized logic and took
-the placed bank to 65.5% of its core at 832 entries, so ``ENTRIES_PER_BANK`` was lowered to
-800, a whole number of groups of 32 slots, at which the placed bank fills
-63.5%. The cell area grows 12.6% at the floorplan (scan flops and taps), 3.5% at
+The cell area grows 12.6% at the floorplan (scan flops and taps), 3.5% at
 placement, 2.4% at the clock tree and 1.5% at repair on global routes
 (*Bank outline*).
 
@@ -1383,7 +1378,7 @@ for the top.
    Figure                      ``oqm_bank``    ``vireo_oqm``   Run
    ==========================  ==============  ==============  ======================================================
    First estimate, cells       70,000          34,000          Estimate before synthesis
-   Synthesized cells           75,670          59,326          *Sign-off runs*, section 21, and *Top cells by unit*
+   Synthesized cells           75,670          59,326          *Sign-off runs*, section 22, and *Top cells by unit*
    Synthesized registers       15,744          11,056          Synthesis reports, and *Top cells by unit*
    Cells after routing         84,785          79,588          *Flow runs*, the last row of each level
    Cells and taps (um2)        12,365          11,069          *Flow runs*, the last row of each level
